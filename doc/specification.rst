@@ -1,0 +1,712 @@
+Ambanja-EKF specification
+=========================
+
+Ambanja-EKF tracks the state of polarization of a dual-polarization coherent
+receiver after its 2x2 MIMO equalizer. The equalizer sends eight
+dual-polarization symbols per valid cycle on a 256-bit bus. The tracker
+derotates each symbol by the current Jones matrix, slices it to 64-QAM, and
+accumulates the information-form contributions of a three-angle rotation
+state. Once per block it solves a 3x3 system with process noise, rotates the
+Jones matrix by the solved increment, and sends a 160-bit state word to the
+derotator.
+
+This page is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. Where a bit-level rule is
+given here, the reference model implements exactly that rule, and the RTL
+must give the same state words.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+   * - Top
+     - ``ekf_tracker``
+     - 1
+     - none
+   * - Lane partition
+     - ``ekf_lane``
+     - ``NUM_LANES``
+     - 3 each
+
+``NUM_LANES`` is a parameter of ``ekf_tracker`` with a legal range of 6 to 8
+and a default of 8. Lane ``i`` takes symbol position ``i``
+(``sym_data[32i+31:32i]``). Positions at or above ``NUM_LANES`` are not used,
+and their bits are ignored.
+
+The lane contains ``lane_buffer``, ``lane_derotate``, ``lane_slicer``,
+``lane_stats``, ``lane_contrib`` and ``lane_ctrl``. The top contains
+``top_ingress``, ``cfg_parser``, ``reduce_stage``, ``reduce_root``,
+``ekf_solver``, ``jones_rebuild``, ``jm_broadcast`` and ``state_out``. Every
+SRAM is a ``fakeregfile_64x64`` behind the wrapper ``sram_64x64``, and every
+clock gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``.
+
+Clocks, reset and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Port
+     - Period
+     - Uncertainty (setup / hold)
+     - Mode
+   * - ``core_clk``
+     - ``clk``
+     - 909 ps (1.1 GHz)
+     - 27 ps / 8 ps
+     - ``func``
+   * - ``scan_clk``
+     - ``clk``
+     - 10 ns (100 MHz)
+     - 27 ps / 8 ps
+     - ``shift``
+
+Both levels have one clock port. The chip's clock controller selects the core
+or the scan shift clock ahead of the block. In ``func`` the port ``scan_en``
+is 0, and in ``shift`` it is 1. The design has one clock domain and no
+asynchronous input.
+
+``rst_n`` is synchronous and active low. It is registered at the top's pin
+and sent to the lanes through two more register stages, and each lane
+registers it once more at its pin, so a lane sees the reset four cycles after
+the pin does. The minimum reset length is 8 cycles of ``clk``, which covers
+that pipeline with margin. Every clock gate is open while its registers are
+in reset.
+
+After ``rst_n`` rises at the pin, each lane writes the initial variance into
+all 64 words of both statistics SRAMs, one word per cycle. The top is
+*ready* 80 cycles after the first cycle in which it samples ``rst_n`` high.
+Before that, the following apply:
+
+* Symbols are discarded. They form no block and are not counted as drops.
+* Configuration packets are parsed from the first cycle after the reset ends,
+  so a register write in that cycle takes effect.
+* Bit 0 of register ``STATUS`` reads 0.
+
+Test access
+-----------
+
+Every register is a scan register of the ``SDFH`` family. Each lane has two
+chains (``scan_in[1:0]``, ``scan_out[1:0]``) and the top has two of its own,
+so ``ekf_tracker`` has ``2*NUM_LANES + 2`` chains. Chains ``2i`` and ``2i+1``
+are those of lane ``i``, and the last two are the top's. Scan ports are
+declared in the RTL with tied outputs and stitched after placement.
+``scan_en`` goes straight to its loads at both levels, without a register,
+because a registered enable would make the first shift edge a capture.
+
+Ports
+-----
+
+``ekf_tracker``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, or the scan shift clock in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``2*NUM_LANES+2``
+     - scan chain ends
+   * - ``sym_valid``
+     - in
+     - 1
+     - ``sym_data`` holds symbols or a configuration packet
+   * - ``sym_data``
+     - in
+     - 256
+     - eight symbols, or a configuration packet when ``sb_cfg`` is 1
+   * - ``sb_cfg``
+     - in
+     - 1
+     - marks a configuration packet (with ``sym_valid``)
+   * - ``st_valid``
+     - out
+     - 1
+     - ``st_data`` holds a state or read-back word for one cycle
+   * - ``st_data``
+     - out
+     - 160
+     - state word or read-back word
+
+``ekf_lane`` (every input except ``clk``, ``scan_en`` and ``scan_in`` is
+registered at the pin, and every output comes from a register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - pipelined synchronous reset from the top
+   * - ``sym_valid``
+     - in
+     - 1
+     - a symbol of an accepted block is on ``sym_data``
+   * - ``sym_data``
+     - in
+     - 32
+     - the lane's symbol
+   * - ``cfg_first``
+     - in
+     - 1
+     - the first symbol of a block (accepted or dropped) is in this cycle
+   * - ``cfg_accept``
+     - in
+     - 1
+     - with ``cfg_first``, the block is accepted
+   * - ``cfg_enable``
+     - in
+     - 1
+     - with ``cfg_first``, this lane is enabled for the block
+   * - ``cfg_length``
+     - in
+     - 7
+     - with ``cfg_first``, the block length (1 to 64)
+   * - ``cfg_alpha``
+     - in
+     - 4
+     - with ``cfg_first``, the variance update shift (1 to 8)
+   * - ``cfg_var_init``
+     - in
+     - 32
+     - initial variance, used at initialization
+   * - ``jm_valid``
+     - in
+     - 1
+     - a new Jones matrix is on ``jm_data``
+   * - ``jm_data``
+     - in
+     - 128
+     - Jones matrix
+   * - ``acc_valid``
+     - out
+     - 1
+     - one-cycle pulse, the block's sums are on ``acc_*``
+   * - ``acc_a11`` ... ``acc_a23``
+     - out
+     - 6 x 32
+     - information matrix sums
+   * - ``acc_b1`` ... ``acc_b3``
+     - out
+     - 3 x 32
+     - information vector sums
+   * - ``stat_blocks``
+     - out
+     - 16
+     - accepted blocks seen
+   * - ``stat_drops``
+     - out
+     - 16
+     - dropped blocks seen
+   * - ``stat_saturations``
+     - out
+     - 16
+     - blocks in which an accumulator saturated
+   * - ``stat_ready``
+     - out
+     - 1
+     - statistics initialization done
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - scan chain ends
+
+``acc_*`` keeps its value from one ``acc_valid`` to the next.
+
+Symbol and packet formats
+-------------------------
+
+Each 32-bit symbol holds two complex samples in 8-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``x1`` real (X polarization)
+   * - 15:8
+     - ``x1`` imaginary
+   * - 23:16
+     - ``x2`` real (Y polarization)
+   * - 31:24
+     - ``x2`` imaginary
+
+A cycle with ``sym_valid`` = 1 and ``sb_cfg`` = 1 carries a configuration
+packet instead of symbols. It forms no symbol and does not count toward a
+block. ``sb_cfg`` is ignored while ``sym_valid`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``sym_data``
+     - Field
+   * - 7:0
+     - opcode: ``0x01`` write, ``0x02`` read, others ignored
+   * - 15:8
+     - register address
+   * - 47:16
+     - write data (ignored for a read)
+   * - 255:48
+     - ignored
+
+A write to an address that is not writable, and a packet with another
+opcode, are ignored. A read of an address that is not listed returns 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``BLOCK_LEN``
+     - RW
+     - 64
+     - block length, bits 6:0; a written 0 is taken as 1 and a value over 64
+       as 64
+   * - 0x01
+     - ``LANE_EN``
+     - RW
+     - 0xFF
+     - lane enables, bits 7:0; bits at or above ``NUM_LANES`` read back as
+       written and have no effect
+   * - 0x02
+     - ``ALPHA``
+     - RW
+     - 4
+     - variance update shift, bits 3:0; 0 is taken as 1 and values over 8 as 8
+   * - 0x03
+     - ``VAR_INIT``
+     - RW
+     - 0x0001_0000
+     - initial variance of every constellation point, used at the next
+       initialization
+   * - 0x04
+     - ``PROC_NOISE``
+     - RW
+     - 0x001E_4000
+     - process noise ``q``: mantissa bits 15:0, exponent bits 21:16;
+       ``q = mantissa * 2^-exponent`` in covariance units
+   * - 0x05
+     - ``DET_FLOOR``
+     - RW
+     - 16
+     - determinant floor, bits 6:0, as a base-2 logarithm in information
+       units cubed
+   * - 0x06
+     - ``P_CLAMP``
+     - RW
+     - 8
+     - covariance diagonal clamp, bits 7:0 signed, as a base-2 logarithm in
+       covariance units
+   * - 0x10
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ready; bits 11:8 ``NUM_LANES``
+   * - 0x11
+     - ``BLOCK_COUNT``
+     - R
+     - 0
+     - accepted blocks, 32 bits, wrapping
+   * - 0x12
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - dropped blocks, 32 bits, saturating
+   * - 0x13
+     - ``HOLD_COUNT``
+     - R
+     - 0
+     - blocks whose angles were held at the determinant floor, 32 bits,
+       saturating
+   * - 0x14
+     - ``CLAMP_COUNT``
+     - R
+     - 0
+     - blocks in which a covariance diagonal was clamped, 32 bits, saturating
+   * - 0x20 + i
+     - ``LANE_BLOCKS[i]``
+     - R
+     - 0
+     - lane i ``stat_blocks``
+   * - 0x30 + i
+     - ``LANE_DROPS[i]``
+     - R
+     - 0
+     - lane i ``stat_drops``
+   * - 0x40 + i
+     - ``LANE_SATS[i]``
+     - R
+     - 0
+     - lane i ``stat_saturations``
+
+Every register returns to its reset value when ``rst_n`` is low. Lane
+registers at ``i`` at or above ``NUM_LANES`` read 0.
+
+Blocks
+------
+
+The valid symbol cycles after *ready* are cut into blocks. A block starts
+with the first symbol after *ready*, or with the symbol after the last one of
+the previous block, and holds ``BLOCK_LEN`` symbols, with ``BLOCK_LEN`` as it
+stands when that first symbol arrives. Every configuration value that a block
+uses is taken when its first symbol arrives: the length, the lane enables,
+``ALPHA``, ``PROC_NOISE``, ``DET_FLOOR`` and ``P_CLAMP``. A packet in cycle
+``t`` therefore applies to every block whose first symbol arrives in a cycle
+after ``t``.
+
+A block whose first symbol arrives in cycle ``t`` is accepted when no block
+was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, 48)``, where
+``N'`` is the length of the block accepted at ``t'``. Otherwise the whole
+block is dropped: its symbols are discarded, ``DROP_COUNT`` counts it, and it
+gives no state word. Every lane counts the block in ``stat_blocks`` or
+``stat_drops`` whatever its enable. At the highest input rate (two valid
+cycles in three) with 64-symbol blocks, first symbols are 96 cycles apart, so
+every block is accepted.
+
+Accepted blocks are numbered from 0 after each reset. The lanes process them
+in order, each with the Jones matrix that the previous accepted block
+produced. The first block after reset uses the identity.
+
+A lane that is disabled for a block stops its datapath clock, takes no
+symbol into its SRAMs, leaves its statistics unchanged, and its sums are not
+added. It still sequences the block, so that all lanes stay in step. A block
+with every lane disabled gives a state word with a zero increment.
+
+Lane sequencing
+---------------
+
+The lane writes the symbols of an accepted block into one bank of its buffer
+SRAM, two symbols a word, and alternates banks from block to block. It
+stores the block's length, enable and ``ALPHA`` with the bank. It starts to
+issue the block, one symbol per cycle, once the whole block is in the bank
+and it holds the Jones matrix of the previous accepted block (the identity
+for the first block after reset). The last issued symbol's contribution
+reaches the accumulators ``D`` cycles later, and ``acc_valid`` then pulses
+for one cycle with the block's sums. The next ``jm_valid`` brings the matrix
+for the next block. The acceptance rule guarantees that a bank is free when
+the top accepts a block into it, and an assertion in the lane checks that.
+
+Lane datapath
+-------------
+
+Notation: ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity), ``>>`` a logical one, ``satN(v)`` clamps ``v`` to the range of an
+N-bit two's complement number, and ``msb(v)`` is the position of the highest
+1 bit of a positive ``v``.
+
+Derotation
+~~~~~~~~~~
+
+The Jones matrix has four complex elements in Q2.14 (``16384`` is 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``jm_data``
+     - Element
+   * - 15:0, 31:16
+     - ``J11`` real, imaginary
+   * - 47:32, 63:48
+     - ``J12`` real, imaginary
+   * - 79:64, 95:80
+     - ``J21`` real, imaginary
+   * - 111:96, 127:112
+     - ``J22`` real, imaginary
+
+``y = J x`` in full precision, then
+``y = sat12((s + 2048) >>> 12)`` for each of the four real sums ``s``, so
+that ``y`` has two fraction bits against the input. Write
+``y1 = a1 + j b1`` and ``y2 = a2 + j b2``.
+
+Slicing
+~~~~~~~
+
+For each real component ``c`` of ``y``: ``k = clamp(c >>> 6, -4, 3)``, the
+decision is ``d = 64k + 32``, and the error is ``e = c - d``. The error fits
+12 bits. The constellation point of polarization ``p`` is
+``8 * (k_real + 4) + (k_imag + 4)``, which addresses that polarization's
+statistics SRAM.
+
+Statistics
+~~~~~~~~~~
+
+Each word of a statistics SRAM holds two unsigned variances with eight
+fraction bits, in units of the squared ``y`` LSB: ``v_re`` in bits 31:0 and
+``v_im`` in bits 63:32. For each symbol and each of the four real
+components, with ``a = ALPHA`` of the block:
+
+* ``v`` is the variance of that point and component after every earlier
+  symbol of the lane, in issue order, has updated it;
+* ``t = (e * e << 8) >> a``;
+* the new variance is ``v - (v >> a) + t``, written back to the same point.
+
+The weight of the component is taken from ``v`` before this symbol's update:
+``L = msb(v | 1)``, ``f = ((v << 2) >> L) & 3``, ``m = {14, 12, 10, 9}[f]``
+and ``sh = clamp(L - 12, 0, 15)``.
+
+Initialization writes ``VAR_INIT`` into both halves of every word of both
+SRAMs. A variance can't overflow: with ``v`` below 2^32 and ``t`` below
+``2^30 >> a``, the new value stays below 2^32.
+
+Consecutive symbols hit one point often, so the statistics path forwards
+every update still in flight to a later read of the same point and SRAM.
+The RTL must never use read data from a cycle in which the SRAM also writes
+that address, since the macro returns unknown data then.
+
+Contributions
+~~~~~~~~~~~~~
+
+Each real component ``r`` (four per symbol) has a Jacobian row ``g`` (three
+entries, the derivatives of that component for small rotations
+``exp(j*theta_k*S_k)`` applied after ``J``, with ``S_k`` the Pauli matrices)
+and an error ``e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - ``g1``
+     - ``g2``
+     - ``g3``
+     - ``e``
+   * - ``a1``
+     - ``-b1``
+     - ``-b2``
+     - ``a2``
+     - ``e(a1)``
+   * - ``b1``
+     - ``a1``
+     - ``a2``
+     - ``b2``
+     - ``e(b1)``
+   * - ``a2``
+     - ``b2``
+     - ``-b1``
+     - ``-a1``
+     - ``e(a2)``
+   * - ``b2``
+     - ``-a2``
+     - ``a1``
+     - ``-b1``
+     - ``e(b2)``
+
+The negated entries are formed in 13 bits so that ``-(-2048)`` is exact.
+For each component, ``q_k = (g_k * m) >>> sh`` with that component's weight,
+and the products are rounded as ``rnd(x) = (x + 32) >>> 6``. The symbol adds
+
+* ``sum over components of rnd(q_j * g_k)`` to ``A_jk`` for
+  ``jk`` in 11, 22, 33, 12, 13, 23;
+* ``- sum over components of rnd(q_k * e)`` to ``B_k`` for ``k`` in 1, 2, 3.
+
+Each of the nine accumulators is cleared at the block's first issued symbol
+and saturates: ``acc = sat32(acc + contribution)`` after every symbol. A block
+in which any accumulator saturated counts once in ``stat_saturations``.
+
+Top datapath
+------------
+
+Reduction
+~~~~~~~~~
+
+``Lambda_jk = Prior_jk + sum of A_jk`` over the lanes enabled for the block,
+and ``B_k = sum of B_k`` over the same lanes, in exact integer arithmetic.
+Each stage of the reduction adds one bit, so no sum wraps.
+
+Solve
+~~~~~
+
+All products below are exact integer products.
+
+1. ``sL`` is the smallest shift of at least 0 that brings all six
+   ``Lambda_jk >>> sL`` into 18-bit two's complement; these are ``Lm``.
+   ``sB`` does the same for the three ``B_k``, giving ``Bm``.
+2. Cofactors of ``Lm`` (symmetric, ``Lm_kj = Lm_jk``):
+   ``C11 = Lm22*Lm33 - Lm23^2``, ``C22 = Lm11*Lm33 - Lm13^2``,
+   ``C33 = Lm11*Lm22 - Lm12^2``, ``C12 = Lm13*Lm23 - Lm12*Lm33``,
+   ``C13 = Lm12*Lm23 - Lm13*Lm22``, ``C23 = Lm12*Lm13 - Lm11*Lm23``.
+   ``sC`` brings all six into 18 bits, giving ``Cm``.
+3. ``D = Lm11*Cm11 + Lm12*Cm12 + Lm13*Cm13`` and
+   ``U_k = sum over j of Cm_kj * Bm_j``. ``sU`` brings the three ``U_k``
+   into 18 bits, giving ``Um``.
+4. The block is *held* when ``D <= 0``, or when
+   ``msb(D) + 3*sL + sC < DET_FLOOR``. A held block has a zero increment,
+   keeps the previous posterior covariance, and counts in ``HOLD_COUNT``.
+5. Reciprocal: ``n = msb(D)``; ``Dm = D >>> (n - 17)`` when ``n >= 17``,
+   else ``D << (17 - n)``, so ``2^17 <= Dm < 2^18``. ``i = Dm >> 11``,
+   ``x0 = floor(2^25 / (2i + 1))``, ``e0 = (2^36 - Dm*x0) >> 18``,
+   ``R = (x0 * e0) >> 17``. ``R`` approximates ``2^35 / Dm``.
+6. Increment, in units of 2^-16 rad: with
+   ``s = sU + sB - sL - 18 - n + 16``, ``delta_k = (Um_k * R) << s`` when
+   ``s >= 0`` and ``(Um_k * R) >>> -s`` otherwise, then clamped to
+   ``[-8192, 8192]`` (0.125 rad).
+7. Posterior covariance (not held): ``Pm_jk = sat18((Cm_jk * R) >>> 18)``
+   with the exponent ``eP = -n - sL``, so that ``P = Pm * 2^eP`` in
+   covariance units (the inverse of the information units of the sums).
+
+Jones matrix update
+~~~~~~~~~~~~~~~~~~~
+
+The Jones matrix is kept as two complex numbers ``p = pr + j pi`` and
+``q = qr + j qi`` in Q2.14, with ``J = [[p, -conj(q)], [q, conj(p)]]``.
+After reset ``p = 1`` and ``q = 0``.
+
+1. ``N = pr^2 + pi^2 + qr^2 + qi^2`` from the current ``p`` and ``q``, and
+   ``s = (3 * 2^28 - N) >>> 13`` (Q.16, one Newton step toward unit norm).
+2. ``n2 = delta1^2 + delta2^2 + delta3^2``. In Q.16:
+   ``rho_r = 65536 - (n2 >> 17)``, ``rho_i = delta1``,
+   ``sigma_r = -delta3``, ``sigma_i = delta2``.
+3. Each of ``rho_r``, ``rho_i``, ``sigma_r`` and ``sigma_i`` is scaled:
+   ``x = (x * s) >>> 16``.
+4. With ``rnd16(x) = sat16((x + 2^15) >>> 16)``:
+
+   * ``pr' = rnd16(rho_r*pr - rho_i*pi - sigma_r*qr - sigma_i*qi)``
+   * ``pi' = rnd16(rho_r*pi + rho_i*pr - sigma_r*qi + sigma_i*qr)``
+   * ``qr' = rnd16(sigma_r*pr - sigma_i*pi + rho_r*qr + rho_i*qi)``
+   * ``qi' = rnd16(sigma_r*pi + sigma_i*pr + rho_r*qi - rho_i*qr)``
+
+This is ``J' = R(delta) J``, the rotation applied after the current matrix,
+which is the frame in which the lanes form their Jacobian. A held block
+still applies step 1, so the norm is corrected every block.
+
+The broadcast matrix is ``J11 = p``, ``J12 = -conj(q)``, ``J21 = q`` and
+``J22 = conj(p)``, with each negation saturated to 16 bits.
+
+Next prior
+~~~~~~~~~~
+
+The prior of the next block is ``(P + q*I)^-1`` in the units of the sums,
+with ``q`` from the block's ``PROC_NOISE``.
+
+1. With ``t = -exponent - eP``: ``qP = sat21(mantissa << t)`` when
+   ``t >= 0``, else ``qP = mantissa >> -t``. This is ``q`` in units of
+   ``2^eP``.
+2. ``S = Pm + qP*I`` as 22-bit integers at exponent ``eP``.
+3. Clamp: with ``c = P_CLAMP - eP``, and only when ``c <= 20``, each
+   ``S_kk`` at or above ``2^max(c, 0)`` is set to that value, and the other
+   entries of row and column ``k`` to 0. When any diagonal is clamped,
+   ``CLAMP_COUNT`` counts once, and the state word of the next accepted
+   block (the one that uses this prior) has its clamped bit set.
+4. ``S`` is inverted by steps 1, 2, 3 and 5 of the solve (shift ``sS``,
+   cofactors ``CS`` with shift ``sCS``, determinant ``DS``, ``nS``, ``RS``).
+5. With ``u = -18 - nS - sS - eP``: ``Prior_jk = sat35((CSm_jk * RS) << u)``
+   when ``u >= 0``, else ``sat35((CSm_jk * RS) >>> -u)``.
+
+If ``DS <= 0`` (which a clamp or rounding can cause) the previous prior is
+kept.
+
+After reset the prior is the identity (``Prior_kk = 1``, others 0), and the
+posterior covariance is ``Pm = 2^16 * I`` with ``eP = -16``.
+
+State word and read-back
+------------------------
+
+One state word is sent for each accepted block, in block order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 159:158
+     - type, ``00``
+   * - 157:146
+     - block number, modulo 4096
+   * - 145
+     - held
+   * - 144
+     - clamped: the block's prior had a clamped diagonal
+   * - 143:136
+     - lane enables used by the block
+   * - 135:128
+     - ``eP``, 8-bit two's complement
+   * - 127:112, 111:96
+     - ``pr``, ``pi`` after the update
+   * - 95:80, 79:64
+     - ``qr``, ``qi`` after the update
+   * - 63:48, 47:32, 31:16
+     - ``delta1``, ``delta2``, ``delta3``
+   * - 15:0
+     - ``sat16((Pm11 + Pm22 + Pm33) >>> 4)``
+
+A read packet queues a read-back word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 159:158
+     - type, ``01``
+   * - 157:150
+     - register address
+   * - 149:32
+     - 0
+   * - 31:0
+     - register value, sampled in the cycle the word is sent
+
+The read-back queue holds four requests. A read that finds it full is lost.
+A state word always wins the output, and a read-back is sent in the first
+cycle after its request is parsed in which no state word is sent. State
+words are at least 33 cycles apart, so a read-back waits at most five cycles
+behind other read-backs and one state word. Counter values are only
+predictable when no block is in flight, and tests read them then.
+
+Pipeline and latency
+--------------------
+
+The lane drain ``D`` runs from the last symbol's issue (its SRAM read enters
+the derotator) to its contribution in the accumulators. The loop ``L`` runs
+from that last contribution to the new Jones matrix registered in every lane.
+The requirement bounds ``D + L`` by 32 cycles, and the block of 64 symbols
+must finish in 96. RTL assertions check ``L`` against its budget and
+``64 + D + L <= 96`` whenever the root did not wait for the prior.
+
+The tables of ``D`` and ``L`` register by register are kept in
+``doc/pipeline.rst``, next to the RTL that implements them.
+
+The root waits for the next prior when a short block reaches it before the
+prior is ready. The acceptance rule keeps at least 48 cycles between
+accepted blocks, and the prior computation is designed to finish within
+that, so the wait delays only blocks of fewer than 16 symbols.
