@@ -1,0 +1,700 @@
+#!/usr/bin/env python3
+# Ambanja-EKF reference model
+
+import argparse
+import json
+import os
+import sys
+
+RESET_MIN_CYCLES = 8
+READY_DELAY = 80
+SETTLE_CYCLES = 150
+READ_GUARD = 16
+
+REG_BLOCK_LEN = 0x00
+REG_LANE_EN = 0x01
+REG_ALPHA = 0x02
+REG_VAR_INIT = 0x03
+REG_PROC_NOISE = 0x04
+REG_DET_FLOOR = 0x05
+REG_P_CLAMP = 0x06
+REG_STATUS = 0x10
+REG_BLOCK_COUNT = 0x11
+REG_DROP_COUNT = 0x12
+REG_HOLD_COUNT = 0x13
+REG_CLAMP_COUNT = 0x14
+REG_LANE_BLOCKS = 0x20
+REG_LANE_DROPS = 0x30
+REG_LANE_SATS = 0x40
+
+OP_WRITE = 0x01
+OP_READ = 0x02
+
+RESET_REGISTERS = {
+    REG_BLOCK_LEN: 64,
+    REG_LANE_EN: 0xFF,
+    REG_ALPHA: 4,
+    REG_VAR_INIT: 0x0001_0000,
+    REG_PROC_NOISE: 0x001E_4000,
+    REG_DET_FLOOR: 16,
+    REG_P_CLAMP: 8,
+}
+
+WEIGHT_MANTISSA = (14, 12, 10, 9)
+UNITY = 1 << 14
+
+
+class ModelError(Exception):
+    pass
+
+
+# Integer helpers
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, low), high)
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def msb(value):
+    return value.bit_length() - 1
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def shift(value, amount):
+    return value << amount if amount >= 0 else value >> -amount
+
+
+def rnd(value):
+    return (value + 32) >> 6
+
+
+def rnd16(value):
+    return saturate((value + (1 << 15)) >> 16, 16)
+
+
+# Lane datapath
+
+def unpack_symbol(word):
+    return tuple(signed(word >> (8 * index), 8) for index in range(4))
+
+
+def jm_elements(p, q):
+    pr, pi = p
+    qr, qi = q
+    return (pr, pi, saturate(-qr, 16), qi, qr, qi, pr, saturate(-pi, 16))
+
+
+def jm_word(p, q):
+    word = 0
+    for index, element in enumerate(jm_elements(p, q)):
+        word |= (element & 0xFFFF) << (16 * index)
+    return word
+
+
+def derotate(jm, x):
+    j11r, j11i, j12r, j12i, j21r, j21i, j22r, j22i = jm
+    x1r, x1i, x2r, x2i = x
+    sums = (
+        j11r * x1r - j11i * x1i + j12r * x2r - j12i * x2i,
+        j11r * x1i + j11i * x1r + j12r * x2i + j12i * x2r,
+        j21r * x1r - j21i * x1i + j22r * x2r - j22i * x2i,
+        j21r * x1i + j21i * x1r + j22r * x2i + j22i * x2r,
+    )
+    return tuple(saturate((s + 2048) >> 12, 12) for s in sums)
+
+
+def slice(component):
+    level = min(max(component >> 6, -4), 3)
+    return level, component - (64 * level + 32)
+
+
+def point(level_real, level_imag):
+    return 8 * (level_real + 4) + (level_imag + 4)
+
+
+def weight(variance):
+    log = msb(variance | 1)
+    fraction = ((variance << 2) >> log) & 3
+    return WEIGHT_MANTISSA[fraction], min(max(log - 12, 0), 15)
+
+
+def variance_update(variance, error, alpha):
+    return variance - (variance >> alpha) + (((error * error) << 8) >> alpha)
+
+
+def jacobian_rows(y):
+    a1, b1, a2, b2 = y
+    return (
+        (-b1, -b2, a2),
+        (a1, a2, b2),
+        (b2, -b1, -a1),
+        (-a2, a1, -b1),
+    )
+
+
+def lane_symbol_contribution(y, errors, weights):
+    """Nine contributions (A11, A22, A33, A12, A13, A23, B1, B2, B3) of one symbol."""
+    total = [0] * 9
+    for row, error, (mantissa, weight_shift) in zip(jacobian_rows(y), errors, weights):
+        scaled = [(entry * mantissa) >> weight_shift for entry in row]
+        total[0] += rnd(scaled[0] * row[0])
+        total[1] += rnd(scaled[1] * row[1])
+        total[2] += rnd(scaled[2] * row[2])
+        total[3] += rnd(scaled[0] * row[1])
+        total[4] += rnd(scaled[0] * row[2])
+        total[5] += rnd(scaled[1] * row[2])
+        for k in range(3):
+            total[6 + k] -= rnd(scaled[k] * error)
+    return total
+
+
+class Lane:
+    def __init__(self, index, var_init):
+        self.index = index
+        self.stats = [[[var_init, var_init] for _ in range(64)] for _ in range(2)]
+        self.blocks = 0
+        self.drops = 0
+        self.saturations = 0
+
+    def count_block(self, accepted):
+        if accepted:
+            self.blocks = (self.blocks + 1) & 0xFFFF
+        else:
+            self.drops = min(self.drops + 1, 0xFFFF)
+
+    def run_block(self, words, jm, alpha, symbol_log=None):
+        acc = [0] * 9
+        saturated = False
+        for number, word in enumerate(words):
+            x = unpack_symbol(word)
+            y = derotate(jm, x)
+            levels, errors = zip(*(slice(c) for c in y))
+            points = (point(levels[0], levels[1]), point(levels[2], levels[3]))
+
+            # read, weigh and update the four variances
+            weights = []
+            variances = []
+            for component in range(4):
+                polarization = component >> 1
+                half = component & 1
+                entry = self.stats[polarization][points[polarization]]
+                variance = entry[half]
+                variances.append(variance)
+                weights.append(weight(variance))
+                entry[half] = variance_update(variance, errors[component], alpha)
+
+            # accumulate with saturation
+            contribution = lane_symbol_contribution(y, errors, weights)
+            for k in range(9):
+                total = acc[k] + contribution[k]
+                if not fits(total, 32):
+                    saturated = True
+                acc[k] = saturate(total, 32)
+
+            if symbol_log is not None:
+                symbol_log.append({
+                    "symbol": number, "x": list(x), "y": list(y),
+                    "errors": list(errors), "points": list(points),
+                    "variances": variances, "weights": [list(w) for w in weights],
+                    "contribution": contribution, "acc": list(acc),
+                })
+        if saturated:
+            self.saturations = min(self.saturations + 1, 0xFFFF)
+        return acc, saturated
+
+
+# Top datapath
+
+def fit_shift(values, bits=18):
+    amount = 0
+    while not all(fits(v >> amount, bits) for v in values):
+        amount += 1
+    return amount
+
+
+def cofactors(m):
+    m11, m22, m33, m12, m13, m23 = m
+    return [
+        m22 * m33 - m23 * m23,
+        m11 * m33 - m13 * m13,
+        m11 * m22 - m12 * m12,
+        m13 * m23 - m12 * m33,
+        m12 * m23 - m13 * m22,
+        m12 * m13 - m11 * m23,
+    ]
+
+
+def reciprocal(d):
+    n = msb(d)
+    dm = d >> (n - 17) if n >= 17 else d << (17 - n)
+    i = dm >> 11
+    x0 = (1 << 25) // (2 * i + 1)
+    e0 = ((1 << 36) - dm * x0) >> 18
+    return n, (x0 * e0) >> 17
+
+
+def invert_core(m):
+    """Steps 1, 2, 3 (determinant) and 5 of the solve for a symmetric matrix."""
+    s_m = fit_shift(m)
+    mm = [v >> s_m for v in m]
+    c = cofactors(mm)
+    s_c = fit_shift(c)
+    cm = [v >> s_c for v in c]
+    d = mm[0] * cm[0] + mm[3] * cm[3] + mm[4] * cm[4]
+    return s_m, mm, s_c, cm, d
+
+
+def solve(lam, b, det_floor):
+    s_l, lm, s_c, cm, d = invert_core(lam)
+    s_b = fit_shift(b)
+    bm = [v >> s_b for v in b]
+    c11, c22, c33, c12, c13, c23 = cm
+    u = [
+        c11 * bm[0] + c12 * bm[1] + c13 * bm[2],
+        c12 * bm[0] + c22 * bm[1] + c23 * bm[2],
+        c13 * bm[0] + c23 * bm[1] + c33 * bm[2],
+    ]
+    s_u = fit_shift(u)
+    um = [v >> s_u for v in u]
+    result = {
+        "sL": s_l, "Lm": lm, "sB": s_b, "Bm": bm, "sC": s_c, "Cm": cm,
+        "D": d, "U": u, "sU": s_u, "Um": um,
+        "n": None, "R": None, "s": None, "delta": [0, 0, 0], "Pm": None, "eP": None,
+    }
+    held = d <= 0 or msb(d) + 3 * s_l + s_c < det_floor
+    result["held"] = held
+    if d <= 0:
+        return result
+    n, r = reciprocal(d)
+    s = s_u + s_b - s_l - 18 - n + 16
+    result.update(n=n, R=r, s=s)
+    if held:
+        return result
+    result["delta"] = [min(max(shift(v * r, s), -8192), 8192) for v in um]
+    result["Pm"] = [saturate((v * r) >> 18, 18) for v in cm]
+    result["eP"] = -n - s_l
+    return result
+
+
+def jones_update(p, q, delta):
+    pr, pi = p
+    qr, qi = q
+    norm = pr * pr + pi * pi + qr * qr + qi * qi
+    scale = (3 * (1 << 28) - norm) >> 13
+    d1, d2, d3 = delta
+    n2 = d1 * d1 + d2 * d2 + d3 * d3
+    rho_r, rho_i, sigma_r, sigma_i = (
+        (v * scale) >> 16 for v in (65536 - (n2 >> 17), d1, -d3, d2))
+    p_new = (
+        rnd16(rho_r * pr - rho_i * pi - sigma_r * qr - sigma_i * qi),
+        rnd16(rho_r * pi + rho_i * pr - sigma_r * qi + sigma_i * qr),
+    )
+    q_new = (
+        rnd16(sigma_r * pr - sigma_i * pi + rho_r * qr + rho_i * qi),
+        rnd16(sigma_r * pi + sigma_i * pr + rho_r * qi - rho_i * qr),
+    )
+    return p_new, q_new
+
+
+def next_prior(pm, e_p, proc_noise, p_clamp, prior):
+    """Returns the next prior, whether a diagonal was clamped, and the steps."""
+    mantissa = proc_noise & 0xFFFF
+    exponent = (proc_noise >> 16) & 0x3F
+    t = -exponent - e_p
+    q_p = saturate(mantissa << t, 21) if t >= 0 else mantissa >> -t
+    s = [pm[0] + q_p, pm[1] + q_p, pm[2] + q_p, pm[3], pm[4], pm[5]]
+
+    # clamp the diagonal
+    clamped = False
+    c = signed(p_clamp, 8) - e_p
+    if c <= 20:
+        limit = 1 << max(c, 0)
+        off_diagonal = ((3, 4), (3, 5), (4, 5))
+        for k in range(3):
+            if s[k] >= limit:
+                s[k] = limit
+                for index in off_diagonal[k]:
+                    s[index] = 0
+                clamped = True
+
+    # invert
+    s_s, sm, s_cs, csm, ds = invert_core(s)
+    steps = {"qP": q_p, "S": list(s), "sS": s_s, "sCS": s_cs, "DS": ds,
+             "nS": None, "RS": None, "u": None}
+    if ds <= 0:
+        return list(prior), clamped, steps
+    n_s, r_s = reciprocal(ds)
+    u = -18 - n_s - s_s - e_p
+    steps.update(nS=n_s, RS=r_s, u=u)
+    return [saturate(shift(v * r_s, u), 35) for v in csm], clamped, steps
+
+
+def state_word(number, held, clamped, enables, e_p, p, q, delta, pm):
+    trace = saturate((pm[0] + pm[1] + pm[2]) >> 4, 16)
+    fields = [
+        (157, 12, number), (145, 1, held), (144, 1, clamped), (143, 8, enables),
+        (135, 8, e_p), (127, 16, p[0]), (111, 16, p[1]), (95, 16, q[0]), (79, 16, q[1]),
+        (63, 16, delta[0]), (47, 16, delta[1]), (31, 16, delta[2]), (15, 16, trace),
+    ]
+    word = 0
+    for top, width, value in fields:
+        word |= (int(value) & ((1 << width) - 1)) << (top - width + 1)
+    return word
+
+
+def readback_word(address, value):
+    return (1 << 158) | ((address & 0xFF) << 150) | (value & 0xFFFF_FFFF)
+
+
+# Tracker at its ports
+
+class Tracker:
+    def __init__(self, num_lanes=8, trace=False, symbol_trace=False):
+        if num_lanes not in (6, 7, 8):
+            raise ModelError("NUM_LANES must be 6, 7 or 8")
+        self.num_lanes = num_lanes
+        self.trace_enabled = trace
+        self.symbol_trace = symbol_trace
+        self.trace = []
+        self.output = []
+        self.started = False
+        self.low_cycles = 0
+        self.in_reset = True
+        self.reset_events = []
+        self.reset_state(0)
+
+    def reset_state(self, cycle):
+        self.registers = dict(RESET_REGISTERS)
+        self.release = None
+        self.block_count = 0
+        self.drop_count = 0
+        self.hold_count = 0
+        self.clamp_count = 0
+        self.lanes = [Lane(i, RESET_REGISTERS[REG_VAR_INIT]) for i in range(self.num_lanes)]
+        self.prior = [1, 1, 1, 0, 0, 0]
+        self.pm = [1 << 16, 1 << 16, 1 << 16, 0, 0, 0]
+        self.e_p = -16
+        self.p = (UNITY, 0)
+        self.q = (0, 0)
+        self.clamped_pending = False
+        self.block = None
+        self.accepted_starts = []
+        self.completed = []
+        self.last_read = None
+        self.last_first = None
+        self.read_cycles = []
+
+    def ready(self, cycle):
+        return self.release is not None and cycle >= self.release + READY_DELAY
+
+    # configuration
+
+    def write(self, address, data):
+        if address == REG_BLOCK_LEN:
+            value = data & 0x7F
+            self.registers[address] = min(max(value, 1), 64)
+        elif address == REG_LANE_EN:
+            self.registers[address] = data & 0xFF
+        elif address == REG_ALPHA:
+            value = data & 0xF
+            self.registers[address] = min(max(value, 1), 8)
+        elif address == REG_VAR_INIT:
+            self.registers[address] = data & 0xFFFF_FFFF
+        elif address == REG_PROC_NOISE:
+            self.registers[address] = data & 0x3F_FFFF
+        elif address == REG_DET_FLOOR:
+            self.registers[address] = data & 0x7F
+        elif address == REG_P_CLAMP:
+            self.registers[address] = data & 0xFF
+
+    def read(self, address, cycle):
+        if address in self.registers:
+            return self.registers[address]
+        if address == REG_STATUS:
+            return (self.num_lanes << 8) | int(self.ready(cycle))
+        if address == REG_BLOCK_COUNT:
+            return self.block_count
+        if address == REG_DROP_COUNT:
+            return self.drop_count
+        if address == REG_HOLD_COUNT:
+            return self.hold_count
+        if address == REG_CLAMP_COUNT:
+            return self.clamp_count
+        base, lane = address & 0xF0, address & 0x0F
+        if lane < self.num_lanes:
+            if base == REG_LANE_BLOCKS:
+                return self.lanes[lane].blocks
+            if base == REG_LANE_DROPS:
+                return self.lanes[lane].drops
+            if base == REG_LANE_SATS:
+                return self.lanes[lane].saturations
+        return 0
+
+    def check_quiet(self, cycle, what):
+        if self.block is not None and self.block["accepted"]:
+            raise ModelError(f"cycle {cycle}: {what} while block {self.block['number']} is arriving")
+        for entry in self.completed:
+            if cycle - entry["last"] < SETTLE_CYCLES:
+                raise ModelError(
+                    f"cycle {cycle}: {what} only {cycle - entry['last']} cycles after the last "
+                    f"symbol of block {entry['number']}")
+        if self.last_first is not None and cycle - self.last_first <= READ_GUARD:
+            raise ModelError(f"cycle {cycle}: {what} {READ_GUARD} cycles or less after a first symbol")
+        if self.release is not None and abs(cycle - (self.release + READY_DELAY)) <= READ_GUARD:
+            raise ModelError(f"cycle {cycle}: {what} next to the ready transition")
+
+    def packet(self, cycle, data):
+        opcode = data & 0xFF
+        address = (data >> 8) & 0xFF
+        value = (data >> 16) & 0xFFFF_FFFF
+        if opcode == OP_WRITE:
+            if self.last_read is not None and cycle - self.last_read <= READ_GUARD:
+                raise ModelError(f"cycle {cycle}: write {READ_GUARD} cycles or less after a read")
+            if address == REG_VAR_INIT and not self.ready(cycle):
+                raise ModelError(f"cycle {cycle}: VAR_INIT write during initialization")
+            self.write(address, value)
+        elif opcode == OP_READ:
+            self.check_quiet(cycle, "read")
+            self.last_read = cycle
+            self.read_cycles.append(cycle)
+            self.output.append({"kind": "read", "cycle": cycle,
+                                "word": readback_word(address, self.read(address, cycle))})
+
+    # blocks
+
+    def first_symbol(self, cycle):
+        if self.last_read is not None and cycle - self.last_read <= READ_GUARD:
+            raise ModelError(f"cycle {cycle}: first symbol {READ_GUARD} cycles or less after a read")
+        self.last_first = cycle
+        length = self.registers[REG_BLOCK_LEN]
+        accepted = all(cycle - start >= max(size + 32, 48) for start, size in self.accepted_starts)
+        lane_mask = (1 << self.num_lanes) - 1
+        self.block = {
+            "number": self.block_count, "first": cycle, "length": length, "accepted": accepted,
+            "enables": self.registers[REG_LANE_EN] & lane_mask,
+            "alpha": self.registers[REG_ALPHA],
+            "proc_noise": self.registers[REG_PROC_NOISE],
+            "det_floor": self.registers[REG_DET_FLOOR],
+            "p_clamp": self.registers[REG_P_CLAMP],
+            "words": [],
+        }
+        for lane in self.lanes:
+            lane.count_block(accepted)
+        if accepted:
+            self.accepted_starts = [(cycle, length)] + self.accepted_starts[:3]
+            self.block_count = (self.block_count + 1) & 0xFFFF_FFFF
+        else:
+            self.drop_count = min(self.drop_count + 1, 0xFFFF_FFFF)
+
+    def symbol(self, cycle, data):
+        if self.block is None:
+            self.first_symbol(cycle)
+        block = self.block
+        block["words"].append(data)
+        if len(block["words"]) == block["length"]:
+            block["last"] = cycle
+            if block["accepted"]:
+                self.run_block(block)
+            self.block = None
+
+    def run_block(self, block):
+        jm = jm_elements(self.p, self.q)
+        record = {"block": block["number"], "first": block["first"], "last": block["last"],
+                  "length": block["length"], "enables": block["enables"],
+                  "alpha": block["alpha"], "prior": list(self.prior),
+                  "jm": list(jm), "jm_data": f"{jm_word(self.p, self.q):032x}", "lanes": []}
+
+        # lanes
+        lam = list(self.prior)
+        b = [0, 0, 0]
+        for lane in self.lanes:
+            if not block["enables"] >> lane.index & 1:
+                record["lanes"].append(None)
+                continue
+            symbols = [(word >> (32 * lane.index)) & 0xFFFF_FFFF for word in block["words"]]
+            log = [] if self.symbol_trace else None
+            acc, saturated = lane.run_block(symbols, jm, block["alpha"], log)
+            for k in range(6):
+                lam[k] += acc[k]
+            for k in range(3):
+                b[k] += acc[6 + k]
+            lane_record = {"lane": lane.index, "sums": acc, "saturated": saturated}
+            if log is not None:
+                lane_record["symbols"] = log
+            record["lanes"].append(lane_record)
+
+        # solve and update
+        result = solve(lam, b, block["det_floor"])
+        if result["held"]:
+            self.hold_count = min(self.hold_count + 1, 0xFFFF_FFFF)
+        else:
+            self.pm = result["Pm"]
+            self.e_p = result["eP"]
+        self.p, self.q = jones_update(self.p, self.q, result["delta"])
+        word = state_word(block["number"], result["held"], self.clamped_pending, block["enables"],
+                          self.e_p, self.p, self.q, result["delta"], self.pm)
+
+        # next prior
+        self.prior, clamped, prior_steps = next_prior(
+            self.pm, self.e_p, block["proc_noise"], block["p_clamp"], self.prior)
+        record.update({
+            "Lambda": lam, "B": b, "clamped": self.clamped_pending,
+            "solve": result, "held": result["held"], "delta": result["delta"],
+            "Pm": list(self.pm), "eP": self.e_p, "p": list(self.p), "q": list(self.q),
+            "next_prior": list(self.prior), "next_prior_steps": prior_steps,
+            "next_clamped": clamped, "word": f"{word:040x}",
+        })
+        self.clamped_pending = clamped
+        if clamped:
+            self.clamp_count = min(self.clamp_count + 1, 0xFFFF_FFFF)
+        self.completed.append({"number": block["number"], "last": block["last"],
+                               "length": block["length"]})
+        self.completed = self.completed[-8:]
+        self.output.append({"kind": "state", "cycle": block["last"], "length": block["length"],
+                            "word": word, "block": block["number"]})
+        if self.trace_enabled:
+            self.trace.append(record)
+
+    # reset
+
+    def enter_reset(self, cycle):
+        if self.last_read is not None and cycle - self.last_read <= READ_GUARD:
+            raise ModelError(f"cycle {cycle}: reset {READ_GUARD} cycles or less after a read")
+        kept = []
+        for entry in self.output:
+            if entry["kind"] == "state" and entry["cycle"] + SETTLE_CYCLES > cycle:
+                if cycle > entry["cycle"] + entry["length"]:
+                    raise ModelError(
+                        f"cycle {cycle}: reset {cycle - entry['cycle']} cycles after the last "
+                        f"symbol of block {entry['block']}, its state word may or may not be sent")
+                continue
+            kept.append(entry)
+        self.output = kept
+        self.reset_events.append(cycle)
+
+    def step(self, cycle, rst_n, valid, sb_cfg, data):
+        if not rst_n:
+            if not self.in_reset:
+                self.enter_reset(cycle)
+            self.in_reset = True
+            self.started = True
+            self.low_cycles += 1
+            self.reset_state(cycle)
+            return
+        if not self.started:
+            raise ModelError("the stimulus must begin in reset")
+        if self.in_reset:
+            if self.low_cycles < RESET_MIN_CYCLES:
+                raise ModelError(f"cycle {cycle}: reset of {self.low_cycles} cycles is too short")
+            self.in_reset = False
+            self.low_cycles = 0
+            self.release = cycle
+        if not valid:
+            return
+        if sb_cfg:
+            self.packet(cycle, data)
+        elif self.ready(cycle):
+            self.symbol(cycle, data)
+
+    def run(self, cycles):
+        for cycle, entry in enumerate(cycles):
+            self.step(cycle, *entry[:4])
+        return [entry["word"] for entry in self.output]
+
+
+def run(cycles, num_lanes=8, trace=False, symbol_trace=False):
+    tracker = Tracker(num_lanes, trace, symbol_trace)
+    words = tracker.run(cycles)
+    return words, tracker
+
+
+# Files
+
+def read_stim(path):
+    cycles = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            value = int(line, 16)
+            cycles.append((value >> 258 & 1, value >> 257 & 1, value >> 256 & 1,
+                           value & ((1 << 256) - 1)))
+            if value >> 259 & 1:
+                break
+    return cycles
+
+
+def read_expect(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            value = int(line, 16)
+            if value >> 158 == 3:
+                break
+            words.append(value)
+    return words
+
+
+def lanes_for_case(name):
+    for suffix, lanes in (("_l6", 6), ("_l7", 7)):
+        if name.endswith(suffix):
+            return lanes
+    return 8
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the reference model on a test case.")
+    parser.add_argument("--trace", metavar="CASE", required=True,
+                        help="case name in tests/cases, or a path to a .stim file")
+    parser.add_argument("--symbols", action="store_true", help="add every lane symbol to the trace")
+    parser.add_argument("--lanes", type=int, help="NUM_LANES (default from the case name)")
+    parser.add_argument("--out", help="trace file (default build/model/CASE.trace.json)")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    if args.trace.endswith(".stim"):
+        stim = args.trace
+        name = os.path.basename(stim)[:-5]
+    else:
+        name = args.trace
+        stim = os.path.join(root, "tests", "cases", name + ".stim")
+    lanes = args.lanes or lanes_for_case(name)
+
+    # run the case
+    print(f"model: {name}, NUM_LANES = {lanes}")
+    cycles = read_stim(stim)
+    words, tracker = run(cycles, lanes, trace=True, symbol_trace=args.symbols)
+    print(f"model: {len(cycles)} cycles, {len(words)} words, {len(tracker.trace)} blocks traced")
+
+    # compare with the expected words
+    expect = stim[:-5] + ".expect"
+    if os.path.exists(expect):
+        expected = read_expect(expect)
+        mismatches = sum(1 for a, b in zip(words, expected) if a != b) + abs(len(words) - len(expected))
+        print(f"model: {mismatches} mismatches against {os.path.basename(expect)}")
+
+    # write the trace
+    out = args.out or os.path.join(root, "build", "model", name + ".trace.json")
+    os.makedirs(os.path.dirname(out), exist_ok=True)
+    with open(out, "w") as handle:
+        json.dump({"case": name, "num_lanes": lanes, "words": [f"{w:040x}" for w in words],
+                   "blocks": tracker.trace}, handle, indent=1)
+    print(f"model: trace written to {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

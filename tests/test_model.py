@@ -1,0 +1,89 @@
+# Reference model checks
+
+import glob
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ekf_model as model  # noqa: E402
+
+
+def test_derotate_identity():
+    jm = model.jm_elements((model.UNITY, 0), (0, 0))
+    assert model.derotate(jm, (8, -24, 56, -128)) == (32, -96, 224, -512)
+
+
+def test_slice_levels():
+    for level in range(-4, 4):
+        centre = 64 * level + 32
+        assert model.slice(centre) == (level, 0)
+    assert model.slice(2047) == (3, 2047 - 224)
+    assert model.slice(-2048) == (-4, -2048 + 224)
+
+
+def test_weight_table():
+    assert model.weight(1 << 16) == (14, 4)
+    assert model.weight(3 << 15) == (10, 4)
+    assert model.weight(0) == (14, 0)
+    assert model.weight((1 << 32) - 1) == (9, 15)
+
+
+def test_reciprocal_accuracy():
+    for dm in range(1 << 17, 1 << 18, 97):
+        n, r = model.reciprocal(dm)
+        assert n == 17
+        assert abs(r * dm / (1 << 35) - 1) < 1e-4, dm
+
+
+def test_jones_update_keeps_norm():
+    p, q = (model.UNITY, 0), (0, 0)
+    assert model.jones_update(p, q, (0, 0, 0)) == (p, q)
+    for _ in range(200):
+        p, q = model.jones_update(p, q, (3000, -2000, 1500))
+    norm = p[0] ** 2 + p[1] ** 2 + q[0] ** 2 + q[1] ** 2
+    assert abs(norm - (1 << 28)) < (1 << 28) // 1000
+
+
+def test_solve_diagonal():
+    result = model.solve([1 << 20, 1 << 20, 1 << 20, 0, 0, 0], [1 << 12, -(1 << 11), 0], 16)
+    assert not result["held"]
+    assert result["delta"] == [255, -128, 0]
+    assert abs(result["Pm"][0] * 2.0 ** (result["eP"] + 20) - 1) < 1e-3
+
+
+def test_next_prior_diagonal():
+    pm = [1 << 16] * 3 + [0] * 3
+    prior, clamped, steps = model.next_prior(pm, -36, 0x001E_4000, 8, [1, 1, 1, 0, 0, 0])
+    assert not clamped
+    assert steps["qP"] == (1 << 20) - 1
+    expected = (1 << 36) / ((1 << 16) + (1 << 20) - 1)
+    assert all(abs(p / expected - 1) < 1e-3 for p in prior[:3])
+    assert prior[3:] == [0, 0, 0]
+
+
+def test_next_prior_clamp():
+    pm = [1 << 16] * 3 + [100, -50, 25]
+    prior, clamped, steps = model.next_prior(pm, -16, 0x0010_0001, 0xFF, [1, 1, 1, 0, 0, 0])
+    assert clamped
+    assert steps["S"] == [1 << 15] * 3 + [0, 0, 0]
+
+    # check the floor of 1.99996, since the reciprocal of a power of two comes out low
+    assert prior[:3] == [1, 1, 1]
+
+
+def test_expected_words_match_model():
+    for stim in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.stim"))):
+        name = os.path.basename(stim)[:-5]
+        print(f"test_model: {name}")
+        words, _ = model.run(model.read_stim(stim), model.lanes_for_case(name))
+        assert words == model.read_expect(stim[:-5] + ".expect"), name
+
+
+if __name__ == "__main__":
+    for test_name, test in sorted(globals().items()):
+        if test_name.startswith("test_"):
+            print(f"test_model: {test_name}", flush=True)
+            test()
+    print("test_model: all passed")
