@@ -80,8 +80,8 @@ the pin does. The minimum reset length is 8 cycles of ``clk``, which covers
 that pipeline with margin. Every clock gate is open while its registers are
 in reset.
 
-After ``rst_n`` rises at the pin, each lane writes the initial variance into
-all 64 words of both statistics SRAMs, one word per cycle. The top is
+After ``rst_n`` rises at the pin, each lane writes the initial variance
+0x0001_0000 into all 64 words of both statistics SRAMs, one word per cycle. The top is
 *ready* 80 cycles after the first cycle in which it samples ``rst_n`` high.
 Before that, the following apply:
 
@@ -196,10 +196,6 @@ registered at the pin, and every output comes from a register):
      - in
      - 4
      - with ``cfg_first``, the variance update shift (1 to 8)
-   * - ``cfg_var_init``
-     - in
-     - 32
-     - initial variance, used at initialization
    * - ``jm_valid``
      - in
      - 1
@@ -223,15 +219,11 @@ registered at the pin, and every output comes from a register):
    * - ``stat_blocks``
      - out
      - 16
-     - accepted blocks seen
+     - accepted blocks seen, wrapping
    * - ``stat_drops``
      - out
      - 16
-     - dropped blocks seen
-   * - ``stat_saturations``
-     - out
-     - 16
-     - blocks in which an accumulator saturated
+     - dropped blocks seen, saturating
    * - ``stat_ready``
      - out
      - 1
@@ -245,7 +237,8 @@ registered at the pin, and every output comes from a register):
      - 2
      - scan chain ends
 
-``acc_*`` keeps its value from one ``acc_valid`` to the next.
+``acc_*`` keeps its value from one ``acc_valid`` to the next. Each sum fits
+29 bits (see Contributions), and the port carries it sign-extended to 32.
 
 Symbol and packet formats
 -------------------------
@@ -315,12 +308,6 @@ Registers
      - RW
      - 4
      - variance update shift, bits 3:0; 0 is taken as 1 and values over 8 as 8
-   * - 0x03
-     - ``VAR_INIT``
-     - RW
-     - 0x0001_0000
-     - initial variance of every constellation point, used at the next
-       initialization
    * - 0x04
      - ``PROC_NOISE``
      - RW
@@ -375,13 +362,11 @@ Registers
      - R
      - 0
      - lane i ``stat_drops``
-   * - 0x40 + i
-     - ``LANE_SATS[i]``
-     - R
-     - 0
-     - lane i ``stat_saturations``
 
-Every register returns to its reset value when ``rst_n`` is low. Lane
+A write keeps the register's bits (6:0 for ``BLOCK_LEN``, and so on) and then
+applies the range rule, so a written 0x80 gives ``BLOCK_LEN`` 1. A read
+returns the stored bits with the upper bits 0. Every register returns to its
+reset value when ``rst_n`` is low. Lane
 registers at ``i`` at or above ``NUM_LANES`` read 0.
 
 Blocks
@@ -486,8 +471,8 @@ The weight of the component is taken from ``v`` before this symbol's update:
 ``L = msb(v | 1)``, ``f = ((v << 2) >> L) & 3``, ``m = {14, 12, 10, 9}[f]``
 and ``sh = clamp(L - 12, 0, 15)``.
 
-Initialization writes ``VAR_INIT`` into both halves of every word of both
-SRAMs. A variance can't overflow: with ``v`` below 2^32 and ``t`` below
+Initialization writes 0x0001_0000 (a standard deviation of one input LSB)
+into both halves of every word of both SRAMs. A variance can't overflow: with ``v`` below 2^32 and ``t`` below
 ``2^30 >> a``, the new value stays below 2^32.
 
 Consecutive symbols hit one point often, so the statistics path forwards
@@ -533,16 +518,22 @@ and an error ``e``:
      - ``e(b2)``
 
 The negated entries are formed in 13 bits so that ``-(-2048)`` is exact.
-For each component, ``q_k = (g_k * m) >>> sh`` with that component's weight,
-and the products are rounded as ``rnd(x) = (x + 32) >>> 6``. The symbol adds
+With that component's weight ``m`` and ``sh``, and the shift
+``w = sh + 6``, the symbol adds
 
-* ``sum over components of rnd(q_j * g_k)`` to ``A_jk`` for
+* ``sum over components of (g_j * g_k * m) >>> w`` to ``A_jk`` for
   ``jk`` in 11, 22, 33, 12, 13, 23;
-* ``- sum over components of rnd(q_k * e)`` to ``B_k`` for ``k`` in 1, 2, 3.
+* ``- sum over components of (g_k * e * m) >>> w`` to ``B_k`` for ``k`` in
+  1, 2, 3.
 
-Each of the nine accumulators is cleared at the block's first issued symbol
-and saturates: ``acc = sat32(acc + contribution)`` after every symbol. A block
-in which any accumulator saturated counts once in ``stat_saturations``.
+Only ten distinct products of the four ``y`` values and twelve products with
+the errors occur, so the weight is applied after the product.
+
+Each of the nine accumulators is cleared at the block's first issued
+symbol. The sums can't overflow: a term is at most
+``2048 * 2048 * 14 / 64`` in magnitude, which is below 2^20, so a symbol adds
+less than 2^22 and a block of 64 symbols less than 2^28. The accumulators
+are therefore 29 bits wide and need no saturation.
 
 Top datapath
 ------------
@@ -619,11 +610,11 @@ Next prior
 The prior of the next block is ``(P + q*I)^-1`` in the units of the sums,
 with ``q`` from the block's ``PROC_NOISE``.
 
-1. With ``t = -exponent - eP``: ``qP = sat21(mantissa << t)`` when
+1. With ``t = -exponent - eP``: ``qP = min(mantissa << t, 2^31 - 1)`` when
    ``t >= 0``, else ``qP = mantissa >> -t``. This is ``q`` in units of
    ``2^eP``.
-2. ``S = Pm + qP*I`` as 22-bit integers at exponent ``eP``.
-3. Clamp: with ``c = P_CLAMP - eP``, and only when ``c <= 20``, each
+2. ``S = Pm + qP*I`` as 33-bit integers at exponent ``eP``.
+3. Clamp: with ``c = P_CLAMP - eP``, and only when ``c <= 31``, each
    ``S_kk`` at or above ``2^max(c, 0)`` is set to that value, and the other
    entries of row and column ``k`` to 0. When any diagonal is clamped,
    ``CLAMP_COUNT`` counts once, and the state word of the next accepted
@@ -686,11 +677,14 @@ A read packet queues a read-back word:
    * - 31:0
      - register value, sampled in the cycle the word is sent
 
-The read-back queue holds four requests. A read that finds it full is lost.
 A state word always wins the output, and a read-back is sent in the first
-cycle after its request is parsed in which no state word is sent. State
-words are at least 33 cycles apart, so a read-back waits at most five cycles
-behind other read-backs and one state word. Counter values are only
+cycle after its request is parsed in which no state word is sent. The
+read-back queue holds four requests, and a read that finds it full is lost.
+Under the bus's rate limit of two valid cycles in three, with state words at
+least 33 cycles apart, the queue never holds more than two requests, so a
+read-back leaves at most two cycles after its request is parsed and none is
+lost. Only a burst of about 100 back-to-back packets that meets several
+state words can fill it. Counter values are only
 predictable when no block is in flight, and tests read them then.
 
 Pipeline and latency

@@ -14,7 +14,6 @@ READ_GUARD = 16
 REG_BLOCK_LEN = 0x00
 REG_LANE_EN = 0x01
 REG_ALPHA = 0x02
-REG_VAR_INIT = 0x03
 REG_PROC_NOISE = 0x04
 REG_DET_FLOOR = 0x05
 REG_P_CLAMP = 0x06
@@ -25,7 +24,6 @@ REG_HOLD_COUNT = 0x13
 REG_CLAMP_COUNT = 0x14
 REG_LANE_BLOCKS = 0x20
 REG_LANE_DROPS = 0x30
-REG_LANE_SATS = 0x40
 
 OP_WRITE = 0x01
 OP_READ = 0x02
@@ -34,13 +32,15 @@ RESET_REGISTERS = {
     REG_BLOCK_LEN: 64,
     REG_LANE_EN: 0xFF,
     REG_ALPHA: 4,
-    REG_VAR_INIT: 0x0001_0000,
     REG_PROC_NOISE: 0x001E_4000,
     REG_DET_FLOOR: 16,
     REG_P_CLAMP: 8,
 }
 
 WEIGHT_MANTISSA = (14, 12, 10, 9)
+VAR_INIT = 0x0001_0000
+CONTRIBUTION_SHIFT = 6
+LANE_SUM_BITS = 29
 UNITY = 1 << 14
 
 
@@ -144,26 +144,22 @@ def jacobian_rows(y):
 def lane_symbol_contribution(y, errors, weights):
     """Nine contributions (A11, A22, A33, A12, A13, A23, B1, B2, B3) of one symbol."""
     total = [0] * 9
+    pairs = ((0, 0), (1, 1), (2, 2), (0, 1), (0, 2), (1, 2))
     for row, error, (mantissa, weight_shift) in zip(jacobian_rows(y), errors, weights):
-        scaled = [(entry * mantissa) >> weight_shift for entry in row]
-        total[0] += rnd(scaled[0] * row[0])
-        total[1] += rnd(scaled[1] * row[1])
-        total[2] += rnd(scaled[2] * row[2])
-        total[3] += rnd(scaled[0] * row[1])
-        total[4] += rnd(scaled[0] * row[2])
-        total[5] += rnd(scaled[1] * row[2])
+        total_shift = weight_shift + CONTRIBUTION_SHIFT
+        for index, (j, k) in enumerate(pairs):
+            total[index] += (row[j] * row[k] * mantissa) >> total_shift
         for k in range(3):
-            total[6 + k] -= rnd(scaled[k] * error)
+            total[6 + k] -= (row[k] * error * mantissa) >> total_shift
     return total
 
 
 class Lane:
-    def __init__(self, index, var_init):
+    def __init__(self, index):
         self.index = index
-        self.stats = [[[var_init, var_init] for _ in range(64)] for _ in range(2)]
+        self.stats = [[[VAR_INIT, VAR_INIT] for _ in range(64)] for _ in range(2)]
         self.blocks = 0
         self.drops = 0
-        self.saturations = 0
 
     def count_block(self, accepted):
         if accepted:
@@ -173,7 +169,6 @@ class Lane:
 
     def run_block(self, words, jm, alpha, symbol_log=None):
         acc = [0] * 9
-        saturated = False
         for number, word in enumerate(words):
             x = unpack_symbol(word)
             y = derotate(jm, x)
@@ -192,13 +187,12 @@ class Lane:
                 weights.append(weight(variance))
                 entry[half] = variance_update(variance, errors[component], alpha)
 
-            # accumulate with saturation
+            # accumulate; the sums are bounded, so none can leave 29 bits
             contribution = lane_symbol_contribution(y, errors, weights)
             for k in range(9):
-                total = acc[k] + contribution[k]
-                if not fits(total, 32):
-                    saturated = True
-                acc[k] = saturate(total, 32)
+                acc[k] += contribution[k]
+                if not fits(acc[k], LANE_SUM_BITS):
+                    raise ModelError(f"lane {self.index}: sum {k} left {LANE_SUM_BITS} bits")
 
             if symbol_log is not None:
                 symbol_log.append({
@@ -207,9 +201,7 @@ class Lane:
                     "variances": variances, "weights": [list(w) for w in weights],
                     "contribution": contribution, "acc": list(acc),
                 })
-        if saturated:
-            self.saturations = min(self.saturations + 1, 0xFFFF)
-        return acc, saturated
+        return acc
 
 
 # Top datapath
@@ -310,13 +302,13 @@ def next_prior(pm, e_p, proc_noise, p_clamp, prior):
     mantissa = proc_noise & 0xFFFF
     exponent = (proc_noise >> 16) & 0x3F
     t = -exponent - e_p
-    q_p = saturate(mantissa << t, 21) if t >= 0 else mantissa >> -t
+    q_p = min(mantissa << t, (1 << 31) - 1) if t >= 0 else mantissa >> -t
     s = [pm[0] + q_p, pm[1] + q_p, pm[2] + q_p, pm[3], pm[4], pm[5]]
 
     # clamp the diagonal
     clamped = False
     c = signed(p_clamp, 8) - e_p
-    if c <= 20:
+    if c <= 31:
         limit = 1 << max(c, 0)
         off_diagonal = ((3, 4), (3, 5), (4, 5))
         for k in range(3):
@@ -379,7 +371,7 @@ class Tracker:
         self.drop_count = 0
         self.hold_count = 0
         self.clamp_count = 0
-        self.lanes = [Lane(i, RESET_REGISTERS[REG_VAR_INIT]) for i in range(self.num_lanes)]
+        self.lanes = [Lane(i) for i in range(self.num_lanes)]
         self.prior = [1, 1, 1, 0, 0, 0]
         self.pm = [1 << 16, 1 << 16, 1 << 16, 0, 0, 0]
         self.e_p = -16
@@ -407,8 +399,6 @@ class Tracker:
         elif address == REG_ALPHA:
             value = data & 0xF
             self.registers[address] = min(max(value, 1), 8)
-        elif address == REG_VAR_INIT:
-            self.registers[address] = data & 0xFFFF_FFFF
         elif address == REG_PROC_NOISE:
             self.registers[address] = data & 0x3F_FFFF
         elif address == REG_DET_FLOOR:
@@ -435,8 +425,6 @@ class Tracker:
                 return self.lanes[lane].blocks
             if base == REG_LANE_DROPS:
                 return self.lanes[lane].drops
-            if base == REG_LANE_SATS:
-                return self.lanes[lane].saturations
         return 0
 
     def check_quiet(self, cycle, what):
@@ -459,8 +447,6 @@ class Tracker:
         if opcode == OP_WRITE:
             if self.last_read is not None and cycle - self.last_read <= READ_GUARD:
                 raise ModelError(f"cycle {cycle}: write {READ_GUARD} cycles or less after a read")
-            if address == REG_VAR_INIT and not self.ready(cycle):
-                raise ModelError(f"cycle {cycle}: VAR_INIT write during initialization")
             self.write(address, value)
         elif opcode == OP_READ:
             self.check_quiet(cycle, "read")
@@ -522,12 +508,12 @@ class Tracker:
                 continue
             symbols = [(word >> (32 * lane.index)) & 0xFFFF_FFFF for word in block["words"]]
             log = [] if self.symbol_trace else None
-            acc, saturated = lane.run_block(symbols, jm, block["alpha"], log)
+            acc = lane.run_block(symbols, jm, block["alpha"], log)
             for k in range(6):
                 lam[k] += acc[k]
             for k in range(3):
                 b[k] += acc[6 + k]
-            lane_record = {"lane": lane.index, "sums": acc, "saturated": saturated}
+            lane_record = {"lane": lane.index, "sums": acc}
             if log is not None:
                 lane_record["symbols"] = log
             record["lanes"].append(lane_record)

@@ -57,8 +57,8 @@ def test_next_prior_diagonal():
     pm = [1 << 16] * 3 + [0] * 3
     prior, clamped, steps = model.next_prior(pm, -36, 0x001E_4000, 8, [1, 1, 1, 0, 0, 0])
     assert not clamped
-    assert steps["qP"] == (1 << 20) - 1
-    expected = (1 << 36) / ((1 << 16) + (1 << 20) - 1)
+    assert steps["qP"] == 1 << 20
+    expected = (1 << 36) / ((1 << 16) + (1 << 20))
     assert all(abs(p / expected - 1) < 1e-3 for p in prior[:3])
     assert prior[3:] == [0, 0, 0]
 
