@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each row
+below is a fault that they showed, with the fix now in the specification and
+the test or run that covers it. Rows R16 and later come from a second review
+of the plan. The status column says whether that test or run exists and
+passes at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A lane that gates its clock at the root also stops its enable and pin
+       registers, so it never sees a later enable or reset, and its frozen
+       sums are added to every later block.
+     - Only the datapath and memories are gated. Control and pin registers
+       run on the free clock, and the gate is open in reset, initialization
+       and with ``scan_en``. ``reduce_stage`` adds a lane only when it was
+       enabled for the block.
+     - Bench run ``lane_disable``.
+   * - R2
+     - serious
+     - A length change that lands between a bank's first write and its first
+       issue is seen by the two sides at different blocks, so stale words are
+       summed.
+     - Every configuration value is taken at the block's first symbol. The
+       lane keeps length, enable and ``ALPHA`` with the bank, and the top
+       keeps the rest with the block.
+     - Bench run ``config_phase``.
+   * - R3
+     - serious
+     - Lanes that decide drops on their own fall out of step when one is
+       re-enabled during short blocks, and state words mix blocks.
+     - ``top_ingress`` decides acceptance once and sends it to every lane with
+       the first symbol. Every lane counts drops, whatever its enable.
+     - Bench run ``short_blocks`` (drop counts of every lane read back).
+   * - R4
+     - serious
+     - Full-scale sums of eight lanes need 35 bits and wrap a 32-bit running
+       sum. Without information, the covariance grows by ``q`` every block
+       until it overflows.
+     - Lane sums saturate at 32 bits and each reduction stage widens by one
+       bit. The covariance diagonal is clamped, and the angles are held below
+       a determinant floor.
+     - Bench runs ``full_scale`` and ``loss_of_signal``.
+   * - R5
+     - serious
+     - A registered ``scan_en`` at the lane pin arrives one edge late, so the
+       first shift edge captures.
+     - ``scan_en`` goes straight to its loads.
+     - Scan shift simulation through every chain of both netlists.
+   * - R6
+     - serious
+     - A 24 x 24 product with its adder needs 930 to 1,110 ps at SS, so a
+       9-cycle solve with one product a stage does not hold.
+     - Block floating point with 18-bit mantissas. Every wide product takes
+       two stages, and the solve is budgeted at 12 cycles within
+       ``D + L <= 32``.
+     - Trial synthesis and placement of the solver at SS, the RTL assertions
+       on ``L`` and on the 96-cycle block, and the ``workload`` run
+       (``FIGURE block_cycles``).
+   * - R7
+     - serious
+     - The top's units may count 45,000 to 60,000 cells against 17,000, which
+       changes the lane count and the outline.
+     - The top is counted at its first synthesis and the plan corrected from
+       the count. The RTL builds at 6, 7 and 8 lanes. No function is cut.
+     - First synthesis of both levels, recorded in ``runs/``.
+   * - R8
+     - serious
+     - With one feed point per bump on a 50 um grid the top's drop exceeds a
+       2% share.
+     - Bumps are modeled as points along the M9 straps under a 16 um pad, and
+       the limit is split into 2.25% for the top and 0.75% for the lane.
+     - Sign-off ``ir`` at both levels, with the bump model in the
+       integration notes.
+   * - R9
+     - serious
+     - Repeated constellation points are common, and a two-stage modify or a
+       reciprocal of two multiplies cannot forward in time.
+     - The modify step is one stage from the forwarded variance, the squared
+       error is weighted before the read, and the weight comes from a short
+       table.
+     - Bench run ``forwarding`` (every distance from 1 to the forwarding depth
+       plus one).
+   * - R10
+     - minor
+     - The loop table miscounted the spine and counted the lane's ``jm``
+       register twice, and ``D`` spanned the block.
+     - ``D`` and ``L`` are listed register by register in
+       ``doc/pipeline.rst``, and ``D`` starts at the last symbol's issue.
+     - RTL assertions on ``L`` and ``64 + D + L``.
+   * - R11
+     - minor
+     - With ``scan_en`` held at 1, no edge passes an ICG in the timer, so the
+       flow times no gated register in shift.
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
+       hold it.
+     - Sign-off timing in mode ``shift`` at both levels.
+   * - R12
+     - minor
+     - The kit has no mux cell, and a clock mux of AOI22 cells would be banned
+       by the kit update.
+     - One clock port. The chip selects the shift clock, and ``scan_clk`` is
+       defined on ``clk`` in ``shift``.
+     - Sign-off ``sdc`` and ``clocks`` in both modes.
+   * - R13
+     - minor
+     - The first lane outline gave 51.7% utilization, not 54%.
+     - The outline is set from the first synthesis at 54%, taps counted.
+     - ``scripts/check_floorplan.py`` on the placed lane.
+   * - R14
+     - minor
+     - An ECO sign-off that reads the unpatched kit would pass without the ban
+       or the capacitance increase.
+     - The update patches a run-time copy of the kit, which the ECO flow and
+       its sign-off configurations name. A script counts banned instances.
+     - ECO sign-off at both levels and the banned-instance count.
+   * - R15
+     - not a fault
+     - Output budgets were computed from the clock pin, leaving no margin.
+     - Port budgets count from the mean clock arrival at the registers, and
+       port registers sit within 30 ps of that mean.
+     - Sign-off ``clocks`` at the top and the flat-timing script.
+   * - R16
+     - serious
+     - Adding solved increments to stored angles turns the wrong way away
+       from zero rotation, because the lanes' Jacobian is for a rotation
+       applied after ``J``. At ``a = pi/2`` a +0.05 rad correction about
+       ``S2`` turns ``y`` by -0.05 rad and the error grows.
+     - No stored angles. The top keeps ``J`` as two complex numbers and
+       forms ``J' = R(delta) J``, with a norm step every block, so the
+       increment acts in the lanes' frame.
+     - Bench run ``rotation`` (full turns about each axis, from an
+       independent channel model).
+   * - R17
+     - serious
+     - With one-symbol blocks, the next block's sums can reach the root about
+       19 cycles after the solve, before a shared-multiplier prior is ready,
+       and the root would add the old prior.
+     - The root waits for the prior, and acceptance keeps at least 48 cycles
+       between blocks so that the wait does not overrun a bank.
+     - Bench run ``short_loop`` (lengths 1, 2, 8, 15, 16 and 17 back to back)
+       and the RTL assertion on bank occupancy.
