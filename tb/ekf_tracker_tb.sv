@@ -1,0 +1,327 @@
+// Tracker top-level testbench
+`timescale 1ns/1ps
+
+module ekf_tracker_tb;
+
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam int RESET_CYCLES = 8;
+  localparam int STATE_SPACING = 33;
+  localparam int BLOCK_LIMIT = 96;
+  localparam int DRAIN_CYCLES = 128;
+  localparam int WATCHDOG_CYCLES = 4096;
+  localparam int MAX_REPORTS = 20;
+
+  // The specification bounds the wait behind the output, not the parse latency,
+  // so the bound allows six cycles from the pin to a queued request.
+  localparam int READBACK_BOUND = 12;
+
+  localparam logic [1:0] TYPE_STATE = 2'b00;
+  localparam logic [1:0] TYPE_READBACK = 2'b01;
+  localparam logic [1:0] TYPE_END = 2'b11;
+  localparam logic [7:0] OPCODE_READ = 8'h02;
+
+  real period_ns = 0.909;
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic sym_valid = 1'b0;
+  logic sb_cfg = 1'b0;
+  logic [255:0] sym_data = '0;
+  wire st_valid;
+  wire [159:0] st_data;
+
+  logic [259:0] stimulus [STIMULUS_DEPTH];
+  logic [159:0] expected [EXPECT_DEPTH];
+
+  int cycle = -1;
+  int expected_count = 0;
+  int stimulus_count = 0;
+  int errors = 0;
+  int mismatches = 0;
+  int reports = 0;
+
+  ekf_tracker dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in('0),
+    .scan_out(),
+    .sym_valid(sym_valid),
+    .sym_data(sym_data),
+    .sb_cfg(sb_cfg),
+    .st_valid(st_valid),
+    .st_data(st_data)
+  );
+
+  // Report an error, quietly after the first few
+  function automatic void fail(string message);
+    errors++;
+    if (reports < MAX_REPORTS)
+      $display("cycle %0d: ERROR %s", cycle, message);
+    else if (reports == MAX_REPORTS)
+      $display("cycle %0d: further errors are counted, not printed", cycle);
+    reports++;
+  endfunction
+
+  // Read the plusargs
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  // Generate the clock
+  initial begin
+    int total_ps;
+    int high_ps;
+    #0;
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = total_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((total_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #0;
+    #((STIMULUS_DEPTH + WATCHDOG_CYCLES + DRAIN_CYCLES + 16) * period_ns);
+    fail("watchdog: the run did not end");
+    finish_run();
+  end
+
+  // Track what the design samples at each rising edge
+  int low_run = 0;
+  bit armed = 1'b0;
+  bit reset_since_state = 1'b1;
+  int reset_start_cycle = 0;
+  int pending_cycle [$];
+  logic [7:0] pending_address [$];
+  int readback_latency_max = 0;
+  int readback_lost = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= 0 && rst_n !== 1'b1) begin
+      if (low_run == 0)
+        reset_start_cycle = cycle;
+      low_run++;
+      reset_since_state = 1'b1;
+      if (low_run >= RESET_CYCLES)
+        armed = 1'b1;
+      pending_cycle.delete();
+      pending_address.delete();
+    end else if (cycle >= 0) begin
+      if (low_run > 0)
+        armed = 1'b1;
+      low_run = 0;
+      if (sym_valid === 1'b1 && sb_cfg === 1'b1 && sym_data[7:0] === OPCODE_READ) begin
+        pending_cycle.push_back(cycle);
+        pending_address.push_back(sym_data[15:8]);
+      end
+    end
+    cycle++;
+  end
+
+  // Output checks
+  int word_index = 0;
+  int state_index = 0;
+  int last_state_cycle = 0;
+  logic [11:0] last_block = '0;
+  int block_cycles = 0;
+
+  task automatic check_state(logic [159:0] word);
+    logic [11:0] block;
+    block = word[157:146];
+
+    // Allow words already in the output pipeline when a reset starts
+    if (reset_since_state && block == last_block + 12'd1 && state_index > 0 && cycle - reset_start_cycle <= 4) begin
+      last_block = block;
+      last_state_cycle = cycle;
+      state_index++;
+      return;
+    end
+
+    if (reset_since_state) begin
+      if (block != 12'd0)
+        fail($sformatf("first state word after reset has block %0d, not 0", block));
+      state_index = 0;
+    end else begin
+      if (block != last_block + 12'd1)
+        fail($sformatf("state word has block %0d after block %0d", block, last_block));
+      if (cycle - last_state_cycle < STATE_SPACING)
+        fail($sformatf("state words %0d cycles apart, fewer than %0d", cycle - last_state_cycle, STATE_SPACING));
+      if (state_index >= 3 && cycle - last_state_cycle > block_cycles)
+        block_cycles = cycle - last_state_cycle;
+    end
+
+    reset_since_state = 1'b0;
+    last_block = block;
+    last_state_cycle = cycle;
+    state_index++;
+  endtask
+
+  task automatic check_readback(logic [159:0] word);
+    logic [7:0] address;
+    int match;
+    address = word[157:150];
+
+    if (word[149:32] != '0)
+      fail("read-back word has nonzero bits 149:32");
+
+    match = -1;
+    foreach (pending_cycle[i]) begin
+      if (match < 0 && pending_address[i] == address)
+        match = i;
+    end
+    if (match < 0) begin
+      fail($sformatf("read-back of address %02h with no read packet waiting", address));
+      return;
+    end
+
+    if (cycle - pending_cycle[match] > READBACK_BOUND)
+      fail($sformatf("read-back of address %02h came %0d cycles after its packet, more than %0d",
+                     address, cycle - pending_cycle[match], READBACK_BOUND));
+    if (cycle - pending_cycle[match] > readback_latency_max)
+      readback_latency_max = cycle - pending_cycle[match];
+    readback_lost += match;
+    for (int i = 0; i <= match; i++) begin
+      pending_cycle.pop_front();
+      pending_address.pop_front();
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (armed) begin
+      if ($isunknown(st_valid)) begin
+        fail("st_valid is unknown");
+      end else if (st_valid) begin
+        if ($isunknown(st_data))
+          fail($sformatf("st_data is unknown while st_valid: %040h", st_data));
+
+        if (word_index >= expected_count) begin
+          fail($sformatf("word %0d beyond the %0d expected: %040h", word_index, expected_count, st_data));
+        end else if (st_data !== expected[word_index]) begin
+          mismatches++;
+          fail($sformatf("word %0d expected %040h got %040h", word_index, expected[word_index], st_data));
+        end
+        word_index++;
+
+        case (st_data[159:158])
+          TYPE_STATE: check_state(st_data);
+          TYPE_READBACK: check_readback(st_data);
+          default: fail($sformatf("word of type %02b", st_data[159:158]));
+        endcase
+      end
+    end
+  end
+
+  // Load the case
+  task automatic load_case();
+    string stimulus_path;
+    string expect_path;
+    stimulus_path = {case_dir, "/", test_name, ".stim"};
+    expect_path = {case_dir, "/", test_name, ".expect"};
+
+    foreach (stimulus[i])
+      stimulus[i] = '0;
+    foreach (expected[i])
+      expected[i] = '0;
+
+    $readmemh(stimulus_path, stimulus);
+    $readmemh(expect_path, expected);
+
+    stimulus_count = STIMULUS_DEPTH;
+    for (int i = 0; i < STIMULUS_DEPTH; i++) begin
+      if ($isunknown(stimulus[i]) || stimulus[i][259]) begin
+        stimulus_count = i + 1;
+        break;
+      end
+    end
+    if (stimulus[stimulus_count - 1][259] !== 1'b1) begin
+      fail($sformatf("%s has no end line in its first %0d lines", stimulus_path, STIMULUS_DEPTH));
+      finish_run();
+    end
+
+    expected_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      if ($isunknown(expected[i][159:158])) begin
+        break;
+      end
+      if (expected[i][159:158] == TYPE_END) begin
+        expected_count = i;
+        break;
+      end
+    end
+    if (expected_count < 0) begin
+      fail({expect_path, " has no end marker"});
+      finish_run();
+    end
+  endtask
+
+  // Drive the case
+  initial begin
+    #0;
+    $display("bench: test %s, clock %0.3f ns", test_name, period_ns);
+    load_case();
+    $display("bench: %0d stimulus cycles, %0d expected words", stimulus_count, expected_count);
+
+    // Apply each line at the falling edge, away from the sampling edge
+    for (int line = 0; line < stimulus_count; line++) begin
+      @(negedge clk);
+      rst_n = stimulus[line][258];
+      sym_valid = stimulus[line][257];
+      sb_cfg = stimulus[line][256];
+      sym_data = stimulus[line][255:0];
+      if (line > 0 && stimulus[line][258] && !stimulus[line - 1][258])
+        $display("cycle %0d: reset released", cycle);
+      if (line > 0 && !stimulus[line][258] && stimulus[line - 1][258])
+        $display("cycle %0d: reset asserted", cycle);
+    end
+
+    // Wait for the last words
+    @(negedge clk);
+    sym_valid = 1'b0;
+    sb_cfg = 1'b0;
+    sym_data = '0;
+    $display("cycle %0d: stimulus done, %0d of %0d words seen", cycle, word_index, expected_count);
+    for (int wait_cycles = 0; wait_cycles < WATCHDOG_CYCLES; wait_cycles++) begin
+      if (word_index >= expected_count)
+        break;
+      @(negedge clk);
+    end
+    repeat (DRAIN_CYCLES)
+      @(negedge clk);
+    finish_run();
+  end
+
+  // Summarize the run
+  task automatic finish_run();
+    if (word_index != expected_count)
+      fail($sformatf("%0d words seen, %0d expected", word_index, expected_count));
+    if (pending_cycle.size() + readback_lost > 0)
+      $display("bench: %0d read packets got no read-back word", pending_cycle.size() + readback_lost);
+    if (readback_latency_max > 0)
+      $display("bench: longest read-back latency %0d cycles", readback_latency_max);
+
+    if (test_name.substr(0, 7) == "workload") begin
+      if (block_cycles == 0)
+        fail("fewer than four state words, no block interval measured");
+      else if (block_cycles > BLOCK_LIMIT)
+        fail($sformatf("block interval %0d cycles, over %0d", block_cycles, BLOCK_LIMIT));
+      $display("FIGURE block_cycles %0d", block_cycles);
+    end
+
+    $display("bench: %0d words, %0d mismatches, %0d errors", word_index, mismatches, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d", errors);
+    $finish;
+  endtask
+
+endmodule
