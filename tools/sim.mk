@@ -1,0 +1,94 @@
+# Simulator commands for the testbench
+
+SIM_BUILD ?= build/bench
+SIM_THREADS ?= 2
+PERIOD_NS ?= 0.909
+
+BENCH_TOP := ekf_tracker_tb
+BENCH_FILES ?= tb/ekf_tracker_tb.sv
+BENCH_RUNS ?= workload config_readback rotation lane_disable config_phase short_blocks \
+	full_scale loss_of_signal forwarding reset short_loop
+BENCH_PLUSARGS ?=
+
+RTL_FILES ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) \
+	$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	--top-module $(BENCH_TOP) -o $(BENCH_TOP)
+POPPY ?= poppy
+POPPY_FLAGS := --top $(BENCH_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+.PHONY: bench bench-verilator bench-poppy bench-lanes
+
+bench: bench-verilator
+
+# Build the bench once, then run every case from the project's root
+$(SIM_BUILD)/verilator/$(BENCH_TOP): $(BENCH_FILES) $(RTL_FILES)
+	@echo "bench: building with Verilator in $(SIM_BUILD)/verilator"
+	@mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/verilator \
+		$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+		|| { tail -30 $(SIM_BUILD)/verilator/build.log; exit 1; }
+
+bench-verilator: $(SIM_BUILD)/verilator/$(BENCH_TOP)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+		log=$(SIM_BUILD)/verilator/$$run.log; \
+		start=$$(date +%s.%N); \
+		$(SIM_BUILD)/verilator/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+			&& status=0 || status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		result=$$(grep -v '^- ' $$log | tail -1 || true); \
+		test $$status -eq 0 || result="$$result (exit $$status)"; \
+		printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	printf 'total %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
+	test $$failed -eq 0
+
+# Compile and run each case in four states
+bench-poppy:
+	@mkdir -p $(SIM_BUILD)/poppy
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(SIM_BUILD)/poppy/$$run.log; \
+		start=$$(date +%s.%N); \
+		$(POPPY) sim $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache $(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) \
+			+test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+			&& status=0 || status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		result=$$(grep 'BENCH ' $$log | tail -1 || true); \
+		test $$status -eq 0 || result="$$result (exit $$status)"; \
+		printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	test $$failed -eq 0
+
+# Build at 6 and 7 lanes outside sign-off
+# The simulators override parameters of the top only, so a copy of the bench
+# under the build folder gets the lane count at its design instance.
+LANE_COUNTS ?= 6 7
+
+bench-lanes:
+	@failed=0; \
+	for lanes in $(LANE_COUNTS); do \
+		dir=$(SIM_BUILD)/lanes$$lanes; \
+		mkdir -p $$dir; \
+		sed "s/^\( *\)ekf_tracker dut (/\1ekf_tracker #(.NUM_LANES($$lanes)) dut (/" $(BENCH_FILES) > $$dir/$(BENCH_TOP).sv; \
+		grep -q "NUM_LANES($$lanes)" $$dir/$(BENCH_TOP).sv || { echo "bench: no design instance found"; exit 1; }; \
+		echo "bench: building with $$lanes lanes in $$dir"; \
+		$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$dir $$dir/$(BENCH_TOP).sv $(RTL_FILES) -v $(KIT_CELLS) \
+			> $$dir/build.log 2>&1 || { tail -30 $$dir/build.log; exit 1; }; \
+		run=workload_l$$lanes; \
+		start=$$(date +%s.%N); \
+		$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1 \
+			&& status=0 || status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		result=$$(grep -v '^- ' $$dir/$$run.log | tail -1 || true); \
+		test $$status -eq 0 || result="$$result (exit $$status)"; \
+		printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	test $$failed -eq 0
