@@ -9,7 +9,6 @@ module ekf_lane (
   input  logic         cfg_enable,
   input  logic [6:0]   cfg_length,
   input  logic [3:0]   cfg_alpha,
-  input  logic [31:0]  cfg_var_init,
   input  logic         jm_valid,
   input  logic [127:0] jm_data,
   output logic         acc_valid,
@@ -24,7 +23,6 @@ module ekf_lane (
   output logic [31:0]  acc_b3,
   output logic [15:0]  stat_blocks,
   output logic [15:0]  stat_drops,
-  output logic [15:0]  stat_saturations,
   output logic         stat_ready,
   input  logic         scan_en,
   input  logic [1:0]   scan_in,
@@ -42,7 +40,6 @@ module ekf_lane (
   logic         cfg_enable_q;
   logic [6:0]   cfg_length_q;
   logic [3:0]   cfg_alpha_q;
-  logic [31:0]  cfg_var_init_q;
   logic         jm_valid_q;
   logic         matrix_clk;
   logic [127:0] matrix;
@@ -54,14 +51,13 @@ module ekf_lane (
   logic         issue;
   logic         issue_bank;
   logic [5:0]   issue_index;
-  logic [7:0]   stage_valid;
+  logic [6:0]   stage_valid;
   logic         pipeline_enable;
   logic         accumulate_first;
   logic         result_load;
   logic [3:0]   block_alpha;
   logic         init_write;
   logic [5:0]   init_address;
-  logic         saturated;
 
   logic [31:0]  symbol;
   logic [47:0]  y_derotated;
@@ -82,7 +78,6 @@ module ekf_lane (
     cfg_enable_q <= cfg_enable;
     cfg_length_q <= cfg_length;
     cfg_alpha_q <= cfg_alpha;
-    cfg_var_init_q <= cfg_var_init;
     jm_valid_q <= jm_valid;
   end
 
@@ -116,7 +111,6 @@ module ekf_lane (
     .cfg_length       (cfg_length_q),
     .cfg_alpha        (cfg_alpha_q),
     .jm_valid         (jm_valid_q),
-    .saturated        (saturated),
     .write_enable     (write_enable),
     .write_bank       (write_bank),
     .write_index      (write_index),
@@ -133,7 +127,6 @@ module ekf_lane (
     .acc_valid        (acc_valid),
     .stat_blocks      (stat_blocks),
     .stat_drops       (stat_drops),
-    .stat_saturations (stat_saturations),
     .stat_ready       (stat_ready)
   );
 
@@ -189,7 +182,6 @@ module ekf_lane (
     .errors        (errors),
     .init_write    (init_write),
     .init_address  (init_address),
-    .var_init      (cfg_var_init_q),
     .weight_codes  (weight_codes),
     .weight_shifts (weight_shifts)
   );
@@ -203,10 +195,9 @@ module ekf_lane (
     .errors           (errors),
     .weight_codes     (weight_codes),
     .weight_shifts    (weight_shifts),
-    .accumulate       (stage_valid[7]),
+    .accumulate       (stage_valid[6]),
     .accumulate_first (accumulate_first),
     .result_load      (result_load),
-    .saturated        (saturated),
     .acc_a11          (acc_a11),
     .acc_a22          (acc_a22),
     .acc_a33          (acc_a33),

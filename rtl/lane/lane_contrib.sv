@@ -11,7 +11,6 @@ module lane_contrib (
   input  logic        accumulate,
   input  logic        accumulate_first,
   input  logic        result_load,
-  output logic        saturated,
   output logic [31:0] acc_a11,
   output logic [31:0] acc_a22,
   output logic [31:0] acc_a33,
@@ -23,105 +22,159 @@ module lane_contrib (
   output logic [31:0] acc_b3
 );
 
-  // Jacobian entries of the rows a1, b1, a2 and b2, as component and sign
-  localparam int SOURCE [4][3] = '{'{1, 3, 2}, '{0, 2, 3}, '{3, 1, 0}, '{2, 0, 1}};
-  localparam bit NEGATE [4][3] = '{'{1, 1, 0}, '{0, 0, 0}, '{0, 1, 1}, '{1, 0, 1}};
+  // Component of Jacobian entry k in the row of component r
+  function automatic int source(input int r, input int k);
+    case (r)
+      0:       return (k == 0) ? 1 : ((k == 1) ? 3 : 2);
+      1:       return (k == 0) ? 0 : ((k == 1) ? 2 : 3);
+      2:       return (k == 0) ? 3 : ((k == 1) ? 1 : 0);
+      default: return (k == 0) ? 2 : ((k == 1) ? 0 : 1);
+    endcase
+  endfunction
 
-  // Products of each row: q1 g1, q2 g2, q3 g3, q1 g2, q1 g3, q2 g3, q1 e, q2 e, q3 e
-  localparam int Q_INDEX [9] = '{0, 1, 2, 0, 0, 1, 0, 1, 2};
-  localparam int G_INDEX [9] = '{0, 1, 2, 1, 2, 2, 3, 3, 3};
+  // Sign of that entry, 1 where it is negated
+  function automatic bit negate(input int r, input int k);
+    case (r)
+      0:       return k != 2;
+      1:       return 1'b0;
+      2:       return k != 0;
+      default: return k != 1;
+    endcase
+  endfunction
+
+  // Entries of the sums 11, 22, 33, 12, 13, 23, then of 1, 2, 3 with the error
+  function automatic int first(input int n);
+    return (n < 3) ? n : ((n < 5) ? 0 : ((n == 5) ? 1 : n - 6));
+  endfunction
+
+  function automatic int second(input int n);
+    return (n < 3) ? n : ((n == 3) ? 1 : 2);
+  endfunction
 
   logic [47:0]        y_read;
   logic [47:0]        errors_read;
-  logic [47:0]        y_modify;
-  logic [47:0]        errors_modify;
   logic signed [11:0] component [4];
-  logic signed [12:0] negated [4];
-  logic signed [12:0] entry_q [4][3];
-  logic signed [11:0] error_q [4];
-  logic signed [15:0] scaled_q [4][3];
-  logic signed [20:0] term_q [4][9];
+  logic signed [11:0] error [4];
+  logic signed [23:0] y_product [4][4];
+  logic signed [22:0] error_product [4][4];
+  logic signed [20:0] term [4][9];
   logic               accumulator_clk;
   logic               result_clk;
-  logic signed [31:0] accumulator [9];
-  logic [8:0]         clipped;
-  logic               saturated_q;
+  logic signed [28:0] accumulator [9];
+  logic signed [28:0] result [9];
 
   // Carry the components and errors past the statistics read
   always_ff @(posedge pipeline_clk) begin
     y_read <= y;
     errors_read <= errors;
-    y_modify <= y_read;
-    errors_modify <= errors_read;
   end
 
-  // Negate in 13 bits, so that -(-2048) is exact
-  for (genvar k = 0; k < 4; k++) begin : g_entry
-    assign component[k] = y_modify[12*k +: 12];
-    assign negated[k] = -13'(component[k]);
+  for (genvar k = 0; k < 4; k++) begin : g_split
+    assign component[k] = y_read[12*k +: 12];
+    assign error[k] = errors_read[12*k +: 12];
   end
 
-  // Scale each Jacobian entry by the weight of its row
+  // Form the ten products of two components
+  for (genvar i = 0; i < 4; i++) begin : g_first
+    for (genvar j = i; j < 4; j++) begin : g_second
+      if (i == j) begin : g_square
+        logic [22:0] square;
+
+        assign square = 23'(component[i] * component[i]);
+
+        always_ff @(posedge pipeline_clk) begin
+          y_product[i][j] <= {1'b0, square};
+        end
+      end else begin : g_cross
+        always_ff @(posedge pipeline_clk) begin
+          y_product[i][j] <= component[i] * component[j];
+        end
+      end
+    end
+  end
+
+  // Form the twelve products of an error with another component
+  for (genvar r = 0; r < 4; r++) begin : g_error
+    for (genvar c = 0; c < 4; c++) begin : g_component
+      if (c != r) begin : g_product
+        always_ff @(posedge pipeline_clk) begin
+          error_product[r][c] <= error[r] * component[c];
+        end
+      end
+    end
+  end
+
+  // Weigh each row's nine terms by the variance of its component
   for (genvar r = 0; r < 4; r++) begin : g_row
-    logic [1:0]         code;
-    logic [3:0]         shift;
-    logic signed [4:0]  mantissa;
+    logic [1:0] code;
+    logic [3:0] shift;
 
     assign code = weight_codes[2*r +: 2];
     assign shift = weight_shifts[4*r +: 4];
 
-    always_comb begin
-      case (code)
-        2'd0:    mantissa = 5'sd14;
-        2'd1:    mantissa = 5'sd12;
-        2'd2:    mantissa = 5'sd10;
-        default: mantissa = 5'sd9;
-      endcase
-    end
+    for (genvar n = 0; n < 9; n++) begin : g_term
+      localparam int A = source(r, first(n));
+      localparam int B = source(r, second(n));
+      localparam bit NEGATIVE = (n < 6) ? (negate(r, first(n)) ^ negate(r, second(n))) : negate(r, first(n));
 
-    for (genvar k = 0; k < 3; k++) begin : g_scale
-      logic signed [12:0] entry;
-      logic signed [17:0] weighted;
-      logic signed [15:0] scaled;
+      logic signed [23:0] product;
+      logic signed [26:0] base;
+      logic signed [26:0] high;
+      logic signed [26:0] low;
+      logic signed [26:0] weighted;
+      logic signed [20:0] scaled;
+      logic signed [20:0] shifted;
 
-      assign entry = NEGATE[r][k] ? negated[SOURCE[r][k]] : 13'(component[SOURCE[r][k]]);
-      assign weighted = entry * mantissa;
-      assign scaled = 16'(weighted >>> shift);
+      if (n >= 6) begin : g_vector
+        assign product = 24'(error_product[r][A]);
+      end else if (A <= B) begin : g_ordered
+        assign product = y_product[A][B];
+      end else begin : g_swapped
+        assign product = y_product[B][A];
+      end
+
+      // Multiply by 16 - 2, 8 + 4, 8 + 2 or 8 + 1
+      assign base = 27'(product);
+
+      always_comb begin
+        case (code)
+          2'd0: begin
+            high = base <<< 4;
+            low = ~(base <<< 1);
+          end
+          2'd1: begin
+            high = base <<< 3;
+            low = base <<< 2;
+          end
+          2'd2: begin
+            high = base <<< 3;
+            low = base <<< 1;
+          end
+          default: begin
+            high = base <<< 3;
+            low = base;
+          end
+        endcase
+      end
+
+      // Take a negated term as ~((m p - 1) >>> w), which equals (-m p) >>> w, so that both signs share
+      // one product. For m = 14 this forms m p - 2, which floors alike because m p - 1 is odd.
+      if (NEGATIVE) begin : g_negative
+        assign weighted = high + low - 27'sd1;
+      end else begin : g_positive
+        assign weighted = high + low + 27'(code == 2'd0);
+      end
+
+      assign scaled = weighted[26:6];
+      assign shifted = scaled >>> shift;
 
       always_ff @(posedge pipeline_clk) begin
-        entry_q[r][k] <= entry;
-        scaled_q[r][k] <= scaled;
+        term[r][n] <= NEGATIVE ? ~shifted : shifted;
       end
-    end
-
-    always_ff @(posedge pipeline_clk) begin
-      error_q[r] <= errors_modify[12*r +: 12];
     end
   end
 
-  // Form the nine rounded products of each row
-  for (genvar r = 0; r < 4; r++) begin : g_product
-    for (genvar j = 0; j < 9; j++) begin : g_term
-      logic signed [12:0] factor;
-      logic signed [28:0] product;
-      logic signed [20:0] rounded;
-
-      if (G_INDEX[j] == 3) begin : g_error
-        assign factor = 13'(error_q[r]);
-      end else begin : g_jacobian
-        assign factor = entry_q[r][G_INDEX[j]];
-      end
-
-      assign product = scaled_q[r][Q_INDEX[j]] * factor;
-      assign rounded = 21'((product + 29'sd32) >>> 6);
-
-      always_ff @(posedge pipeline_clk) begin
-        term_q[r][j] <= rounded;
-      end
-    end
-  end
-
-  // Accumulate with saturation
+  // Accumulate the block
   clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (accumulate | ~reset_n),
@@ -129,37 +182,22 @@ module lane_contrib (
     .gated_clk   (accumulator_clk)
   );
 
-  for (genvar j = 0; j < 9; j++) begin : g_accumulator
-    logic signed [22:0] contribution;
-    logic signed [32:0] base;
-    logic signed [32:0] total;
+  for (genvar n = 0; n < 9; n++) begin : g_accumulator
+    logic signed [28:0] base;
 
-    assign contribution = 23'(term_q[0][j]) + 23'(term_q[1][j]) + 23'(term_q[2][j]) + 23'(term_q[3][j]);
-    assign base = accumulate_first ? 33'sd0 : 33'(accumulator[j]);
+    assign base = accumulate_first ? 29'sd0 : accumulator[n];
 
     // Subtract the information vector terms
-    if (j < 6) begin : g_matrix
-      assign total = base + 33'(contribution);
+    if (n < 6) begin : g_matrix
+      always_ff @(posedge accumulator_clk) begin
+        accumulator[n] <= base + 29'(term[0][n]) + 29'(term[1][n]) + 29'(term[2][n]) + 29'(term[3][n]);
+      end
     end else begin : g_vector
-      assign total = base - 33'(contribution);
-    end
-    assign clipped[j] = (total[32] != total[31]);
-
-    always_ff @(posedge accumulator_clk) begin
-      if (clipped[j]) begin
-        accumulator[j] <= total[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
-      end else begin
-        accumulator[j] <= total[31:0];
+      always_ff @(posedge accumulator_clk) begin
+        accumulator[n] <= base - 29'(term[0][n]) - 29'(term[1][n]) - 29'(term[2][n]) - 29'(term[3][n]);
       end
     end
   end
-
-  // Flag a block in which any sum saturated
-  always_ff @(posedge accumulator_clk) begin
-    saturated_q <= (~accumulate_first & saturated_q) | (|clipped);
-  end
-
-  assign saturated = saturated_q;
 
   // Hold the sums on the outputs
   clock_gate u_result_gate (
@@ -169,16 +207,21 @@ module lane_contrib (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    acc_a11 <= accumulator[0];
-    acc_a22 <= accumulator[1];
-    acc_a33 <= accumulator[2];
-    acc_a12 <= accumulator[3];
-    acc_a13 <= accumulator[4];
-    acc_a23 <= accumulator[5];
-    acc_b1 <= accumulator[6];
-    acc_b2 <= accumulator[7];
-    acc_b3 <= accumulator[8];
+  for (genvar n = 0; n < 9; n++) begin : g_result
+    always_ff @(posedge result_clk) begin
+      result[n] <= accumulator[n];
+    end
   end
+
+  // Extend the 29-bit sums to the ports
+  assign acc_a11 = 32'(result[0]);
+  assign acc_a22 = 32'(result[1]);
+  assign acc_a33 = 32'(result[2]);
+  assign acc_a12 = 32'(result[3]);
+  assign acc_a13 = 32'(result[4]);
+  assign acc_a23 = 32'(result[5]);
+  assign acc_b1 = 32'(result[6]);
+  assign acc_b2 = 32'(result[7]);
+  assign acc_b3 = 32'(result[8]);
 
 endmodule

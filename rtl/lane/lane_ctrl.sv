@@ -10,14 +10,13 @@ module lane_ctrl (
   input  logic [6:0]  cfg_length,
   input  logic [3:0]  cfg_alpha,
   input  logic        jm_valid,
-  input  logic        saturated,
   output logic        write_enable,
   output logic        write_bank,
   output logic [5:0]  write_index,
   output logic        issue,
   output logic        issue_bank,
   output logic [5:0]  issue_index,
-  output logic [7:0]  stage_valid,
+  output logic [6:0]  stage_valid,
   output logic        pipeline_enable,
   output logic        accumulate_first,
   output logic        result_load,
@@ -27,11 +26,10 @@ module lane_ctrl (
   output logic        acc_valid,
   output logic [15:0] stat_blocks,
   output logic [15:0] stat_drops,
-  output logic [15:0] stat_saturations,
   output logic        stat_ready
 );
 
-  localparam int DRAIN = 8;
+  localparam int DRAIN = 7;
 
   logic       block_start;
   logic       block_drop;
@@ -49,8 +47,12 @@ module lane_ctrl (
   logic       issue_start;
   logic       issuing;
   logic       issue_last;
-  logic [7:0] stage_first;
-  logic [7:0] stage_last;
+  logic [6:0] issue_length;
+  logic       issue_enable;
+  logic [6:0] current_length;
+  logic       current_enable;
+  logic [DRAIN-1:0] stage_first;
+  logic [DRAIN-1:0] stage_last;
   logic       done;
   logic       init_active;
   logic       counter_clk;
@@ -94,7 +96,8 @@ module lane_ctrl (
     end
   end
 
-  // Fill and free the banks
+  // Free a bank when its issue starts. The acceptance rule lets the block after next write the bank while
+  // the issue still reads it, always behind the reads.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_full <= 2'b00;
@@ -102,7 +105,7 @@ module lane_ctrl (
       for (int b = 0; b < 2; b++) begin
         if (write_last && write_bank == b[0]) begin
           bank_full[b] <= 1'b1;
-        end else if (issue_last && issue_bank == b[0]) begin
+        end else if (issue_start && issue_bank == b[0]) begin
           bank_full[b] <= 1'b0;
         end
       end
@@ -112,8 +115,10 @@ module lane_ctrl (
   // Issue a full bank with its matrix. Issue starts in the cycle the matrix arrives, so that a block takes 64 + D + L cycles.
   assign issue_start = ~issue_active & bank_full[issue_bank] & (matrix_ready | jm_valid);
   assign issuing = issue_start | issue_active;
-  assign issue_last = issuing & ({1'b0, issue_index} == bank_length[issue_bank] - 7'd1);
-  assign issue = issuing & bank_enable[issue_bank];
+  assign current_length = issue_active ? issue_length : bank_length[issue_bank];
+  assign current_enable = issue_active ? issue_enable : bank_enable[issue_bank];
+  assign issue_last = issuing & ({1'b0, issue_index} == current_length - 7'd1);
+  assign issue = issuing & current_enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -133,9 +138,11 @@ module lane_ctrl (
     end
   end
 
-  // Hold the variance shift until the block drains, because the next block can overwrite its bank
+  // Copy the bank's settings at the start of issue, because the block after next can overwrite them
   always_ff @(posedge clk) begin
     if (issue_start) begin
+      issue_length <= bank_length[issue_bank];
+      issue_enable <= bank_enable[issue_bank];
       block_alpha <= bank_alpha[issue_bank];
     end
   end
@@ -143,26 +150,26 @@ module lane_ctrl (
   // Track the symbols in flight
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stage_valid <= 8'd0;
-      stage_last <= 8'd0;
+      stage_valid <= '0;
+      stage_last <= '0;
       done <= 1'b0;
       result_load <= 1'b0;
       acc_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[6:0], issue};
-      stage_last <= {stage_last[6:0], issue_last};
-      done <= stage_last[7];
-      result_load <= stage_last[7] & stage_valid[7];
+      stage_valid <= {stage_valid[DRAIN-2:0], issue};
+      stage_last <= {stage_last[DRAIN-2:0], issue_last};
+      done <= stage_last[DRAIN-1];
+      result_load <= stage_last[DRAIN-1] & stage_valid[DRAIN-1];
       acc_valid <= done;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[6:0], issue & (issue_index == 6'd0)};
+    stage_first <= {stage_first[DRAIN-2:0], issue & (issue_index == 6'd0)};
   end
 
-  assign accumulate_first = stage_first[7];
-  assign pipeline_enable = (|stage_valid[6:0]) | ~reset_n;
+  assign accumulate_first = stage_first[DRAIN-1];
+  assign pipeline_enable = (|stage_valid[DRAIN-2:0]) | ~reset_n;
 
   // Initialize the statistics after reset
   always_ff @(posedge clk) begin
@@ -179,10 +186,10 @@ module lane_ctrl (
 
   assign init_write = init_active & reset_n;
 
-  // Count blocks, drops and saturations
+  // Count blocks and drops
   clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (block_start | block_drop | result_load | ~reset_n),
+    .enable      (block_start | block_drop | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -191,7 +198,6 @@ module lane_ctrl (
     if (!reset_n) begin
       stat_blocks <= 16'd0;
       stat_drops <= 16'd0;
-      stat_saturations <= 16'd0;
     end else begin
       if (block_start) begin
         stat_blocks <= stat_blocks + 16'd1;
@@ -199,15 +205,16 @@ module lane_ctrl (
       if (block_drop && stat_drops != 16'hFFFF) begin
         stat_drops <= stat_drops + 16'd1;
       end
-      if (result_load && saturated && stat_saturations != 16'hFFFF) begin
-        stat_saturations <= stat_saturations + 16'd1;
-      end
     end
   end
 
-  // Accept only into a free bank
+  // Accept only into a bank whose issue has started
   assert property (@(posedge clk) disable iff (!reset_n)
-    block_start |-> !block_open && !bank_full[write_bank] && !(issuing && issue_bank == write_bank));
+    block_start |-> !block_open && !bank_full[write_bank]);
+
+  // Write a bank only behind the reads of its issue
+  assert property (@(posedge clk) disable iff (!reset_n)
+    write_enable && issue && issue_bank == write_bank |-> write_index < issue_index);
 
   // Check the block parameters
   assert property (@(posedge clk) disable iff (!reset_n)
@@ -219,6 +226,6 @@ module lane_ctrl (
 
   // Check the drain
   assert property (@(posedge clk) disable iff (!reset_n)
-    $past(issue && issue_last && reset_n, DRAIN) |-> stage_valid[7] && stage_last[7]);
+    $past(issue && issue_last && reset_n, DRAIN) |-> stage_valid[DRAIN-1] && stage_last[DRAIN-1]);
 
 endmodule

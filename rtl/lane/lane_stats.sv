@@ -13,10 +13,12 @@ module lane_stats (
   input  logic [47:0] errors,
   input  logic        init_write,
   input  logic [5:0]  init_address,
-  input  logic [31:0] var_init,
   output logic [7:0]  weight_codes,
   output logic [15:0] weight_shifts
 );
+
+  // Initial variance of every point
+  localparam logic [31:0] VAR_INIT = 32'h0001_0000;
 
   logic         memory_clk;
   logic [127:0] forwarded;
@@ -49,7 +51,7 @@ module lane_stats (
     // Write back or initialize
     assign memory_write = write_valid | init_write;
     assign memory_address = init_write ? init_address : write_address;
-    assign memory_data = init_write ? {var_init, var_init} : write_word;
+    assign memory_data = init_write ? {VAR_INIT, VAR_INIT} : write_word;
 
     sram_64x64 u_memory (
       .clk           (memory_clk),
