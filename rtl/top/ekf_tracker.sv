@@ -1,0 +1,472 @@
+// Polarization tracker top level
+module ekf_tracker #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [2*NUM_LANES+1:0]     scan_in,
+  output logic [2*NUM_LANES+1:0]     scan_out,
+  input  logic                       sym_valid,
+  input  logic [255:0]               sym_data,
+  input  logic                       sb_cfg,
+  output logic                       st_valid,
+  output logic [159:0]               st_data
+);
+
+  localparam int WEST_LANES = NUM_LANES / 2;
+  localparam int EAST_LANES = NUM_LANES - WEST_LANES;
+  localparam int SUM_WIDTH = 29;
+  localparam int WEST_WIDTH = SUM_WIDTH + WEST_LANES - 1;
+  localparam int EAST_WIDTH = SUM_WIDTH + EAST_LANES - 1;
+  localparam int REDUCE_DEPTH = EAST_LANES - 1;
+  localparam int READY_CYCLES = 80;
+
+  // Loop budget in cycles, counted as in the pipeline tables
+  localparam int ISSUE_CYCLES = 64;
+  localparam int BLOCK_CYCLES = 96;
+  localparam int LANE_DRAIN = 7;
+  localparam int LOOP_BUDGET = 24;
+
+  // Reject an illegal lane count
+  if (NUM_LANES < 6 || NUM_LANES > 8) begin : g_lane_count_check
+    $fatal(1, "NUM_LANES must be 6, 7 or 8");
+  end
+
+  logic                       rst_q;
+  logic                       rst_stage;
+  logic [NUM_LANES-1:0]       lane_rst_n;
+  logic [6:0]                 ready_count;
+  logic                       ready;
+
+  logic                       packet_valid;
+  logic [47:0]                packet_data;
+  logic [6:0]                 block_length;
+  logic [7:0]                 lane_enable;
+  logic [3:0]                 alpha;
+  logic [21:0]                proc_noise;
+  logic [6:0]                 det_floor;
+  logic [7:0]                 p_clamp;
+  logic [31:0]                block_count;
+  logic [31:0]                drop_count;
+  logic                       readback_pending;
+  logic [7:0]                 readback_address;
+  logic [31:0]                readback_data;
+  logic                       readback_pop;
+
+  logic                       lane_sym_valid;
+  logic [32*NUM_LANES-1:0]    lane_sym_data;
+  logic                       lane_first;
+  logic                       lane_accept;
+  logic                       block_pop;
+  logic [2:0]                 head_index;
+  logic [11:0]                head_number;
+  logic [7:0]                 head_lane_enable;
+  logic [21:0]                head_proc_noise;
+  logic [6:0]                 head_det_floor;
+  logic [7:0]                 head_p_clamp;
+
+  logic [NUM_LANES-1:0]       acc_valid;
+  logic [9*32-1:0]            acc_ports [NUM_LANES];
+  logic [9*SUM_WIDTH-1:0]     acc_sums [NUM_LANES];
+  logic [16*NUM_LANES-1:0]    lane_blocks;
+  logic [16*NUM_LANES-1:0]    lane_drops;
+  logic [NUM_LANES-1:0]       lane_ready;
+
+  logic                       sums_valid;
+  logic                       prior_ready;
+  logic signed [34:0]         prior_a11;
+  logic signed [34:0]         prior_a22;
+  logic signed [34:0]         prior_a33;
+  logic signed [34:0]         prior_a12;
+  logic signed [34:0]         prior_a13;
+  logic signed [34:0]         prior_a23;
+  logic                       lambda_valid;
+  logic signed [36:0]         lambda_a11;
+  logic signed [36:0]         lambda_a22;
+  logic signed [36:0]         lambda_a33;
+  logic signed [36:0]         lambda_a12;
+  logic signed [36:0]         lambda_a13;
+  logic signed [36:0]         lambda_a23;
+  logic signed [35:0]         lambda_b1;
+  logic signed [35:0]         lambda_b2;
+  logic signed [35:0]         lambda_b3;
+
+  logic                       delta_valid;
+  logic signed [15:0]         delta1;
+  logic signed [15:0]         delta2;
+  logic signed [15:0]         delta3;
+  logic                       held;
+  logic                       clamped;
+  logic signed [7:0]          p_exponent;
+  logic [15:0]                p_trace;
+
+  logic                       jm_valid;
+  logic signed [15:0]         p_real;
+  logic signed [15:0]         p_imag;
+  logic signed [15:0]         q_real;
+  logic signed [15:0]         q_imag;
+  logic [127:0]               jm_data;
+  logic                       west_jm_valid;
+  logic [127:0]               west_jm_data;
+  logic                       east_jm_valid;
+  logic [127:0]               east_jm_data;
+
+  // Register the reset at the pin and pipeline it to the lanes
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+    rst_stage <= rst_q;
+    lane_rst_n <= {NUM_LANES{rst_stage}};
+  end
+
+  // Wait for the lanes to initialize their statistics
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      ready_count <= 7'd0;
+      ready <= 1'b0;
+    end else if (!ready) begin
+      ready_count <= ready_count + 7'd1;
+      ready <= (ready_count == 7'(READY_CYCLES - 1));
+    end
+  end
+
+  // Take symbols and packets
+  top_ingress #(
+    .NUM_LANES (NUM_LANES)
+  ) u_ingress (
+    .clk              (clk),
+    .rst_n            (rst_q),
+    .scan_en          (scan_en),
+    .pin_sym_valid    (sym_valid),
+    .pin_sym_data     (sym_data[32*NUM_LANES-1:0]),
+    .pin_sb_cfg       (sb_cfg),
+    .ready            (ready),
+    .block_length     (block_length),
+    .lane_enable      (lane_enable),
+    .proc_noise       (proc_noise),
+    .det_floor        (det_floor),
+    .p_clamp          (p_clamp),
+    .packet_valid     (packet_valid),
+    .packet_data      (packet_data),
+    .lane_sym_valid   (lane_sym_valid),
+    .lane_sym_data    (lane_sym_data),
+    .lane_first       (lane_first),
+    .lane_accept      (lane_accept),
+    .block_pop        (block_pop),
+    .head_index       (head_index),
+    .head_number      (head_number),
+    .head_lane_enable (head_lane_enable),
+    .head_proc_noise  (head_proc_noise),
+    .head_det_floor   (head_det_floor),
+    .head_p_clamp     (head_p_clamp),
+    .block_count      (block_count),
+    .drop_count       (drop_count)
+  );
+
+  cfg_parser #(
+    .NUM_LANES (NUM_LANES)
+  ) u_parser (
+    .clk              (clk),
+    .rst_n            (rst_q),
+    .scan_en          (scan_en),
+    .packet_valid     (packet_valid),
+    .packet_data      (packet_data),
+    .ready            (ready),
+    .block_count      (block_count),
+    .drop_count       (drop_count),
+    .delta_valid      (delta_valid),
+    .held             (held),
+    .clamped          (clamped),
+    .lane_blocks      (lane_blocks),
+    .lane_drops       (lane_drops),
+    .block_length     (block_length),
+    .lane_enable      (lane_enable),
+    .alpha            (alpha),
+    .proc_noise       (proc_noise),
+    .det_floor        (det_floor),
+    .p_clamp          (p_clamp),
+    .readback_pending (readback_pending),
+    .readback_address (readback_address),
+    .readback_data    (readback_data),
+    .readback_pop     (readback_pop)
+  );
+
+  // Place the lanes
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
+    logic          jm_lane_valid;
+    logic [127:0]  jm_lane_data;
+
+    assign jm_lane_valid = (i < WEST_LANES) ? west_jm_valid : east_jm_valid;
+    assign jm_lane_data = (i < WEST_LANES) ? west_jm_data : east_jm_data;
+
+    ekf_lane u_lane (
+      .clk              (clk),
+      .rst_n            (lane_rst_n[i]),
+      .sym_valid        (lane_sym_valid),
+      .sym_data         (lane_sym_data[32*i +: 32]),
+      .cfg_first        (lane_first),
+      .cfg_accept       (lane_accept),
+      .cfg_enable       (lane_enable[i]),
+      .cfg_length       (block_length),
+      .cfg_alpha        (alpha),
+      .jm_valid         (jm_lane_valid),
+      .jm_data          (jm_lane_data),
+      .acc_valid        (acc_valid[i]),
+      .acc_a11          (acc_ports[i][0*32 +: 32]),
+      .acc_a22          (acc_ports[i][1*32 +: 32]),
+      .acc_a33          (acc_ports[i][2*32 +: 32]),
+      .acc_a12          (acc_ports[i][3*32 +: 32]),
+      .acc_a13          (acc_ports[i][4*32 +: 32]),
+      .acc_a23          (acc_ports[i][5*32 +: 32]),
+      .acc_b1           (acc_ports[i][6*32 +: 32]),
+      .acc_b2           (acc_ports[i][7*32 +: 32]),
+      .acc_b3           (acc_ports[i][8*32 +: 32]),
+      .stat_blocks      (lane_blocks[16*i +: 16]),
+      .stat_drops       (lane_drops[16*i +: 16]),
+      .stat_ready       (lane_ready[i]),
+      .scan_en          (scan_en),
+      .scan_in          (scan_in[2*i +: 2]),
+      .scan_out         (scan_out[2*i +: 2])
+    );
+
+    // Keep 29 bits of each sum and check that the dropped bits only extend its sign
+    for (genvar k = 0; k < 9; k++) begin : g_term
+      assign acc_sums[i][k*SUM_WIDTH +: SUM_WIDTH] = acc_ports[i][k*32 +: SUM_WIDTH];
+
+      assert property (@(posedge clk) disable iff (!rst_q)
+        acc_valid[i] |-> (acc_ports[i][k*32+SUM_WIDTH-1 +: 33-SUM_WIDTH] == '0)
+                      || (&acc_ports[i][k*32+SUM_WIDTH-1 +: 33-SUM_WIDTH]));
+    end
+  end
+
+  // Leave the top chains to the scan insertion
+  assign scan_out[2*NUM_LANES +: 2] = 2'b00;
+
+  // Reduce the west lanes towards the centre
+  for (genvar k = 1; k < WEST_LANES; k++) begin : g_west
+    logic                      stage_valid;
+    logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
+
+    if (k == 1) begin : g_outer
+      reduce_stage #(
+        .LANE_WIDTH (SUM_WIDTH),
+        .IN_WIDTH   (SUM_WIDTH)
+      ) u_stage (
+        .clk             (clk),
+        .rst_n           (rst_q),
+        .scan_en         (scan_en),
+        .upstream_valid  (acc_valid[0]),
+        .upstream_enable (head_lane_enable[0]),
+        .upstream_sums   (acc_sums[0]),
+        .lane_enable     (head_lane_enable[k]),
+        .lane_sums       (acc_sums[k]),
+        .sums_valid      (stage_valid),
+        .sums            (stage_sums)
+      );
+    end else begin : g_inner
+      reduce_stage #(
+        .LANE_WIDTH (SUM_WIDTH),
+        .IN_WIDTH   (SUM_WIDTH + k - 1)
+      ) u_stage (
+        .clk             (clk),
+        .rst_n           (rst_q),
+        .scan_en         (scan_en),
+        .upstream_valid  (g_west[k-1].stage_valid),
+        .upstream_enable (1'b1),
+        .upstream_sums   (g_west[k-1].stage_sums),
+        .lane_enable     (head_lane_enable[k]),
+        .lane_sums       (acc_sums[k]),
+        .sums_valid      (stage_valid),
+        .sums            (stage_sums)
+      );
+    end
+  end
+
+  // Reduce the east lanes towards the centre
+  for (genvar k = 1; k < EAST_LANES; k++) begin : g_east
+    localparam int LANE = NUM_LANES - 1 - k;
+
+    logic                      stage_valid;
+    logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
+
+    if (k == 1) begin : g_outer
+      reduce_stage #(
+        .LANE_WIDTH (SUM_WIDTH),
+        .IN_WIDTH   (SUM_WIDTH)
+      ) u_stage (
+        .clk             (clk),
+        .rst_n           (rst_q),
+        .scan_en         (scan_en),
+        .upstream_valid  (acc_valid[NUM_LANES-1]),
+        .upstream_enable (head_lane_enable[NUM_LANES-1]),
+        .upstream_sums   (acc_sums[NUM_LANES-1]),
+        .lane_enable     (head_lane_enable[LANE]),
+        .lane_sums       (acc_sums[LANE]),
+        .sums_valid      (stage_valid),
+        .sums            (stage_sums)
+      );
+    end else begin : g_inner
+      reduce_stage #(
+        .LANE_WIDTH (SUM_WIDTH),
+        .IN_WIDTH   (SUM_WIDTH + k - 1)
+      ) u_stage (
+        .clk             (clk),
+        .rst_n           (rst_q),
+        .scan_en         (scan_en),
+        .upstream_valid  (g_east[k-1].stage_valid),
+        .upstream_enable (1'b1),
+        .upstream_sums   (g_east[k-1].stage_sums),
+        .lane_enable     (head_lane_enable[LANE]),
+        .lane_sums       (acc_sums[LANE]),
+        .sums_valid      (stage_valid),
+        .sums            (stage_sums)
+      );
+    end
+  end
+
+  // Add the halves and the prior
+  // The west half can finish a cycle early with seven lanes, and its stage holds the sums.
+  assign sums_valid = g_east[EAST_LANES-1].stage_valid;
+
+  reduce_root #(
+    .WEST_WIDTH (WEST_WIDTH),
+    .EAST_WIDTH (EAST_WIDTH)
+  ) u_root (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .sums_valid   (sums_valid),
+    .west_sums    (g_west[WEST_LANES-1].stage_sums),
+    .east_sums    (g_east[EAST_LANES-1].stage_sums),
+    .prior_ready  (prior_ready),
+    .prior_a11    (prior_a11),
+    .prior_a22    (prior_a22),
+    .prior_a33    (prior_a33),
+    .prior_a12    (prior_a12),
+    .prior_a13    (prior_a13),
+    .prior_a23    (prior_a23),
+    .lambda_valid (lambda_valid),
+    .lambda_a11   (lambda_a11),
+    .lambda_a22   (lambda_a22),
+    .lambda_a33   (lambda_a33),
+    .lambda_a12   (lambda_a12),
+    .lambda_a13   (lambda_a13),
+    .lambda_a23   (lambda_a23),
+    .lambda_b1    (lambda_b1),
+    .lambda_b2    (lambda_b2),
+    .lambda_b3    (lambda_b3)
+  );
+
+  // Solve the block and rebuild the matrix
+  ekf_solver u_solver (
+    .clk              (clk),
+    .rst_n            (rst_q),
+    .scan_en          (scan_en),
+    .lambda_valid     (lambda_valid),
+    .lambda_a11       (lambda_a11),
+    .lambda_a22       (lambda_a22),
+    .lambda_a33       (lambda_a33),
+    .lambda_a12       (lambda_a12),
+    .lambda_a13       (lambda_a13),
+    .lambda_a23       (lambda_a23),
+    .lambda_b1        (lambda_b1),
+    .lambda_b2        (lambda_b2),
+    .lambda_b3        (lambda_b3),
+    .block_proc_noise (head_proc_noise),
+    .block_det_floor  (head_det_floor),
+    .block_p_clamp    (head_p_clamp),
+    .prior_ready      (prior_ready),
+    .prior_a11        (prior_a11),
+    .prior_a22        (prior_a22),
+    .prior_a33        (prior_a33),
+    .prior_a12        (prior_a12),
+    .prior_a13        (prior_a13),
+    .prior_a23        (prior_a23),
+    .delta_valid      (delta_valid),
+    .delta1           (delta1),
+    .delta2           (delta2),
+    .delta3           (delta3),
+    .held             (held),
+    .clamped          (clamped),
+    .p_exponent       (p_exponent),
+    .p_trace          (p_trace)
+  );
+
+  jones_rebuild u_rebuild (
+    .clk         (clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .delta_valid (delta_valid),
+    .delta1      (delta1),
+    .delta2      (delta2),
+    .delta3      (delta3),
+    .jm_valid    (jm_valid),
+    .p_real      (p_real),
+    .p_imag      (p_imag),
+    .q_real      (q_real),
+    .q_imag      (q_imag),
+    .jm_data     (jm_data)
+  );
+
+  // Broadcast the matrix to the lanes
+  jm_broadcast u_broadcast (
+    .clk        (clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .jm_valid   (jm_valid),
+    .jm_data    (jm_data),
+    .west_valid (west_jm_valid),
+    .west_data  (west_jm_data),
+    .east_valid (east_jm_valid),
+    .east_data  (east_jm_data)
+  );
+
+  // Send state and read-back words
+  state_out u_state (
+    .clk               (clk),
+    .rst_n             (rst_q),
+    .scan_en           (scan_en),
+    .delta_valid       (delta_valid),
+    .delta1            (delta1),
+    .delta2            (delta2),
+    .delta3            (delta3),
+    .held              (held),
+    .clamped           (clamped),
+    .p_exponent        (p_exponent),
+    .p_trace           (p_trace),
+    .jm_valid          (jm_valid),
+    .p_real            (p_real),
+    .p_imag            (p_imag),
+    .q_real            (q_real),
+    .q_imag            (q_imag),
+    .block_number      (head_number),
+    .block_lane_enable (head_lane_enable),
+    .block_pop         (block_pop),
+    .readback_pending  (readback_pending),
+    .readback_address  (readback_address),
+    .readback_data     (readback_data),
+    .readback_pop      (readback_pop),
+    .st_valid          (st_valid),
+    .st_data           (st_data)
+  );
+
+  // Check that the lanes and the two halves stay in step
+  assert property (@(posedge clk) disable iff (!rst_q) (acc_valid == '0) || (&acc_valid));
+  assert property (@(posedge clk) disable iff (!rst_q) ready |-> (&lane_ready));
+
+  assert property (@(posedge clk) disable iff (!rst_q)
+    sums_valid |-> g_west[WEST_LANES-1].stage_valid || $past(g_west[WEST_LANES-1].stage_valid));
+
+  // Check the loop latency L, leaving out any wait for the prior
+  // L counts REDUCE_DEPTH + 3 cycles up to lambda_valid and two after the state word pops the
+  // block queue, so the head index must have moved that much sooner than the budget allows.
+  assert property (@(posedge clk) disable iff (!rst_q)
+    $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 3)
+      |-> head_index != $past(head_index, LOOP_BUDGET - REDUCE_DEPTH - 4));
+
+  // Check that the block fits in its 96 cycles
+  assert property (@(posedge clk) disable iff (!rst_q)
+    $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 3)
+      |-> head_index != $past(head_index, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4));
+
+endmodule

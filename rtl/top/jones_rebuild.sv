@@ -1,0 +1,267 @@
+// Jones matrix rotation by the solved increment
+module jones_rebuild (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               delta_valid,
+  input  logic signed [15:0] delta1,
+  input  logic signed [15:0] delta2,
+  input  logic signed [15:0] delta3,
+  output logic               jm_valid,
+  output logic signed [15:0] p_real,
+  output logic signed [15:0] p_imag,
+  output logic signed [15:0] q_real,
+  output logic signed [15:0] q_imag,
+  output logic [127:0]       jm_data
+);
+
+  // The matrix is J = [[p, -conj(q)], [q, conj(p)]] in Q2.14. Stages 1 to 4
+  // follow delta_valid, and the new p and q are registered in stage 5.
+  logic [5:1] stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[4:1], delta_valid};
+    end
+  end
+
+  assign jm_valid = stage[5];
+
+  // Norm step s = (3 * 2^28 - |p|^2 - |q|^2) >>> 13 in Q.16, formed from the
+  // current p and q after every update and during reset, off the loop.
+  logic               refresh;
+  logic               square_clk;
+  logic               norm_clk;
+  logic [30:0]        norm_square [4];
+  logic signed [19:0] norm_step;
+  logic [32:0]        norm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh <= 1'b1;
+    end else begin
+      refresh <= stage[5];
+    end
+  end
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (stage[5] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (refresh || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    norm_square[0] <= 31'(p_real * p_real);
+    norm_square[1] <= 31'(p_imag * p_imag);
+    norm_square[2] <= 31'(q_real * q_real);
+    norm_square[3] <= 31'(q_imag * q_imag);
+  end
+
+  assign norm = 33'(norm_square[0]) + 33'(norm_square[1]) + 33'(norm_square[2]) + 33'(norm_square[3]);
+
+  always_ff @(posedge norm_clk) begin
+    norm_step <= 20'(($signed(35'd805306368) - $signed({2'b00, norm})) >>> 13);
+  end
+
+  // Stage 1: squares of the increment and its products with s. The solver
+  // clamps the increment to 8192, so 15 bits carry it.
+  logic               increment_clk;
+  logic [26:0]        delta_square [3];
+  logic signed [23:0] delta_high [3];
+  logic signed [23:0] delta_low [3];
+  logic signed [14:0] delta [3];
+
+  assign delta[0] = delta1[14:0];
+  assign delta[1] = delta2[14:0];
+  assign delta[2] = delta3[14:0];
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (delta_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      delta_square[k] <= 27'(delta[k] * delta[k]);
+      delta_high[k] <= 24'(delta[k] * $signed(norm_step[19:10]));
+      delta_low[k] <= 24'(delta[k] * $signed({1'b0, norm_step[9:0]}));
+    end
+  end
+
+  // stage 2: rho_i = d1, sigma_r = -d3 and sigma_i = d2, each times s >>> 16
+  logic               scale_clk;
+  logic signed [33:0] delta_scaled [3];
+  logic [27:0]        delta_norm;
+  logic [10:0]        rotation_loss;
+  logic signed [16:0] rho_i;
+  logic signed [16:0] sigma_r;
+  logic signed [16:0] sigma_i;
+
+  for (genvar k = 0; k < 3; k++) begin : g_scaled
+    assign delta_scaled[k] = (34'(delta_high[k]) <<< 10) + 34'(delta_low[k]);
+  end
+
+  assign delta_norm = 28'(delta_square[0]) + 28'(delta_square[1]) + 28'(delta_square[2]);
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage[1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    rotation_loss <= delta_norm[27:17];
+    rho_i <= 17'(delta_scaled[0] >>> 16);
+    sigma_i <= 17'(delta_scaled[1] >>> 16);
+    sigma_r <= 17'((-delta_scaled[2]) >>> 16);
+  end
+
+  // stage 3: rho_r = ((65536 - loss) * s) >>> 16, and the products of
+  // rho_i, sigma_r and sigma_i with p and q split at bit 8
+  logic               product_clk;
+  logic signed [15:0] state [4];
+  logic signed [16:0] factor [3];
+  logic signed [36:0] rho_r_wide;
+  logic signed [19:0] rho_r;
+  logic signed [24:0] cross_high [3][4];
+  logic signed [24:0] cross_low [3][4];
+
+  assign state[0] = p_real;
+  assign state[1] = p_imag;
+  assign state[2] = q_real;
+  assign state[3] = q_imag;
+  assign factor[0] = rho_i;
+  assign factor[1] = sigma_r;
+  assign factor[2] = sigma_i;
+
+  assign rho_r_wide = (37'(norm_step) <<< 16) - 37'($signed({1'b0, rotation_loss}) * norm_step);
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    rho_r <= 20'(rho_r_wide >>> 16);
+    for (int f = 0; f < 3; f++) begin
+      for (int e = 0; e < 4; e++) begin
+        cross_high[f][e] <= 25'(factor[f] * $signed(state[e][15:8]));
+        cross_low[f][e] <= 25'(factor[f] * $signed({1'b0, state[e][7:0]}));
+      end
+    end
+  end
+
+  // stage 4: products of rho_r with p and q, sums of the cross products
+  logic               sum_clk;
+  logic signed [35:0] cross_product [3][4];
+  logic signed [27:0] rho_high [4];
+  logic signed [27:0] rho_low [4];
+  logic signed [35:0] cross_sum [4];
+
+  always_comb begin
+    for (int f = 0; f < 3; f++) begin
+      for (int e = 0; e < 4; e++) begin
+        cross_product[f][e] = (36'(cross_high[f][e]) <<< 8) + 36'(cross_low[f][e]);
+      end
+    end
+  end
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage[3] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // factor order rho_i, sigma_r, sigma_i and state order pr, pi, qr, qi
+  always_ff @(posedge sum_clk) begin
+    for (int e = 0; e < 4; e++) begin
+      rho_high[e] <= 28'(rho_r * $signed(state[e][15:8]));
+      rho_low[e] <= 28'(rho_r * $signed({1'b0, state[e][7:0]}));
+    end
+    cross_sum[0] <= -cross_product[0][1] - cross_product[1][2] - cross_product[2][3];
+    cross_sum[1] <= cross_product[0][0] - cross_product[1][3] + cross_product[2][2];
+    cross_sum[2] <= cross_product[1][0] - cross_product[2][1] + cross_product[0][3];
+    cross_sum[3] <= cross_product[1][1] + cross_product[2][0] - cross_product[0][2];
+  end
+
+  // stage 5: round to Q2.14, with the saturated negations of the broadcast
+  logic signed [37:0] rho_product [4];
+  logic signed [37:0] element [4];
+  logic signed [21:0] wide [4];
+  logic signed [15:0] rounded [4];
+
+  for (genvar e = 0; e < 4; e++) begin : g_element
+    assign rho_product[e] = (38'(rho_high[e]) <<< 8) + 38'(rho_low[e]);
+    assign element[e] = rho_product[e] + 38'(cross_sum[e]) + 38'sd32768;
+    assign wide[e] = 22'(element[e] >>> 16);
+    assign rounded[e] = (wide[e] > 22'sd32767) ? 16'sd32767 : (wide[e] < -22'sd32768) ? -16'sd32768 : 16'(wide[e]);
+  end
+
+  // Negate qr and pi beside the rounding, as -((x + 2^15) >>> 16) equals
+  // (2^15 - 1 - x) >>> 16. The negation of -32768 saturates to 32767, so the
+  // negated range is symmetric.
+  logic signed [21:0] wide_negated [2];
+  logic signed [15:0] negated [2];
+
+  assign wide_negated[0] = 22'((38'sd32767 - rho_product[2] - 38'(cross_sum[2])) >>> 16);
+  assign wide_negated[1] = 22'((38'sd32767 - rho_product[1] - 38'(cross_sum[1])) >>> 16);
+
+  for (genvar k = 0; k < 2; k++) begin : g_negated
+    assign negated[k] = (wide_negated[k] > 22'sd32767) ? 16'sd32767 : (wide_negated[k] < -22'sd32767) ? -16'sd32767 : 16'(wide_negated[k]);
+  end
+
+  logic state_clk;
+  logic signed [15:0] q_real_negated;
+  logic signed [15:0] p_imag_negated;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (stage[4] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      p_real <= 16'sd16384;
+      p_imag <= '0;
+      q_real <= '0;
+      q_imag <= '0;
+      q_real_negated <= '0;
+      p_imag_negated <= '0;
+    end else begin
+      p_real <= rounded[0];
+      p_imag <= rounded[1];
+      q_real <= rounded[2];
+      q_imag <= rounded[3];
+      q_real_negated <= negated[0];
+      p_imag_negated <= negated[1];
+    end
+  end
+
+  // broadcast layout J11, J12, J21, J22, real part first
+  assign jm_data = {p_imag_negated, p_real, q_imag, q_real, q_imag, q_real_negated, p_imag, p_real};
+
+  // a new increment never arrives while the rotation or its norm step runs
+  assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> stage == '0 && !refresh);
+
+  // the increment is clamped to 0.125 rad
+  assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> delta1 >= -16'sd8192 && delta1 <= 16'sd8192 && delta2 >= -16'sd8192 && delta2 <= 16'sd8192 && delta3 >= -16'sd8192 && delta3 <= 16'sd8192);
+
+endmodule

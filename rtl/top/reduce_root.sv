@@ -1,0 +1,103 @@
+// Reduction root
+module reduce_root #(
+  parameter int WEST_WIDTH = 32,
+  parameter int EAST_WIDTH = 32
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         sums_valid,
+  input  logic [9*WEST_WIDTH-1:0]      west_sums,
+  input  logic [9*EAST_WIDTH-1:0]      east_sums,
+  input  logic                         prior_ready,
+  input  logic signed [34:0]           prior_a11,
+  input  logic signed [34:0]           prior_a22,
+  input  logic signed [34:0]           prior_a33,
+  input  logic signed [34:0]           prior_a12,
+  input  logic signed [34:0]           prior_a13,
+  input  logic signed [34:0]           prior_a23,
+  output logic                         lambda_valid,
+  output logic signed [36:0]           lambda_a11,
+  output logic signed [36:0]           lambda_a22,
+  output logic signed [36:0]           lambda_a33,
+  output logic signed [36:0]           lambda_a12,
+  output logic signed [36:0]           lambda_a13,
+  output logic signed [36:0]           lambda_a23,
+  output logic signed [35:0]           lambda_b1,
+  output logic signed [35:0]           lambda_b2,
+  output logic signed [35:0]           lambda_b3
+);
+
+  logic          waiting;
+  logic          fire;
+  logic          gated_clk;
+  logic [34:0]   prior [6];
+  logic [36:0]   matrix_next [6];
+  logic [35:0]   vector_next [3];
+
+  // Hold the sums until the prior is ready
+  assign fire = (sums_valid | waiting) & prior_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      lambda_valid <= 1'b0;
+    end else begin
+      waiting <= (sums_valid | waiting) & ~prior_ready;
+      lambda_valid <= fire;
+    end
+  end
+
+  // Add the halves and the prior
+  assign prior[0] = prior_a11;
+  assign prior[1] = prior_a22;
+  assign prior[2] = prior_a33;
+  assign prior[3] = prior_a12;
+  assign prior[4] = prior_a13;
+  assign prior[5] = prior_a23;
+
+  for (genvar k = 0; k < 6; k++) begin : g_matrix
+    logic [WEST_WIDTH-1:0] west;
+    logic [EAST_WIDTH-1:0] east;
+
+    assign west = west_sums[k*WEST_WIDTH +: WEST_WIDTH];
+    assign east = east_sums[k*EAST_WIDTH +: EAST_WIDTH];
+    assign matrix_next[k] = {{(37-WEST_WIDTH){west[WEST_WIDTH-1]}}, west}
+                          + {{(37-EAST_WIDTH){east[EAST_WIDTH-1]}}, east}
+                          + {{2{prior[k][34]}}, prior[k]};
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_vector
+    logic [WEST_WIDTH-1:0] west;
+    logic [EAST_WIDTH-1:0] east;
+
+    assign west = west_sums[(k+6)*WEST_WIDTH +: WEST_WIDTH];
+    assign east = east_sums[(k+6)*EAST_WIDTH +: EAST_WIDTH];
+    assign vector_next[k] = {{(36-WEST_WIDTH){west[WEST_WIDTH-1]}}, west}
+                          + {{(36-EAST_WIDTH){east[EAST_WIDTH-1]}}, east};
+  end
+
+  // Register lambda when the block fires
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (fire | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    lambda_a11 <= matrix_next[0];
+    lambda_a22 <= matrix_next[1];
+    lambda_a33 <= matrix_next[2];
+    lambda_a12 <= matrix_next[3];
+    lambda_a13 <= matrix_next[4];
+    lambda_a23 <= matrix_next[5];
+    lambda_b1 <= vector_next[0];
+    lambda_b2 <= vector_next[1];
+    lambda_b3 <= vector_next[2];
+  end
+
+  // Check that no block arrives while one waits
+  assert property (@(posedge clk) disable iff (!rst_n) !(sums_valid && waiting));
+
+endmodule

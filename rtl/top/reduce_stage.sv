@@ -1,0 +1,55 @@
+// Reduction stage
+module reduce_stage #(
+  parameter int LANE_WIDTH = 29,
+  parameter int IN_WIDTH = 29
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          upstream_valid,
+  input  logic                          upstream_enable,
+  input  logic [9*IN_WIDTH-1:0]         upstream_sums,
+  input  logic                          lane_enable,
+  input  logic [9*LANE_WIDTH-1:0]       lane_sums,
+  output logic                          sums_valid,
+  output logic [9*(IN_WIDTH+1)-1:0]     sums
+);
+
+  localparam int OUT_WIDTH = IN_WIDTH + 1;
+
+  logic                     gated_clk;
+  logic [9*OUT_WIDTH-1:0]   sums_next;
+
+  // Clock the sums only for a block
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (upstream_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Add the enabled terms
+  for (genvar k = 0; k < 9; k++) begin : g_term
+    logic [IN_WIDTH-1:0]   upstream_term;
+    logic [LANE_WIDTH-1:0] lane_term;
+
+    assign upstream_term = upstream_enable ? upstream_sums[k*IN_WIDTH +: IN_WIDTH] : '0;
+    assign lane_term = lane_enable ? lane_sums[k*LANE_WIDTH +: LANE_WIDTH] : '0;
+    assign sums_next[k*OUT_WIDTH +: OUT_WIDTH] = {upstream_term[IN_WIDTH-1], upstream_term}
+                                               + {{(OUT_WIDTH-LANE_WIDTH){lane_term[LANE_WIDTH-1]}}, lane_term};
+  end
+
+  // Register the running sums
+  always_ff @(posedge gated_clk) begin
+    sums <= sums_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sums_valid <= 1'b0;
+    end else begin
+      sums_valid <= upstream_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// State and read-back words
+module state_out (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  delta_valid,
+  input  logic signed [15:0]    delta1,
+  input  logic signed [15:0]    delta2,
+  input  logic signed [15:0]    delta3,
+  input  logic                  held,
+  input  logic                  clamped,
+  input  logic signed [7:0]     p_exponent,
+  input  logic [15:0]           p_trace,
+
+  input  logic                  jm_valid,
+  input  logic signed [15:0]    p_real,
+  input  logic signed [15:0]    p_imag,
+  input  logic signed [15:0]    q_real,
+  input  logic signed [15:0]    q_imag,
+
+  input  logic [11:0]           block_number,
+  input  logic [7:0]            block_lane_enable,
+  output logic                  block_pop,
+
+  input  logic                  readback_pending,
+  input  logic [7:0]            readback_address,
+  input  logic [31:0]           readback_data,
+  output logic                  readback_pop,
+
+  output logic                  st_valid,
+  output logic [159:0]          st_data
+);
+
+  logic            word_clk;
+  logic            clamped_q;
+
+  // Keep the clamp flag, which the solver moves on to the next prior after delta_valid
+  always_ff @(posedge clk) begin
+    if (delta_valid) begin
+      clamped_q <= clamped;
+    end
+  end
+
+  // Give the state word priority over a read-back
+  assign block_pop = jm_valid;
+  assign readback_pop = readback_pending & ~jm_valid;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (jm_valid | readback_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // Take the solver outputs as they stand, because the solver holds them until its next block
+  always_ff @(posedge word_clk) begin
+    if (jm_valid) begin
+      st_data <= {2'b00, block_number, held, clamped_q, block_lane_enable, p_exponent,
+                  p_real, p_imag, q_real, q_imag, delta1, delta2, delta3, p_trace};
+    end else begin
+      st_data <= {2'b01, readback_address, 118'd0, readback_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+    end else begin
+      st_valid <= jm_valid | readback_pending;
+    end
+  end
+
+endmodule

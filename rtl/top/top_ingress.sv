@@ -1,0 +1,188 @@
+// Symbol ingress and block acceptance
+module top_ingress #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic                        pin_sym_valid,
+  input  logic [32*NUM_LANES-1:0]     pin_sym_data,
+  input  logic                        pin_sb_cfg,
+  input  logic                        ready,
+
+  input  logic [6:0]                  block_length,
+  input  logic [7:0]                  lane_enable,
+  input  logic [21:0]                 proc_noise,
+  input  logic [6:0]                  det_floor,
+  input  logic [7:0]                  p_clamp,
+  output logic                        packet_valid,
+  output logic [47:0]                 packet_data,
+
+  output logic                        lane_sym_valid,
+  output logic [32*NUM_LANES-1:0]     lane_sym_data,
+  output logic                        lane_first,
+  output logic                        lane_accept,
+
+  input  logic                        block_pop,
+  output logic [2:0]                  head_index,
+  output logic [11:0]                 head_number,
+  output logic [7:0]                  head_lane_enable,
+  output logic [21:0]                 head_proc_noise,
+  output logic [6:0]                  head_det_floor,
+  output logic [7:0]                  head_p_clamp,
+
+  output logic [31:0]                 block_count,
+  output logic [31:0]                 drop_count
+);
+
+  localparam logic [7:0] LANE_MASK = 8'((1 << NUM_LANES) - 1);
+
+  logic                        sym_valid_q;
+  logic                        sb_cfg_q;
+  logic [32*NUM_LANES-1:0]     sym_data_q;
+  logic                        symbol;
+  logic                        first;
+  logic                        accept;
+  logic                        forward;
+  logic [6:0]                  remaining;
+  logic                        block_accepted;
+  logic [6:0]                  holdoff;
+  logic [6:0]                  holdoff_load;
+  logic                        counter_clk;
+  logic [2:0]                  tail_index;
+  logic                        push;
+  logic [56:0]                 queue_entry [4];
+
+  // Register the pins
+  always_ff @(posedge clk) begin
+    sym_valid_q <= pin_sym_valid;
+    sb_cfg_q <= pin_sb_cfg;
+    sym_data_q <= pin_sym_data;
+  end
+
+  assign packet_valid = sym_valid_q & sb_cfg_q;
+  assign packet_data = sym_data_q[47:0];
+
+  // Cut the symbols into blocks
+  assign symbol = sym_valid_q & ~sb_cfg_q & ready;
+  assign first = symbol & (remaining == 7'd0);
+  assign accept = (holdoff == 7'd0);
+  assign forward = symbol & (first ? accept : block_accepted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining <= 7'd0;
+      block_accepted <= 1'b0;
+    end else if (first) begin
+      remaining <= block_length - 7'd1;
+      block_accepted <= accept;
+    end else if (symbol) begin
+      remaining <= remaining - 7'd1;
+    end
+  end
+
+  // Space accepted blocks by max(N + 32, 48) cycles
+  assign holdoff_load = (block_length > 7'd16) ? block_length + 7'd31 : 7'd47;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff <= 7'd0;
+    end else if (first && accept) begin
+      holdoff <= holdoff_load;
+    end else if (holdoff != 7'd0) begin
+      holdoff <= holdoff - 7'd1;
+    end
+  end
+
+  // Count accepted and dropped blocks
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (first | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (!rst_n) begin
+      block_count <= 32'd0;
+      drop_count <= 32'd0;
+    end else if (accept) begin
+      block_count <= block_count + 32'd1;
+    end else if (drop_count != 32'hFFFF_FFFF) begin
+      drop_count <= drop_count + 32'd1;
+    end
+  end
+
+  // Send the block control and the symbols to every lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_sym_valid <= 1'b0;
+      lane_first <= 1'b0;
+    end else begin
+      lane_sym_valid <= forward;
+      lane_first <= first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_accept <= accept;
+  end
+
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_symbol
+    logic symbol_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (forward | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk) begin
+      lane_sym_data[32*i +: 32] <= sym_data_q[32*i +: 32];
+    end
+  end
+
+  // Queue the configuration of accepted blocks
+  assign push = first & accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_index <= 3'd0;
+      head_index <= 3'd0;
+    end else begin
+      if (push) begin
+        tail_index <= tail_index + 3'd1;
+      end
+      if (block_pop) begin
+        head_index <= head_index + 3'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic          entry_clk;
+    logic [56:0]   entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push & (tail_index[1:0] == k)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {block_count[11:0], lane_enable & LANE_MASK, proc_noise, det_floor, p_clamp};
+    end
+
+    assign queue_entry[k] = entry;
+  end
+
+  assign {head_number, head_lane_enable, head_proc_noise, head_det_floor, head_p_clamp} = queue_entry[head_index[1:0]];
+
+  // Check the block queue
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> tail_index - head_index != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) block_pop |-> tail_index != head_index);
+
+endmodule
