@@ -45,10 +45,11 @@ Where requests meet
      - The macro returns unknown data for that read. The lane never uses it:
        the value comes from the forwarding path instead. The state words are
        those of the sequential rule above.
-   * - The buffer SRAM's bank is written while the other bank is read
-     - Free: the banks are separate address ranges. A bank is never written
-       while it is read, because a block is accepted only when its bank is
-       free (acceptance rule).
+   * - A block is written into a buffer bank while the block two back is
+       still read from it
+     - Free: the bank was released when that block started to issue, and the
+       new block's writes trail its reads, so every symbol is read before it
+       is overwritten.
    * - A read-back word and a state word are ready in the same cycle
      - The state word is sent. The read-back is sent in the next cycle that
        carries no state word. A read-back is sent at most five cycles after

@@ -404,14 +404,20 @@ Lane sequencing
 
 The lane writes the symbols of an accepted block into one bank of its buffer
 SRAM, two symbols a word, and alternates banks from block to block. It
-stores the block's length, enable and ``ALPHA`` with the bank. It starts to
-issue the block, one symbol per cycle, once the whole block is in the bank
-and it holds the Jones matrix of the previous accepted block (the identity
-for the first block after reset). The last issued symbol's contribution
-reaches the accumulators ``D`` cycles later, and ``acc_valid`` then pulses
-for one cycle with the block's sums. The next ``jm_valid`` brings the matrix
-for the next block. The acceptance rule guarantees that a bank is free when
-the top accepts a block into it, and an assertion in the lane checks that.
+starts to issue the block, one symbol per cycle, once the whole block is in
+the bank and it holds the Jones matrix of the previous accepted block (the
+identity for the first block after reset). The length, enable and ``ALPHA``
+of the block move with it from the write side to the issue side. The last
+issued symbol's contribution reaches the accumulators ``D`` cycles later, and
+``acc_valid`` then pulses for one cycle with the block's sums. The next
+``jm_valid`` brings the matrix for the next block.
+
+A bank is released when its block starts to issue, and a later block's
+writes into it trail the issue's reads. The acceptance rule keeps accepted
+first symbols at least ``N' + 32`` cycles apart, while ``D + L`` is 31
+cycles, so the block two back has always started to issue when a block is
+accepted into its bank, with one cycle to spare. An assertion in the lane
+checks that writes stay behind reads.
 
 Lane datapath
 -------------
@@ -471,7 +477,8 @@ The weight of the component is taken from ``v`` before this symbol's update:
 ``L = msb(v | 1)``, ``f = ((v << 2) >> L) & 3``, ``m = {14, 12, 10, 9}[f]``
 and ``sh = clamp(L - 12, 0, 15)``.
 
-Initialization writes 0x0001_0000 (a standard deviation of one input LSB)
+Initialization writes 0x0001_0000 (a standard deviation of 16 ``y`` LSBs, or
+four input LSBs)
 into both halves of every word of both SRAMs. A variance can't overflow: with ``v`` below 2^32 and ``t`` below
 ``2^30 >> a``, the new value stays below 2^32.
 
