@@ -39,7 +39,7 @@ module ekf_solver (
   // diagonal.
   logic [12:1] solve_step;
   logic [12:0] prior_step;
-  logic [9:0]  step;
+  logic [8:0]  step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +52,7 @@ module ekf_solver (
   end
 
   assign step[0] = lambda_valid || prior_step[0];
-  assign step[9:1] = solve_step[9:1] | prior_step[9:1];
+  assign step[8:1] = solve_step[8:1] | prior_step[8:1];
   assign delta_valid = solve_step[12];
 
   // prior handshake with the root
@@ -145,7 +145,7 @@ module ekf_solver (
   logic              lm_clk;
   logic              cm_clk;
   logic              bm_clk;
-  logic              um_clk;
+  logic              vector_shift_clk;
   logic [3*18-1:0]   lm_row;
   logic [6*18-1:0]   cm;
   logic [3*18-1:0]   bm;
@@ -175,11 +175,11 @@ module ekf_solver (
     .gated_clk   (bm_clk)
   );
 
-  clock_gate u_um_gate (
+  clock_gate u_vector_shift_gate (
     .clk         (clk),
     .enable      (solve_step[6] || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (um_clk)
+    .gated_clk   (vector_shift_clk)
   );
 
   // The product bank registers its own operands. Only the first row of Lm
@@ -199,29 +199,17 @@ module ekf_solver (
     shift_b <= vector_shift;
   end
 
-  always_ff @(posedge um_clk) begin
+  always_ff @(posedge vector_shift_clk) begin
     shift_u <= vector_shift;
   end
 
   // Products load their operands in steps 0 (cofactors), 3 (determinant and
   // vector), 6 (seed) and 8 (correction), multiply in the next step and sum
-  // in the one after. Only the sums select by registered phase.
-  logic               multiply_load;
-  logic [3:0]         sum_select;
+  // in the one after.
   logic               positive;
   logic [5:0]         leading_one;
   logic [17:0]        seed_next;
   logic signed [11:0] correction;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      multiply_load <= 1'b0;
-      sum_select <= '0;
-    end else begin
-      multiply_load <= step[0] || step[3] || step[6] || step[8];
-      sum_select <= {step[9], step[7], step[4], step[1]};
-    end
-  end
 
   solver_products u_products (
     .clk           (clk),
@@ -229,8 +217,6 @@ module ekf_solver (
     .scan_en       (scan_en),
     .operand_phase ({step[8], step[6], step[3], step[0]}),
     .prior_lanes   (prior_step[6]),
-    .multiply_load (multiply_load),
-    .sum_phase     (sum_select),
     .matrix        (matrix_mantissas),
     .vector        (vector_mantissas),
     .lm_row        (lm_row),

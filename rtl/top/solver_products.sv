@@ -5,8 +5,6 @@ module solver_products (
   input  logic                scan_en,
   input  logic [3:0]          operand_phase,
   input  logic                prior_lanes,
-  input  logic                multiply_load,
-  input  logic [3:0]          sum_phase,
   input  logic [6*18-1:0]     matrix,
   input  logic [3*18-1:0]     vector,
   input  logic [3*18-1:0]     lm_row,
@@ -204,25 +202,48 @@ module solver_products (
     multiplier <= multiplier_next;
   end
 
-  // partial products, split at bit 9 of the multiplier
-  logic               product_clk;
-  logic               complement;
-  logic signed [27:0] high [12];
-  logic signed [27:0] low [12];
-
-  localparam logic [11:0] SUBTRACTED = 12'b1110_1010_0100;
+  // Phases of the partial products and of the sums follow the operands.
+  // The complement select and each lane gate of the sums are flops of their
+  // own, as they fan out to whole partial products.
+  logic [3:0] product_phase;
+  logic       complement;
+  logic [3:0] sum_phase;
+  logic       determinant_lanes;
+  logic       cofactor_lanes;
+  logic       matrix_lanes;
+  logic       ratio_lanes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      product_phase <= '0;
       complement <= 1'b0;
+      sum_phase <= '0;
+      determinant_lanes <= 1'b0;
+      cofactor_lanes <= 1'b0;
+      matrix_lanes <= 1'b0;
+      ratio_lanes <= 1'b0;
     end else begin
+      product_phase <= operand_phase;
       complement <= operand_phase[COFACTOR];
+      sum_phase <= product_phase;
+      determinant_lanes <= product_phase[DETERMINANT];
+      cofactor_lanes <= product_phase[COFACTOR];
+      matrix_lanes <= product_phase[COFACTOR] || product_phase[DETERMINANT];
+      ratio_lanes <= product_phase[DETERMINANT] || product_phase[SEED] || product_phase[CORRECTION];
     end
   end
 
+  // partial products, split at bit 9 of the multiplier
+  logic               product_clk;
+  logic signed [27:0] high [12];
+  logic signed [27:0] low [12];
+
+  // lanes 2, 5, 7, 9, 10 and 11
+  localparam logic [11:0] SUBTRACTED = 12'b1110_1010_0100;
+
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (multiply_load || !rst_n),
+    .enable      (|product_phase || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -247,15 +268,11 @@ module solver_products (
     return (high_part <<< 9) + low_part;
   endfunction
 
-  logic cofactor;
-  logic determinant;
   logic single;
   logic signed [36:0] sum [9];
   logic signed [36:0] feedback [9];
   logic signed [36:0] next [9];
 
-  assign cofactor = sum_phase[COFACTOR];
-  assign determinant = sum_phase[DETERMINANT];
   assign single = sum_phase[SEED] || sum_phase[CORRECTION];
 
   // the correction phase adds to the seed phase sums
@@ -267,14 +284,14 @@ module solver_products (
 
   // sums of one to three lanes
   always_comb begin
-    next[0] = lane(high[0], low[0], 1'b1) + lane(high[9], low[9], 1'b1) + lane(high[1], low[1], determinant) + feedback[0];
-    next[1] = lane(high[1], low[1], 1'b1) + lane(high[2], low[2], cofactor) + feedback[1];
-    next[2] = lane(high[3], low[3], cofactor || determinant) + lane(high[10], low[10], 1'b1) + lane(high[2], low[2], !cofactor) + feedback[2];
+    next[0] = lane(high[0], low[0], 1'b1) + lane(high[9], low[9], 1'b1) + lane(high[1], low[1], determinant_lanes) + feedback[0];
+    next[1] = lane(high[1], low[1], 1'b1) + lane(high[2], low[2], cofactor_lanes) + feedback[1];
+    next[2] = lane(high[3], low[3], matrix_lanes) + lane(high[10], low[10], 1'b1) + lane(high[2], low[2], ratio_lanes) + feedback[2];
     next[3] = lane(high[3], low[3], 1'b1) + feedback[3];
-    next[4] = lane(high[4], low[4], 1'b1) + lane(high[5], low[5], cofactor || determinant) + lane(high[6], low[6], determinant) + feedback[4];
+    next[4] = lane(high[4], low[4], 1'b1) + lane(high[5], low[5], matrix_lanes) + lane(high[6], low[6], determinant_lanes) + feedback[4];
     next[5] = lane(high[5], low[5], 1'b1) + feedback[5];
-    next[6] = lane(high[6], low[6], 1'b1) + lane(high[7], low[7], cofactor) + feedback[6];
-    next[7] = lane(high[8], low[8], cofactor || determinant) + lane(high[11], low[11], 1'b1) + lane(high[7], low[7], !cofactor) + feedback[7];
+    next[6] = lane(high[6], low[6], 1'b1) + lane(high[7], low[7], cofactor_lanes) + feedback[6];
+    next[7] = lane(high[8], low[8], matrix_lanes) + lane(high[11], low[11], 1'b1) + lane(high[7], low[7], ratio_lanes) + feedback[7];
     next[8] = lane(high[8], low[8], 1'b1) + feedback[8];
   end
 
