@@ -35,7 +35,11 @@ Levels and names
      - 3 each
 
 ``NUM_LANES`` is a parameter of ``ekf_tracker`` with a legal range of 6 to 8
-and a default of 8. Lane ``i`` takes symbol position ``i``
+and a default of 6. The default comes from the first synthesis of both levels
+(``runs/synthesis_first.rst``): a lane counted 31,800 cells and the top
+60,300 cells of its own, so six lanes give about 250,000 cells, seven about
+282,000 and eight about 314,000, and six lie nearest the planned total of
+209,000. Lane ``i`` takes symbol position ``i``
 (``sym_data[32i+31:32i]``). Positions at or above ``NUM_LANES`` are not used,
 and their bits are ignored.
 

@@ -350,7 +350,7 @@ def readback_word(address, value):
 # Tracker at its ports
 
 class Tracker:
-    def __init__(self, num_lanes=8, trace=False, symbol_trace=False):
+    def __init__(self, num_lanes=6, trace=False, symbol_trace=False):
         if num_lanes not in (6, 7, 8):
             raise ModelError("NUM_LANES must be 6, 7 or 8")
         self.num_lanes = num_lanes
@@ -597,7 +597,7 @@ class Tracker:
         return [entry["word"] for entry in self.output]
 
 
-def run(cycles, num_lanes=8, trace=False, symbol_trace=False):
+def run(cycles, num_lanes=6, trace=False, symbol_trace=False):
     tracker = Tracker(num_lanes, trace, symbol_trace)
     words = tracker.run(cycles)
     return words, tracker
@@ -635,10 +635,10 @@ def read_expect(path):
 
 
 def lanes_for_case(name):
-    for suffix, lanes in (("_l6", 6), ("_l7", 7)):
+    for suffix, lanes in (("_l7", 7), ("_l8", 8)):
         if name.endswith(suffix):
             return lanes
-    return 8
+    return 6
 
 
 def main():

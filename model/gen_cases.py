@@ -34,7 +34,7 @@ LOSS_DET_FLOOR = 19
 class Stimulus:
     """Cycle list for the tracker's inputs, with the symbol pattern valid, valid, idle."""
 
-    def __init__(self, seed, lanes=8):
+    def __init__(self, seed, lanes=6):
         self.cycles = []
         self.phase = 0
         self.lanes = lanes
@@ -211,7 +211,7 @@ def start(stim, setup=()):
     stim.wait_ready()
 
 
-def all_counters(lanes=8):
+def all_counters(lanes=6):
     return ([model.REG_STATUS, model.REG_BLOCK_COUNT, model.REG_DROP_COUNT,
              model.REG_HOLD_COUNT, model.REG_CLAMP_COUNT]
             + [model.REG_LANE_BLOCKS + i for i in range(lanes)]
@@ -220,7 +220,7 @@ def all_counters(lanes=8):
 
 # Cases
 
-def case_workload(lanes=8):
+def case_workload(lanes=6):
     """Sustained full rate: 20 blocks of 64 symbols in every lane, valid, valid, idle.
 
     Reset at its minimum of 8 cycles, a slow rotation about a tilted Stokes axis from a
@@ -237,7 +237,7 @@ def case_workload(lanes=8):
     return stim, source
 
 
-def case_config_readback(lanes=8):
+def case_config_readback(lanes=6):
     """Writes and reads of every register, with illegal values and clamping.
 
     Unknown opcodes and addresses, sb_cfg without sym_valid, read-only writes, a read of
@@ -308,7 +308,7 @@ ROTATION_PERIOD = 48
 ROTATION_TURN_BLOCKS = 54
 
 
-def case_rotation(lanes=8):
+def case_rotation(lanes=6):
     """Fast rotation through a full turn about each Stokes axis in turn.
 
     Blocks of 16 symbols every 48 cycles, the shortest interval that acceptance allows.
@@ -333,7 +333,7 @@ def case_rotation(lanes=8):
 
 
 
-def case_lane_disable(lanes=8):
+def case_lane_disable(lanes=6):
     """Lane 3 disabled in mid-traffic and re-enabled, then lane 5 disabled and a reset.
 
     The reset lands in mid-block while lane 5 is disabled, and the lane must come back
@@ -358,7 +358,7 @@ def case_lane_disable(lanes=8):
     return stim, source
 
 
-def case_config_phase(lanes=8):
+def case_config_phase(lanes=6):
     """Packets at every phase of a block (review row R2).
 
     BLOCK_LEN between 48 and 64, LANE_EN, ALPHA, PROC_NOISE, DET_FLOOR and P_CLAMP are
@@ -406,7 +406,7 @@ def case_config_phase(lanes=8):
     return stim, source
 
 
-def case_short_blocks(lanes=8):
+def case_short_blocks(lanes=6):
     """32-symbol blocks at the full rate, so every second block is dropped (review row R3).
 
     Lane 2 starts disabled and is re-enabled in the block before a dropped one, so its
@@ -427,7 +427,7 @@ def case_short_blocks(lanes=8):
     return stim, source
 
 
-def case_full_scale(lanes=8):
+def case_full_scale(lanes=6):
     """Full-scale symbols (-128, +-127 and the outer levels) in every lane (review row R4).
 
     The lane sums stay within 29 bits, and every counter is read at idle.
@@ -441,7 +441,7 @@ def case_full_scale(lanes=8):
     return stim, source
 
 
-def case_loss_of_signal(lanes=8):
+def case_loss_of_signal(lanes=6):
     """A long run of all-zero symbols in 8-symbol blocks, then every lane disabled (review row R4).
 
     A process noise of 2^-8 and a P_CLAMP of -6 let the covariance grow to the clamp.
@@ -472,7 +472,7 @@ def case_loss_of_signal(lanes=8):
     return stim, source
 
 
-def case_forwarding(lanes=8):
+def case_forwarding(lanes=6):
     """Constellation points repeated at every distance from 1 to 8, and in runs (review row R9).
 
     Every lane and both polarizations, in 64-symbol blocks at the full rate, with small
@@ -487,7 +487,7 @@ def case_forwarding(lanes=8):
     return stim, source
 
 
-def case_reset(lanes=8):
+def case_reset(lanes=6):
     """Resets in mid-block and in the loop, and back to back at several lengths.
 
     Symbols in the first cycle after a reset (discarded), a configuration write in the
@@ -549,7 +549,7 @@ def case_reset(lanes=8):
     return stim, source
 
 
-def case_short_loop(lanes=8):
+def case_short_loop(lanes=6):
     """Back-to-back blocks of 1, 2, 8, 15, 16 and 17 symbols at the full rate (review row R17).
 
     Accepted blocks are 48 cycles apart or a little more, so the root must wait for the
@@ -571,19 +571,19 @@ def case_short_loop(lanes=8):
 
 
 CASES = {
-    "workload": (case_workload, 8),
-    "config_readback": (case_config_readback, 8),
-    "rotation": (case_rotation, 8),
-    "lane_disable": (case_lane_disable, 8),
-    "config_phase": (case_config_phase, 8),
-    "short_blocks": (case_short_blocks, 8),
-    "full_scale": (case_full_scale, 8),
-    "loss_of_signal": (case_loss_of_signal, 8),
-    "forwarding": (case_forwarding, 8),
-    "reset": (case_reset, 8),
-    "short_loop": (case_short_loop, 8),
-    "workload_l6": (case_workload, 6),
+    "workload": (case_workload, 6),
+    "config_readback": (case_config_readback, 6),
+    "rotation": (case_rotation, 6),
+    "lane_disable": (case_lane_disable, 6),
+    "config_phase": (case_config_phase, 6),
+    "short_blocks": (case_short_blocks, 6),
+    "full_scale": (case_full_scale, 6),
+    "loss_of_signal": (case_loss_of_signal, 6),
+    "forwarding": (case_forwarding, 6),
+    "reset": (case_reset, 6),
+    "short_loop": (case_short_loop, 6),
     "workload_l7": (case_workload, 7),
+    "workload_l8": (case_workload, 8),
 }
 
 
@@ -667,7 +667,7 @@ def main():
         write_case(name, stim, words, lanes)
         summary, rows = summarize(name, stim, words, tracker, source)
         summaries[name] = summary
-        if not name.endswith(("_l6", "_l7")):
+        if not name.endswith(("_l7", "_l8")):
             total += summary["cycles"]
         print(f"gen_cases: {name}: " + ", ".join(f"{k} {v}" for k, v in summary.items()), flush=True)
         if rows:

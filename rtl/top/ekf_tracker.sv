@@ -1,6 +1,6 @@
 // Polarization tracker top level
 module ekf_tracker #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
