@@ -66,10 +66,10 @@ bench-poppy:
 	done; \
 	test $$failed -eq 0
 
-# Build at 6 and 7 lanes outside sign-off
+# Build at 7 and 8 lanes outside sign-off
 # The simulators override parameters of the top only, so a copy of the bench
 # under the build folder gets the lane count at its design instance.
-LANE_COUNTS ?= 6 7
+LANE_COUNTS ?= 7 8
 
 bench-lanes:
 	@failed=0; \
