@@ -1,0 +1,28 @@
+# Lane abstract
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Copy the constraints without driving cells, which the timing model would count into every arc
+set source [open $sdc_file]
+set view_sdc $results/abstract.sdc
+set copy [open $view_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+
+# Read the placed lane at the slow corner alone
+read_kit
+read_db $results/3_place.odb
+read_sdc $view_sdc
+set_wire_values
+estimate_parasitics -placement
+
+# Write the layout and timing views
+write_abstract_lef -bloat_occupied_layers $lane_lef
+write_timing_model -library_name ekf_lane_ss $lane_lib
+puts "Lane views: $lane_lef, $lane_lib"

@@ -1,0 +1,145 @@
+# Placement
+
+source flow/settings.tcl
+source flow/scan_insert.tcl
+set_thread_count $threads
+
+# Read the floorplan
+read_kit
+if {$level eq "ekf_tracker"} {
+  read_lef $lane_lef
+  read_liberty $lane_lib
+}
+read_db $results/2_floorplan.odb
+tee -variable sdc_log [list read_sdc $sdc_file]
+set_wire_values
+set_routing_layers -signal $signal_layers($level)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Fail on a constraint that matches nothing
+if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log unmatched]} {
+  error "constraint matches nothing: $unmatched"
+}
+
+# Fail on a cell without supply
+proc check_supplies {} {
+  global_connect
+  set unpowered 0
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unpowered
+      }
+    }
+  }
+  if {$unpowered > 0} {
+    error "$unpowered supply pins are unconnected"
+  }
+}
+
+# Swap in the scan flops, and hold the new ones in their regions
+scan_swap
+check_supplies
+set held 0
+foreach region [$block getRegions] {
+  incr held [fill_region $region]
+}
+if {$held > 0} {
+  puts "Regions: $held registers held in [llength [$block getRegions]] regions"
+}
+
+# Report the scan netlist's utilization
+proc utilization {} {
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$::block getCoreArea]
+  return [expr {$area / (double([$core dx]) * [$core dy])}]
+}
+set scan_utilization [utilization]
+puts [format "Scan netlist: %.1f%% of the core" [expr {100 * $scan_utilization}]]
+
+# Place for timing
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the chains by location
+scan_stitch
+
+# Repair slew and load, and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# Fail on an endpoint without constraint
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  error "endpoints without constraint"
+}
+
+# Fail on a macro that is off the die, off the grid or overlapping
+set die [$block getDieArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macro [$inst getName] lies outside the die"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Report placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+set placed_utilization [utilization]
+puts [format "Placed: %.1f%% of the core" [expr {100 * $placed_utilization}]]
+set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+
+# Save the placement and the stitched netlist
+write_db  $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/placed.v
+
+# Estimate congestion with a global route
+tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_cells.rpt]
+set report [open $reports/congestion.rpt w]
+puts $report $route_log
+close $report
+set usage -1
+set overflow -1
+if {[regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> usage horizontal vertical overflow]} {
+  puts "Congestion: $usage% of the tracks used, overflow $overflow ($horizontal horizontal, $vertical vertical)"
+}
+
+# Write the figures of the stage
+set metrics [open $reports/place_metrics.txt w]
+puts $metrics [format "wns_ps %.1f" $wns]
+puts $metrics [format "tns_ps %.1f" $tns]
+puts $metrics [format "scan_utilization %.4f" $scan_utilization]
+puts $metrics [format "placed_utilization %.4f" $placed_utilization]
+puts $metrics "route_usage_pct $usage"
+puts $metrics "route_overflow $overflow"
+close $metrics

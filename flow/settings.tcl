@@ -1,0 +1,164 @@
+# Layout settings
+
+# Run
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set level      $::env(LEVEL)
+set results    $::env(RESULTS)
+set netlist    [env_or NETLIST $results/synth.v]
+set sdc_file   [env_or SDC constraints/$level.sdc]
+set threads    [env_or THREADS 4]
+set reports    $results/reports
+set lane_results [env_or LANE_RESULTS build/ekf_lane]
+set lane_lef   $lane_results/ekf_lane.lef
+set lane_lib   $lane_results/ekf_lane_ss.lib
+file mkdir $reports
+
+# Kit
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L R SL}
+set vt_names   {L LVT R RVT SL SLVT}
+set sram_cell  fakeregfile_64x64
+set site       asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set lib_groups {SEQ_%s_SS_nldm_220123.lib AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz}
+
+# Lane floorplan
+set target_utilization 0.54
+set lane_aspect        1.0
+set core_margin_x      0.432
+set core_margin_y      0.540
+set tap_distance       25
+set macro_halo         1.0
+set hold_buffer        BUFx2_ASAP7_75t_L
+set symbol_pin_share   0.3
+set clock_pin_share    0.1
+
+# The memories need about 50 ps of hold at every corner, about five buffers an input, which may fill half the room.
+set hold_buffers_per_pin 5
+set keepout_fill       0.5
+
+# Place on whole sites and on M1, M3 and M5 tracks in x, on row pairs in y, and keep memory pins on M4 tracks
+set x_grid             0.432
+set y_grid             0.540
+set memory_pin_grid    0.048
+
+# Top floorplan
+set south_band_height  6.0
+set south_band_limit   12.0
+set spine_height       18.0
+set channel_width      4.0
+set lane_halo          1.0
+set top_aspect         7.0
+set central_utilization 0.60
+set central_units      {^(u_parser|u_root|u_solver|u_rebuild|u_state)[./]}
+set west_copy          u_broadcast.west_
+set east_copy          u_broadcast.east_
+
+# Size the band and the spine for half the tracks of the horizontal layers
+set horizontal_layers  {M2 M4 M6}
+set track_use          0.5
+
+# Pins
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+
+# Routing layers
+set signal_layers(ekf_lane)    M2-M6
+set signal_layers(ekf_tracker) M2-M7
+
+# Power grid
+set rail_width   0.018
+set row_height   0.270
+set m5_width     0.12
+set m5_pitch     5.4
+set m6_width     0.288
+set m6_pitch     5.4
+set m7_width     0.544
+set m7_pitch     10.8
+set m8_width     1.6
+set m8_pitch     25.0
+set m9_width     1.6
+set m9_pitch     25.0
+
+# Space the V6 and V8 cuts as the rule deck wants, wider than the grid's default
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set place_density  0.60
+set place_seed     1
+
+# Pictures
+set picture_pixels 1200
+
+# Read the kit's layout views
+proc read_kit_views {} {
+  foreach lef [concat [list $::tech_lef] [lmap vt $::vt_flavors {format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $::platform $vt}]] {
+    read_lef $lef
+  }
+  read_lef $::platform/lef/$::sram_cell.lef
+}
+
+# Read the kit's views and slow corner
+proc read_kit {} {
+  read_kit_views
+  foreach {vt name} $::vt_names {
+    foreach group $::lib_groups {
+      read_liberty $::platform/lib/NLDM/asap7sc7p5t_[format $group $name]
+    }
+  }
+  read_liberty $::platform/lib/NLDM/$::sram_cell.lib
+}
+
+# Set the wire values
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+}
+
+# Area of a master in um2
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# Count the scan flop that replaces a plain one
+proc scan_twin {master} {
+  if {![regexp {^DFF([HL])QN?x(\d+)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    return $master
+  }
+  foreach name [list SDF${edge}x${drive}_$suffix SDF${edge}x1_$suffix] {
+    set twin [[ord::get_db] findMaster $name]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return $master
+}
+
+# Put the registers that a region names into it
+proc fill_region {region} {
+  set prefix [[odb::dbStringProperty_find $region registers] getValue]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [string equal -length [string length $prefix] $prefix $name]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  return $count
+}
+
+# Snap a length down to a grid
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Round a length up to a grid
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
