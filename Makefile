@@ -1,0 +1,150 @@
+# Ambanja-EKF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD := build
+THREADS := 4
+NUM_LANES ?= 8
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(COMMON_RTL) rtl/lane/ekf_lane.sv $(sort $(wildcard rtl/top/*.sv))
+
+# Cells that no step may choose: the platform's smallest ones, flops without a scan twin, latches, and the scan
+# flops and clock gates, which only the scan swap and the RTL place
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Synthesis also keeps every flop in LVT
+export SYNTH_DONT_USE := $(DONT_USE_CELLS) DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+
+include tools/flow.mk
+-include tools/sim.mk
+
+# Run a stage only when the content of its inputs or settings has changed since it last passed.
+# Arguments: name, stamp file, input files, settings, command.
+define stage
+	@mkdir -p $(dir $(2))
+	@hash=$$( { echo '$(4)'; sha256sum $(3); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(2) ] && [ "$$(cat $(2))" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(2); \
+		echo "$(1): running"; \
+		if ! ( $(5) ); then echo "$(1): failed"; exit 1; fi; \
+		echo "$$hash" > $(2); \
+		echo "$(1): done"; \
+	fi
+endef
+
+.PHONY: all synth synth-lane synth-top equiv-lane signoff-ci early-lane early-top ci clean
+
+all: synth
+
+# Synthesis
+
+SYNTH_SETTINGS = $(SYNTH_VERSION) threads $(THREADS) lanes $(NUM_LANES) $(SYNTH_DONT_USE)
+SYNTH_LANE_INPUTS = $(LANE_RTL) constraints/ekf_lane.sdc /opt/signoff/sdc.tcl tools/synth_ekf_lane.tcl tools/synth_counts.tcl
+SYNTH_TOP_INPUTS = $(TOP_RTL) constraints/ekf_tracker.sdc /opt/signoff/sdc.tcl tools/synth_ekf_tracker.tcl tools/synth_counts.tcl
+
+synth: synth-lane synth-top
+
+synth-lane:
+	$(call stage,$@,$(BUILD)/ekf_lane/synth.sha256,$(SYNTH_LANE_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_LANE) && cp constraints/ekf_lane.sdc $(BUILD)/ekf_lane/synth.sdc)
+
+synth-top:
+	$(call stage,$@,$(BUILD)/ekf_tracker/synth.sha256,$(SYNTH_TOP_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_TOP) && cp constraints/ekf_tracker.sdc $(BUILD)/ekf_tracker/synth.sdc)
+
+# Floorplan, placement and routing
+
+LANE_PLACED_NETLIST = $(BUILD)/ekf_lane/placed.v
+LANE_PLACED_DEF = $(BUILD)/ekf_lane/3_place.def
+
+.PHONY: route-lane views-lane route-top
+
+route-lane views-lane route-top:
+	@echo "$@: this stage has no script yet"
+	@exit 1
+
+# ---- Floorplan and placement -------------------------------------------------------------------------------
+
+LAYOUT_ENV = LEVEL=$(1) RESULTS=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/ekf_lane NETLIST=$(BUILD)/$(1)/synth.v \
+	SDC=constraints/$(1).sdc THREADS=$(THREADS)
+LAYOUT_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Lane|Top|South|Central|Spine|Regions|Scan|Placed|Pictures|Congestion|scan:|worst|tns|Error|\[ERROR)' || true; }
+LAYOUT_SETTINGS = $(PNR_VERSION) threads $(THREADS)
+LAYOUT_COMMON = flow/settings.tcl /opt/signoff/sdc.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl
+
+FLOORPLAN_LANE_INPUTS = $(BUILD)/ekf_lane/synth.v constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_floorplan.tcl flow/lane_pdn.tcl
+PLACE_LANE_INPUTS = $(BUILD)/ekf_lane/2_floorplan.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
+ABSTRACT_LANE_INPUTS = $(BUILD)/ekf_lane/3_place.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_abstract.tcl
+FLOORPLAN_TOP_INPUTS = $(BUILD)/ekf_tracker/synth.v $(BUILD)/ekf_lane/ekf_lane.lef $(BUILD)/ekf_lane/ekf_lane_ss.lib \
+	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pdn.tcl
+PLACE_TOP_INPUTS = $(BUILD)/ekf_tracker/2_floorplan.odb $(BUILD)/ekf_lane/ekf_lane.lef $(BUILD)/ekf_lane/ekf_lane_ss.lib \
+	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
+
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top picture-lane picture-top
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top
+
+floorplan-lane: synth-lane
+	$(call stage,$@,$(BUILD)/ekf_lane/floorplan.sha256,$(FLOORPLAN_LANE_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/lane_floorplan.tcl $(call LAYOUT_LOG,ekf_lane,2_floorplan))
+
+place-lane: floorplan-lane
+	$(call stage,$@,$(BUILD)/ekf_lane/place.sha256,$(PLACE_LANE_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/place.tcl $(call LAYOUT_LOG,ekf_lane,3_place))
+
+abstract-lane: place-lane
+	$(call stage,$@,$(BUILD)/ekf_lane/abstract.sha256,$(ABSTRACT_LANE_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/lane_abstract.tcl $(call LAYOUT_LOG,ekf_lane,abstract))
+
+floorplan-top: synth-top abstract-lane
+	$(call stage,$@,$(BUILD)/ekf_tracker/floorplan.sha256,$(FLOORPLAN_TOP_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call LAYOUT_ENV,ekf_tracker) $(PNR) flow/top_floorplan.tcl $(call LAYOUT_LOG,ekf_tracker,2_floorplan))
+
+place-top: floorplan-top
+	$(call stage,$@,$(BUILD)/ekf_tracker/place.sha256,$(PLACE_TOP_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call LAYOUT_ENV,ekf_tracker) $(PNR) flow/place.tcl $(call LAYOUT_LOG,ekf_tracker,3_place))
+
+picture-lane: place-lane
+	$(call LAYOUT_ENV,ekf_lane) $(PICTURE) $(call LAYOUT_LOG,ekf_lane,picture)
+
+picture-top: place-top
+	$(call LAYOUT_ENV,ekf_tracker) $(PICTURE) $(call LAYOUT_LOG,ekf_tracker,picture)
+
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: place-lane
+	python3 scripts/check_floorplan.py ekf_lane $(BUILD)/ekf_lane/3_place.def
+
+check-floorplan-top: place-top
+	python3 scripts/check_floorplan.py ekf_tracker $(BUILD)/ekf_tracker/3_place.def --lef $(BUILD)/ekf_lane/ekf_lane.lef
+
+# ---- End of floorplan and placement ------------------------------------------------------------------------
+
+# Equivalence
+
+EQUIV_LANE_INPUTS = $(LANE_PLACED_NETLIST) $(BUILD)/ekf_lane/synth.v $(LANE_RTL) tools/equiv.sh tools/equiv_job.yaml
+
+equiv-lane: place-lane
+	$(call stage,$@,$(BUILD)/ekf_lane/equiv.sha256,$(EQUIV_LANE_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION),$(EQUIV_LANE))
+
+# Checks
+
+SIGNOFF = signoff run -j $(THREADS)
+
+signoff-ci:
+	$(SIGNOFF) signoff/ekf_tracker.toml --only lock,design,bench --out $(BUILD)/signoff/ekf_tracker.ci
+
+early-lane: place-lane
+	$(SIGNOFF) signoff/ekf_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/ekf_lane.early
+
+early-top: synth-top
+	$(SIGNOFF) signoff/ekf_tracker.toml --early $(BUILD)/ekf_tracker/synth.v --out $(BUILD)/signoff/ekf_tracker.early
+
+ci: signoff-ci early-top early-lane equiv-lane
+
+clean:
+	rm -rf $(BUILD)/ekf_lane $(BUILD)/ekf_tracker
