@@ -10,6 +10,7 @@
     "rtl/lane/lane_contrib.sv",
     "rtl/lane/lane_ctrl.sv",
     "rtl/lane/ekf_lane.sv",
+    "rtl/top/band_stage.sv",
     "rtl/top/top_ingress.sv",
     "rtl/top/cfg_parser.sv",
     "rtl/top/reduce_stage.sv",
@@ -26,23 +27,61 @@
     "rtl/top/ekf_tracker.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ekf_tracker_tb",
-    "files": ["tb/ekf_tracker_tb.sv"],
+    "files": [
+      "tb/ekf_tracker_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config_readback", "+test=rotation", "+test=lane_disable",
-                 "+test=config_phase", "+test=short_blocks", "+test=full_scale", "+test=loss_of_signal",
-                 "+test=forwarding", "+test=reset", "+test=short_loop"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config_readback",
+      "+test=rotation",
+      "+test=lane_disable",
+      "+test=config_phase",
+      "+test=short_blocks",
+      "+test=full_scale",
+      "+test=loss_of_signal",
+      "+test=forwarding",
+      "+test=reset",
+      "+test=short_loop"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ekf_model.py",
-  "macros": ["fakeregfile_64x64", "ekf_lane"],
+  "macros": [
+    "fakeregfile_64x64",
+    "ekf_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ekf_tracker.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ekf_tracker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

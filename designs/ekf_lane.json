@@ -27,6 +27,7 @@
   "bench": {
     "top": "ekf_tracker_tb",
     "files": [
+      "rtl/top/band_stage.sv",
       "rtl/top/top_ingress.sv",
       "rtl/top/cfg_parser.sv",
       "rtl/top/reduce_stage.sv",

@@ -15,8 +15,6 @@ module cfg_parser #(
   input  logic                        delta_valid,
   input  logic                        held,
   input  logic                        clamped,
-  input  logic [16*NUM_LANES-1:0]     lane_blocks,
-  input  logic [16*NUM_LANES-1:0]     lane_drops,
 
   output logic [6:0]                  block_length,
   output logic [7:0]                  lane_enable,
@@ -26,9 +24,12 @@ module cfg_parser #(
   output logic [7:0]                  p_clamp,
 
   output logic                        readback_pending,
+  output logic [7:0]                  head_address,
+  input  logic                        readback_pop,
+  output logic                        readback_valid,
   output logic [7:0]                  readback_address,
   output logic [31:0]                 readback_data,
-  input  logic                        readback_pop
+  output logic                        stat_load
 );
 
   localparam logic [7:0] OPCODE_WRITE = 8'h01;
@@ -47,9 +48,9 @@ module cfg_parser #(
   logic [2:0]    queue_count;
   logic          queue_push;
   logic [7:0]    queue_address [4];
-  logic [3:0]    lane_index;
-  logic [15:0]   lane_blocks_word;
-  logic [15:0]   lane_drops_word;
+  logic [1:0]    next_index;
+  logic [31:0]   head_value;
+  logic          readback_clk;
   logic [31:0]   hold_count;
   logic          prior_valid;
   logic [31:0]   clamp_count;
@@ -135,49 +136,69 @@ module cfg_parser #(
   end
 
   assign readback_pending = (queue_count != 3'd0);
-  assign readback_address = queue_address[queue_read_index];
 
-  // Select the value of the head request
-  assign lane_index = readback_address[3:0];
+  // Keep the head request's address in a register of its own, taken a cycle ahead, because it selects the lane
+  // counters at the quarter points
+  assign next_index = queue_read_index + {1'b0, readback_pop};
 
-  always_comb begin
-    lane_blocks_word = 16'd0;
-    lane_drops_word = 16'd0;
-    for (int i = 0; i < NUM_LANES; i++) begin
-      if (lane_index == 4'(i)) begin
-        lane_blocks_word = lane_blocks[16*i +: 16];
-        lane_drops_word = lane_drops[16*i +: 16];
-      end
+  always_ff @(posedge clk) begin
+    if (queue_push && queue_write_index == next_index) begin
+      head_address <= address;
+    end else begin
+      head_address <= queue_address[next_index];
     end
   end
 
+  // Refresh the copies of the lane counters from a packet on, while requests wait
+  assign stat_load = packet_valid | readback_pending;
+
+  // Select the value of the head request, but for the lane counters, which the quarter points select
   always_comb begin
-    case (readback_address[7:4])
+    case (head_address[7:4])
       4'h0: begin
-        case (readback_address[3:0])
-          4'h0: readback_data = {25'd0, block_length};
-          4'h1: readback_data = {24'd0, lane_enable};
-          4'h2: readback_data = {28'd0, alpha};
-          4'h4: readback_data = {10'd0, proc_noise};
-          4'h5: readback_data = {25'd0, det_floor};
-          4'h6: readback_data = {24'd0, p_clamp};
-          default: readback_data = 32'd0;
+        case (head_address[3:0])
+          4'h0: head_value = {25'd0, block_length};
+          4'h1: head_value = {24'd0, lane_enable};
+          4'h2: head_value = {28'd0, alpha};
+          4'h4: head_value = {10'd0, proc_noise};
+          4'h5: head_value = {25'd0, det_floor};
+          4'h6: head_value = {24'd0, p_clamp};
+          default: head_value = 32'd0;
         endcase
       end
       4'h1: begin
-        case (readback_address[3:0])
-          4'h0: readback_data = {20'd0, 4'(NUM_LANES), 7'd0, ready};
-          4'h1: readback_data = block_count;
-          4'h2: readback_data = drop_count;
-          4'h3: readback_data = hold_count;
-          4'h4: readback_data = clamp_count;
-          default: readback_data = 32'd0;
+        case (head_address[3:0])
+          4'h0: head_value = {20'd0, 4'(NUM_LANES), 7'd0, ready};
+          4'h1: head_value = block_count;
+          4'h2: head_value = drop_count;
+          4'h3: head_value = hold_count;
+          4'h4: head_value = clamp_count;
+          default: head_value = 32'd0;
         endcase
       end
-      4'h2: readback_data = {16'd0, lane_blocks_word};
-      4'h3: readback_data = {16'd0, lane_drops_word};
-      default: readback_data = 32'd0;
+      default: head_value = 32'd0;
     endcase
+  end
+
+  // Register the word as the head request pops, two cycles ahead of st_data
+  clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (readback_pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_address <= head_address;
+    readback_data <= head_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_valid <= 1'b0;
+    end else begin
+      readback_valid <= readback_pop;
+    end
   end
 
   // Count held blocks and clamped priors

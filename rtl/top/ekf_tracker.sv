@@ -26,7 +26,7 @@ module ekf_tracker #(
   localparam int ISSUE_CYCLES = 64;
   localparam int BLOCK_CYCLES = 96;
   localparam int LANE_DRAIN = 7;
-  localparam int LOOP_BUDGET = 24;
+  localparam int LOOP_BUDGET = 32 - LANE_DRAIN;
 
   // Reject an illegal lane count
   if (NUM_LANES < 6 || NUM_LANES > 8) begin : g_lane_count_check
@@ -34,11 +34,11 @@ module ekf_tracker #(
   end
 
   logic                       rst_q;
-  logic                       rst_stage;
-  logic [NUM_LANES-1:0]       lane_rst_n;
   logic [6:0]                 ready_count;
   logic                       ready;
 
+  logic                       packet_load;
+  logic [47:0]                packet_bits;
   logic                       packet_valid;
   logic [47:0]                packet_data;
   logic [6:0]                 block_length;
@@ -50,14 +50,26 @@ module ekf_tracker #(
   logic [31:0]                block_count;
   logic [31:0]                drop_count;
   logic                       readback_pending;
+  logic                       readback_valid;
   logic [7:0]                 readback_address;
   logic [31:0]                readback_data;
   logic                       readback_pop;
+  logic                       stat_load;
 
-  logic                       lane_sym_valid;
+  logic                       symbol_next;
+  logic                       block_valid;
+  logic                       block_first;
+  logic                       block_accept;
   logic [32*NUM_LANES-1:0]    lane_sym_data;
-  logic                       lane_first;
-  logic                       lane_accept;
+  logic [NUM_LANES-1:0]       symbol_load;
+  logic [1:0]                 band_symbol_load;
+  logic [1:0]                 band_reset_n;
+  logic [1:0]                 lane_sym_valid;
+  logic [1:0]                 lane_first;
+  logic [1:0]                 lane_accept;
+  logic [6:0]                 lane_length [2];
+  logic [3:0]                 lane_alpha [2];
+  logic [NUM_LANES-1:0]       lane_enable_q;
   logic                       block_pop;
   logic [2:0]                 head_index;
   logic [11:0]                head_number;
@@ -69,10 +81,14 @@ module ekf_tracker #(
   logic [NUM_LANES-1:0]       acc_valid;
   logic [9*32-1:0]            acc_ports [NUM_LANES];
   logic [9*SUM_WIDTH-1:0]     acc_sums [NUM_LANES];
-  logic [16*NUM_LANES-1:0]    lane_blocks;
-  logic [16*NUM_LANES-1:0]    lane_drops;
+  logic [16*NUM_LANES-1:0]    stat_blocks;
+  logic [16*NUM_LANES-1:0]    stat_drops;
+  logic [7:0]                 head_address;
+  logic [15:0]                lane_word [2];
   logic [NUM_LANES-1:0]       lane_ready;
 
+  logic [NUM_LANES-1:0]       sum_enable;
+  logic [EAST_LANES-1:0]      east_enable;
   logic                       sums_valid;
   logic                       prior_ready;
   logic signed [34:0]         prior_a11;
@@ -101,6 +117,7 @@ module ekf_tracker #(
   logic signed [7:0]          p_exponent;
   logic [15:0]                p_trace;
 
+  logic                       jm_next;
   logic                       jm_valid;
   logic signed [15:0]         p_real;
   logic signed [15:0]         p_imag;
@@ -112,11 +129,9 @@ module ekf_tracker #(
   logic                       east_jm_valid;
   logic [127:0]               east_jm_data;
 
-  // Register the reset at the pin and pipeline it to the lanes
+  // Register the reset at the pin
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
-    rst_stage <= rst_q;
-    lane_rst_n <= {NUM_LANES{rst_stage}};
   end
 
   // Wait for the lanes to initialize their statistics
@@ -146,12 +161,15 @@ module ekf_tracker #(
     .proc_noise       (proc_noise),
     .det_floor        (det_floor),
     .p_clamp          (p_clamp),
+    .packet_load      (packet_load),
+    .packet_bits      (packet_bits),
     .packet_valid     (packet_valid),
-    .packet_data      (packet_data),
-    .lane_sym_valid   (lane_sym_valid),
+    .symbol_next      (symbol_next),
+    .block_valid      (block_valid),
+    .block_first      (block_first),
+    .block_accept     (block_accept),
+    .symbol_load      (symbol_load),
     .lane_sym_data    (lane_sym_data),
-    .lane_first       (lane_first),
-    .lane_accept      (lane_accept),
     .block_pop        (block_pop),
     .head_index       (head_index),
     .head_number      (head_number),
@@ -177,8 +195,6 @@ module ekf_tracker #(
     .delta_valid      (delta_valid),
     .held             (held),
     .clamped          (clamped),
-    .lane_blocks      (lane_blocks),
-    .lane_drops       (lane_drops),
     .block_length     (block_length),
     .lane_enable      (lane_enable),
     .alpha            (alpha),
@@ -186,29 +202,112 @@ module ekf_tracker #(
     .det_floor        (det_floor),
     .p_clamp          (p_clamp),
     .readback_pending (readback_pending),
+    .head_address     (head_address),
+    .readback_pop     (readback_pop),
+    .readback_valid   (readback_valid),
     .readback_address (readback_address),
     .readback_data    (readback_data),
-    .readback_pop     (readback_pop)
+    .stat_load        (stat_load)
+  );
+
+  // Repeat the block control, the reset and the lane counters at the quarter points of the south band
+  band_stage #(
+    .LANES      (WEST_LANES),
+    .FIRST_LANE (0),
+    .PACKET     (1'b1)
+  ) u_west_band (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .scan_en        (scan_en),
+    .reset_in       (rst_q),
+    .reset_out      (band_reset_n[0]),
+    .symbol_next    (symbol_next),
+    .block_valid    (block_valid),
+    .block_first    (block_first),
+    .block_accept   (block_accept),
+    .block_length   (block_length),
+    .block_alpha    (alpha),
+    .block_enable   (lane_enable[WEST_LANES-1:0]),
+    .symbol_load    (band_symbol_load[0]),
+    .lane_sym_valid (lane_sym_valid[0]),
+    .lane_first     (lane_first[0]),
+    .lane_accept    (lane_accept[0]),
+    .lane_length    (lane_length[0]),
+    .lane_alpha     (lane_alpha[0]),
+    .lane_enable    (lane_enable_q[WEST_LANES-1:0]),
+    .packet_load    (packet_load),
+    .packet_in      (packet_bits),
+    .packet_data    (packet_data),
+    .stat_load      (stat_load),
+    .stat_blocks    (stat_blocks[16*WEST_LANES-1:0]),
+    .stat_drops     (stat_drops[16*WEST_LANES-1:0]),
+    .readback_pop   (readback_pop),
+    .head_address   (head_address),
+    .lane_word      (lane_word[0])
+  );
+
+  band_stage #(
+    .LANES      (EAST_LANES),
+    .FIRST_LANE (WEST_LANES),
+    .PACKET     (1'b0)
+  ) u_east_band (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .scan_en        (scan_en),
+    .reset_in       (rst_q),
+    .reset_out      (band_reset_n[1]),
+    .symbol_next    (symbol_next),
+    .block_valid    (block_valid),
+    .block_first    (block_first),
+    .block_accept   (block_accept),
+    .block_length   (block_length),
+    .block_alpha    (alpha),
+    .block_enable   (lane_enable[NUM_LANES-1:WEST_LANES]),
+    .symbol_load    (band_symbol_load[1]),
+    .lane_sym_valid (lane_sym_valid[1]),
+    .lane_first     (lane_first[1]),
+    .lane_accept    (lane_accept[1]),
+    .lane_length    (lane_length[1]),
+    .lane_alpha     (lane_alpha[1]),
+    .lane_enable    (lane_enable_q[NUM_LANES-1:WEST_LANES]),
+    .packet_load    (1'b0),
+    .packet_in      (48'd0),
+    .packet_data    (),
+    .stat_load      (stat_load),
+    .stat_blocks    (stat_blocks[16*NUM_LANES-1:16*WEST_LANES]),
+    .stat_drops     (stat_drops[16*NUM_LANES-1:16*WEST_LANES]),
+    .readback_pop   (readback_pop),
+    .head_address   (head_address),
+    .lane_word      (lane_word[1])
   );
 
   // Place the lanes
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
+    localparam int HALF = (i < WEST_LANES) ? 0 : 1;
+
+    logic          reset_n;
     logic          jm_lane_valid;
     logic [127:0]  jm_lane_data;
 
+    // Register the reset beside the lane, the fourth stage from the pin
+    always_ff @(posedge clk) begin
+      reset_n <= band_reset_n[HALF];
+    end
+
+    assign symbol_load[i] = band_symbol_load[HALF];
     assign jm_lane_valid = (i < WEST_LANES) ? west_jm_valid : east_jm_valid;
     assign jm_lane_data = (i < WEST_LANES) ? west_jm_data : east_jm_data;
 
     ekf_lane u_lane (
       .clk              (clk),
-      .rst_n            (lane_rst_n[i]),
-      .sym_valid        (lane_sym_valid),
+      .rst_n            (reset_n),
+      .sym_valid        (lane_sym_valid[HALF]),
       .sym_data         (lane_sym_data[32*i +: 32]),
-      .cfg_first        (lane_first),
-      .cfg_accept       (lane_accept),
-      .cfg_enable       (lane_enable[i]),
-      .cfg_length       (block_length),
-      .cfg_alpha        (alpha),
+      .cfg_first        (lane_first[HALF]),
+      .cfg_accept       (lane_accept[HALF]),
+      .cfg_enable       (lane_enable_q[i]),
+      .cfg_length       (lane_length[HALF]),
+      .cfg_alpha        (lane_alpha[HALF]),
       .jm_valid         (jm_lane_valid),
       .jm_data          (jm_lane_data),
       .acc_valid        (acc_valid[i]),
@@ -221,8 +320,8 @@ module ekf_tracker #(
       .acc_b1           (acc_ports[i][6*32 +: 32]),
       .acc_b2           (acc_ports[i][7*32 +: 32]),
       .acc_b3           (acc_ports[i][8*32 +: 32]),
-      .stat_blocks      (lane_blocks[16*i +: 16]),
-      .stat_drops       (lane_drops[16*i +: 16]),
+      .stat_blocks      (stat_blocks[16*i +: 16]),
+      .stat_drops       (stat_drops[16*i +: 16]),
       .stat_ready       (lane_ready[i]),
       .scan_en          (scan_en),
       .scan_in          (scan_in[2*i +: 2]),
@@ -230,11 +329,12 @@ module ekf_tracker #(
     );
 
     // Keep 29 bits of each sum and check that the dropped bits only extend its sign
+    // A disabled lane's sums are never loaded, so only an enabled lane's are checked.
     for (genvar k = 0; k < 9; k++) begin : g_term
       assign acc_sums[i][k*SUM_WIDTH +: SUM_WIDTH] = acc_ports[i][k*32 +: SUM_WIDTH];
 
       assert property (@(posedge clk) disable iff (!rst_q)
-        acc_valid[i] |-> (acc_ports[i][k*32+SUM_WIDTH-1 +: 33-SUM_WIDTH] == '0)
+        acc_valid[i] && head_lane_enable[i] |-> (acc_ports[i][k*32+SUM_WIDTH-1 +: 33-SUM_WIDTH] == '0)
                       || (&acc_ports[i][k*32+SUM_WIDTH-1 +: 33-SUM_WIDTH]));
     end
   end
@@ -242,42 +342,63 @@ module ekf_tracker #(
   // Leave the top chains to the scan insertion
   assign scan_out[2*NUM_LANES +: 2] = 2'b00;
 
+  // Register the block's lane enables at the spine centre, from where each half passes them outward stage by stage
+  always_ff @(posedge clk) begin
+    sum_enable <= head_lane_enable[NUM_LANES-1:0];
+  end
+
+  for (genvar k = 0; k < EAST_LANES; k++) begin : g_east_enable
+    assign east_enable[k] = sum_enable[NUM_LANES-1-k];
+  end
+
   // Reduce the west lanes towards the centre
   for (genvar k = 1; k < WEST_LANES; k++) begin : g_west
-    logic                      stage_valid;
+    logic                       stage_valid;
     logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
+    logic [k:0]                 stage_enable;
+    logic [k-1:0]               outer_enable;
+
+    if (k == WEST_LANES - 1) begin : g_from_centre
+      assign stage_enable = sum_enable[k:0];
+    end else begin : g_from_inner
+      assign stage_enable = g_west[k+1].outer_enable;
+    end
 
     if (k == 1) begin : g_outer
       reduce_stage #(
-        .LANE_WIDTH (SUM_WIDTH),
-        .IN_WIDTH   (SUM_WIDTH)
+        .LANE_WIDTH    (SUM_WIDTH),
+        .IN_WIDTH      (SUM_WIDTH),
+        .OUTER         (1),
+        .UPSTREAM_LANE (1'b1)
       ) u_stage (
-        .clk             (clk),
-        .rst_n           (rst_q),
-        .scan_en         (scan_en),
-        .upstream_valid  (acc_valid[0]),
-        .upstream_enable (head_lane_enable[0]),
-        .upstream_sums   (acc_sums[0]),
-        .lane_enable     (head_lane_enable[k]),
-        .lane_sums       (acc_sums[k]),
-        .sums_valid      (stage_valid),
-        .sums            (stage_sums)
+        .clk            (clk),
+        .rst_n          (rst_q),
+        .scan_en        (scan_en),
+        .enable_in      (stage_enable),
+        .enable_out     (outer_enable),
+        .upstream_valid (acc_valid[0]),
+        .upstream_sums  (acc_sums[0]),
+        .lane_sums      (acc_sums[k]),
+        .sums_valid     (stage_valid),
+        .sums           (stage_sums)
       );
     end else begin : g_inner
       reduce_stage #(
-        .LANE_WIDTH (SUM_WIDTH),
-        .IN_WIDTH   (SUM_WIDTH + k - 1)
+        .LANE_WIDTH    (SUM_WIDTH),
+        .IN_WIDTH      (SUM_WIDTH + k - 1),
+        .OUTER         (k),
+        .UPSTREAM_LANE (1'b0)
       ) u_stage (
-        .clk             (clk),
-        .rst_n           (rst_q),
-        .scan_en         (scan_en),
-        .upstream_valid  (g_west[k-1].stage_valid),
-        .upstream_enable (1'b1),
-        .upstream_sums   (g_west[k-1].stage_sums),
-        .lane_enable     (head_lane_enable[k]),
-        .lane_sums       (acc_sums[k]),
-        .sums_valid      (stage_valid),
-        .sums            (stage_sums)
+        .clk            (clk),
+        .rst_n          (rst_q),
+        .scan_en        (scan_en),
+        .enable_in      (stage_enable),
+        .enable_out     (outer_enable),
+        .upstream_valid (g_west[k-1].stage_valid),
+        .upstream_sums  (g_west[k-1].stage_sums),
+        .lane_sums      (acc_sums[k]),
+        .sums_valid     (stage_valid),
+        .sums           (stage_sums)
       );
     end
   end
@@ -286,40 +407,52 @@ module ekf_tracker #(
   for (genvar k = 1; k < EAST_LANES; k++) begin : g_east
     localparam int LANE = NUM_LANES - 1 - k;
 
-    logic                      stage_valid;
+    logic                       stage_valid;
     logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
+    logic [k:0]                 stage_enable;
+    logic [k-1:0]               outer_enable;
+
+    if (k == EAST_LANES - 1) begin : g_from_centre
+      assign stage_enable = east_enable[k:0];
+    end else begin : g_from_inner
+      assign stage_enable = g_east[k+1].outer_enable;
+    end
 
     if (k == 1) begin : g_outer
       reduce_stage #(
-        .LANE_WIDTH (SUM_WIDTH),
-        .IN_WIDTH   (SUM_WIDTH)
+        .LANE_WIDTH    (SUM_WIDTH),
+        .IN_WIDTH      (SUM_WIDTH),
+        .OUTER         (1),
+        .UPSTREAM_LANE (1'b1)
       ) u_stage (
-        .clk             (clk),
-        .rst_n           (rst_q),
-        .scan_en         (scan_en),
-        .upstream_valid  (acc_valid[NUM_LANES-1]),
-        .upstream_enable (head_lane_enable[NUM_LANES-1]),
-        .upstream_sums   (acc_sums[NUM_LANES-1]),
-        .lane_enable     (head_lane_enable[LANE]),
-        .lane_sums       (acc_sums[LANE]),
-        .sums_valid      (stage_valid),
-        .sums            (stage_sums)
+        .clk            (clk),
+        .rst_n          (rst_q),
+        .scan_en        (scan_en),
+        .enable_in      (stage_enable),
+        .enable_out     (outer_enable),
+        .upstream_valid (acc_valid[NUM_LANES-1]),
+        .upstream_sums  (acc_sums[NUM_LANES-1]),
+        .lane_sums      (acc_sums[LANE]),
+        .sums_valid     (stage_valid),
+        .sums           (stage_sums)
       );
     end else begin : g_inner
       reduce_stage #(
-        .LANE_WIDTH (SUM_WIDTH),
-        .IN_WIDTH   (SUM_WIDTH + k - 1)
+        .LANE_WIDTH    (SUM_WIDTH),
+        .IN_WIDTH      (SUM_WIDTH + k - 1),
+        .OUTER         (k),
+        .UPSTREAM_LANE (1'b0)
       ) u_stage (
-        .clk             (clk),
-        .rst_n           (rst_q),
-        .scan_en         (scan_en),
-        .upstream_valid  (g_east[k-1].stage_valid),
-        .upstream_enable (1'b1),
-        .upstream_sums   (g_east[k-1].stage_sums),
-        .lane_enable     (head_lane_enable[LANE]),
-        .lane_sums       (acc_sums[LANE]),
-        .sums_valid      (stage_valid),
-        .sums            (stage_sums)
+        .clk            (clk),
+        .rst_n          (rst_q),
+        .scan_en        (scan_en),
+        .enable_in      (stage_enable),
+        .enable_out     (outer_enable),
+        .upstream_valid (g_east[k-1].stage_valid),
+        .upstream_sums  (g_east[k-1].stage_sums),
+        .lane_sums      (acc_sums[LANE]),
+        .sums_valid     (stage_valid),
+        .sums           (stage_sums)
       );
     end
   end
@@ -400,6 +533,7 @@ module ekf_tracker #(
     .delta1      (delta1),
     .delta2      (delta2),
     .delta3      (delta3),
+    .jm_next     (jm_next),
     .jm_valid    (jm_valid),
     .p_real      (p_real),
     .p_imag      (p_imag),
@@ -434,6 +568,7 @@ module ekf_tracker #(
     .clamped           (clamped),
     .p_exponent        (p_exponent),
     .p_trace           (p_trace),
+    .jm_next           (jm_next),
     .jm_valid          (jm_valid),
     .p_real            (p_real),
     .p_imag            (p_imag),
@@ -443,9 +578,11 @@ module ekf_tracker #(
     .block_lane_enable (head_lane_enable),
     .block_pop         (block_pop),
     .readback_pending  (readback_pending),
+    .readback_pop      (readback_pop),
+    .readback_valid    (readback_valid),
     .readback_address  (readback_address),
     .readback_data     (readback_data),
-    .readback_pop      (readback_pop),
+    .lane_word         (lane_word[0] | lane_word[1]),
     .st_valid          (st_valid),
     .st_data           (st_data)
   );
@@ -457,16 +594,22 @@ module ekf_tracker #(
   assert property (@(posedge clk) disable iff (!rst_q)
     sums_valid |-> g_west[WEST_LANES-1].stage_valid || $past(g_west[WEST_LANES-1].stage_valid));
 
+  // Check that a block's enables were settled in every stage before its sums arrived
+  for (genvar j = 1; j <= EAST_LANES + REDUCE_DEPTH; j++) begin : g_enable_check
+    assert property (@(posedge clk) disable iff (!rst_q)
+      sums_valid |-> head_lane_enable == $past(head_lane_enable, j));
+  end
+
   // Check the loop latency L, leaving out any wait for the prior
-  // L counts REDUCE_DEPTH + 3 cycles up to lambda_valid and two after the state word pops the
+  // L counts REDUCE_DEPTH + 4 cycles up to lambda_valid and two after the state word pops the
   // block queue, so the head index must have moved that much sooner than the budget allows.
   assert property (@(posedge clk) disable iff (!rst_q)
-    $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 3)
-      |-> head_index != $past(head_index, LOOP_BUDGET - REDUCE_DEPTH - 4));
+    $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 4)
+      |-> head_index != $past(head_index, LOOP_BUDGET - REDUCE_DEPTH - 5));
 
   // Check that the block fits in its 96 cycles
   assert property (@(posedge clk) disable iff (!rst_q)
-    $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 3)
-      |-> head_index != $past(head_index, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4));
+    $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4)
+      |-> head_index != $past(head_index, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 5));
 
 endmodule

@@ -7,6 +7,7 @@ module jones_rebuild (
   input  logic signed [15:0] delta1,
   input  logic signed [15:0] delta2,
   input  logic signed [15:0] delta3,
+  output logic               jm_next,
   output logic               jm_valid,
   output logic signed [15:0] p_real,
   output logic signed [15:0] p_imag,
@@ -27,49 +28,74 @@ module jones_rebuild (
     end
   end
 
+  assign jm_next = stage[4];
   assign jm_valid = stage[5];
 
-  // Norm step s = (3 * 2^28 - |p|^2 - |q|^2) >>> 13 in Q.16, formed from the
-  // current p and q after every update and during reset, off the loop.
-  logic               refresh;
+  // Norm step s = (3 * 2^28 - |p|^2 - |q|^2) >>> 13 in Q.16, formed off the loop after reset and after every
+  // update. One element is squared a cycle, as two partial products split at bit 8, and summed in the next.
+  logic               norm_start;
+  logic               norm_trigger;
+  logic [4:0]         norm_phase;
   logic               square_clk;
   logic               norm_clk;
-  logic [30:0]        norm_square [4];
-  logic signed [19:0] norm_step;
+  logic               step_clk;
+  logic signed [15:0] square_input;
+  logic signed [23:0] square_high;
+  logic signed [23:0] square_low;
+  logic [32:0]        norm_base;
   logic [32:0]        norm;
+  logic signed [19:0] norm_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refresh <= 1'b1;
+      norm_start <= 1'b1;
+      norm_phase <= '0;
     end else begin
-      refresh <= stage[5];
+      norm_start <= 1'b0;
+      norm_phase <= {norm_phase[3:0], norm_trigger};
     end
   end
 
+  assign norm_trigger = stage[5] || norm_start;
+
+  // Square pr, pi, qr and qi in turn
+  assign square_input = ({16{norm_trigger}} & p_real) | ({16{norm_phase[0]}} & p_imag)
+                      | ({16{norm_phase[1]}} & q_real) | ({16{norm_phase[2]}} & q_imag);
+
   clock_gate u_square_gate (
     .clk         (clk),
-    .enable      (stage[5] || !rst_n),
+    .enable      (norm_trigger || (|norm_phase[2:0]) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
 
+  always_ff @(posedge square_clk) begin
+    square_high <= 24'(square_input * $signed(square_input[15:8]));
+    square_low <= 24'(square_input * $signed({1'b0, square_input[7:0]}));
+  end
+
+  // Sum the squares, the first into a cleared sum
+  assign norm_base = norm_phase[0] ? 33'd0 : norm;
+
   clock_gate u_norm_gate (
     .clk         (clk),
-    .enable      (refresh || !rst_n),
+    .enable      ((|norm_phase[3:0]) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (norm_clk)
   );
 
-  always_ff @(posedge square_clk) begin
-    norm_square[0] <= 31'(p_real * p_real);
-    norm_square[1] <= 31'(p_imag * p_imag);
-    norm_square[2] <= 31'(q_real * q_real);
-    norm_square[3] <= 31'(q_imag * q_imag);
+  always_ff @(posedge norm_clk) begin
+    norm <= norm_base + 33'(square_high <<< 8) + 33'(square_low);
   end
 
-  assign norm = 33'(norm_square[0]) + 33'(norm_square[1]) + 33'(norm_square[2]) + 33'(norm_square[3]);
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (norm_phase[4] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
 
-  always_ff @(posedge norm_clk) begin
+  always_ff @(posedge step_clk) begin
     norm_step <= 20'(($signed(35'd805306368) - $signed({2'b00, norm})) >>> 13);
   end
 
@@ -105,9 +131,9 @@ module jones_rebuild (
   logic signed [33:0] delta_scaled [3];
   logic [27:0]        delta_norm;
   logic [10:0]        rotation_loss;
-  logic signed [16:0] rho_i;
-  logic signed [16:0] sigma_r;
-  logic signed [16:0] sigma_i;
+  logic signed [16:0] rho_i [2];
+  logic signed [16:0] sigma_r [2];
+  logic signed [16:0] sigma_i [2];
 
   for (genvar k = 0; k < 3; k++) begin : g_scaled
     assign delta_scaled[k] = (34'(delta_high[k]) <<< 10) + 34'(delta_low[k]);
@@ -122,18 +148,21 @@ module jones_rebuild (
     .gated_clk   (scale_clk)
   );
 
+  // Keep a copy of each factor for p and one for q, as each factor feeds eight partial products
   always_ff @(posedge scale_clk) begin
     rotation_loss <= delta_norm[27:17];
-    rho_i <= 17'(delta_scaled[0] >>> 16);
-    sigma_i <= 17'(delta_scaled[1] >>> 16);
-    sigma_r <= 17'((-delta_scaled[2]) >>> 16);
+    for (int c = 0; c < 2; c++) begin
+      rho_i[c] <= 17'(delta_scaled[0] >>> 16);
+      sigma_i[c] <= 17'(delta_scaled[1] >>> 16);
+      sigma_r[c] <= 17'((-delta_scaled[2]) >>> 16);
+    end
   end
 
   // stage 3: rho_r = ((65536 - loss) * s) >>> 16, and the products of
   // rho_i, sigma_r and sigma_i with p and q split at bit 8
   logic               product_clk;
   logic signed [15:0] state [4];
-  logic signed [16:0] factor [3];
+  logic signed [16:0] factor [2][3];
   logic signed [36:0] rho_r_wide;
   logic signed [19:0] rho_r;
   logic signed [24:0] cross_high [3][4];
@@ -143,9 +172,12 @@ module jones_rebuild (
   assign state[1] = p_imag;
   assign state[2] = q_real;
   assign state[3] = q_imag;
-  assign factor[0] = rho_i;
-  assign factor[1] = sigma_r;
-  assign factor[2] = sigma_i;
+
+  for (genvar c = 0; c < 2; c++) begin : g_factor
+    assign factor[c][0] = rho_i[c];
+    assign factor[c][1] = sigma_r[c];
+    assign factor[c][2] = sigma_i[c];
+  end
 
   assign rho_r_wide = (37'(norm_step) <<< 16) - 37'($signed({1'b0, rotation_loss}) * norm_step);
 
@@ -160,8 +192,8 @@ module jones_rebuild (
     rho_r <= 20'(rho_r_wide >>> 16);
     for (int f = 0; f < 3; f++) begin
       for (int e = 0; e < 4; e++) begin
-        cross_high[f][e] <= 25'(factor[f] * $signed(state[e][15:8]));
-        cross_low[f][e] <= 25'(factor[f] * $signed({1'b0, state[e][7:0]}));
+        cross_high[f][e] <= 25'(factor[e/2][f] * $signed(state[e][15:8]));
+        cross_low[f][e] <= 25'(factor[e/2][f] * $signed({1'b0, state[e][7:0]}));
       end
     end
   end
@@ -259,7 +291,8 @@ module jones_rebuild (
   assign jm_data = {p_imag_negated, p_real, q_imag, q_real, q_imag, q_real_negated, p_imag, p_real};
 
   // a new increment never arrives while the rotation or its norm step runs
-  assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> stage == '0 && !refresh);
+  assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> stage == '0 && norm_phase == '0 && !norm_start);
+  assert property (@(posedge clk) disable iff (!rst_n) stage[5] |-> norm_phase == '0);
 
   // the increment is clamped to 0.125 rad
   assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> delta1 >= -16'sd8192 && delta1 <= 16'sd8192 && delta2 >= -16'sd8192 && delta2 <= 16'sd8192 && delta3 >= -16'sd8192 && delta3 <= 16'sd8192);

@@ -1,15 +1,17 @@
 // Reduction stage
 module reduce_stage #(
   parameter int LANE_WIDTH = 29,
-  parameter int IN_WIDTH = 29
+  parameter int IN_WIDTH = 29,
+  parameter int OUTER = 1,
+  parameter bit UPSTREAM_LANE = 1'b1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic [OUTER:0]                enable_in,
+  output logic [OUTER-1:0]              enable_out,
   input  logic                          upstream_valid,
-  input  logic                          upstream_enable,
   input  logic [9*IN_WIDTH-1:0]         upstream_sums,
-  input  logic                          lane_enable,
   input  logic [9*LANE_WIDTH-1:0]       lane_sums,
   output logic                          sums_valid,
   output logic [9*(IN_WIDTH+1)-1:0]     sums
@@ -18,7 +20,20 @@ module reduce_stage #(
   localparam int OUT_WIDTH = IN_WIDTH + 1;
 
   logic                     gated_clk;
+  logic [OUTER:0]           enable;
+  logic                     lane_enable;
+  logic                     upstream_enable;
   logic [9*OUT_WIDTH-1:0]   sums_next;
+
+  // Register the block's enables beside the stage and pass those of the outer lanes on
+  // Bit OUTER is this stage's lane. The enables are fixed from the block's first symbol, long before its sums.
+  always_ff @(posedge clk) begin
+    enable <= enable_in;
+  end
+
+  assign enable_out = enable[OUTER-1:0];
+  assign lane_enable = enable[OUTER];
+  assign upstream_enable = UPSTREAM_LANE ? enable[0] : 1'b1;
 
   // Clock the sums only for a block
   clock_gate u_gate (

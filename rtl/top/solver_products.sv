@@ -177,7 +177,8 @@ module solver_products (
   // lanes 9 to 11 load zeros for both, so that their products are 0.
   logic multiplicand_clk;
   logic multiplier_clk;
-  logic signed [17:0] multiplicand [12];
+  logic signed [17:0] multiplicand_high [12];
+  logic signed [17:0] multiplicand_low [12];
   logic signed [18:0] multiplier [12];
 
   clock_gate u_multiplicand_gate (
@@ -194,8 +195,10 @@ module solver_products (
     .gated_clk   (multiplier_clk)
   );
 
+  // Load a copy of the multiplicands for each partial product, which halves their load
   always_ff @(posedge multiplicand_clk) begin
-    multiplicand <= multiplicand_next;
+    multiplicand_high <= multiplicand_next;
+    multiplicand_low <= multiplicand_next;
   end
 
   always_ff @(posedge multiplier_clk) begin
@@ -204,32 +207,32 @@ module solver_products (
 
   // Phases of the partial products and of the sums follow the operands.
   // The complement select and each lane gate of the sums are flops of their
-  // own, as they fan out to whole partial products.
+  // own, one copy for each sum, as they fan out to whole partial products.
   logic [3:0] product_phase;
   logic       complement;
   logic [3:0] sum_phase;
-  logic       determinant_lanes;
-  logic       cofactor_lanes;
-  logic       matrix_lanes;
-  logic       ratio_lanes;
+  logic [1:0] determinant_lanes;
+  logic [1:0] cofactor_lanes;
+  logic [2:0] matrix_lanes;
+  logic [1:0] ratio_lanes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_phase <= '0;
       complement <= 1'b0;
       sum_phase <= '0;
-      determinant_lanes <= 1'b0;
-      cofactor_lanes <= 1'b0;
-      matrix_lanes <= 1'b0;
-      ratio_lanes <= 1'b0;
+      determinant_lanes <= '0;
+      cofactor_lanes <= '0;
+      matrix_lanes <= '0;
+      ratio_lanes <= '0;
     end else begin
       product_phase <= operand_phase;
       complement <= operand_phase[COFACTOR];
       sum_phase <= product_phase;
-      determinant_lanes <= product_phase[DETERMINANT];
-      cofactor_lanes <= product_phase[COFACTOR];
-      matrix_lanes <= product_phase[COFACTOR] || product_phase[DETERMINANT];
-      ratio_lanes <= product_phase[DETERMINANT] || product_phase[SEED] || product_phase[CORRECTION];
+      determinant_lanes <= {2{product_phase[DETERMINANT]}};
+      cofactor_lanes <= {2{product_phase[COFACTOR]}};
+      matrix_lanes <= {3{product_phase[COFACTOR] || product_phase[DETERMINANT]}};
+      ratio_lanes <= {2{product_phase[DETERMINANT] || product_phase[SEED] || product_phase[CORRECTION]}};
     end
   end
 
@@ -250,8 +253,8 @@ module solver_products (
 
   always_ff @(posedge product_clk) begin
     for (int l = 0; l < 12; l++) begin
-      high[l] <= 28'(multiplicand[l] * $signed(multiplier[l][18:9]));
-      low[l] <= 28'(multiplicand[l] * $signed({1'b0, multiplier[l][8:0]})) + ((complement && SUBTRACTED[l]) ? 28'(multiplicand[l]) : 28'sd0);
+      high[l] <= 28'(multiplicand_high[l] * $signed(multiplier[l][18:9]));
+      low[l] <= 28'(multiplicand_low[l] * $signed({1'b0, multiplier[l][8:0]})) + ((complement && SUBTRACTED[l]) ? 28'(multiplicand_low[l]) : 28'sd0);
     end
   end
 
@@ -284,14 +287,14 @@ module solver_products (
 
   // sums of one to three lanes
   always_comb begin
-    next[0] = lane(high[0], low[0], 1'b1) + lane(high[9], low[9], 1'b1) + lane(high[1], low[1], determinant_lanes) + feedback[0];
-    next[1] = lane(high[1], low[1], 1'b1) + lane(high[2], low[2], cofactor_lanes) + feedback[1];
-    next[2] = lane(high[3], low[3], matrix_lanes) + lane(high[10], low[10], 1'b1) + lane(high[2], low[2], ratio_lanes) + feedback[2];
+    next[0] = lane(high[0], low[0], 1'b1) + lane(high[9], low[9], 1'b1) + lane(high[1], low[1], determinant_lanes[0]) + feedback[0];
+    next[1] = lane(high[1], low[1], 1'b1) + lane(high[2], low[2], cofactor_lanes[0]) + feedback[1];
+    next[2] = lane(high[3], low[3], matrix_lanes[0]) + lane(high[10], low[10], 1'b1) + lane(high[2], low[2], ratio_lanes[0]) + feedback[2];
     next[3] = lane(high[3], low[3], 1'b1) + feedback[3];
-    next[4] = lane(high[4], low[4], 1'b1) + lane(high[5], low[5], matrix_lanes) + lane(high[6], low[6], determinant_lanes) + feedback[4];
+    next[4] = lane(high[4], low[4], 1'b1) + lane(high[5], low[5], matrix_lanes[1]) + lane(high[6], low[6], determinant_lanes[1]) + feedback[4];
     next[5] = lane(high[5], low[5], 1'b1) + feedback[5];
-    next[6] = lane(high[6], low[6], 1'b1) + lane(high[7], low[7], cofactor_lanes) + feedback[6];
-    next[7] = lane(high[8], low[8], matrix_lanes) + lane(high[11], low[11], 1'b1) + lane(high[7], low[7], ratio_lanes) + feedback[7];
+    next[6] = lane(high[6], low[6], 1'b1) + lane(high[7], low[7], cofactor_lanes[1]) + feedback[6];
+    next[7] = lane(high[8], low[8], matrix_lanes[2]) + lane(high[11], low[11], 1'b1) + lane(high[7], low[7], ratio_lanes[1]) + feedback[7];
     next[8] = lane(high[8], low[8], 1'b1) + feedback[8];
   end
 

@@ -13,6 +13,7 @@ module state_out (
   input  logic signed [7:0]     p_exponent,
   input  logic [15:0]           p_trace,
 
+  input  logic                  jm_next,
   input  logic                  jm_valid,
   input  logic signed [15:0]    p_real,
   input  logic signed [15:0]    p_imag,
@@ -24,9 +25,11 @@ module state_out (
   output logic                  block_pop,
 
   input  logic                  readback_pending,
+  output logic                  readback_pop,
+  input  logic                  readback_valid,
   input  logic [7:0]            readback_address,
   input  logic [31:0]           readback_data,
-  output logic                  readback_pop,
+  input  logic [15:0]           lane_word,
 
   output logic                  st_valid,
   output logic [159:0]          st_data
@@ -43,12 +46,13 @@ module state_out (
   end
 
   // Give the state word priority over a read-back
+  // A read-back pops two cycles ahead of st_data, so it gives way to the matrix of the next cycle.
   assign block_pop = jm_valid;
-  assign readback_pop = readback_pending & ~jm_valid;
+  assign readback_pop = readback_pending & ~jm_next;
 
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (jm_valid | readback_pending | ~rst_n),
+    .enable      (jm_valid | readback_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -59,7 +63,7 @@ module state_out (
       st_data <= {2'b00, block_number, held, clamped_q, block_lane_enable, p_exponent,
                   p_real, p_imag, q_real, q_imag, delta1, delta2, delta3, p_trace};
     end else begin
-      st_data <= {2'b01, readback_address, 118'd0, readback_data};
+      st_data <= {2'b01, readback_address, 118'd0, readback_data | {16'd0, lane_word}};
     end
   end
 
@@ -67,8 +71,11 @@ module state_out (
     if (!rst_n) begin
       st_valid <= 1'b0;
     end else begin
-      st_valid <= jm_valid | readback_pending;
+      st_valid <= jm_valid | readback_valid;
     end
   end
+
+  // Check that a read-back never meets a state word at the output
+  assert property (@(posedge clk) disable iff (!rst_n) !(jm_valid && readback_valid));
 
 endmodule

@@ -16,13 +16,16 @@ module top_ingress #(
   input  logic [21:0]                 proc_noise,
   input  logic [6:0]                  det_floor,
   input  logic [7:0]                  p_clamp,
+  output logic                        packet_load,
+  output logic [47:0]                 packet_bits,
   output logic                        packet_valid,
-  output logic [47:0]                 packet_data,
 
-  output logic                        lane_sym_valid,
+  output logic                        symbol_next,
+  output logic                        block_valid,
+  output logic                        block_first,
+  output logic                        block_accept,
+  input  logic [NUM_LANES-1:0]        symbol_load,
   output logic [32*NUM_LANES-1:0]     lane_sym_data,
-  output logic                        lane_first,
-  output logic                        lane_accept,
 
   input  logic                        block_pop,
   output logic [2:0]                  head_index,
@@ -42,9 +45,6 @@ module top_ingress #(
   logic                        sb_cfg_q;
   logic [32*NUM_LANES-1:0]     sym_data_q;
   logic                        symbol;
-  logic                        first;
-  logic                        accept;
-  logic                        forward;
   logic [6:0]                  remaining;
   logic                        block_accepted;
   logic [6:0]                  holdoff;
@@ -54,29 +54,39 @@ module top_ingress #(
   logic                        push;
   logic [56:0]                 queue_entry [4];
 
-  // Register the pins
+  // Register the flags at the pins
   always_ff @(posedge clk) begin
     sym_valid_q <= pin_sym_valid;
     sb_cfg_q <= pin_sb_cfg;
-    sym_data_q <= pin_sym_data;
   end
 
-  assign packet_valid = sym_valid_q & sb_cfg_q;
-  assign packet_data = sym_data_q[47:0];
+  // Delay the flags a cycle, while the packet bits travel from under the outer lanes
+  assign packet_load = sym_valid_q & sb_cfg_q;
+  assign packet_bits = sym_data_q[47:0];
+  assign symbol_next = sym_valid_q & ~sb_cfg_q & ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+      symbol <= 1'b0;
+    end else begin
+      packet_valid <= packet_load;
+      symbol <= symbol_next;
+    end
+  end
 
   // Cut the symbols into blocks
-  assign symbol = sym_valid_q & ~sb_cfg_q & ready;
-  assign first = symbol & (remaining == 7'd0);
-  assign accept = (holdoff == 7'd0);
-  assign forward = symbol & (first ? accept : block_accepted);
+  assign block_first = symbol & (remaining == 7'd0);
+  assign block_accept = (holdoff == 7'd0);
+  assign block_valid = symbol & (block_first ? block_accept : block_accepted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 7'd0;
       block_accepted <= 1'b0;
-    end else if (first) begin
+    end else if (block_first) begin
       remaining <= block_length - 7'd1;
-      block_accepted <= accept;
+      block_accepted <= block_accept;
     end else if (symbol) begin
       remaining <= remaining - 7'd1;
     end
@@ -88,7 +98,7 @@ module top_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holdoff <= 7'd0;
-    end else if (first && accept) begin
+    end else if (block_first && block_accept) begin
       holdoff <= holdoff_load;
     end else if (holdoff != 7'd0) begin
       holdoff <= holdoff - 7'd1;
@@ -98,7 +108,7 @@ module top_ingress #(
   // Count accepted and dropped blocks
   clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (first | ~rst_n),
+    .enable      (block_first | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -107,45 +117,41 @@ module top_ingress #(
     if (!rst_n) begin
       block_count <= 32'd0;
       drop_count <= 32'd0;
-    end else if (accept) begin
+    end else if (block_accept) begin
       block_count <= block_count + 32'd1;
     end else if (drop_count != 32'hFFFF_FFFF) begin
       drop_count <= drop_count + 32'd1;
     end
   end
 
-  // Send the block control and the symbols to every lane
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_sym_valid <= 1'b0;
-      lane_first <= 1'b0;
-    end else begin
-      lane_sym_valid <= forward;
-      lane_first <= first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_accept <= accept;
-  end
-
+  // Register each lane's symbols at its pins and delay them under the lane to meet the block control
+  // The last stage loads on every symbol of the bus, by a copy of symbol_next from the band.
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_symbol
-    logic symbol_clk;
+    logic          data_clk;
+    logic [31:0]   pin_data;
+    logic [31:0]   delayed;
+
+    always_ff @(posedge clk) begin
+      pin_data <= pin_sym_data[32*i +: 32];
+      delayed <= pin_data;
+    end
+
+    assign sym_data_q[32*i +: 32] = pin_data;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (forward | ~rst_n),
+      .enable      (symbol_load[i]),
       .test_enable (scan_en),
-      .gated_clk   (symbol_clk)
+      .gated_clk   (data_clk)
     );
 
-    always_ff @(posedge symbol_clk) begin
-      lane_sym_data[32*i +: 32] <= sym_data_q[32*i +: 32];
+    always_ff @(posedge data_clk) begin
+      lane_sym_data[32*i +: 32] <= delayed;
     end
   end
 
   // Queue the configuration of accepted blocks
-  assign push = first & accept;
+  assign push = block_first & block_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
