@@ -30,6 +30,10 @@ LOSS_PROC_NOISE = (22 << 16) | 0x4000
 LOSS_P_CLAMP = 0xFA
 LOSS_DET_FLOOR = 19
 
+# This seed gives a sparse block whose solve normalizes U by exactly 4 bits, with one
+# increment clamped and the others not, so that the last bit of Um reaches the state word.
+LOSS_SPARSE_SEED = 15
+
 
 class Stimulus:
     """Cycle list for the tracker's inputs, with the symbol pattern valid, valid, idle."""
@@ -116,6 +120,22 @@ class Stimulus:
         self.traffic(source, count)
         self.idle_until(first + period)
 
+    def block_at(self, source, count, cycle):
+        """Sends one block at the full rate with its first symbol in the given cycle."""
+        if cycle < self.now:
+            raise ValueError(f"cycle {cycle} has passed")
+        self.idle_until(cycle)
+        self.traffic(source, count)
+
+    def trickle(self, source, count, spacing, packets=None):
+        """Sends count symbols, one every spacing cycles; packets[j] go in the cycle after symbol j."""
+        for index in range(count):
+            self.cycles.append((1, 1, 0, source(self.now)))
+            for opcode, address, value in (packets or {}).get(index, ()):
+                self.cycles.append((1, 1, 1, self.packet_data(opcode, address, value)))
+            self.idle_until(self.now + spacing - 1 - len((packets or {}).get(index, ())))
+        self.phase = 0
+
     def traffic(self, source, count, packets=None):
         """Sends count symbols at the full rate; packets[j] go in the valid slots before symbol j."""
         for index in range(count):
@@ -155,6 +175,64 @@ class FullScaleSource:
         real = self.VALUES[self.rng.integers(0, len(self.VALUES), size=(8, 2))]
         imag = self.VALUES[self.rng.integers(0, len(self.VALUES), size=(8, 2))]
         return channel.pack_symbols(real, imag)
+
+
+class GridSource:
+    """64-QAM points (or a subset of the levels) through a fixed Jones matrix, with optional noise."""
+
+    def __init__(self, seed, levels=channel.LEVELS, jones=None, noise=0.0):
+        self.rng = np.random.default_rng(seed)
+        self.levels = np.asarray(levels)
+        self.jones = np.eye(2) if jones is None else jones
+        self.noise = noise
+
+    def __call__(self, cycle):
+        count = len(self.levels)
+        symbols = (self.levels[self.rng.integers(0, count, size=(8, 2))]
+                   + 1j * self.levels[self.rng.integers(0, count, size=(8, 2))])
+        received = symbols @ self.jones.T
+        if self.noise:
+            received = received + self.rng.normal(scale=self.noise, size=(8, 2)) \
+                + 1j * self.rng.normal(scale=self.noise, size=(8, 2))
+        return channel.pack_symbols(*channel.quantize(received))
+
+
+class EdgeSource:
+    """Every fourth symbol at the input extremes that the given matrix turns into the largest
+    imaginary X component, the others full scale at random, in every lane."""
+
+    def __init__(self, seed, jm):
+        self.random = FullScaleSource(seed)
+        j11r, j11i, j12r, j12i = jm[:4]
+        extreme = lambda element: 127 if element >= 0 else -128  # noqa: E731
+        fields = (extreme(j11i), extreme(j11r), extreme(j12i), extreme(j12r))
+        lane = 0
+        for index, value in enumerate(fields):
+            lane |= (value & 0xFF) << (8 * index)
+        self.word = sum(lane << (32 * k) for k in range(8))
+        self.count = 0
+
+    def __call__(self, cycle):
+        self.count += 1
+        return self.word if self.count % 4 == 1 else self.random(cycle)
+
+
+class SparseSource:
+    """Mostly zero samples, with a few small values at random."""
+
+    def __init__(self, seed, density, amplitude):
+        self.rng = np.random.default_rng(seed)
+        self.density = density
+        self.amplitude = amplitude
+
+    def __call__(self, cycle):
+        values = self.rng.integers(-self.amplitude, self.amplitude + 1, size=(8, 4))
+        values = values * (self.rng.random((8, 4)) < self.density)
+        word = 0
+        for lane in range(8):
+            for index in range(4):
+                word |= (int(values[lane, index]) & 0xFF) << (32 * lane + 8 * index)
+        return word
 
 
 class ForwardingSource:
@@ -204,6 +282,13 @@ def complete_block(stim, source):
         stim.traffic(source, tracker.block["length"] - len(tracker.block["words"]))
 
 
+def current_matrix(stim):
+    """Jones matrix elements that the next block will use, from the model."""
+    tracker = model.Tracker(stim.lanes)
+    tracker.run(stim.cycles)
+    return model.jm_elements(tracker.p, tracker.q)
+
+
 def start(stim, setup=()):
     stim.reset()
     for address, value in setup:
@@ -242,7 +327,7 @@ def case_config_readback(lanes=6):
 
     Unknown opcodes and addresses, sb_cfg without sym_valid, read-only writes, a read of
     STATUS before ready, five reads back to back, and a sweep of every address at idle
-    after a few blocks with a changed configuration.
+    after a few blocks with a changed configuration, the last without process noise.
     """
     stim = Stimulus(201, lanes)
     stim.reset()
@@ -296,6 +381,10 @@ def case_config_readback(lanes=6):
     source = ChannelSource(202, noise=2.0, start=channel.stokes_rotation(1, 0.3))
     for _ in range(4):
         stim.block(source, 40, 72)
+
+    # no process noise at all
+    stim.write(model.REG_PROC_NOISE, 0)
+    stim.block(source, 40, 72)
     stim.idle(SETTLE)
 
     # every address
@@ -406,12 +495,17 @@ def case_config_phase(lanes=6):
     return stim, source
 
 
+ACCEPTANCE_LENGTHS = (40, 16)
+
+
 def case_short_blocks(lanes=6):
     """32-symbol blocks at the full rate, so every second block is dropped (review row R3).
 
     Lane 2 starts disabled and is re-enabled in the block before a dropped one, so its
-    first block would be the dropped one if lanes decided alone. DROP_COUNT, BLOCK_COUNT
-    and every LANE_DROPS and LANE_BLOCKS are read at idle.
+    first block would be the dropped one if lanes decided alone. Blocks of 40 and 16
+    symbols then arrive one cycle before the acceptance limit (dropped) and exactly at it
+    (accepted). DROP_COUNT, BLOCK_COUNT and every LANE_DROPS and LANE_BLOCKS are read at
+    idle.
     """
     stim = Stimulus(601, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 32), (model.REG_LANE_EN, 0xFB)])
@@ -422,18 +516,74 @@ def case_short_blocks(lanes=6):
         11 * 32 + 30: [(model.OP_WRITE, model.REG_LANE_EN, 0xEF)],
         14 * 32 + 31: [(model.OP_WRITE, model.REG_LANE_EN, 0xFF)],
     })
+
+    # first symbols one cycle before the acceptance limit and exactly at it
+    stim.idle(100)
+    first = stim.now + 1
+    for length in ACCEPTANCE_LENGTHS:
+        stim.write(model.REG_BLOCK_LEN, length)
+        gap = max(length + 32, 48)
+        first = max(first, stim.now)
+        for offset in (0, gap - 1, 2 * gap, 3 * gap):
+            stim.block_at(source, length, first + offset)
+        first += 4 * gap
     stim.idle(SETTLE)
     stim.reads(all_counters(lanes))
     return stim, source
 
 
-def case_full_scale(lanes=6):
-    """Full-scale symbols (-128, +-127 and the outer levels) in every lane (review row R4).
+RANGE_AXIS = (1, 1, 1)
+RANGE_STEP = 0.3
+RANGE_TURN = 0.8
+RANGE_TURN_BLOCKS = 12
+TINY_PROC_NOISE = (63 << 16) | 1
 
-    The lane sums stay within 29 bits, and every counter is read at idle.
+
+def case_full_scale(lanes=6):
+    """The range of the lane sums and of the solve, ending in full-scale symbols (review row R4).
+
+    Nearly noiseless 16-symbol blocks give the smallest information vectors. Exact corner
+    points with ALPHA 1 and a process noise of 2^-63 then shrink the variances and let the
+    information grow over blocks, so that Lambda needs a shift of 8 or more, and a step of
+    the channel brings the vector up to a shift of 3. The channel next turns about a
+    diagonal Stokes axis, so that the matrix mixes all four input components, and a block
+    with every fourth symbol at the extremes that this matrix amplifies most drives the
+    X imaginary variance above 2^26. Full-scale symbols follow, the lane sums stay within
+    29 bits, and every counter is read at idle.
     """
     stim = Stimulus(701, lanes)
-    start(stim)
+    start(stim, [(model.REG_BLOCK_LEN, 16)])
+
+    # nearly noiseless short blocks
+    quiet = GridSource(703, noise=0.2)
+    for _ in range(6):
+        stim.block(quiet, 16, 48)
+
+    # information growth on exact corner points, then a step of the channel
+    stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.write(model.REG_PROC_NOISE, TINY_PROC_NOISE, in_pattern=True)
+    corners = GridSource(704, levels=(-56, 56))
+    stim.traffic(corners, 64 * 3)
+    stim.write(model.REG_ALPHA, 8, in_pattern=True)
+    corners.jones = channel.stokes_rotation(RANGE_AXIS, RANGE_STEP)
+    stim.traffic(corners, 64 * 3)
+
+    # turn about the diagonal axis at the default noise settings
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
+    stim.write(model.REG_PROC_NOISE, PROC_NOISE_DEFAULT, in_pattern=True)
+    stim.write(model.REG_BLOCK_LEN, 16, in_pattern=True)
+    begin = stim.now
+    turn = ChannelSource(705, noise=1.5, start=corners.jones,
+                         segments=[(RANGE_AXIS, RANGE_TURN, RANGE_TURN_BLOCKS * 48)])
+    for _ in range(RANGE_TURN_BLOCKS + 2):
+        stim.block(lambda cycle: turn(cycle - begin), 16, 48)
+
+    # largest slicer errors that the matrix allows, then full scale
+    stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.traffic(EdgeSource(706, current_matrix(stim)), 64)
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
     source = FullScaleSource(702)
     stim.traffic(source, 64 * 10)
     stim.idle(SETTLE)
@@ -444,11 +594,14 @@ def case_full_scale(lanes=6):
 def case_loss_of_signal(lanes=6):
     """A long run of all-zero symbols in 8-symbol blocks, then every lane disabled (review row R4).
 
-    A process noise of 2^-8 and a P_CLAMP of -6 let the covariance grow to the clamp.
+    A process noise of 2^-8 and a P_CLAMP of -6 let the covariance grow to the clamp, and a
+    block with a few small samples in it comes while the information is at its smallest.
     DET_FLOOR is then raised to 19 in mid-run, above the determinant that the clamped
     covariance gives, so the angles are held. Signal returns for two blocks, then every
     lane is disabled while the covariance grows again, and finally every lane is enabled.
-    HOLD_COUNT and CLAMP_COUNT are read at idle.
+    A P_CLAMP of -128 then clamps every diagonal of the next few priors to the smallest
+    covariance, so that the prior saturates at 35 bits. HOLD_COUNT and CLAMP_COUNT are read
+    at idle.
     """
     stim = Stimulus(801, lanes)
     start(stim)
@@ -457,13 +610,23 @@ def case_loss_of_signal(lanes=6):
     stim.write(model.REG_BLOCK_LEN, 8, in_pattern=True)
     stim.write(model.REG_PROC_NOISE, LOSS_PROC_NOISE, in_pattern=True)
     stim.write(model.REG_P_CLAMP, LOSS_P_CLAMP, in_pattern=True)
-    stim.traffic(ZeroSource(), 8 * 100, {8 * 64: [(model.OP_WRITE, model.REG_DET_FLOOR, LOSS_DET_FLOOR)]})
+    stim.traffic(ZeroSource(), 8 * 40)
+    stim.traffic(SparseSource(LOSS_SPARSE_SEED, 0.05, 10), 8)
+    stim.traffic(ZeroSource(), 8 * 59, {8 * 23: [(model.OP_WRITE, model.REG_DET_FLOOR, LOSS_DET_FLOOR)]})
     stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
     stim.traffic(source, 64 * 2)
     stim.write(model.REG_BLOCK_LEN, 8, in_pattern=True)
     stim.write(model.REG_LANE_EN, 0x00, in_pattern=True)
     stim.traffic(source, 8 * 64)
     stim.write(model.REG_LANE_EN, 0xFF, in_pattern=True)
+    stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
+    stim.traffic(source, 64 * 2)
+
+    # clamp every diagonal at the lowest P_CLAMP, so that the prior saturates
+    stim.write(model.REG_BLOCK_LEN, 8, in_pattern=True)
+    stim.write(model.REG_P_CLAMP, 0x80, in_pattern=True)
+    stim.traffic(source, 8 * 24)
+    stim.write(model.REG_P_CLAMP, model.RESET_REGISTERS[model.REG_P_CLAMP], in_pattern=True)
     stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
     stim.traffic(source, 64 * 2)
     stim.idle(SETTLE)
@@ -549,11 +712,16 @@ def case_reset(lanes=6):
     return stim, source
 
 
+WAIT_LENGTH = 16
+
+
 def case_short_loop(lanes=6):
     """Back-to-back blocks of 1, 2, 8, 15, 16 and 17 symbols at the full rate (review row R17).
 
-    Accepted blocks are 48 cycles apart or a little more, so the root must wait for the
-    prior of the previous block. The length changes land in mid-traffic.
+    Accepted blocks are 48 cycles apart or a little more, so the loop of each block runs
+    while the next one arrives. The length changes land in mid-traffic. A 64-symbol block
+    then arrives at one symbol in three cycles, and the 16-symbol blocks after it must wait
+    in the lanes for its matrix.
     """
     stim = Stimulus(1101, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 1)])
@@ -565,6 +733,13 @@ def case_short_loop(lanes=6):
                for k, n in enumerate(lengths)}
     stim.traffic(source, per_length * (len(lengths) + 1), packets)
     complete_block(stim, source)
+
+    # a slowly arriving block, then short blocks that must wait for its matrix
+    stim.idle(60)
+    stim.write(model.REG_BLOCK_LEN, 64)
+    stim.trickle(source, 64, 3, {1: [(model.OP_WRITE, model.REG_BLOCK_LEN, WAIT_LENGTH)]})
+    for _ in range(4):
+        stim.block(source, WAIT_LENGTH, 48)
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
     return stim, source
@@ -596,7 +771,9 @@ def stim_line(entry):
     return f"{value:065x}"
 
 
-def write_case(name, stim, words, lanes):
+def write_case(name, stim, tracker, lanes):
+    """Writes the stimulus and the expected words, each state word after a comment that gives
+    the stimulus line of its block's last symbol and the block's length."""
     os.makedirs(CASES_DIR, exist_ok=True)
     with open(os.path.join(CASES_DIR, name + ".stim"), "w") as handle:
         handle.write(HEADER + "\n")
@@ -605,9 +782,11 @@ def write_case(name, stim, words, lanes):
             handle.write(stim_line(entry) + "\n")
     with open(os.path.join(CASES_DIR, name + ".expect"), "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write(f"// {name}: {len(words)} words and the end marker\n")
-        for word in words:
-            handle.write(f"{word:040x}\n")
+        handle.write(f"// {name}: {len(tracker.output)} words and the end marker\n")
+        for entry in tracker.output:
+            if entry["kind"] == "state":
+                handle.write(f"// block {entry['block']} last {entry['cycle']} length {entry['length']}\n")
+            handle.write(f"{entry['word']:040x}\n")
         handle.write(f"{END_MARKER:040x}\n")
 
 
@@ -664,7 +843,7 @@ def main():
         stim, source = function(lanes)
         stim.finish()
         words, tracker = model.run(stim.cycles, lanes, trace=True)
-        write_case(name, stim, words, lanes)
+        write_case(name, stim, tracker, lanes)
         summary, rows = summarize(name, stim, words, tracker, source)
         summaries[name] = summary
         if not name.endswith(("_l7", "_l8")):

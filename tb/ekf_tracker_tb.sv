@@ -6,7 +6,7 @@ module ekf_tracker_tb;
   localparam int STIMULUS_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 16384;
   localparam int RESET_CYCLES = 8;
-  localparam int STATE_SPACING = 33;
+  localparam int STATE_SPACING = 30;
   localparam int BLOCK_LIMIT = 96;
   localparam int DRAIN_CYCLES = 128;
   localparam int WATCHDOG_CYCLES = 4096;
@@ -14,7 +14,7 @@ module ekf_tracker_tb;
 
   // The specification bounds the wait behind the output, not the parse latency,
   // so the bound allows six cycles from the pin to a queued request.
-  localparam int READBACK_BOUND = 12;
+  localparam int READBACK_BOUND = 7;
 
   localparam logic [1:0] TYPE_STATE = 2'b00;
   localparam logic [1:0] TYPE_READBACK = 2'b01;
@@ -36,6 +36,8 @@ module ekf_tracker_tb;
 
   logic [259:0] stimulus [STIMULUS_DEPTH];
   logic [159:0] expected [EXPECT_DEPTH];
+  int           expected_last [EXPECT_DEPTH];
+  int           expected_length [EXPECT_DEPTH];
 
   int cycle = -1;
   int expected_count = 0;
@@ -97,6 +99,7 @@ module ekf_tracker_tb;
 
   // Track what the design samples at each rising edge
   int low_run = 0;
+  int high_run = 0;
   bit armed = 1'b0;
   bit reset_since_state = 1'b1;
   int reset_start_cycle = 0;
@@ -104,6 +107,10 @@ module ekf_tracker_tb;
   logic [7:0] pending_address [$];
   int readback_latency_max = 0;
   int readback_lost = 0;
+  int last_free_cycle = -1;
+  int parse_latency = -1;
+  logic [159:0] held_data;
+  bit held_known = 1'b0;
 
   always @(posedge clk) begin
     if (cycle >= 0 && rst_n !== 1'b1) begin
@@ -113,12 +120,14 @@ module ekf_tracker_tb;
       reset_since_state = 1'b1;
       if (low_run >= RESET_CYCLES)
         armed = 1'b1;
+      high_run = 0;
       pending_cycle.delete();
       pending_address.delete();
     end else if (cycle >= 0) begin
       if (low_run > 0)
         armed = 1'b1;
       low_run = 0;
+      high_run++;
       if (sym_valid === 1'b1 && sb_cfg === 1'b1 && sym_data[7:0] === OPCODE_READ) begin
         pending_cycle.push_back(cycle);
         pending_address.push_back(sym_data[15:8]);
@@ -134,7 +143,44 @@ module ekf_tracker_tb;
   logic [11:0] last_block = '0;
   int block_cycles = 0;
 
-  task automatic check_state(logic [159:0] word);
+  // A block issues once it is in the lanes and the previous block's matrix has arrived, so its word
+  // leaves at its length plus the later of its last symbol and the previous word, each with a fixed
+  // offset. The offsets are learned from the first blocks that show them, and the second may not
+  // exceed the 32 cycles that D + L is allowed. The root may wait for the prior of a block shorter
+  // than 16 symbols, so such a block may leave later.
+  localparam int NO_OFFSET = -1000000;
+  localparam int LOOP_LIMIT = 32;
+  int issue_offset = NO_OFFSET;
+  int loop_offset = NO_OFFSET;
+
+  task automatic check_timing(int index, bit after_reset);
+    int start;
+    int expected_start;
+    bit short_block;
+    if (expected_length[index] <= 0)
+      return;
+    start = cycle - expected_length[index];
+    short_block = expected_length[index] < 16;
+
+    if (issue_offset == NO_OFFSET)
+      issue_offset = start - expected_last[index];
+    expected_start = expected_last[index] + issue_offset;
+
+    if (!after_reset && start > expected_start && loop_offset == NO_OFFSET && !short_block) begin
+      loop_offset = start - last_state_cycle;
+      if (loop_offset > LOOP_LIMIT)
+        fail($sformatf("state word %0d left %0d cycles plus its length after the previous word, over %0d",
+                       index, loop_offset, LOOP_LIMIT));
+    end
+    if (!after_reset && loop_offset != NO_OFFSET && last_state_cycle + loop_offset > expected_start)
+      expected_start = last_state_cycle + loop_offset;
+
+    if (start < expected_start || (start > expected_start && !short_block))
+      fail($sformatf("state word %0d left %0d cycles after the last symbol of its block, expected %0d",
+                     index, cycle - expected_last[index], expected_start + expected_length[index] - expected_last[index]));
+  endtask
+
+  task automatic check_state(logic [159:0] word, int index);
     logic [11:0] block;
     block = word[157:146];
 
@@ -145,6 +191,8 @@ module ekf_tracker_tb;
       state_index++;
       return;
     end
+
+    check_timing(index, reset_since_state);
 
     if (reset_since_state) begin
       if (block != 12'd0)
@@ -183,6 +231,22 @@ module ekf_tracker_tb;
       return;
     end
 
+    // Check that the word left in the first free cycle after its request was parsed. The parse takes
+    // a fixed number of cycles, learned from a word that follows a free cycle.
+    if (last_free_cycle == cycle - 1) begin
+      if (parse_latency < 0)
+        parse_latency = cycle - 1 - pending_cycle[match];
+      else if (cycle - 1 - pending_cycle[match] != parse_latency)
+        fail($sformatf("read-back of address %02h came %0d cycles after its packet, after a free cycle",
+                       address, cycle - pending_cycle[match]));
+    end else if (parse_latency >= 0 && last_free_cycle > pending_cycle[match] + parse_latency) begin
+      fail($sformatf("read-back of address %02h waited %0d cycles with a free cycle on the way",
+                     address, cycle - pending_cycle[match]));
+    end
+    if (parse_latency >= 0 && cycle <= pending_cycle[match] + parse_latency)
+      fail($sformatf("read-back of address %02h came %0d cycles after its packet, before it is parsed",
+                     address, cycle - pending_cycle[match]));
+
     if (cycle - pending_cycle[match] > READBACK_BOUND)
       fail($sformatf("read-back of address %02h came %0d cycles after its packet, more than %0d",
                      address, cycle - pending_cycle[match], READBACK_BOUND));
@@ -195,8 +259,15 @@ module ekf_tracker_tb;
     end
   endtask
 
+  // Check that st_data keeps the last word between words. A reset may load it until rst_n has
+  // been high for two cycles.
   always @(negedge clk) begin
     if (armed) begin
+      if (st_valid === 1'b0 && held_known && high_run >= 3 && st_data !== held_data)
+        fail($sformatf("st_data changed from %040h to %040h without st_valid", held_data, st_data));
+      held_data = st_data;
+      held_known = high_run >= 2;
+
       if ($isunknown(st_valid)) begin
         fail("st_valid is unknown");
       end else if (st_valid) begin
@@ -212,13 +283,45 @@ module ekf_tracker_tb;
         word_index++;
 
         case (st_data[159:158])
-          TYPE_STATE: check_state(st_data);
+          TYPE_STATE: check_state(st_data, word_index - 1);
           TYPE_READBACK: check_readback(st_data);
           default: fail($sformatf("word of type %02b", st_data[159:158]));
         endcase
+      end else begin
+        last_free_cycle = cycle;
       end
     end
   end
+
+  // Read the last symbol and length of each state word's block from the comments before it
+  task automatic load_timing(string path);
+    int handle;
+    int index;
+    int number;
+    int last;
+    int length;
+    string line;
+
+    foreach (expected_length[i])
+      expected_length[i] = 0;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    index = 0;
+    while (index < EXPECT_DEPTH && $fgets(line, handle) > 0) begin
+      if (line.len() < 2)
+        continue;
+      if (line.substr(0, 1) != "//") begin
+        index++;
+      end else if ($sscanf(line, "// block %d last %d length %d", number, last, length) == 3) begin
+        expected_last[index] = last;
+        expected_length[index] = length;
+      end
+    end
+    $fclose(handle);
+  endtask
 
   // Load the case
   task automatic load_case();
@@ -246,6 +349,8 @@ module ekf_tracker_tb;
       fail($sformatf("%s has no end line in its first %0d lines", stimulus_path, STIMULUS_DEPTH));
       finish_run();
     end
+
+    load_timing(expect_path);
 
     expected_count = -1;
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
@@ -306,7 +411,10 @@ module ekf_tracker_tb;
     if (pending_cycle.size() + readback_lost > 0)
       $display("bench: %0d read packets got no read-back word", pending_cycle.size() + readback_lost);
     if (readback_latency_max > 0)
-      $display("bench: longest read-back latency %0d cycles", readback_latency_max);
+      $display("bench: longest read-back latency %0d cycles, parse latency %0d", readback_latency_max, parse_latency);
+    if (issue_offset != NO_OFFSET)
+      $display("bench: state words leave %0d cycles after the last symbol plus the length, or %0d after the previous word",
+               issue_offset, loop_offset);
 
     if (test_name.substr(0, 7) == "workload") begin
       if (block_cycles == 0)
