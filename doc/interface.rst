@@ -52,7 +52,7 @@ Where requests meet
        is overwritten.
    * - A read-back word and a state word are ready in the same cycle
      - The state word is sent. The read-back is sent in the next cycle that
-       carries no state word. A read-back is sent at most five cycles after
+       carries no state word. A read-back is sent at most seven cycles after
        its request.
    * - Five read requests arrive while four are queued
      - The fifth is lost, and nothing else changes.

@@ -46,7 +46,9 @@ and their bits are ignored.
 The lane contains ``lane_buffer``, ``lane_derotate``, ``lane_slicer``,
 ``lane_stats``, ``lane_contrib`` and ``lane_ctrl``. The top contains
 ``top_ingress``, ``cfg_parser``, ``reduce_stage``, ``reduce_root``,
-``ekf_solver``, ``jones_rebuild``, ``jm_broadcast`` and ``state_out``. Every
+``ekf_solver``, ``jones_rebuild``, ``jm_broadcast``, ``state_out`` and
+``band_stage`` (the register stages in the south band at the quarter
+points, which repeat block control, settings and reset to the lanes). Every
 SRAM is a ``fakeregfile_64x64`` behind the wrapper ``sram_64x64``, and every
 clock gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``.
 
@@ -152,7 +154,8 @@ Ports
    * - ``st_data``
      - out
      - 160
-     - state word or read-back word
+     - state word or read-back word; keeps the last word while ``st_valid``
+       is 0
 
 ``ekf_lane`` (every input except ``clk``, ``scan_en`` and ``scan_in`` is
 registered at the pin, and every output comes from a register):
@@ -686,15 +689,17 @@ A read packet queues a read-back word:
    * - 149:32
      - 0
    * - 31:0
-     - register value, sampled in the cycle the word is sent
+     - register value, sampled two cycles before the word is on
+       ``st_data`` (three for ``LANE_BLOCKS`` and ``LANE_DROPS``)
 
 A state word always wins the output, and a read-back is sent in the first
 cycle after its request is parsed in which no state word is sent. The
 read-back queue holds four requests, and a read that finds it full is lost.
 Under the bus's rate limit of two valid cycles in three, with state words at
-least 33 cycles apart, the queue never holds more than two requests, so a
-read-back leaves at most two cycles after its request is parsed and none is
-lost. Only a burst of about 100 back-to-back packets that meets several
+least 30 cycles apart, the queue never holds more than two requests and
+none is lost. A request is parsed four cycles after its packet is at the
+pins, so its read-back word is on ``st_data`` at most seven cycles after
+the packet. Only a burst of about 100 back-to-back packets that meets several
 state words can fill it. Counter values are only
 predictable when no block is in flight, and tests read them then.
 
@@ -711,7 +716,9 @@ must finish in 96. RTL assertions check ``L`` against its budget and
 The tables of ``D`` and ``L`` register by register are kept in
 ``doc/pipeline.rst``, next to the RTL that implements them.
 
-The root waits for the next prior when a short block reaches it before the
-prior is ready. The acceptance rule keeps at least 48 cycles between
-accepted blocks, and the prior computation is designed to finish within
-that, so the wait delays only blocks of fewer than 16 symbols.
+The next prior is ready 14 cycles after the increment, and the next block's
+sums can reach the root 19 cycles after it at the earliest, so the root
+never waits under the acceptance rule. It still waits for the prior as an
+interlock. Consecutive state words are at least 30 cycles apart: a block
+that waits in the lanes for the previous matrix takes at least
+``1 + D + L`` cycles after it.

@@ -1,0 +1,149 @@
+Pipeline and latency
+====================
+
+A block of ``N`` symbols takes ``N`` issue cycles in every lane, then the
+lane drain ``D``, then the loop ``L`` to the next Jones matrix in every
+lane. The requirements bound ``D + L`` by 32 cycles, and a block of 64
+symbols must complete in 96 cycles, the interval at which blocks arrive at
+the highest input rate. The design has ``D = 7`` and ``L = 24``, so a block
+of 64 symbols takes 95 cycles and the loop has one cycle to spare. The RTL
+checks both figures with assertions (``ekf_tracker.sv``), and the bench run
+``workload`` measures 96 cycles between state words.
+
+Lane drain
+----------
+
+``D`` counts from the buffer read that issues the last symbol to its
+contribution in the accumulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before it
+   * - 0
+     - buffer read (``u_buffer.u_memory``)
+     - issue
+   * - 1
+     - ``u_derotate.product``
+     - 16 products of 16 x 8 bits
+   * - 2
+     - ``u_derotate`` output ``y``
+     - sums, rounding, saturation
+   * - 3
+     - ``u_slicer`` error, point, ``y``
+     - slicing and error
+   * - 4
+     - statistics read registers, ``update_term``
+     - statistics read, with ``t`` formed beside it
+   * - 5
+     - ``write_word``, weight code and shift; the 22 products
+     - forwarding, modify, weight, products of ``y`` and errors
+   * - 6
+     - ``u_contrib.term``
+     - weighting and floor shift
+   * - 7
+     - ``u_contrib.accumulator``
+     - accumulation
+
+Loop
+----
+
+``L`` counts from the last contribution in the accumulators to the new
+Jones matrix registered at every lane's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Cycles
+   * - Lane output register (``acc_*``)
+     - ``ekf_lane``
+     - 1
+   * - Reduction stages above the inner lanes
+     - ``reduce_stage``
+     - LOOP_REDUCE
+   * - West + east + prior
+     - ``reduce_root``
+     - 1
+   * - Solve
+     - ``ekf_solver``
+     - 12
+   * - Jones matrix update
+     - ``jones_rebuild``
+     - 5
+   * - Broadcast register at the quarter point
+     - ``jm_broadcast``
+     - 1
+   * - Lane pin register (``jm_*``)
+     - ``ekf_lane``
+     - 1
+
+Solve stages
+~~~~~~~~~~~~
+
+Cycle 0 holds ``lambda_valid``. Each row is one register stage. Every
+product of more than 18 x 12 bits is split into partial products in one
+stage and summed in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - normalize Lambda and B into the multiplier operands
+   * - 2 and 3
+     - cofactor partial products, then cofactor sums
+   * - 4
+     - normalize the cofactors
+   * - 5 and 6
+     - partial products, then ``D`` and ``U``
+   * - 7
+     - leading one of ``D``, seed table, normalize ``U``
+   * - 8
+     - seed error, partial products with the seed, hold test, output shift
+   * - 9
+     - Newton correction, sums with the seed
+   * - 10 and 11
+     - partial products with the correction, then ``Cm R`` and ``Um R``
+   * - 12
+     - scale and clamp: ``delta``, held, ``eP``, trace
+
+The next prior is inverted through the same twelve multipliers, starting 13
+cycles after ``lambda_valid``, and is ready 14 cycles after the increment.
+The next block's sums can reach the root 19 cycles after the increment at
+the earliest (a one-symbol block), so the root does not wait under the
+acceptance rule. It still waits for ``prior_ready`` as an interlock.
+
+Jones matrix update stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - squares of ``delta``, ``delta`` times ``s``
+   * - 2
+     - ``rho`` and ``sigma`` scaled by ``s``
+   * - 3
+     - partial products with ``p`` and ``q``
+   * - 4
+     - sums of the products
+   * - 5
+     - rounding: ``p``, ``q``, ``jm_data``, ``jm_valid``
+
+The norm step ``s`` is formed two cycles after ``jm_valid``, off the loop.
+
+Timing contracts between units
+------------------------------
+
+* The solver holds ``delta``, held, ``p_exponent`` and ``p_trace`` from
+  ``delta_valid`` until its next block, and ``state_out`` reads them there.
+* ``clamped`` belongs to the block's own prior in the ``delta_valid`` cycle
+  and to the next prior from the following cycle, where ``cfg_parser``
+  counts ``CLAMP_COUNT``.
