@@ -1,0 +1,44 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_SEED ?= 1
+CHECK_RTL ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) \
+	$(wildcard rtl/top/*.sv)
+CHECK_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_CYCLES ?= 8
+
+LANE_NETLIST ?= $(BUILD)/ekf_lane/placed.v
+TOP_NETLIST ?= $(BUILD)/ekf_tracker/placed.v
+LANE_SYNTH_NETLIST ?= $(BUILD)/ekf_lane/synth.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/ekf_tracker/synth.v
+
+.PHONY: checks scan-flush-lane scan-flush-top reset-x slvt-lane slvt-top
+
+checks: slvt-lane slvt-top reset-x scan-flush-lane scan-flush-top
+
+# Shift patterns through every chain of a placed netlist
+scan-flush-lane:
+	python3 scripts/scan_flush.py ekf_lane $(LANE_NETLIST) --build $(CHECKS) --threads $(CHECK_THREADS) \
+		--seed $(CHECK_SEED)
+
+scan-flush-top:
+	python3 scripts/scan_flush.py ekf_tracker $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) --build $(CHECKS) \
+		--threads $(CHECK_THREADS) --seed $(CHECK_SEED)
+
+# Simulate the RTL in four states from an unknown start
+reset-x:
+	@mkdir -p $(CHECKS)/reset
+	@echo "reset-x: simulating in four states, log $(CHECKS)/reset/reset_x.log"
+	poppy sim --top reset_x_tb -GNUM_LANES=$(NUM_LANES) --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) --cache $(CHECKS)/reset/cache --seed $(CHECK_SEED) \
+		tests/reset/reset_x_tb.sv $(CHECK_RTL) -v $(CHECK_KIT_CELLS) +reset_cycles=$(RESET_CYCLES) \
+		2>&1 | tee $(CHECKS)/reset/reset_x.log | grep -E '^(reset-x|.*(Error|error|ERROR))'; \
+	grep -q '^reset-x: PASS' $(CHECKS)/reset/reset_x.log
+
+# Count cells by threshold flavour
+slvt-lane:
+	python3 scripts/slvt_share.py ekf_lane $(LANE_SYNTH_NETLIST) $(LANE_NETLIST) --build $(CHECKS)
+
+slvt-top:
+	python3 scripts/slvt_share.py ekf_tracker $(TOP_SYNTH_NETLIST) $(TOP_NETLIST) --build $(CHECKS)
