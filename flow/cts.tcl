@@ -1,0 +1,150 @@
+# Clock tree
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the placement at the slow and fast corners, the memory's typical view in both
+define_corners slow fast
+read_kit_views
+foreach {scene tag} {slow SS fast FF} {
+  foreach {vt name} $vt_names {
+    foreach group $lib_groups {
+      read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
+    }
+  }
+  read_liberty -corner $scene $platform/lib/NLDM/$sram_cell.lib
+}
+read_db $results/3_place.odb
+read_sdc $sdc_file
+set_wire_values
+set_routing_layers -signal $signal_layers($level) -clock M4-M6
+
+set block [ord::get_db_block]
+
+# The platform prices clock wires at an average layer. The tree is routed on M5, which has less than half that resistance.
+set_wire_rc -clock -layer M5
+
+# Bar the cells that no step may choose, and SLVT buffers
+set_dont_use [concat $dont_use_cells $slvt_buffers]
+unset_dont_use $sizable_flops
+
+# Report timing at both corners
+proc report_stage {stage} {
+  set figures {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set wns [worst_slack -$side -corner $scene]
+      set tns [total_negative_slack -$side -corner $scene]
+      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
+      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
+    }
+  }
+  return $figures
+}
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Report insertion delay and skew of the registers, and where the memories' clocks arrive. Insertion counts from
+# the root's input, behind the delay of the port's driving cell, which belongs to the top's tree.
+proc report_tree {stage} {
+  set figures {}
+  set root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
+  foreach scene {slow fast} {
+    set port [clock_arrival $root $scene]
+    set times {}
+    set memories {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell ref_name] eq $::sram_cell} {
+        lappend memories $pin
+      } elseif {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+        continue
+      } else {
+        lappend times [expr {[clock_arrival $pin $scene] - $port}]
+      }
+    }
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%s: %s insertion %.1f ps (%.1f to %.1f), %.1f ps from the source, skew %.1f ps over %d registers" \
+      $stage $scene $mean $low $high [expr {$mean + $port}] [expr {$high - $low}] [llength $times]]
+    lappend figures ${scene}_insertion_ps $mean ${scene}_skew_ps [expr {$high - $low}]
+    foreach pin $memories {
+      set offset [expr {[clock_arrival $pin $scene] - $port - $mean}]
+      puts [format "%s: %s %s %+.1f ps from the registers' mean" $stage $scene [get_full_name $pin] $offset]
+    }
+  }
+  return $figures
+}
+
+# Build the tree from strong LVT buffers, with a skew limit under the plan's 40 ps that leaves room for routing. A
+# slew aim of 50 ps at SS, against the tree builder's 37.5, saves a level and stays under 40 ps at TT.
+# The memories stay on their gates' nets. Taken off, the statistics gate keeps no sink, is built as a leaf, and
+# clocks both memories 200 ps late; on their nets the tree builder balances them with the registers.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
+report_cts -out_file $reports/cts.rpt
+
+# Time the built tree with the port budgets at the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree Tree
+report_stage Tree
+
+# Repair slew and load, then setup on the failing paths alone
+repair_design
+repair_timing -setup -setup_margin $setup_margin -few_cells
+
+# Repair hold at both corners. Sign-off's extraction put the port registers' FF hold 5 ps below this flow's, and
+# flat timing of the top loses a few ps more against the lane alone, so the margin covers both.
+set hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
+report_stage Repaired
+
+# Count SLVT cells against the limit
+set slvt [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set cells [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_* && ref_name !~ TAPCELL*"]]
+puts [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+if {$slvt > $slvt_limit * $cells} {
+  error [format "SLVT holds %.1f%% of the cells" [expr {100.0 * $slvt / $cells}]]
+}
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set final_figures [concat [report_stage CTS] [report_tree CTS]]
+
+# Report the worst paths, skew and area
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/cts_${scene}_setup.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/cts_${scene}_hold.rpt
+}
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_latency -digits 1 >> $reports/cts_skew.rpt
+report_design_area
+
+# Save the tree
+write_db  $results/4_cts.odb
+write_def $results/4_cts.def
+
+# Write the figures of the stage
+set metrics [open $reports/cts_metrics.txt w]
+foreach {name value} $final_figures {
+  puts $metrics [format "%s %.1f" $name $value]
+}
+puts $metrics "cells $cells"
+puts $metrics "slvt_cells $slvt"
+close $metrics

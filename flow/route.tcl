@@ -1,0 +1,135 @@
+# Routing
+
+source flow/settings.tcl
+set_thread_count $threads
+set route_threads [env_or ROUTE_THREADS 8]
+set start [clock seconds]
+
+# Read the clock tree at the slow and fast corners, the memory's typical view in both
+define_corners slow fast
+read_kit_views
+foreach {scene tag} {slow SS fast FF} {
+  foreach {vt name} $vt_names {
+    foreach group $lib_groups {
+      read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
+    }
+  }
+  read_liberty -corner $scene $platform/lib/NLDM/$sram_cell.lib
+}
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_values
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers($level) -clock M4-M6
+set_dont_use [concat $dont_use_cells $slvt_buffers]
+unset_dont_use $sizable_flops
+
+set block [ord::get_db_block]
+set hold_margin 12
+
+# Report timing at both corners
+proc report_stage {stage} {
+  set figures {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set wns [worst_slack -$side -corner $scene]
+      set tns [total_negative_slack -$side -corner $scene]
+      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
+      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
+    }
+  }
+  return $figures
+}
+
+# Report the time since the start
+proc progress {step} {
+  puts "$step: done after [expr {[clock seconds] - $::start}] s"
+}
+
+# Route globally, with a quarter of each layer kept for the detailed router
+set_global_routing_layer_adjustment $signal_layers($level) 0.25
+tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
+set overflow -1
+if {[regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> usage horizontal vertical overflow]} {
+  puts "Global route: $usage% of the tracks used, overflow $overflow"
+}
+estimate_parasitics -global_routing
+set global_figures [report_stage "Global route"]
+progress "Global route"
+
+# Repair on the global routes where setup or hold misses
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -few_cells
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set global_figures [report_stage "Repaired"]
+  progress "Repair"
+}
+
+# Check antennas on the global routes, and repair them with jumpers where any are found
+set antennas [check_antennas -report_file $reports/antenna_global.rpt]
+puts "Antennas on the global routes: $antennas"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail
+set_thread_count $route_threads
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set_thread_count $threads
+progress "Detailed route"
+
+# Count what the router left
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set report [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "Detailed route: $violations violations"
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "Antennas: $antennas"
+
+# Fill the rows in every threshold voltage, since a gap takes the implant of its neighbours. Fill cells carry no
+# metal beside their rails, so they go in after routing.
+filler_placement [concat {*}[lmap vt $vt_flavors {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+
+# Save the routed lane before extraction, which drops the router's patches
+write_db  $results/5_route.odb
+write_def $results/5_route.def
+progress "Save"
+
+# Report timing on extracted wires, read at each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $results/5_route.spef
+}
+set routed_figures [report_stage Routed]
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/route_${scene}_setup.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/route_${scene}_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt
+report_design_area
+progress "Extraction"
+
+# Write the figures of the stage
+set metrics [open $reports/route_metrics.txt w]
+foreach {name value} [concat {*}[lmap {name value} $global_figures {list global_$name $value}] $routed_figures] {
+  puts $metrics [format "%s %.1f" $name $value]
+}
+puts $metrics "global_route_overflow $overflow"
+puts $metrics "route_violations $violations"
+puts $metrics "antenna_violations $antennas"
+close $metrics
