@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 4
-NUM_LANES ?= 8
+NUM_LANES ?= 6
 
 # Sources
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -62,9 +62,9 @@ synth-top:
 LANE_PLACED_NETLIST = $(BUILD)/ekf_lane/placed.v
 LANE_PLACED_DEF = $(BUILD)/ekf_lane/3_place.def
 
-.PHONY: route-lane views-lane route-top
+.PHONY: route-top
 
-route-lane views-lane route-top:
+route-top:
 	@echo "$@: this stage has no script yet"
 	@exit 1
 
@@ -72,17 +72,18 @@ route-lane views-lane route-top:
 
 LAYOUT_ENV = LEVEL=$(1) RESULTS=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/ekf_lane NETLIST=$(BUILD)/$(1)/synth.v \
 	SDC=constraints/$(1).sdc THREADS=$(THREADS)
-LAYOUT_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Lane|Top|South|Central|Spine|Regions|Scan|Placed|Pictures|Congestion|scan:|worst|tns|Error|\[ERROR)' || true; }
-LAYOUT_SETTINGS = $(PNR_VERSION) threads $(THREADS)
+LAYOUT_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Lane|Top|South|Central|Spine|Regions|Scan|Placed|Cells|Pictures|Congestion|scan:|worst|tns|Error|\[ERROR)' || true; }
+LAYOUT_SETTINGS = $(PNR_VERSION) threads $(THREADS) $(DONT_USE_CELLS)
+LANE_VIEWS = $(BUILD)/ekf_lane/ekf_lane.lef $(foreach corner,ss tt ff,$(BUILD)/ekf_lane/ekf_lane_$(corner).lib)
 LAYOUT_COMMON = flow/settings.tcl /opt/signoff/sdc.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl
 
 FLOORPLAN_LANE_INPUTS = $(BUILD)/ekf_lane/synth.v constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_floorplan.tcl flow/lane_pdn.tcl
 PLACE_LANE_INPUTS = $(BUILD)/ekf_lane/2_floorplan.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
 ABSTRACT_LANE_INPUTS = $(BUILD)/ekf_lane/3_place.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_abstract.tcl
-FLOORPLAN_TOP_INPUTS = $(BUILD)/ekf_tracker/synth.v $(BUILD)/ekf_lane/ekf_lane.lef $(BUILD)/ekf_lane/ekf_lane_ss.lib \
+FLOORPLAN_TOP_INPUTS = $(BUILD)/ekf_tracker/synth.v $(LANE_VIEWS) \
 	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pdn.tcl
-PLACE_TOP_INPUTS = $(BUILD)/ekf_tracker/2_floorplan.odb $(BUILD)/ekf_lane/ekf_lane.lef $(BUILD)/ekf_lane/ekf_lane_ss.lib \
+PLACE_TOP_INPUTS = $(BUILD)/ekf_tracker/2_floorplan.odb $(LANE_VIEWS) \
 	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
 
 .PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top picture-lane picture-top
@@ -96,9 +97,12 @@ place-lane: floorplan-lane
 	$(call stage,$@,$(BUILD)/ekf_lane/place.sha256,$(PLACE_LANE_INPUTS),$(LAYOUT_SETTINGS),\
 	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/place.tcl $(call LAYOUT_LOG,ekf_lane,3_place))
 
+# Write each corner's timing view in a session of its own
 abstract-lane: place-lane
 	$(call stage,$@,$(BUILD)/ekf_lane/abstract.sha256,$(ABSTRACT_LANE_INPUTS),$(LAYOUT_SETTINGS),\
-	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/lane_abstract.tcl $(call LAYOUT_LOG,ekf_lane,abstract))
+	for corner in SS TT FF; do \
+	$(call LAYOUT_ENV,ekf_lane) CORNER=$$corner $(PNR) flow/lane_abstract.tcl $(call LAYOUT_LOG,ekf_lane,abstract_$$corner) || exit 1; \
+	done)
 
 floorplan-top: synth-top abstract-lane
 	$(call stage,$@,$(BUILD)/ekf_tracker/floorplan.sha256,$(FLOORPLAN_TOP_INPUTS),$(LAYOUT_SETTINGS),\
@@ -117,7 +121,7 @@ picture-top: place-top
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane: place-lane
-	python3 scripts/check_floorplan.py ekf_lane $(BUILD)/ekf_lane/3_place.def
+	python3 scripts/check_floorplan.py ekf_lane $(BUILD)/ekf_lane/3_place.def --scan-def $(BUILD)/ekf_lane/3_0_place_scan.def
 
 check-floorplan-top: place-top
 	python3 scripts/check_floorplan.py ekf_tracker $(BUILD)/ekf_tracker/3_place.def --lef $(BUILD)/ekf_lane/ekf_lane.lef
@@ -132,6 +136,9 @@ equiv-lane: place-lane
 	$(call stage,$@,$(BUILD)/ekf_lane/equiv.sha256,$(EQUIV_LANE_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION),$(EQUIV_LANE))
 
 # Checks
+
+-include tools/checks.mk
+-include tools/route.mk
 
 SIGNOFF = signoff run -j $(THREADS)
 

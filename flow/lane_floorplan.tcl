@@ -170,7 +170,14 @@ set clock_x1   [expr {(1 + $clock_pin_share) * $die_width / 2}]
 set south_pins [get_ports {sym_* cfg_* stat_* scan_* rst_n}]
 set north_pins [get_ports {acc_* jm_*}]
 set_io_pin_constraint -pin_names [get_ports sym_*] -region bottom:$symbol_x0-$symbol_x1
-set_io_pin_constraint -pin_names [get_ports {cfg_* stat_* scan_* rst_n}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports {cfg_* stat_* scan_en rst_n}] -region bottom:*
+
+# Put each chain's ends at the outer end of its half, since stitching gives the western flops to the chain whose
+# ends lie further west
+set scan_pin_width [expr {$scan_pin_share * $die_width}]
+set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0]}] -region bottom:0-$scan_pin_width
+set_io_pin_constraint -pin_names [get_ports {scan_in[1] scan_out[1]}] \
+  -region bottom:[expr {$die_width - $scan_pin_width}]-$die_width
 set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -pin_names [get_ports clk] -region top:$clock_x0-$clock_x1
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2

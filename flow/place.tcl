@@ -18,6 +18,10 @@ set_routing_layers -signal $signal_layers($level)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Bar the cells that placement may not choose
+set_dont_use $dont_use_cells
+unset_dont_use $sizable_flops
+
 # Fail on a constraint that matches nothing
 if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
@@ -37,6 +41,12 @@ proc check_supplies {} {
   if {$unpowered > 0} {
     error "$unpowered supply pins are unconnected"
   }
+}
+
+# Save the database and the DEF of a step
+proc save_step {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
 }
 
 # Swap in the scan flops, and hold the new ones in their regions
@@ -62,16 +72,62 @@ proc utilization {} {
 }
 set scan_utilization [utilization]
 puts [format "Scan netlist: %.1f%% of the core" [expr {100 * $scan_utilization}]]
+save_step 3_0_place_scan
+
+# Place, buffer and repair without SLVT first
+set_dont_use $slvt_cells
 
 # Place for timing
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the chains by location
 scan_stitch
+save_step 3_1_place_gp
 
-# Repair slew and load, and legalize
+# Buffer every port that switches, the stitched scan ports too, and keep those buffers through repair
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+save_step 3_2_place_resized
+
+# Repair setup in LVT and RVT
+repair_timing -setup -setup_margin $setup_margin
+
+# Swap the cells of paths that still miss to SLVT. A full repair with SLVT free sizes every cell for slack and
+# area, and spends SLVT far from the paths that miss.
+unset_dont_use $slvt_cells
+set_dont_use [concat $dont_use_cells $slvt_buffers]
+unset_dont_use $sizable_flops
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -few_cells
+save_step 3_3_place_repaired
+
+# Count the cells by threshold voltage, taps and macros aside
+proc vt_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+set counts [vt_counts]
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set slvt_share [expr {double([dict get $counts SL]) / $cells}]
+puts [format "Cells: %d, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $counts L] [dict get $counts R] \
+  [dict get $counts SL] [expr {100 * $slvt_share}]]
+if {$slvt_share > $slvt_limit} {
+  error [format "SLVT holds %.1f%% of the cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+
+# Legalize
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -119,8 +175,7 @@ set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 
 # Save the placement and the stitched netlist
-write_db  $results/3_place.odb
-write_def $results/3_place.def
+save_step 3_place
 write_verilog $results/placed.v
 
 # Estimate congestion with a global route
@@ -140,6 +195,8 @@ puts $metrics [format "wns_ps %.1f" $wns]
 puts $metrics [format "tns_ps %.1f" $tns]
 puts $metrics [format "scan_utilization %.4f" $scan_utilization]
 puts $metrics [format "placed_utilization %.4f" $placed_utilization]
+puts $metrics "cells $cells"
+puts $metrics [format "slvt_share %.4f" $slvt_share]
 puts $metrics "route_usage_pct $usage"
 puts $metrics "route_overflow $overflow"
 close $metrics

@@ -10,9 +10,10 @@ set netlist    [env_or NETLIST $results/synth.v]
 set sdc_file   [env_or SDC constraints/$level.sdc]
 set threads    [env_or THREADS 4]
 set reports    $results/reports
+set corner     [env_or CORNER SS]
 set lane_results [env_or LANE_RESULTS build/ekf_lane]
 set lane_lef   $lane_results/ekf_lane.lef
-set lane_lib   $lane_results/ekf_lane_ss.lib
+set lane_lib   $lane_results/ekf_lane_[string tolower $corner].lib
 file mkdir $reports
 
 # Kit
@@ -23,8 +24,8 @@ set vt_names   {L LVT R RVT SL SLVT}
 set sram_cell  fakeregfile_64x64
 set site       asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set lib_groups {SEQ_%s_SS_nldm_220123.lib AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz}
+set lib_groups {SEQ_%1$s_%2$s_nldm_220123.lib AO_%1$s_%2$s_nldm_211120.lib.gz INVBUF_%1$s_%2$s_nldm_220122.lib.gz
+                OA_%1$s_%2$s_nldm_211120.lib.gz SIMPLE_%1$s_%2$s_nldm_211120.lib.gz}
 
 # Lane floorplan
 set target_utilization 0.54
@@ -36,6 +37,7 @@ set macro_halo         1.0
 set hold_buffer        BUFx2_ASAP7_75t_L
 set symbol_pin_share   0.3
 set clock_pin_share    0.1
+set scan_pin_share     0.1
 
 # The memories need about 50 ps of hold at every corner, about five buffers an input, which may fill half the room.
 set hold_buffers_per_pin 5
@@ -54,9 +56,20 @@ set channel_width      4.0
 set lane_halo          1.0
 set top_aspect         7.0
 set central_utilization 0.60
+set scan_pin_reach     2.0
+set pin_register_reach 2.0
 set central_units      {^(u_parser|u_root|u_solver|u_rebuild|u_state)[./]}
-set west_copy          u_broadcast.west_
-set east_copy          u_broadcast.east_
+
+# Hold these registers in place: region, instance prefix, spine or south band, and the west or east quarter point,
+# the centre, or a lane pin, under which each lane gets the registers that the prefix names with its index
+set held_registers {
+  west_copy    u_broadcast.west_   spine  west
+  east_copy    u_broadcast.east_   spine  east
+  lane_enable  sum_enable          spine  centre
+  west_band    u_west_band.        band   west
+  east_band    u_east_band.        band   east
+  lane_reset   g_lane[%d].reset_n  band   rst_n
+}
 
 # Size the band and the spine for half the tracks of the horizontal layers
 set horizontal_layers  {M2 M4 M6}
@@ -92,6 +105,19 @@ set m8_m9_cut_pitch 0.114
 set place_density  0.60
 set place_seed     1
 
+# Bar the cells that no step may choose, as synthesis does, but let repair size the scan flops once they are in
+set dont_use_cells [env_or DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}]
+set sizable_flops  SDFH*
+
+# Buffer in LVT, and keep SLVT for the cells of paths that miss without it
+set port_buffer    BUFx2_ASAP7_75t_L
+set slvt_cells     *_ASAP7_75t_SL
+set slvt_buffers   {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+set slvt_limit     0.25
+
+# Repair setup to a small margin in ps, which the wires of the clock tree and routing will take
+set setup_margin   10
+
 # Pictures
 set picture_pixels 1200
 
@@ -103,12 +129,12 @@ proc read_kit_views {} {
   read_lef $::platform/lef/$::sram_cell.lef
 }
 
-# Read the kit's views and slow corner
+# Read the kit's views and one corner, the slow one unless CORNER names another
 proc read_kit {} {
   read_kit_views
   foreach {vt name} $::vt_names {
     foreach group $::lib_groups {
-      read_liberty $::platform/lib/NLDM/asap7sc7p5t_[format $group $name]
+      read_liberty $::platform/lib/NLDM/asap7sc7p5t_[format $group $name $::corner]
     }
   }
   read_liberty $::platform/lib/NLDM/$::sram_cell.lib

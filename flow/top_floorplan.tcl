@@ -194,32 +194,50 @@ foreach x $lane_x {
   }
 }
 
-# Hold the registers of one unit in a box of the spine; placement fills the box again after the scan swap
-proc hold_in_spine {name prefix x0 x1} {
-  global block dbu spine_y0 spine_y1
+# Hold the registers of one unit in a box; placement fills the box again after the scan swap
+proc hold_registers {name prefix x0 y0 x1 y1} {
+  global block dbu
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   odb::dbStringProperty_create $region registers $prefix
   set count [fill_region $region]
   if {$count == 0} {
-    error "no register of $prefix to hold in the spine"
+    error "no register of $prefix to hold"
   }
   return $count
 }
 
-# Put each broadcast copy at the quarter point of its half. The reduction stages stay free, because the placer
-# keeps other cells out of a region and their adders would then be pushed away from them.
-set spine_y0 $lane_top
-set spine_y1 [expr {$core_margin_y + $core_height}]
-set west_quarter [expr {([lindex $lane_x 0] + [lindex $lane_x $west_count-1] + $lane_width) / 2}]
-set east_quarter [expr {([lindex $lane_x $west_count] + [lindex $lane_x end] + $lane_width) / 2}]
-set held 0
-foreach {name prefix quarter} [list west_copy $west_copy $west_quarter east_copy $east_copy $east_quarter] {
-  incr held [hold_in_spine $name $prefix [expr {$quarter - $lane_width / 4}] [expr {$quarter + $lane_width / 4}]]
+# Put the held units half a lane wide at the quarter points or the centre of the spine or the south band, or
+# right under a pin of each lane. The reduction stages stay free, because the placer keeps other cells out of a
+# region and their adders would then be pushed away.
+set rows(spine) [list $lane_top [expr {$core_margin_y + $core_height}]]
+set rows(band)  [list $core_margin_y $lane_y]
+set point(west)   [expr {([lindex $lane_x 0] + [lindex $lane_x $west_count-1] + $lane_width) / 2}]
+set point(east)   [expr {([lindex $lane_x $west_count] + [lindex $lane_x end] + $lane_width) / 2}]
+set point(centre) [expr {($central_x0 + $central_x1) / 2}]
+set held(spine) 0
+set held(band) 0
+foreach {name prefix band place} $held_registers {
+  lassign $rows($band) y0 y1
+  if {[info exists point($place)]} {
+    set x0 [expr {$point($place) - $lane_width / 4}]
+    set x1 [expr {$point($place) + $lane_width / 4}]
+    incr held($band) [hold_registers $name $prefix $x0 $y0 $x1 $y1]
+    continue
+  }
+  set box [[$lane_master findMTerm $place] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  foreach x $lane_x inst $lanes {
+    set index [lane_index $inst]
+    set x0 [expr {$x + $pin_x - $pin_register_reach}]
+    set x1 [expr {$x + $pin_x + $pin_register_reach}]
+    incr held($band) [hold_registers ${name}_$index [format $prefix $index] $x0 $y0 $x1 $y1]
+  }
 }
-puts "Spine: $held broadcast registers held at the quarter points"
+puts "Spine: $held(spine) registers held"
+puts "South band: $held(band) registers held"
 
 # Tap the rows
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -238,8 +256,18 @@ foreach x $lane_x inst $lanes {
     lappend bits "sym_data\[$bit\]"
   }
   set_io_pin_constraint -pin_names [get_ports $bits] -region bottom:$x-$x1
-  set_io_pin_constraint -pin_names [get_ports [list "scan_in\[[expr {2 * $index}]\]" "scan_in\[[expr {2 * $index + 1}]\]" \
-    "scan_out\[[expr {2 * $index}]\]" "scan_out\[[expr {2 * $index + 1}]\]"]] -region bottom:$x-$x1
+
+  # Put the ends of the lane's chains right under its own scan pins
+  foreach bit {0 1} {
+    set pins_x {}
+    foreach pin [list "scan_in\[$bit\]" "scan_out\[$bit\]"] {
+      set box [[$lane_master findMTerm $pin] getBBox]
+      lappend pins_x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    set chain [expr {2 * $index + $bit}]
+    set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] \
+      -region bottom:[expr {[tcl::mathfunc::min {*}$pins_x] - $scan_pin_reach}]-[expr {[tcl::mathfunc::max {*}$pins_x] + $scan_pin_reach}]
+  }
 }
 set spare {}
 for {set bit [expr {$lane_bits * $lane_count}]} {$bit < $lane_bits * 8} {incr bit} {

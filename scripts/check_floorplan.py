@@ -219,25 +219,30 @@ def check_layers(check, layout, level):
         check.expect(supply_pins == {"M6"}, f"supply pins on {', '.join(sorted(supply_pins))}, the M6 straps")
 
 
-def check_utilization(check, layout, macros):
+def cell_area(layout, macros):
+    area = 0.0
+    for component in layout["components"].values():
+        macro = macros.get(component["master"])
+        if macro is not None:
+            area += macro["size"][0] * macro["size"][1]
+    return area
+
+
+def check_utilization(check, layout, scan_layout, macros):
     print("Utilization")
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
-    plain_flops = 0
-    for component in layout["components"].values():
-        macro = macros.get(component["master"])
-        if macro is None:
-            check.expect(False, f"master {component['master']} has a LEF")
-            continue
-        area += macro["size"][0] * macro["size"][1]
-        plain_flops += component["master"].startswith("DFF")
-    utilization = area / core_area
+    unknown = sorted({component["master"] for component in scan_layout["components"].values()
+                      if component["master"] not in macros})
+    check.expect(not unknown, f"every master has a LEF ({', '.join(unknown[:3]) or 'all'})")
+    plain_flops = sum(component["master"].startswith("DFF") for component in scan_layout["components"].values())
+    utilization = cell_area(scan_layout, macros) / core_area
     target = float(SETTINGS["target_utilization"])
     check.expect(plain_flops == 0, f"scan netlist: {plain_flops} plain flops left")
     check.expect(abs(utilization - target) <= TOLERANCE,
-                 f"utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core,"
-                 f" target {100 * target:.0f}% +- {100 * TOLERANCE:.1f}")
+                 f"scan netlist utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}"
+                 f" um core, target {100 * target:.0f}% +- {100 * TOLERANCE:.1f}")
+    print(f"  info  placed utilization after repair {100 * cell_area(layout, macros) / core_area:.1f}%")
 
 
 def check_memories(check, layout, macros):
@@ -374,34 +379,38 @@ def check_top(check, layout, macros):
 
 
 def chain_loads(layout, net, target):
-    """Scan inputs and the target behind a net and the buffers that it drives."""
+    """Scan inputs and the target behind a net and the buffers and inverters that it drives, each with its
+    polarity (repair may split a net with a pair of inverters)."""
     found = []
-    pending = [net]
+    pending = [(net, False)]
     visited = set()
     while pending:
-        net = pending.pop()
+        net, inverted = pending.pop()
         if net is None or net in visited:
             continue
         visited.add(net)
         for component, pin in layout["nets"].get(net, []):
             master = layout["components"].get(component, {}).get("master", "")
-            if (component, pin) == target:
-                found.append(target)
-            elif master.startswith("SDF") and pin == "SI":
-                found.append((component, pin))
+            if (component, pin) == target or (master.startswith("SDF") and pin == "SI"):
+                found.append(((component, pin), inverted))
             elif master.startswith(("BUF", "HB")) and pin == "A":
-                pending.append(OUTPUTS.get((component, "Y")))
+                pending.append((OUTPUTS.get((component, "Y")), inverted))
+            elif master.startswith("INV") and pin == "A":
+                pending.append((OUTPUTS.get((component, "Y")), not inverted))
     return found
 
 
 def trace_chain(layout, start_net, target):
-    """Follow a chain from a net through scan flops and buffers to a target pin, or to a break."""
+    """Follow a chain from a net through scan flops, buffers and inverter pairs to a target pin, or to a break."""
     flops = []
     net = start_net
     seen = set()
     while net is not None and net not in seen:
         seen.add(net)
         loads = chain_loads(layout, net, target)
+        if any(inverted for _, inverted in loads):
+            return flops, "inverted"
+        loads = [load for load, _ in loads]
         if loads == [target]:
             return flops, "reached"
         if len(loads) != 1:
@@ -450,6 +459,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the lane's abstract")
+    parser.add_argument("--scan-def", help="DEF of the scan netlist before placement, for utilization")
     parser.add_argument("--tolerance", type=float, default=0.015, help="allowed utilization error")
     args = parser.parse_args()
 
@@ -468,7 +478,8 @@ def main():
     check_layers(check, layout, args.level)
     lanes = []
     if args.level == "ekf_lane":
-        check_utilization(check, layout, macros)
+        scan_layout = read_def(args.scan_def) if args.scan_def else layout
+        check_utilization(check, layout, scan_layout, macros)
         check_memories(check, layout, macros)
         check_lane_pins(check, layout)
     else:

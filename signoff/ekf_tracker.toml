@@ -23,7 +23,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "ekf_lane"
 lef = "build/ekf_lane/ekf_lane.lef"
 gds = "build/ekf_lane/final.gds"
-lib = { slow = "build/ekf_lane/ekf_lane_slow.lib", typical = "build/ekf_lane/ekf_lane_typical.lib", fast = "build/ekf_lane/ekf_lane_fast.lib" }
+lib = { slow = "build/ekf_lane/ekf_lane_ss.lib", typical = "build/ekf_lane/ekf_lane_tt.lib", fast = "build/ekf_lane/ekf_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
