@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each row
 below is a fault that they showed, with the fix now in the specification and
 the test or run that covers it. Rows R16 and later come from a second review
-of the plan. The status column says whether that test or run exists and
-passes at the commit named in the README.
+of the plan. Every bench run named here exists and passes. The scan shift
+simulation passes on the placed lane and on the first placed top. Sign-off
+``ir``, the ECO sign-off and the flat-timing script have not run yet at the
+top, and the lane's ``ir`` fails (see ``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
