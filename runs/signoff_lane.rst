@@ -32,6 +32,7 @@ point is the buffer SRAM at the lane's south edge, which draws its 2.5 mW
 through the M5 straps that cross it. The next grid feeds each SRAM from
 more than one side.
 
-The record check needs ``runs/signoff.csv``, which a run with ``--record``
-writes. Power at the workload is 30.7 mW per lane, with each SRAM counted at the
+The record check needs ``runs/signoff.csv``. A second whole run with
+``--record`` at the same commit gave the same verdicts and wrote the lane's
+figures there. Power at the workload is 30.7 mW per lane, with each SRAM counted at the
 2.5 mW that the requirements assume.

@@ -13,8 +13,8 @@ partition, `ekf_lane`, each with three 64x64 SRAMs.
 ![Routed lane partition](runs/lane_route.png)
 
 **Status: not signed off.** The lane partition is routed to GDS, and its
-whole sign-off run passes 24 checks and fails gate-level simulation, static
-IR drop and the figure record (`runs/signoff_lane.rst`). The top is placed
+whole sign-off run passes 24 checks and fails gate-level simulation and
+static IR drop (`runs/signoff_lane.rst`). The top is placed
 with timing repair, not yet routed. The RTL is not frozen. Figures below
 come from the commits and runs named in the table; the run records are in
 `runs/`, and every open item is in `signoff/pending`.
