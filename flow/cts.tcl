@@ -3,17 +3,8 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# Read the placement at the slow and fast corners, the memory's typical view in both
-define_corners slow fast
-read_kit_views
-foreach {scene tag} {slow SS fast FF} {
-  foreach {vt name} $vt_names {
-    foreach group $lib_groups {
-      read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
-    }
-  }
-  read_liberty -corner $scene $platform/lib/NLDM/$sram_cell.lib
-}
+# Read the placement at the slow and fast corners
+read_kit_corners
 read_db $results/3_place.odb
 read_sdc $sdc_file
 set_wire_values

@@ -5,17 +5,8 @@ set_thread_count $threads
 set route_threads [env_or ROUTE_THREADS 8]
 set start [clock seconds]
 
-# Read the clock tree at the slow and fast corners, the memory's typical view in both
-define_corners slow fast
-read_kit_views
-foreach {scene tag} {slow SS fast FF} {
-  foreach {vt name} $vt_names {
-    foreach group $lib_groups {
-      read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
-    }
-  }
-  read_liberty -corner $scene $platform/lib/NLDM/$sram_cell.lib
-}
+# Read the clock tree at the slow and fast corners
+read_kit_corners
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -129,6 +129,20 @@ proc read_kit_views {} {
   read_lef $::platform/lef/$::sram_cell.lef
 }
 
+# Read the kit's views at the slow and fast corners, the memory's typical view in both
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_views
+  foreach {scene tag} {slow SS fast FF} {
+    foreach {vt name} $::vt_names {
+      foreach group $::lib_groups {
+        read_liberty -corner $scene $::platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
+      }
+    }
+    read_liberty -corner $scene $::platform/lib/NLDM/$::sram_cell.lib
+  }
+}
+
 # Read the kit's views and one corner, the slow one unless CORNER names another
 proc read_kit {} {
   read_kit_views
