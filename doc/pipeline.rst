@@ -5,8 +5,10 @@ A block of ``N`` symbols takes ``N`` issue cycles in every lane, then the
 lane drain ``D``, then the loop ``L`` to the next Jones matrix in every
 lane. The requirements bound ``D + L`` by 32 cycles, and a block of 64
 symbols must complete in 96 cycles, the interval at which blocks arrive at
-the highest input rate. The design has ``D = 7`` and ``L = 24``, so a block
-of 64 symbols takes 95 cycles and the loop has one cycle to spare. The RTL
+the highest input rate. With six lanes the design has ``D = 7`` and
+``L = 24``, so a block of 64 symbols takes 95 cycles and the loop has one
+cycle to spare. With seven or eight lanes ``L`` is 25 and ``D + L`` is
+exactly 32. The RTL
 checks both figures with assertions (``ekf_tracker.sv``), and the bench run
 ``workload`` measures 96 cycles between state words.
 
@@ -62,9 +64,10 @@ Jones matrix registered at every lane's pins.
    * - Lane output register (``acc_*``)
      - ``ekf_lane``
      - 1
-   * - Reduction stages above the inner lanes
+   * - Reduction stages above the inner lanes, and the register that
+       brings each half's sum to the centre
      - ``reduce_stage``
-     - LOOP_REDUCE
+     - 3 (4 with seven or eight lanes)
    * - West + east + prior
      - ``reduce_root``
      - 1
