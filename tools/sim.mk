@@ -15,7 +15,7 @@ RTL_FILES ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) \
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -j $(SIM_THREADS) \
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	--top-module $(BENCH_TOP) -o $(BENCH_TOP)
 POPPY ?= poppy
 POPPY_FLAGS := --top $(BENCH_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
