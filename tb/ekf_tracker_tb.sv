@@ -97,6 +97,19 @@ module ekf_tracker_tb;
     finish_run();
   end
 
+  // The design's assertions are disabled by pipelined copies of the reset and look back up to 25 cycles. From a
+  // random start, as in gate-level runs, neither the reset copies nor that history mean anything before the first
+  // reset has reached every unit, so the bench arms the assertions ASSERT_ARM_CYCLES after the first reset starts.
+  localparam int ASSERT_ARM_CYCLES = 48;
+
+  initial begin
+    $assertoff;
+    wait (cycle >= 0 && rst_n === 1'b0);
+    repeat (ASSERT_ARM_CYCLES)
+      @(posedge clk);
+    $asserton;
+  end
+
   // Track what the design samples at each rising edge
   int low_run = 0;
   int high_run = 0;
