@@ -16,9 +16,13 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# Join the memories' M4 rails to the M5 straps
+# Feed the memories' M4 rails through dense M5 straps over each memory, which land on every M6 strap that
+# crosses it. Each memory draws its 2.5 mW through these vias; the lane's 5.4 um M5 pitch alone gave one or two
+# straps a net over the 8.4 um wide memory, and the drop there was twice the lane's share.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $sram_cell
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -pitch $memory_m5_pitch -offset [expr {$memory_m5_pitch / 4}]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

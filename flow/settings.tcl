@@ -88,6 +88,8 @@ set rail_width   0.018
 set row_height   0.270
 set m5_width     0.12
 set m5_pitch     5.4
+# M5 straps over the memories, a VDD and VSS pair per pitch
+set memory_m5_pitch 1.08
 set m6_width     0.288
 set m6_pitch     5.4
 set m7_width     0.544
