@@ -62,12 +62,6 @@ synth-top:
 LANE_PLACED_NETLIST = $(BUILD)/ekf_lane/placed.v
 LANE_PLACED_DEF = $(BUILD)/ekf_lane/3_place.def
 
-.PHONY: route-top
-
-route-top:
-	@echo "$@: this stage has no script yet"
-	@exit 1
-
 # ---- Floorplan and placement -------------------------------------------------------------------------------
 
 LAYOUT_ENV = LEVEL=$(1) RESULTS=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/ekf_lane NETLIST=$(BUILD)/$(1)/synth.v \
@@ -80,7 +74,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/pict
 
 FLOORPLAN_LANE_INPUTS = $(BUILD)/ekf_lane/synth.v constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_floorplan.tcl flow/lane_pdn.tcl
 PLACE_LANE_INPUTS = $(BUILD)/ekf_lane/2_floorplan.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
-ABSTRACT_LANE_INPUTS = $(BUILD)/ekf_lane/3_place.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_abstract.tcl
+ABSTRACT_LANE_INPUTS = $(BUILD)/ekf_lane/5_route.odb $(BUILD)/ekf_lane/5_route.spef constraints/ekf_lane.sdc $(LAYOUT_COMMON) \
+	flow/lane_abstract.tcl
 FLOORPLAN_TOP_INPUTS = $(BUILD)/ekf_tracker/synth.v $(LANE_VIEWS) \
 	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pdn.tcl
 PLACE_TOP_INPUTS = $(BUILD)/ekf_tracker/2_floorplan.odb $(LANE_VIEWS) \
@@ -97,8 +92,8 @@ place-lane: floorplan-lane
 	$(call stage,$@,$(BUILD)/ekf_lane/place.sha256,$(PLACE_LANE_INPUTS),$(LAYOUT_SETTINGS),\
 	$(call LAYOUT_ENV,ekf_lane) $(PNR) flow/place.tcl $(call LAYOUT_LOG,ekf_lane,3_place))
 
-# Write each corner's timing view in a session of its own
-abstract-lane: place-lane
+# Write each corner's timing view of the routed lane in a session of its own
+abstract-lane: route-lane
 	$(call stage,$@,$(BUILD)/ekf_lane/abstract.sha256,$(ABSTRACT_LANE_INPUTS),$(LAYOUT_SETTINGS),\
 	for corner in SS TT FF; do \
 	$(call LAYOUT_ENV,ekf_lane) CORNER=$$corner $(PNR) flow/lane_abstract.tcl $(call LAYOUT_LOG,ekf_lane,abstract_$$corner) || exit 1; \

@@ -3,27 +3,29 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# Copy the constraints without driving cells, which the timing model would count into every arc
+# Copy the constraints without driving cells, which the timing model would count into every arc, and without the
+# general derate, which the top applies to the model's arcs. The memory's own derate stays, since the top can't see it.
 set source [open $sdc_file]
 set view_sdc $results/abstract.sdc
 set copy [open $view_sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match *set_driving_cell* $line]} {
+  if {![string match *set_driving_cell* $line] && ![regexp {^set_timing_derate -(early|late) [\d.]+$} $line]} {
     puts $copy $line
   }
 }
 close $source
 close $copy
 
-# Read the placed lane at one corner alone. With several corners loaded, the fast view would get the slow
-# clock-to-output, which hides hold misses at the top, so each corner has a session of its own.
+# Read the routed lane and its extracted wires at one corner alone. With several corners loaded, the fast view
+# would get the slow clock-to-output, which hides hold misses at the top, so each corner has a session of its own.
 read_kit
-read_db $results/3_place.odb
+read_db $results/5_route.odb
+set ::clock_tree_built 1
 read_sdc $view_sdc
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/5_route.spef
 
-# Write the timing view, and the layout view with the slow corner
+# Write the timing view, whose clock tree path is the lane's insertion delay, and the layout view with the slow corner
 set view_name ekf_lane_[string tolower $corner]
 write_timing_model -library_name $view_name $lane_lib
 puts "Lane views: $lane_lib"
