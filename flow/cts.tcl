@@ -42,8 +42,20 @@ proc clock_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
-# Report insertion delay and skew of the registers, and where the memories' clocks arrive. Insertion counts from
-# the root's input, behind the delay of the port's driving cell, which belongs to the top's tree.
+# The lane's insertion delay at a corner, the late clock tree path of its timing view at the sharpest clock edge
+proc lane_insertion {scene} {
+  set view [open $::lane_results/ekf_lane_[dict get {slow ss fast ff} $scene].lib]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{[^\}]*?values\("([-\d.]+)} $text -> delay]} {
+    error "the lane's $scene view has no clock tree path"
+  }
+  return $delay
+}
+
+# Report insertion delay and skew of the registers, and where the memories' and lanes' clocks arrive. A lane's
+# registers see its pin's arrival plus the lane's insertion delay. Insertion counts from the root's input, behind
+# the delay of the port's driving cell, which belongs to the parent's tree.
 proc report_tree {stage} {
   set figures {}
   set root [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
@@ -51,10 +63,14 @@ proc report_tree {stage} {
     set port [clock_arrival $root $scene]
     set times {}
     set memories {}
+    set lanes {}
     foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
       set cell [$pin instance]
-      if {[get_property $cell ref_name] eq $::sram_cell} {
+      set ref [get_property $cell ref_name]
+      if {$ref eq $::sram_cell} {
         lappend memories $pin
+      } elseif {$ref eq "ekf_lane"} {
+        lappend lanes $pin
       } elseif {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
         continue
       } else {
@@ -70,6 +86,14 @@ proc report_tree {stage} {
     foreach pin $memories {
       set offset [expr {[clock_arrival $pin $scene] - $port - $mean}]
       puts [format "%s: %s %s %+.1f ps from the registers' mean" $stage $scene [get_full_name $pin] $offset]
+    }
+    if {$lanes ne ""} {
+      set inside [lane_insertion $scene]
+      foreach pin $lanes {
+        set offset [expr {[clock_arrival $pin $scene] - $port + $inside - $mean}]
+        puts [format "%s: %s %s registers %+.1f ps from the registers' mean" $stage $scene [get_full_name $pin] $offset]
+        lappend figures ${scene}_[string map {/ _ [ _ ] _ . _} [get_full_name $pin]]_ps $offset
+      }
     }
   }
   return $figures

@@ -4,9 +4,6 @@ source flow/settings.tcl
 
 # Read the layout
 read_kit_views
-if {$level eq "ekf_tracker"} {
-  read_lef $lane_lef
-}
 set stage [env_or STAGE 3_place]
 read_def $results/$stage.def
 

@@ -6,10 +6,6 @@ set_thread_count $threads
 
 # Read the floorplan
 read_kit
-if {$level eq "ekf_tracker"} {
-  read_lef $lane_lef
-  read_liberty $lane_lib
-}
 read_db $results/2_floorplan.odb
 tee -variable sdc_log [list read_sdc $sdc_file]
 set_wire_values

@@ -72,7 +72,8 @@ if {$antennas > 0} {
 
 # Route in detail
 set_thread_count $route_threads
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+lassign [split $signal_layers($level) -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set_thread_count $threads
 progress "Detailed route"
 

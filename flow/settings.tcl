@@ -49,10 +49,14 @@ set y_grid             0.540
 set memory_pin_grid    0.048
 
 # Top floorplan
-set south_band_height  6.0
+# The first global route of the top overflowed at the inner edges of the west and east copies of the broadcast, in
+# the spine and in the band, where the Jones matrix fanout, the running sum and the lanes' own wires cross. Lanes
+# block M2 to M6, so every east-west wire passes through these two strips.
+set south_band_height  9.0
 set south_band_limit   12.0
-set spine_height       18.0
-set channel_width      4.0
+set spine_height       27.0
+# A whole number of sites and of M5 tracks, so that the lanes and their pins lie on the top's tracks
+set channel_width      4.32
 set lane_halo          1.0
 set top_aspect         7.0
 set central_utilization 0.60
@@ -129,9 +133,19 @@ proc read_kit_views {} {
     read_lef $lef
   }
   read_lef $::platform/lef/$::sram_cell.lef
+  if {$::level eq "ekf_tracker"} {
+    read_lef $::lane_lef
+  }
 }
 
-# Read the kit's views at the slow and fast corners, the memory's typical view in both
+# Read the lane's timing view of a corner at the top
+proc read_lane_view {tag args} {
+  if {$::level eq "ekf_tracker"} {
+    read_liberty {*}$args $::lane_results/ekf_lane_[string tolower $tag].lib
+  }
+}
+
+# Read the kit's views at the slow and fast corners, the memory's typical view in both, and the lane's at the top
 proc read_kit_corners {} {
   define_corners slow fast
   read_kit_views
@@ -142,6 +156,7 @@ proc read_kit_corners {} {
       }
     }
     read_liberty -corner $scene $::platform/lib/NLDM/$::sram_cell.lib
+    read_lane_view $tag -corner $scene
   }
 }
 
@@ -154,6 +169,7 @@ proc read_kit {} {
     }
   }
   read_liberty $::platform/lib/NLDM/$::sram_cell.lib
+  read_lane_view $::corner
 }
 
 # Set the wire values

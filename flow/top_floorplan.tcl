@@ -5,8 +5,6 @@ set_thread_count $threads
 
 # Read the synthesized top and the lane views
 read_kit
-read_lef $lane_lef
-read_liberty $lane_lib
 read_verilog $netlist
 link_design ekf_tracker
 read_sdc $sdc_file
