@@ -1,4 +1,4 @@
-include = "signoff/ekf_tracker.limits.toml"
+include = ["signoff/ekf_tracker.limits.toml", "signoff/ekf_tracker.bumps.toml"]
 design = "design.json"
 patience = 4
 
