@@ -99,12 +99,12 @@ proc report_tree {stage} {
   return $figures
 }
 
-# Build the tree from strong LVT buffers, with a skew limit under the plan's 40 ps that leaves room for routing. A
-# slew aim of 50 ps at SS, against the tree builder's 37.5, saves a level and stays under 40 ps at TT.
+# Build the tree from strong LVT buffers, with the level's skew limit. A slew aim of 50 ps at SS, against the tree
+# builder's 37.5, saves a level and stays under 40 ps at TT.
 # The memories stay on their gates' nets. Taken off, the statistics gate keeps no sink, is built as a leaf, and
 # clocks both memories 200 ps late; on their nets the tree builder balances them with the registers.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
+  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew 50
 report_cts -out_file $reports/cts.rpt
 
 # Time the built tree with the port budgets at the mean clock arrival

@@ -18,7 +18,10 @@ set_dont_use [concat $dont_use_cells $slvt_buffers]
 unset_dont_use $sizable_flops
 
 set block [ord::get_db_block]
-set hold_margin 12
+
+# Repair hold at global route to a margin above the tree stage's. The top lost about 8 ps of fast hold from global
+# to detailed routing, and sign-off's extraction reads fast hold about 4 ps below this flow's.
+set hold_margin 20
 
 # Report timing at both corners
 proc report_stage {stage} {
@@ -50,11 +53,11 @@ estimate_parasitics -global_routing
 set global_figures [report_stage "Global route"]
 progress "Global route"
 
-# Repair on the global routes where setup or hold misses
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# Repair on the global routes where setup or hold is short of its margin
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -few_cells
+  repair_timing -setup -setup_margin $setup_margin -few_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -74,8 +77,17 @@ if {$antennas > 0} {
 set_thread_count $route_threads
 lassign [split $signal_layers($level) -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set_thread_count $threads
 progress "Detailed route"
+
+# Even out the routed tree at the top, whose gated branches come out of the tree builder up to 30 ps apart, with the
+# router's and extraction's own settings
+if {$level eq "ekf_tracker"} {
+  repair_clock_tree -max_skew $routed_skew_aim \
+    -route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  progress "Clock tree repair"
+}
+set_thread_count $threads
 
 # Count what the router left
 set violations 0

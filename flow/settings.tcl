@@ -124,6 +124,15 @@ set slvt_limit     0.25
 # Repair setup to a small margin in ps, which the wires of the clock tree and routing will take
 set setup_margin   10
 
+# Clock tree skew limits in ps, the tree's own skew and its reserve for routing together. At the top the tree builder
+# keeps back about 58 ps for routing (CTS-0911), so a limit of 30 left the tree no room and it balanced to 42 ps only,
+# 60 ps once routed.
+set clock_skew_limit(ekf_lane)    30
+set clock_skew_limit(ekf_tracker) 70
+
+# Skew to aim at when the routed tree is evened out, under the plan's 40 ps inside a level
+set routed_skew_aim 35
+
 # Pictures
 set picture_pixels 1200
 
