@@ -42,3 +42,23 @@ slvt-lane:
 
 slvt-top:
 	python3 scripts/slvt_share.py ekf_tracker $(TOP_SYNTH_NETLIST) $(TOP_NETLIST) --build $(CHECKS)
+
+# Time both routed levels flat, each lane with its own parasitics, at the slow and fast corners in both modes, and
+# check insertion, skew and the port registers' clock arrival
+FLAT := $(CHECKS)/flat
+FLAT_ENV = LEVEL=ekf_tracker RESULTS=$(BUILD)/ekf_tracker LANE_RESULTS=$(BUILD)/ekf_lane FLAT_RESULTS=$(FLAT) THREADS=$(THREADS)
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@for level in ekf_lane ekf_tracker; do \
+		LEVEL=$$level RESULTS=$(BUILD)/$$level LANE_RESULTS=$(BUILD)/ekf_lane NETLIST_OUT=$(FLAT)/$$level.v \
+			$(PNR) flow/export_netlist.tcl > $(FLAT)/$$level.export.log 2>&1 || { tail -5 $(FLAT)/$$level.export.log; exit 1; }; \
+	done
+	@failed=0; for corner in SS FF; do for mode in func shift; do \
+		$(FLAT_ENV) CORNER=$$corner SIGNOFF_MODE=$$mode $(PNR) flow/flat_timing.tcl > $(FLAT)/$$corner.$$mode.log 2>&1 \
+			|| failed=$$((failed + 1)); \
+		grep '^flat:' $(FLAT)/$$corner.$$mode.log || { tail -3 $(FLAT)/$$corner.$$mode.log; failed=$$((failed + 1)); }; \
+	done; done; \
+	echo "flat-timing: $$failed of 4 sessions failed"; test $$failed -eq 0

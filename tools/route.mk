@@ -6,7 +6,7 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 # Keep the progress lines of a stage on the terminal, and the whole log beside its results
 ROUTE_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | \
-	{ grep -E '^(Tree|Repaired|CTS|Cells|Global route|Repair|Antennas|Detailed route|Save|Routed|Extraction|gds|Pictures|Error|\[ERROR)' || true; }
+	{ grep -E '^(Tree|Repaired|CTS|Cells|Global route|Repair|Clock|Antennas|Detailed route|Save|Routed|Extraction|gds|Pictures|Error|\[ERROR)' || true; }
 
 CTS_LANE_INPUTS = $(BUILD)/ekf_lane/3_place.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/cts.tcl
 ROUTE_LANE_INPUTS = $(BUILD)/ekf_lane/4_cts.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/route.tcl
