@@ -25,6 +25,12 @@ lef = "build/ekf_lane/ekf_lane.lef"
 gds = "build/ekf_lane/final.gds"
 lib = { slow = "build/ekf_lane/ekf_lane_ss.lib", typical = "build/ekf_lane/ekf_lane_tt.lib", fast = "build/ekf_lane/ekf_lane_ff.lib" }
 
+# With six lanes the symbol positions 6 and 7 are not used, as the specification states
+[[allow]]
+what = "unread_input"
+names = ["sym_data[192]", "sym_data[193]", "sym_data[194]", "sym_data[195]", "sym_data[196]", "sym_data[197]", "sym_data[198]", "sym_data[199]", "sym_data[200]", "sym_data[201]", "sym_data[202]", "sym_data[203]", "sym_data[204]", "sym_data[205]", "sym_data[206]", "sym_data[207]", "sym_data[208]", "sym_data[209]", "sym_data[210]", "sym_data[211]", "sym_data[212]", "sym_data[213]", "sym_data[214]", "sym_data[215]", "sym_data[216]", "sym_data[217]", "sym_data[218]", "sym_data[219]", "sym_data[220]", "sym_data[221]", "sym_data[222]", "sym_data[223]", "sym_data[224]", "sym_data[225]", "sym_data[226]", "sym_data[227]", "sym_data[228]", "sym_data[229]", "sym_data[230]", "sym_data[231]", "sym_data[232]", "sym_data[233]", "sym_data[234]", "sym_data[235]", "sym_data[236]", "sym_data[237]", "sym_data[238]", "sym_data[239]", "sym_data[240]", "sym_data[241]", "sym_data[242]", "sym_data[243]", "sym_data[244]", "sym_data[245]", "sym_data[246]", "sym_data[247]", "sym_data[248]", "sym_data[249]", "sym_data[250]", "sym_data[251]", "sym_data[252]", "sym_data[253]", "sym_data[254]", "sym_data[255]"]
+reason = "symbol positions at or above NUM_LANES (6) carry no lane; the specification leaves them unused"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
