@@ -364,7 +364,9 @@ module ekf_solver (
       posterior[5] <= '0;
       exponent <= -8'sd16;
     end else begin
-      posterior <= posterior_next;
+      for (int k = 0; k < 6; k++) begin
+        posterior[k] <= posterior_next[k];
+      end
       exponent <= solve_exponent;
     end
   end

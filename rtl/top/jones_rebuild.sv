@@ -165,8 +165,8 @@ module jones_rebuild (
   logic signed [16:0] factor [2][3];
   logic signed [36:0] rho_r_wide;
   logic signed [19:0] rho_r;
-  logic signed [24:0] cross_high [3][4];
-  logic signed [24:0] cross_low [3][4];
+  logic signed [24:0] cross_high [12];
+  logic signed [24:0] cross_low [12];
 
   assign state[0] = p_real;
   assign state[1] = p_imag;
@@ -192,8 +192,8 @@ module jones_rebuild (
     rho_r <= 20'(rho_r_wide >>> 16);
     for (int f = 0; f < 3; f++) begin
       for (int e = 0; e < 4; e++) begin
-        cross_high[f][e] <= 25'(factor[e/2][f] * $signed(state[e][15:8]));
-        cross_low[f][e] <= 25'(factor[e/2][f] * $signed({1'b0, state[e][7:0]}));
+        cross_high[4*f + e] <= 25'(factor[e/2][f] * $signed(state[e][15:8]));
+        cross_low[4*f + e] <= 25'(factor[e/2][f] * $signed({1'b0, state[e][7:0]}));
       end
     end
   end
@@ -208,7 +208,7 @@ module jones_rebuild (
   always_comb begin
     for (int f = 0; f < 3; f++) begin
       for (int e = 0; e < 4; e++) begin
-        cross_product[f][e] = (36'(cross_high[f][e]) <<< 8) + 36'(cross_low[f][e]);
+        cross_product[f][e] = (36'(cross_high[4*f + e]) <<< 8) + 36'(cross_low[4*f + e]);
       end
     end
   end

@@ -197,12 +197,16 @@ module solver_products (
 
   // Load a copy of the multiplicands for each partial product, which halves their load
   always_ff @(posedge multiplicand_clk) begin
-    multiplicand_high <= multiplicand_next;
-    multiplicand_low <= multiplicand_next;
+    for (int l = 0; l < 12; l++) begin
+      multiplicand_high[l] <= multiplicand_next[l];
+      multiplicand_low[l] <= multiplicand_next[l];
+    end
   end
 
   always_ff @(posedge multiplier_clk) begin
-    multiplier <= multiplier_next;
+    for (int l = 0; l < 12; l++) begin
+      multiplier[l] <= multiplier_next[l];
+    end
   end
 
   // Phases of the partial products and of the sums follow the operands.
