@@ -18,6 +18,12 @@ sdc = ["constraints/ekf_lane.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The top always sends a unit-norm matrix, so only the lane's own bench drives the derotator into saturation
+[[extra_bench]]
+top = "ekf_lane_tb"
+files = ["tb/ekf_lane_tb.sv"]
+plusargs = ["+test=lane_saturation", "+test=lane_blocks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
