@@ -8,16 +8,16 @@ CHECK_RTL ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) $(wildca
 CHECK_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RESET_CYCLES ?= 8
 
-LANE_NETLIST ?= $(BUILD)/ekf_lane/placed.v
-TOP_NETLIST ?= $(BUILD)/ekf_tracker/placed.v
+LANE_NETLIST ?= $(BUILD)/checks/flat/ekf_lane.v
+TOP_NETLIST ?= $(BUILD)/checks/flat/ekf_tracker.v
 LANE_SYNTH_NETLIST ?= $(BUILD)/ekf_lane/synth.v
 TOP_SYNTH_NETLIST ?= $(BUILD)/ekf_tracker/synth.v
 
-.PHONY: checks scan-flush-lane scan-flush-top reset-x slvt-lane slvt-top
+.PHONY: checks scan-flush-lane scan-flush-top reset-x slvt-lane slvt-top ir-budget
 
-checks: slvt-lane slvt-top reset-x scan-flush-lane scan-flush-top
+checks: flat-timing slvt-lane slvt-top reset-x scan-flush-lane scan-flush-top
 
-# Shift patterns through every chain of a placed netlist
+# Shift patterns through every chain of a routed netlist, which flat timing writes
 scan-flush-lane:
 	python3 scripts/scan_flush.py ekf_lane $(LANE_NETLIST) --build $(CHECKS) --threads $(CHECK_THREADS) \
 		--seed $(CHECK_SEED)
@@ -62,3 +62,7 @@ flat-timing:
 		grep '^flat:' $(FLAT)/$$corner.$$mode.log || { tail -3 $(FLAT)/$$corner.$$mode.log; failed=$$((failed + 1)); }; \
 	done; done; \
 	echo "flat-timing: $$failed of 4 sessions failed"; test $$failed -eq 0
+
+# Check the lane's and the top's static drop, read from their sign-off reports, against their shares
+ir-budget:
+	python3 scripts/ir_budget.py --lane $(BUILD)/signoff/ekf_lane/report.json --top $(BUILD)/signoff/ekf_tracker/report.json
