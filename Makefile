@@ -143,10 +143,23 @@ signoff-ci:
 early-lane: place-lane
 	$(SIGNOFF) signoff/ekf_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/ekf_lane.early
 
-early-top: synth-top
-	$(SIGNOFF) signoff/ekf_tracker.toml --early $(BUILD)/ekf_tracker/synth.v --out $(BUILD)/signoff/ekf_tracker.early
+early-top: place-top
+	$(SIGNOFF) signoff/ekf_tracker.toml --early $(BUILD)/ekf_tracker/3_place.def --out $(BUILD)/signoff/ekf_tracker.early
 
 ci: signoff-ci early-top early-lane equiv-lane
+
+# Build both levels to GDS, run the project's own checks, sign off the lane and then the top, and read the drops.
+# Every step runs even if an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan" \
+	"$(SIGNOFF) signoff/ekf_lane.toml" "$(SIGNOFF) signoff/ekf_tracker.toml" \
+	"$(MAKE) --no-print-directory ir-budget"
+
+signoff: gds-top abstract-lane
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; $$step || { failed=$$((failed + 1)); echo "signoff: failed: $$step"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/ekf_lane $(BUILD)/ekf_tracker
