@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each row
-below is a fault that they showed, with the fix now in the specification and
+Each row below is a fault that the design review of the plan found by
+working concrete cases through it, with the fix now in the specification and
 the test or run that covers it. Rows R16 and later come from a second review
 of the plan. Every bench run named here exists and passes. The scan shift
-simulation passes on the placed lane and on the first placed top. Sign-off
-``ir``, the ECO sign-off and the flat-timing script have not run yet at the
-top, and the lane's ``ir`` fails (see ``signoff/pending``).
+simulation passes through every chain of both routed netlists, and the
+flat-timing script passes at SS and FF in both modes (``runs/checks.rst``).
+The ECO sign-off has not run yet.
 
 .. list-table::
    :header-rows: 1
