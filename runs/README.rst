@@ -79,3 +79,53 @@ clocks are ideal before the tree.
      - 0
      - 0 router violations
      - 4,798
+   * - ``signoff_lane``
+     - ``1ab3612``
+     - lane
+     - whole sign-off
+     - +28.5 ps
+     - 0
+     - +5.6 ps FF
+     - 0
+     - 0 (deck), gatesim and IR failed
+     - 4,809
+   * - ``top_route``
+     - ``1055850``
+     - top
+     - routed, GDS
+     - +23.1 ps (flow)
+     - 0
+     - +3.4 ps SS (flow)
+     - 7, 0 after repair
+     - 0 router violations
+     - n/a
+   * - ``top_route``
+     - ``a638237``
+     - top
+     - routed, GDS, tree evened out
+     - +24.6 ps (flat)
+     - 0
+     - +5.5 ps FF (flat)
+     - 50, 0 after repair
+     - 0 router violations
+     - n/a
+   * - ``signoff``
+     - ``f5e09cf``
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +27.3 ps
+     - 0
+     - +12.1 ps FF
+     - 0
+     - 0 (deck and router checker)
+     - 4,868
+   * - ``signoff``
+     - ``f5e09cf``
+     - top
+     - whole sign-off, FAIL on IR drop
+     - +39.4 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 (deck and router checker)
+     - 11,216

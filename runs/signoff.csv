@@ -1,14 +1,27 @@
 name,figure,value
 ekf_lane,bench_block_cycles,96
-ekf_lane,cell_area_um2,4808.57
+ekf_lane,cell_area_um2,4867.62
 ekf_lane,core_area_um2,9542.55
 ekf_lane,die_area_um2,9733.37
 ekf_lane,excepted_endpoints,0
 ekf_lane,exceptions,1
-ekf_lane,hold_slack_ns,0.005552
+ekf_lane,hold_slack_ns,0.012121
 ekf_lane,period_ns,0.909
-ekf_lane,power_mw,30.7298
-ekf_lane,setup_slack_ns,0.028506
+ekf_lane,power_mw,30.8113
+ekf_lane,setup_slack_ns,0.027314
 ekf_lane,synth_cells,31799
 ekf_lane,timed_endpoints,13846
-ekf_lane,wire_length_um,193192
+ekf_lane,wire_length_um,194244
+ekf_tracker,bench_block_cycles,96
+ekf_tracker,cell_area_um2,11216
+ekf_tracker,core_area_um2,128479
+ekf_tracker,die_area_um2,129624
+ekf_tracker,excepted_endpoints,0
+ekf_tracker,exceptions,1
+ekf_tracker,hold_slack_ns,0.004569
+ekf_tracker,period_ns,0.909
+ekf_tracker,power_mw,190.641
+ekf_tracker,setup_slack_ns,0.039447
+ekf_tracker,synth_cells,55554
+ekf_tracker,timed_endpoints,32806
+ekf_tracker,wire_length_um,812318

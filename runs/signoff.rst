@@ -1,0 +1,105 @@
+Whole sign-off of both levels
+=============================
+
+Both levels were rebuilt from synthesis to GDS at commit ``f5e09cf`` and
+given to the sign-off command in full, the lane first, each with
+``--record`` (``signoff run signoff/NAME.toml -j 8 --record``). The
+project's own checks ran on the same databases (``make checks``,
+``make check-floorplan``, ``make ir-budget``) and all pass.
+
+Lane
+----
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    figures: setup_slack_ns=0.027314 hold_slack_ns=0.012121 power_mw=30.811 cell_area_um2=4867.6
+    SIGNOFF PASS ekf_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Against the lane's first whole run (``runs/signoff_lane.rst``) three things
+changed. The bench arms the RTL's assertions 48 cycles after the first
+reset, so gate-level runs from random starts no longer stop at time 0. The
+memories are fed through M5 straps at 1.08 um over each of them, which took
+the static drop from 1.66% to 0.50% (3.5 mV). The lane-level testbench,
+counted as an extra bench, catches 27 of 30 mutants, where the top's bench
+alone caught 25. Hold at FF rose from +5.6 to +12.1 ps with the repair to a
+20 ps margin at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (``1ab3612``)
+     - This run (``f5e09cf``)
+   * - Setup slack, worst corner
+     - +28.5 ps
+     - +27.3 ps
+   * - Hold slack, worst corner
+     - +5.6 ps
+     - +12.1 ps
+   * - Static drop
+     - 1.66%
+     - 0.50%
+   * - Mutants caught, all / control
+     - 25 of 30 / passed
+     - 27 of 30 / 20 of 20
+   * - Placed cells
+     - 35,956
+     - 36,681
+   * - Power at the workload
+     - 30.7 mW
+     - 30.8 mW
+
+Sign-off reads 204 ps of clock latency in the lane, counting the modelled
+driver of the clock port. The flat-timing script, which counts from the
+lane's clock pin, reads 189 to 196 ps in the six lanes against the plan's
+200 ps.
+
+Top
+---
+
+::
+
+    OPEN  size         1 of 2 items passed
+            fail cells: 55285 cells (at most 51000), buffers and ties aside; 34000 planned
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.9147 % (at most 2.25), 27.4 mV at g_lane[4].u_lane (795.744, 61.56)
+            fail drop/VSS: 4.0304 % (at most 2.25), 28.2 mV at g_lane[2].u_lane (259.632, 58.86)
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    figures: setup_slack_ns=0.039447 hold_slack_ns=0.004569 power_mw=190.64 cell_area_um2=11216
+    SIGNOFF FAIL ekf_tracker (not signed off): 26 passed; failed: ir; open: mutants, size
+
+The top's first whole run, on the first routed top, had failed four more
+checks: ``rtl`` (the array naming of ``runs/top_route.rst``), ``structure``
+(the unused symbol positions, now allowed with their reason), ``levels``
+(the lane had been rebuilt after its own run) and ``record`` (no row yet).
+That run read 0.83% on VDD and passed ``ir``, most likely without the
+lanes' power, since no run of the lane had judged its GDS then. This run took 94 minutes, most of it in DRC,
+the timing audits and the routing check.
+
+Slack is +39.4 ps setup and +4.6 ps hold at the worst corner. The top
+draws 190.6 mW, 184.9 mW of it in the six lanes. All levels hold 245,893
+logic cells (synthesized, buffers and ties aside), and the top 89,030 placed
+cells, 32,000 of them buffers from repair.
+
+Static drop is the one failure. The worst nodes are the lanes' centres,
+where the check draws each lane's 30.8 mW, 22 to 28 mV below the supply.
+The top's own cells see at most 18.6 mV (2.66%) on VDD, in the south band
+under lanes 1 and 5, and their cells in the spine 4 to 9 mV. The band is fed
+only by M7 straps that run over the lanes from the M8 straps 16 to 25 um
+away, and these also carry the lanes' current. The top's M8 straps are 25 um
+apart per rail and its M7 straps 10.8 um. The next grid needs M8 straps at
+least twice as dense, and denser M7 over the lane row. It is open in
+``signoff/pending``, with the drop budget of both levels (4.53% against 3%).
