@@ -100,6 +100,10 @@ The top's own cells see at most 18.6 mV (2.66%) on VDD, in the south band
 under lanes 1 and 5, and their cells in the spine 4 to 9 mV. The band is fed
 only by M7 straps that run over the lanes from the M8 straps 16 to 25 um
 away, and these also carry the lanes' current. The top's M8 straps are 25 um
-apart per rail and its M7 straps 10.8 um. The next grid needs M8 straps at
-least twice as dense, and denser M7 over the lane row. It is open in
+apart per rail and its M7 straps 10.8 um. A trial build with M8 and M9 straps at
+12.5 um per rail, judged by ``--only ir`` with the lanes' 30.81 mW set
+explicitly, read VDD 2.63% and VSS 3.32%: the top's own cells fell to 1.34%,
+and the lanes' centres lay 8 to 23 mV down, depending on how far each lies
+from an M7 strap of its rail. The next grid therefore needs denser M7 over
+the lane row as well. The trial is not committed. It is open in
 ``signoff/pending``, with the drop budget of both levels (4.53% against 3%).
