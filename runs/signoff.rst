@@ -58,7 +58,7 @@ alone caught 25. Hold at FF rose from +5.6 to +12.1 ps with the repair to a
 
 Sign-off reads 204 ps of clock latency in the lane, counting the modelled
 driver of the clock port. The flat-timing script, which counts from the
-lane's clock pin, reads 189 to 196 ps in the six lanes against the plan's
+lane's clock pin, reads 191 to 196 ps in the six lanes against the plan's
 200 ps.
 
 Top

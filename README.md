@@ -45,9 +45,9 @@ The figures below come from the runs named in the table, on commit
 | Output delay, state word | 360 ps | in the top's SDC; sign-off `constrained` passes | `runs/signoff.rst` |
 | Block interval at full rate | at most 96 cycles | 96 | bench run `workload` |
 | Loop latency D + L | at most 32 cycles | 31 (D 7, L 24) at six lanes | RTL assertions in every bench run |
-| Lane insertion delay at SS | at most 200 ps | 189 to 196 ps in the six lanes (flat) | `make flat-timing` |
+| Lane insertion delay at SS | at most 200 ps | 191 to 196 ps in the six lanes (flat) | `make flat-timing` |
 | Skew inside a level | at most 40 ps | top 35.1 ps at SS, 27.2 ps at FF; lanes 13.1 ps | `make flat-timing` |
-| Skew across a lane boundary | at most 50 ps | 31 ps or less | `make flat-timing` |
+| Skew across a lane boundary | at most 50 ps | 27.6 ps at SS | `make flat-timing` |
 | Port registers at the mean arrival | within 30 ps | 19.7 ps at SS | `make flat-timing` |
 | SLVT share per level | at most 25% | lane 5.8%, top 6.0% (routed) | `make slvt-lane slvt-top` |
 | Lane utilization | 54% at RTL freeze | 53.9% (placed scan netlist) | `make check-floorplan-lane` |
