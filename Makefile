@@ -163,3 +163,24 @@ signoff: gds-top abstract-lane
 
 clean:
 	rm -rf $(BUILD)/ekf_lane $(BUILD)/ekf_tracker
+
+# Kit update
+
+KIT := $(BUILD)/kit
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_INPUTS = scripts/kit_update.py scripts/liberty.py flow/settings.tcl flow/banned_cells.txt \
+	$(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
+	$(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_*_nldm_2*.lib*))
+
+.PHONY: kit-update check-banned-lane check-banned-top
+
+# Hold the committed banned list to the kit, and write the scaled RC, extraction rules and dont-use list
+kit-update:
+	$(call stage,$@,$(KIT)/kit.sha256,$(KIT_INPUTS),$(FLOW_HOME),python3 scripts/kit_update.py --out $(KIT))
+
+# Count banned instances in the ECO databases
+check-banned-lane:
+	python3 scripts/banned_cells.py $(BUILD)/ekf_lane_eco/final.def
+
+check-banned-top:
+	python3 scripts/banned_cells.py $(BUILD)/ekf_tracker_eco/final.def
