@@ -722,3 +722,70 @@ never waits under the acceptance rule. It still waits for the prior as an
 interlock. Consecutive state words are at least 30 cycles apart: a block
 that waits in the lanes for the previous matrix takes at least
 ``1 + D + L`` cycles after it.
+
+Kit update
+----------
+
+A late update of the PDK arrives after the first sign-off, and the ECO
+databases of both levels must meet it. You apply it with ``make kit-update``,
+which runs ``scripts/kit_update.py`` on copies under ``build/kit/``, so the
+installed kit stays as shipped and the first closed databases still rebuild on
+it.
+
+The update bans two classes of cells at both levels:
+
+- The smallest drive of each function in the SLVT library. Cells are grouped
+  by the Boolean functions of their outputs, and sequential cells also by
+  their flip-flop, latch or state table and their pins. In each group the
+  cells with the lowest drive in their name (``xp33`` is 0.33) are banned,
+  and the script confirms from the Liberty delay tables that they are the
+  group's weakest. Area does not order drive in this kit (``INVxp33``,
+  ``INVxp67`` and ``INVx1`` have the same area). A function with one drive
+  only loses its SLVT cell, and the LVT and RVT cells remain.
+- Every single-stage inverting AND-OR or OR-AND cell with four inputs, in
+  every Vt. These are the AOI22, AOI211, AOI31, OAI22, OAI211 and OAI31
+  families, ``A2O1A1I`` and ``O2A1O1I``. A cell is in this class when its
+  output is the complement of a formula that reads each of its four inputs
+  once and contains both an AND and an OR. ``NAND4`` and ``NOR4`` have one
+  level only and stay allowed.
+
+Both rules are applied to the functions in the kit's Liberty, not to cell
+names, because names do not group cells by function. ``HB1xp67`` to
+``HB4xp67`` are buffers, for example, and ``CKINVDC`` cells are inverters,
+so each joins the group of its function. The rules then also follow the kit
+if it changes.
+
+The generated list is committed as ``flow/banned_cells.txt``, one cell a line
+under a comment that names its class. It holds 132 cells: 92 of the smallest
+SLVT drive, 48 four-input AOI and OAI cells (16 in each Vt), and 8 that are
+both. Do not edit it by hand. You write it with
+``scripts/kit_update.py --update-list``, and ``make kit-update`` fails when it
+no longer matches the kit.
+``scripts/banned_cells.py`` counts the banned instances in a DEF or a netlist,
+and ``make check-banned-lane`` and ``make check-banned-top`` run it on the ECO
+databases, which must hold none.
+
+The update also raises wire capacitance, and leaves resistance as it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Capacitance increase
+   * - M1 to M3
+     - 10%
+   * - M4 to M7
+     - 6%
+   * - M8 and M9
+     - none
+
+The increase applies to the layer RC that the flow sets (``build/kit/setRC.tcl``)
+and to the extraction rules (``build/kit/rcx_patterns.rules``), which serve
+every corner. In the layer RC, the average signal and clock wire values stand
+for every layer and take the larger increase of 10%. In the rules, the
+coupling and ground columns of every table of metal 1 to 7 are scaled, and the
+resistance tables and column are kept. The script compares the entries of both
+files before and after. The ECO sign-off configurations
+(``signoff/ekf_lane_eco.toml`` and ``signoff/ekf_tracker_eco.toml``) extract
+every corner with the scaled rules, and ECO scripts read
+``build/kit/dont_use.tcl``, which sets ``kit_banned_cells`` from the list.
