@@ -155,7 +155,8 @@ Ports
      - out
      - 160
      - state word or read-back word; keeps the last word while ``st_valid``
-       is 0
+       is 0, except in reset, where it is loaded with a read-back word (see
+       ``doc/interface.rst``)
 
 ``ekf_lane`` (every input except ``clk``, ``scan_en`` and ``scan_in`` is
 registered at the pin, and every output comes from a register):

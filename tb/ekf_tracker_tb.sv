@@ -272,6 +272,21 @@ module ekf_tracker_tb;
     end
   endtask
 
+  // Check the output in reset. From the fourth cycle with rst_n low until the first word after the
+  // reset, st_data holds a read-back word whose address and value are not defined.
+  bit reset_word = 1'b0;
+
+  always @(negedge clk) begin
+    if (low_run >= 2 && st_valid !== 1'b0)
+      fail($sformatf("st_valid is %b in reset", st_valid));
+    if (low_run >= 3)
+      reset_word = 1'b1;
+    else if (st_valid === 1'b1)
+      reset_word = 1'b0;
+    if (reset_word && (st_data[159:158] !== TYPE_READBACK || st_data[149:32] !== '0))
+      fail($sformatf("st_data is %040h in or after reset, not a read-back word", st_data));
+  end
+
   // Check that st_data keeps the last word between words. A reset may load it until rst_n has
   // been high for two cycles.
   always @(negedge clk) begin
