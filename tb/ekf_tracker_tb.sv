@@ -12,8 +12,8 @@ module ekf_tracker_tb;
   localparam int WATCHDOG_CYCLES = 4096;
   localparam int MAX_REPORTS = 20;
 
-  // The specification bounds the wait behind the output, not the parse latency,
-  // so the bound allows six cycles from the pin to a queued request.
+  // A read-back word can leave five cycles after its packet, and waits at most two more
+  localparam int PARSE_LATENCY = 4;
   localparam int READBACK_BOUND = 7;
 
   localparam logic [1:0] TYPE_STATE = 2'b00;
@@ -121,7 +121,6 @@ module ekf_tracker_tb;
   int readback_latency_max = 0;
   int readback_lost = 0;
   int last_free_cycle = -1;
-  int parse_latency = -1;
   logic [159:0] held_data;
   bit held_known = 1'b0;
 
@@ -157,38 +156,30 @@ module ekf_tracker_tb;
   int block_cycles = 0;
 
   // A block issues once it is in the lanes and the previous block's matrix has arrived, so its word
-  // leaves at its length plus the later of its last symbol and the previous word, each with a fixed
-  // offset. The offsets are learned from the first blocks that show them, and the second may not
-  // exceed the 32 cycles that D + L is allowed. The root may wait for the prior of a block shorter
-  // than 16 symbols, so such a block may leave later.
-  localparam int NO_OFFSET = -1000000;
-  localparam int LOOP_LIMIT = 32;
-  int issue_offset = NO_OFFSET;
-  int loop_offset = NO_OFFSET;
+  // leaves its length after the later of two points: ISSUE_LATENCY cycles after its last symbol and
+  // LOOP_LATENCY cycles after the previous word. Both are one more with seven or eight lanes.
+  localparam int ISSUE_LATENCY = 34;
+  localparam int LOOP_LATENCY = 30;
+  int lanes = 6;
+  int issue_latency = ISSUE_LATENCY;
+  int loop_latency = LOOP_LATENCY;
+  int timed_words = 0;
+  int waited_words = 0;
 
   task automatic check_timing(int index, bit after_reset);
     int start;
     int expected_start;
-    bit short_block;
     if (expected_length[index] <= 0)
       return;
     start = cycle - expected_length[index];
-    short_block = expected_length[index] < 16;
-
-    if (issue_offset == NO_OFFSET)
-      issue_offset = start - expected_last[index];
-    expected_start = expected_last[index] + issue_offset;
-
-    if (!after_reset && start > expected_start && loop_offset == NO_OFFSET && !short_block) begin
-      loop_offset = start - last_state_cycle;
-      if (loop_offset > LOOP_LIMIT)
-        fail($sformatf("state word %0d left %0d cycles plus its length after the previous word, over %0d",
-                       index, loop_offset, LOOP_LIMIT));
+    expected_start = expected_last[index] + issue_latency;
+    if (!after_reset && last_state_cycle + loop_latency > expected_start) begin
+      expected_start = last_state_cycle + loop_latency;
+      waited_words++;
     end
-    if (!after_reset && loop_offset != NO_OFFSET && last_state_cycle + loop_offset > expected_start)
-      expected_start = last_state_cycle + loop_offset;
+    timed_words++;
 
-    if (start < expected_start || (start > expected_start && !short_block))
+    if (start != expected_start)
       fail($sformatf("state word %0d left %0d cycles after the last symbol of its block, expected %0d",
                      index, cycle - expected_last[index], expected_start + expected_length[index] - expected_last[index]));
   endtask
@@ -244,19 +235,14 @@ module ekf_tracker_tb;
       return;
     end
 
-    // Check that the word left in the first free cycle after its request was parsed. The parse takes
-    // a fixed number of cycles, learned from a word that follows a free cycle.
-    if (last_free_cycle == cycle - 1) begin
-      if (parse_latency < 0)
-        parse_latency = cycle - 1 - pending_cycle[match];
-      else if (cycle - 1 - pending_cycle[match] != parse_latency)
-        fail($sformatf("read-back of address %02h came %0d cycles after its packet, after a free cycle",
-                       address, cycle - pending_cycle[match]));
-    end else if (parse_latency >= 0 && last_free_cycle > pending_cycle[match] + parse_latency) begin
+    // Check that the word left in the first free cycle after its request was parsed
+    if (last_free_cycle == cycle - 1 && cycle - 1 - pending_cycle[match] != PARSE_LATENCY)
+      fail($sformatf("read-back of address %02h came %0d cycles after its packet, after a free cycle",
+                     address, cycle - pending_cycle[match]));
+    if (last_free_cycle > pending_cycle[match] + PARSE_LATENCY)
       fail($sformatf("read-back of address %02h waited %0d cycles with a free cycle on the way",
                      address, cycle - pending_cycle[match]));
-    end
-    if (parse_latency >= 0 && cycle <= pending_cycle[match] + parse_latency)
+    if (cycle <= pending_cycle[match] + PARSE_LATENCY)
       fail($sformatf("read-back of address %02h came %0d cycles after its packet, before it is parsed",
                      address, cycle - pending_cycle[match]));
 
@@ -351,6 +337,22 @@ module ekf_tracker_tb;
     $fclose(handle);
   endtask
 
+  // Read the lane count from the stimulus header
+  task automatic load_lanes(string path);
+    int handle;
+    int value;
+    string name;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return;
+    while ($fgets(line, handle) > 0 && line.len() >= 2 && line.substr(0, 1) == "//") begin
+      if ($sscanf(line, "// %s NUM_LANES = %d", name, value) == 2)
+        lanes = value;
+    end
+    $fclose(handle);
+  endtask
+
   // Load the case
   task automatic load_case();
     string stimulus_path;
@@ -379,6 +381,11 @@ module ekf_tracker_tb;
     end
 
     load_timing(expect_path);
+    load_lanes(stimulus_path);
+    if (lanes > 6) begin
+      issue_latency = ISSUE_LATENCY + 1;
+      loop_latency = LOOP_LATENCY + 1;
+    end
 
     expected_count = -1;
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
@@ -439,10 +446,9 @@ module ekf_tracker_tb;
     if (pending_cycle.size() + readback_lost > 0)
       $display("bench: %0d read packets got no read-back word", pending_cycle.size() + readback_lost);
     if (readback_latency_max > 0)
-      $display("bench: longest read-back latency %0d cycles, parse latency %0d", readback_latency_max, parse_latency);
-    if (issue_offset != NO_OFFSET)
-      $display("bench: state words leave %0d cycles after the last symbol plus the length, or %0d after the previous word",
-               issue_offset, loop_offset);
+      $display("bench: longest read-back latency %0d cycles", readback_latency_max);
+    $display("bench: %0d state words timed, %0d of them %0d cycles plus their length after the previous word",
+             timed_words, waited_words, loop_latency);
 
     if (test_name.substr(0, 7) == "workload") begin
       if (block_cycles == 0)
