@@ -656,7 +656,8 @@ def case_reset(lanes=6):
     Symbols in the first cycle after a reset (discarded), a configuration write in the
     first cycle after a reset, a reset of exactly 8 cycles, and resets of 8, 10, 13 and 8
     cycles with 1, 2 and 3 cycles between them, one of them with symbols and a write
-    driven while rst_n is low. STATUS is read before and after ready.
+    driven while rst_n is low, and a read in the first cycle after the last. STATUS is
+    read before and after ready.
     """
     stim = Stimulus(1001, lanes)
     source = ChannelSource(1002, noise=1.5, start=channel.stokes_rotation(2, 0.25),
@@ -702,6 +703,7 @@ def case_reset(lanes=6):
     stim.write(model.REG_ALPHA, 6)
     stim.idle(2)
     stim.reset(8)
+    stim.read(model.REG_ALPHA)
     stim.traffic(source, 20)
     stim.idle(5)
     stim.reads([model.REG_STATUS, model.REG_BLOCK_LEN, model.REG_LANE_EN, model.REG_ALPHA])
