@@ -1,80 +1,431 @@
 Interface
 =========
 
-This page describes what you see at the ports and registers of
-``ekf_tracker`` and of its lane partition ``ekf_lane``, fully enough to
-verify the block from. Port lists, packet and word formats and the register
-map are in ``doc/specification.rst`` (sections Ports, Symbol and packet
-formats, Registers, State word and read-back), and the rules there are not
-repeated here. This page adds the order of events at the ports and the
-outcome wherever two requests meet on one address or resource.
+Ambanja-EKF (``ekf_tracker``) takes symbols and configuration packets from
+the equalizer on one bus and sends a 160-bit state word to the derotator for
+every block that it accepts. It contains ``NUM_LANES`` lane partitions
+(``ekf_lane``, six by default). This page gives what you see at the ports
+and registers of both levels, the cycle of each event, and the outcome
+wherever two requests meet on one register or resource. The bit layouts of
+symbols, packets, state words and read-back words are in
+``doc/specification.rst`` (sections Symbol and packet formats, and State
+word and read-back), and the arithmetic behind the state word is there too.
+
+Cycles on this page are counted at the pins. An input is in cycle ``t``
+when the rising edge at the end of ``t`` samples it. An output is in cycle
+``s`` when it holds its value from the rising edge that starts ``s``. The
+bus carries one transfer a cycle, so a packet and a symbol never share a
+cycle.
 
 Normal operation
 ----------------
 
-After reset and the 80-cycle initialization, you send symbols on
-``sym_data`` with ``sym_valid`` set, at most two valid cycles in three. The
-block cuts them into blocks of ``BLOCK_LEN`` symbols. For every accepted
-block, one state word leaves on ``st_data`` with ``st_valid`` set for one
-cycle. At the highest input rate with 64-symbol blocks, a state word leaves
-every 96 cycles, and the first one leaves a fixed number of cycles after the
-block's last symbol (see ``doc/pipeline.rst``).
+Hold ``rst_n`` low for at least 8 cycles. Call the first cycle with
+``rst_n`` high ``h``. From cycle ``h`` the block parses configuration
+packets, and from cycle ``h + 80`` it takes symbols. Symbols before that are
+discarded and not counted.
 
-You configure the block with packets on the same bus (``sym_valid`` and
-``sb_cfg`` set). A write takes effect for every block whose first symbol
-arrives in a later cycle. A read queues a read-back word, which leaves on
-``st_data`` between state words.
+You send symbols with ``sym_valid`` set, at most two valid cycles in three.
+The block cuts the valid symbol cycles into blocks of ``BLOCK_LEN``
+symbols. A block takes every configuration value that it uses when its
+first symbol arrives, so a write whose packet is in cycle ``w`` applies to
+every block whose first symbol is in a cycle after ``w``. A block whose
+first symbol comes too soon after the last accepted one is dropped whole
+(see Blocks in the specification).
 
-Where requests meet
--------------------
+An accepted block of ``N`` symbols whose last symbol is in cycle ``l`` has
+its state word on ``st_data``, with ``st_valid`` set, in cycle
+
+   ``max(l + 34, w' + 30) + N``
+
+where ``w'`` is the cycle of the previous state word since reset. The second
+term applies when the block waits in the lanes for the matrix of the
+previous block. With seven or eight lanes the figures are 35 and 31. At the
+highest input rate with 64-symbol blocks, a state word leaves every 96
+cycles.
+
+A read packet in cycle ``r`` gives one read-back word, in the first cycle
+from ``r + 5`` on that carries no state word, in the order of the packets.
+Under the rate limit of two valid cycles in three this is at most
+``r + 7``. A read is lost only when it finds four requests queued (see
+Where requests meet).
+
+Ports of ekf_tracker
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 40 26
+
+   * - Port
+     - Dir
+     - Width
+     - What you see
+     - In reset
+   * - ``clk``
+     - in
+     - 1
+     - Core clock in ``func``, scan shift clock in ``shift``.
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, timed like a data input. Hold it low
+       for at least 8 cycles.
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in ``func`` and 1 in ``shift``. It reaches the scan flops and the
+       test pins of the clock gates without a register.
+     -
+   * - ``scan_in``
+     - in
+     - ``2*NUM_LANES+2``
+     - Scan chain inputs, connected at scan insertion. The RTL does not
+       read them.
+     -
+   * - ``scan_out``
+     - out
+     - ``2*NUM_LANES+2``
+     - Scan chain outputs, 0 in the RTL.
+     - 0 in the RTL
+   * - ``sym_valid``
+     - in
+     - 1
+     - A transfer is on ``sym_data`` in this cycle.
+     - ignored
+   * - ``sb_cfg``
+     - in
+     - 1
+     - With ``sym_valid``, the transfer is a configuration packet. It is
+       ignored while ``sym_valid`` is 0.
+     - ignored
+   * - ``sym_data``
+     - in
+     - 256
+     - Eight symbols, lane ``i`` in bits ``32i+31:32i``, or a packet in
+       bits 47:0. Positions at or above ``NUM_LANES`` are ignored.
+     - ignored
+   * - ``st_valid``
+     - out
+     - 1
+     - 1 for exactly one cycle per state or read-back word.
+     - 0 from the third cycle with ``rst_n`` low until the first word
+       after reset.
+   * - ``st_data``
+     - out
+     - 160
+     - The word while ``st_valid`` is 1. It keeps the last word while
+       ``st_valid`` is 0.
+     - From the fourth cycle with ``rst_n`` low, a read-back word (bits
+       159:158 are ``01`` and bits 149:32 are 0) whose address and value
+       are not defined. It keeps that word until the first word after
+       reset.
+
+``st_data`` is loaded in reset because every clock gate is open while its
+registers are in reset. Do not use the word that it holds then.
+
+Ports of ekf_lane
+-----------------
+
+Every input of the lane except ``clk``, ``scan_en`` and ``scan_in`` is
+registered at the pin, and every output comes from a register. The lane's
+cycles below are counted at its own pins, and an output that is 0 in reset
+is 0 from the third cycle with ``rst_n`` low. The top drives the lane's
+inputs only as described here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 66
+
+   * - Port
+     - Dir
+     - Width
+     - What you see
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset from the top, three cycles behind the top's pin. The lane
+       acts on it one cycle later.
+   * - ``sym_valid``, ``sym_data``
+     - in
+     - 1, 32
+     - A symbol of an accepted block. The first comes with ``cfg_first``.
+   * - ``cfg_first``
+     - in
+     - 1
+     - The first symbol of a block, accepted or dropped, is on
+       ``sym_data``. The lane ignores it while ``stat_ready`` is 0.
+   * - ``cfg_accept``, ``cfg_enable``, ``cfg_length``, ``cfg_alpha``
+     - in
+     - 1, 1, 7, 4
+     - Read only in the cycle of ``cfg_first``. The length is 1 to 64 and
+       the update shift 1 to 8.
+   * - ``jm_valid``, ``jm_data``
+     - in
+     - 1, 128
+     - One new Jones matrix per accepted block, taken in the cycle of
+       ``jm_valid``. The top never sends one while the lane issues a block.
+   * - ``acc_valid``
+     - out
+     - 1
+     - 1 for one cycle per accepted block, whether the lane is enabled for
+       it or not, in the same cycle in every lane. It is 0 in reset.
+   * - ``acc_a11`` ... ``acc_b3``
+     - out
+     - 9 x 32
+     - The block's sums, sign-extended from 29 bits, from the cycle of
+       ``acc_valid`` to the next ``acc_valid``. A pulse for a block that
+       the lane is disabled for leaves them unchanged. After reset they are
+       not defined until the pulse of the first block that the lane is
+       enabled for.
+   * - ``stat_blocks``
+     - out
+     - 16
+     - Accepted blocks, wrapping. It is 0 in reset and counts a block from
+       the second cycle after its ``cfg_first``.
+   * - ``stat_drops``
+     - out
+     - 16
+     - Dropped blocks, saturating at 0xFFFF. It is 0 in reset and counts a
+       block from the second cycle after its ``cfg_first``.
+   * - ``stat_ready``
+     - out
+     - 1
+     - 0 in reset. It is 1 from the 65th cycle after the first cycle with
+       ``rst_n`` high, once both statistics SRAMs are initialized. The
+       first ``cfg_first`` from the top comes 80 cycles after that cycle at
+       the earliest.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - As at the top. ``scan_out`` is 0 in the RTL.
+
+Registers
+---------
+
+You reach the registers with configuration packets (opcode ``0x01`` write,
+``0x02`` read). A write keeps the bits listed in the table and then applies
+the range rule, so a written 0x80 gives ``BLOCK_LEN`` 1. A read returns the
+stored bits with the upper bits 0. A write to a read-only or unlisted
+address, and a packet with another opcode, change nothing. A read of an
+unlisted address returns 0. Every register returns to its reset value while
+``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``BLOCK_LEN``
+     - RW
+     - 64
+     - Block length in bits 6:0. 0 is taken as 1 and a value over 64 as
+       64.
+   * - 0x01
+     - ``LANE_EN``
+     - RW
+     - 0xFF
+     - Lane enables in bits 7:0. Bits at or above ``NUM_LANES`` read back
+       as written and have no effect.
+   * - 0x02
+     - ``ALPHA``
+     - RW
+     - 4
+     - Variance update shift in bits 3:0. 0 is taken as 1 and a value
+       over 8 as 8.
+   * - 0x04
+     - ``PROC_NOISE``
+     - RW
+     - 0x001E_4000
+     - Process noise, mantissa in bits 15:0 and exponent in bits 21:16.
+   * - 0x05
+     - ``DET_FLOOR``
+     - RW
+     - 16
+     - Determinant floor in bits 6:0.
+   * - 0x06
+     - ``P_CLAMP``
+     - RW
+     - 8
+     - Covariance clamp in bits 7:0, signed.
+   * - 0x10
+     - ``STATUS``
+     - R
+     - ``NUM_LANES`` in bits 11:8
+     - Bit 0 ready, bits 11:8 ``NUM_LANES``.
+   * - 0x11
+     - ``BLOCK_COUNT``
+     - R
+     - 0
+     - Accepted blocks, 32 bits, wrapping.
+   * - 0x12
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - Dropped blocks, 32 bits, saturating.
+   * - 0x13
+     - ``HOLD_COUNT``
+     - R
+     - 0
+     - Held blocks, 32 bits, saturating.
+   * - 0x14
+     - ``CLAMP_COUNT``
+     - R
+     - 0
+     - Priors with a clamped diagonal, 32 bits, saturating.
+   * - 0x20 + i
+     - ``LANE_BLOCKS[i]``
+     - R
+     - 0
+     - ``stat_blocks`` of lane ``i``, or 0 for ``i`` at or above
+       ``NUM_LANES``.
+   * - 0x30 + i
+     - ``LANE_DROPS[i]``
+     - R
+     - 0
+     - ``stat_drops`` of lane ``i``, or 0 for ``i`` at or above
+       ``NUM_LANES``.
+
+A read-back word samples its register a few cycles before it leaves. The
+table gives what a word in cycle ``s`` shows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
+   * - Register
+     - A read-back word in cycle ``s`` shows
+   * - ``BLOCK_LEN`` to ``P_CLAMP``
+     - every write whose packet was in cycle ``s - 5`` or earlier
+   * - ``STATUS`` bit 0
+     - 1 when ``s >= h + 83``
+   * - ``BLOCK_COUNT``, ``DROP_COUNT``
+     - every block whose first symbol was in cycle ``s - 5`` or earlier
+   * - ``HOLD_COUNT``
+     - every held block whose state word is in cycle ``s + 3`` or earlier
+   * - ``CLAMP_COUNT``
+     - the next prior of every block whose state word is in cycle ``s + 2``
+       or earlier, when that prior was clamped
+   * - ``LANE_BLOCKS``, ``LANE_DROPS``
+     - every block whose first symbol was in cycle ``s - 8`` or earlier
+
+A read whose word does not wait (``s = r + 5``) therefore sees every write
+and every first symbol before its packet, except in ``LANE_BLOCKS`` and
+``LANE_DROPS``, which count a first symbol from three cycles before the
+packet on. ``STATUS`` bit 0 reads 1 for a read packet in cycle ``h + 78`` or
+later, two cycles before the first symbol that the block takes.
+
+Where requests meet
+-------------------
+
+The last column names the bench runs that make the requests meet. A case
+marked none is stated but not yet driven by any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
    * - Case
      - Outcome
+     - Run
+   * - A write and a read of the same register
+     - They can't share a cycle. A read returns every write whose packet
+       came before its own. A write whose packet comes after the read's is
+       seen only when the read-back word waits behind state words long
+       enough for the rule ``s - 5`` above to include it.
+     - ``config_readback`` for a write, then a read, and none for a read,
+       then a write
+   * - A write while a block is in flight
+     - The block keeps every value it took at its first symbol. The next
+       block uses the new value.
+     - ``config_phase``
+   * - A write in the cycle just before a first symbol
+     - The block uses the new value.
+     - ``config_phase``
+   * - A lane is disabled or enabled in the middle of a block
+     - The block keeps the enables it took at its first symbol. The
+       change applies from the next block.
+     - ``lane_disable``, ``config_phase``, ``short_blocks``
+   * - A block for which a lane is disabled
+     - The lane takes no symbol into its SRAMs, leaves its statistics
+       unchanged and still pulses ``acc_valid`` with its previous sums,
+       which the top does not add.
+     - ``lane_disable``, ``loss_of_signal``
+   * - Every lane is disabled for a block
+     - The block gives a state word with a zero increment.
+     - ``loss_of_signal``
    * - Two symbols of one lane hit the same constellation point of one
-       polarization, at any distance in the symbol stream (1, 2, ... cycles
-       of issue apart)
-     - The later symbol sees the variance after the earlier symbol's update,
-       exactly as if symbols were processed one at a time in order. Its
-       weight comes from that variance, and its own update is applied on
-       top. The result does not depend on the distance.
+       polarization, at any distance in the symbol stream
+     - The later symbol sees the variance after the earlier symbol's
+       update, as if symbols were processed one at a time in order. The
+       result does not depend on the distance.
+     - ``forwarding``
    * - The statistics SRAM is read and written at one address in one cycle
-     - The macro returns unknown data for that read. The lane never uses it:
-       the value comes from the forwarding path instead. The state words are
-       those of the sequential rule above.
+     - The macro returns unknown data for that read. The lane never uses
+       it, because the forwarding path supplies the value.
+     - ``forwarding``
    * - A block is written into a buffer bank while the block two back is
        still read from it
-     - Free: the bank was released when that block started to issue, and the
-       new block's writes trail its reads, so every symbol is read before it
-       is overwritten.
-   * - A read-back word and a state word are ready in the same cycle
-     - The state word is sent. The read-back is sent in the next cycle that
-       carries no state word. A read-back is sent at most seven cycles after
-       its request.
-   * - Five read requests arrive while four are queued
-     - The fifth is lost, and nothing else changes.
-   * - A configuration write arrives in the cycle before a block's first
-       symbol, or any earlier cycle
-     - The block uses the new value.
-   * - A configuration write arrives in the cycle of a first symbol's
-       neighbour, that is after the first symbol
-     - The block uses the old value, and the next block the new one. A
-       write during a block never changes that block.
-   * - A first symbol arrives less than ``max(N' + 32, 48)`` cycles after the
-       last accepted first symbol
+     - Free: the bank was released when that block started to issue, and
+       the new block's writes trail its reads.
+     - ``short_loop``
+   * - A block arrives while the previous one is in the solver
+     - The lanes hold it in the other bank and issue it in the cycle that
+       the previous block's matrix arrives. Its word follows the latency
+       rule above. The root never waits for the prior under the
+       acceptance rule.
+     - ``short_loop``, ``rotation``, ``workload``
+   * - A first symbol arrives less than ``max(N' + 32, 48)`` cycles after
+       the last accepted first symbol
      - The whole block is dropped and counted once in ``DROP_COUNT`` and in
        every lane's ``LANE_DROPS``.
+     - ``short_blocks``
+   * - The lanes' sums of one block reach the reduction tree
+     - Every lane pulses ``acc_valid`` in the same cycle. The order of the
+       additions is free, because the sums are exact.
+     - every run
+   * - A read-back word and a state word are due in the same cycle
+     - The state word is sent. The read-back is sent in the next cycle
+       that carries no state word.
+     - none
+   * - A read packet is parsed while four requests are queued
+     - The read is lost, and nothing else changes. Only a burst of back to
+       back read packets that meets three state words can do this.
+     - none
+   * - A counter is read while a block changes it
+     - The word shows the counter by the sampling rules above.
+     - none
+   * - ``STATUS`` is read near ready
+     - Bit 0 follows the sampling rule above.
+     - none
    * - ``rst_n`` falls during traffic
-     - Every block in flight is lost without a state word, queued read-backs
-       are lost, and every register returns to its reset value. Symbols are
-       discarded until ready.
-   * - A configuration packet in the first cycle after ``rst_n`` rises
+     - A word that is due in the cycle after the first cycle with
+       ``rst_n`` low is still sent. Every later word is lost, blocks in
+       flight give no state word, and every register returns to its reset
+       value.
+     - ``reset``, ``lane_disable``
+   * - ``rst_n`` falls while read requests are queued
+     - The requests are lost.
+     - none
+   * - Symbols or packets while ``rst_n`` is low
+     - They are ignored.
+     - ``reset``
+   * - A configuration packet in cycle ``h``
      - It is parsed and takes effect. A read in that cycle is answered.
-   * - Symbols in the first cycle after ``rst_n`` rises
-     - They are discarded and not counted, because the block is not ready.
-   * - A lane is disabled while a block is in flight
-     - The block in flight keeps the enables it took at its first symbol.
-       The change applies from the next block.
+     - ``reset``
+   * - Symbols in cycles ``h`` to ``h + 79``
+     - They are discarded and not counted.
+     - ``reset``
+   * - A packet with ``sb_cfg`` set and ``sym_valid`` clear
+     - It is ignored.
+     - ``config_readback``
+   * - A write to a read-only or unlisted address, or another opcode
+     - Nothing changes.
+     - ``config_readback``
