@@ -134,6 +134,7 @@ equiv-lane: place-lane
 
 -include tools/checks.mk
 -include tools/route.mk
+-include tools/eco.mk
 
 SIGNOFF = signoff run -j $(THREADS)
 
