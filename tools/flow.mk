@@ -4,8 +4,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 PNR_VERSION := $(shell laypnr --version 2>&1)
 EQUIV_VERSION := $(shell eqcheck --version 2>&1)
 
-# Run a layout script
+# Run a layout script, with the hooks that hold this tool's own commands
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+export PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 
 # Synthesize the lane flat
 SYNTH_LANE = gatesyn tools/synth_ekf_lane.tcl $(BUILD)/ekf_lane $(THREADS) constraints/ekf_lane.sdc \
