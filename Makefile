@@ -65,11 +65,11 @@ LANE_PLACED_DEF = $(BUILD)/ekf_lane/3_place.def
 # ---- Floorplan and placement -------------------------------------------------------------------------------
 
 LAYOUT_ENV = LEVEL=$(1) RESULTS=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/ekf_lane NETLIST=$(BUILD)/$(1)/synth.v \
-	SDC=constraints/$(1).sdc THREADS=$(THREADS)
+	SDC=constraints/$(1).sdc THREADS=$(THREADS) NUM_LANES=$(NUM_LANES)
 LAYOUT_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Lane|Top|South|Central|Spine|Regions|Scan|Placed|Cells|Pictures|Congestion|scan:|worst|tns|Error|\[ERROR)' || true; }
-LAYOUT_SETTINGS = $(PNR_VERSION) threads $(THREADS) $(DONT_USE_CELLS)
+LAYOUT_SETTINGS = $(PNR_VERSION) threads $(THREADS) lanes $(NUM_LANES) $(DONT_USE_CELLS)
 LANE_VIEWS = $(BUILD)/ekf_lane/ekf_lane.lef $(foreach corner,ss tt ff,$(BUILD)/ekf_lane/ekf_lane_$(corner).lib)
-LAYOUT_COMMON = flow/settings.tcl /opt/signoff/sdc.tcl
+LAYOUT_COMMON = flow/settings.tcl /opt/signoff/sdc.tcl $(PNR_HOOK_FILES)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl
 
 FLOORPLAN_LANE_INPUTS = $(BUILD)/ekf_lane/synth.v constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_floorplan.tcl flow/lane_pdn.tcl
@@ -152,7 +152,7 @@ ci: signoff-ci early-top early-lane equiv-lane
 # Build both levels to GDS, run the project's own checks, sign off the lane and then the top, and read the drops.
 # Every step runs even if an earlier one fails, and the target fails if any did.
 .PHONY: signoff
-SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan" \
+SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan check-bumps" \
 	"$(SIGNOFF) signoff/ekf_lane.toml" "$(SIGNOFF) signoff/ekf_tracker.toml" \
 	"$(MAKE) --no-print-directory ir-budget"
 
@@ -161,6 +161,16 @@ signoff: gds-top abstract-lane
 		echo "signoff: $$step"; $$step || { failed=$$((failed + 1)); echo "signoff: failed: $$step"; }; \
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
+
+# Write the bumps' feed points from the routed top, or check the committed copy against them
+.PHONY: bumps check-bumps
+
+bumps: route-top
+	python3 scripts/bump_sources.py $(BUILD)/ekf_tracker/5_route.def --out signoff/ekf_tracker.bumps.toml
+
+check-bumps: route-top
+	python3 scripts/bump_sources.py $(BUILD)/ekf_tracker/5_route.def --out $(BUILD)/ekf_tracker/bumps.toml
+	diff -q signoff/ekf_tracker.bumps.toml $(BUILD)/ekf_tracker/bumps.toml
 
 clean:
 	rm -rf $(BUILD)/ekf_lane $(BUILD)/ekf_tracker

@@ -3,11 +3,12 @@ Design review
 
 Each row below is a fault that the design review of the plan found by
 working concrete cases through it, with the fix now in the specification and
-the test or run that covers it. Rows R16 and later come from a second review
-of the plan. Every bench run named here exists and passes. The scan shift
-simulation passes through every chain of both routed netlists, and the
-flat-timing script passes at SS and FF in both modes (``runs/checks.rst``).
-The ECO sign-off has not run yet.
+the test or run that covers it. Rows R16 and R17 come from a second review
+of the plan, and rows V1 to V5 from the review of the lane's outline change.
+Every bench run named here exists and passes. The scan shift simulation
+passes through every chain of both routed netlists, and the flat-timing
+script passes at SS and FF in both modes (``runs/checks.rst``). The ECO
+sign-off has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,44 @@ The ECO sign-off has not run yet.
        between blocks so that the wait does not overrun a bank.
      - Bench run ``short_loop`` (lengths 1, 2, 8, 15, 16 and 17 back to back)
        and the RTL assertion on bank occupancy.
+   * - V1
+     - serious
+     - At a release the sign-off counts mutants by each level's own bench
+       alone. The top's bench caught 25 of 30 and the lane reached its bar
+       only with the lane-level bench, so neither level would pass. Making
+       the lane-level bench the lane's own would also take the lanes' power,
+       and the six lane loads of the top's drop, from a workload that has no
+       sustained blocks.
+     - The lane keeps the top's bench as its own, and the lane-level bench
+       stays an extra bench. The top's bench is strengthened until both
+       levels reach 26 of 30 and 14 of 20 in control.
+     - Sign-off function group with ``--release`` at both levels.
+   * - V2
+     - minor
+     - The locked planned sizes were twice the specification's, so the
+       ceilings did not follow the first synthesis.
+     - The planned sizes stay at the first synthesis. The ceilings are twice
+       them, and the locked ``cells`` settings are 42,400 and 74,100, since
+       the sign-off's ceiling is 1.5 times the setting.
+     - Sign-off ``size`` at both levels.
+   * - V3
+     - minor
+     - The central units need about 110 um at the square lane's height and
+       about 126 um at 86 um, so a lower lane needs a wider central region.
+     - The lane's outline is chosen so that the 7:1 strip leaves the central
+       region 1.1 times the central units' need at 60%.
+     - The central width that the top's floorplan reports.
+   * - V4
+     - minor
+     - A lane whose width is not a multiple of 0.432 um puts lanes 1 to 5 off
+       the top's M5 tracks, as the 4.0 um channels did.
+     - The lane's width is a whole number of 4.32 um M7 strap pairs, which
+       is also a whole number of sites and M5 tracks.
+     - The top's detailed route with no pin-access error.
+   * - V5
+     - minor
+     - The lane's die-area goal of 9,800 um2 leaves about 0.8% over its
+       cells, taps and SRAMs at 54%, which covers grid snapping only.
+     - The outline is sized at 54% on the placed scan netlist and snapped
+       once in each direction.
+     - The sign-off's die-area goal and ``scripts/check_floorplan.py``.

@@ -46,14 +46,16 @@ modeled as feed points along the M9 straps under its 16 um pad, and 2.5 mW
 for each SRAM. If your bump plan differs, the block's drop figures do not
 apply.
 
-The block's M9 straps run north to south at a 25 um pitch for each rail,
-VDD at x = 25.432 + 25k um and VSS 12.5 um beside them. The assumed bumps
-stand over every second strap of their rail, 50 um apart: VDD bumps over
-x = 25.432 + 50i um in rows at y = 18, 68 and 118 um, and VSS bumps over the
-VSS straps 12.5 um east of them in rows at y = 43 and 93 um. Each bump feeds
-five points 4 um apart along its strap. ``scripts/bump_sources.py``
-writes these points from the routed top into
-``signoff/ekf_tracker.bumps.toml``, which the top's sign-off reads.
+The block's M9 straps run north to south, 2 um wide at a 6 um pitch for each
+rail: VSS at x = 3.432 + 6k um and VDD 3 um east of them. The assumed bumps
+stand 50 um apart for each rail, with the rails staggered by 25 um in both
+directions: VDD bumps centred at x = 10.432 + 50i um in rows at y = 12.1,
+62.1 and 112.1 um, and VSS bumps centred at x = 35.432 + 50i um in rows at
+y = 37.1 and 87.1 um. Each 16 um pad lands on the two or three M9 straps of
+its rail under it, and feeds each of them at five points 4 um apart.
+``scripts/bump_sources.py`` writes these points from the routed top into
+``signoff/ekf_tracker.bumps.toml``, which the top's sign-off reads
+(``make bumps``).
 
 Test
 ----

@@ -724,6 +724,110 @@ interlock. Consecutive state words are at least 30 cycles apart: a block
 that waits in the lanes for the previous matrix takes at least
 ``1 + D + L`` cycles after it.
 
+Floorplan
+---------
+
+The block is a 7:1 strip. From south to north it holds the south band, the
+row of lanes and the spine. Lanes 0 to 2 stand west of the central region
+and lanes 3 to 5 east of it, all in R0, with a 4.32 um channel beside every
+lane. The central region holds ``cfg_parser``, ``reduce_root``,
+``ekf_solver``, ``jones_rebuild`` and ``state_out``. The band holds the
+input, reset and configuration registers, with each lane's symbol registers
+under that lane, and the spine holds the ``reduce_stage`` and
+``jm_broadcast`` registers at the quarter points. Lanes block M1 to M6, so
+every east-west top signal runs in the band or the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Rule
+   * - Channel
+     - 4.32 um
+     - 80 sites and 90 M5 tracks, so that every lane's pins lie on the top's
+       tracks
+   * - South band
+     - 9.18 um
+     - half the M2, M4 and M6 tracks for its 120 wires, at least 9 um
+   * - Spine
+     - 27 um
+     - half the tracks for its 445 wires, at least 27 um, which the first
+       global route needed at the broadcast copies
+   * - Lane
+     - 112.32 x 86.94 um
+     - 54% utilization on the placed scan netlist, width and height as below
+   * - Central region
+     - 159.84 um
+     - what the 7:1 strip leaves, at least 1.1 times the central units' need
+       at 60%
+   * - Block
+     - 869.184 x 124.2 um
+     - 7:1
+
+The lane's area is fixed by its utilization: 4,400 um2 of cells with scan
+flops, three SRAMs of 234 um2 and the taps fill 54% of a core of about
+9,530 um2. Its shape is derived from the strip. With lane die height ``H``
+and width ``W``, band ``b``, spine ``s``, channel ``c`` and core margins
+``m_x`` and ``m_y``, the strip leaves the central region
+
+``central = 7 (H + b + s + 2 m_y) - 6 W - 8 c - 2 m_x``
+
+and the central units, 6,516 um2 with scan flops in the top's first
+synthesis, need ``6516 / (0.6 H)`` at 60%. A lower lane makes the whole
+strip shorter and smaller, so the flow takes the widest lane, and with it
+the lowest, at which ``central`` is at least 1.1 times that need. The margin
+leaves room for the cells that repair adds. The lane's width is a whole
+number of 4.32 um, the pitch of the top's M7 strap pairs, so that every lane
+lies alike under the M7 straps. That is also a whole number of 0.054 um
+sites and of 0.048 um M5 tracks. At 112.32 um the lane is 86.94 um high
+(9,765 um2, within the 9,800 um2 goal), and the central region is 159.84 um
+against 125.3 um needed at 60%.
+
+In a lane, symbols enter at the south edge and contributions and the Jones
+matrix cross the north edge, with ``clk`` in the middle of the north edge.
+The buffer SRAM stands at the south edge beside the symbol pins, and the two
+statistics SRAMs at the west and east edges halfway up, each mirrored so
+that its pins face the logic. In front of each SRAM's pins 3.7 um are kept
+free of logic for the hold buffers that its inputs need.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. In a lane, M5 straps of 0.12 um at a 5.4 um pitch
+join the rails to M6 straps of 0.288 um at 5.4 um, which are the lane's
+supply pins, and M5 straps at a 1.08 um pitch feed the SRAMs' M4 rails. The
+top repeats the M5 and M6 straps over its own cells and adds three layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Rule
+   * - M7
+     - 0.544 um
+     - 4.32 um
+     - the widest M7 wire; a strap of each rail 1.08 um from every lane's
+       centre, landing on every lane M6 strap of its rail that it crosses
+   * - M8
+     - 2.0 um
+     - 6.0 um
+     - the widest M8 wire at its 1.0 um wide-wire spacing
+   * - M9
+     - 2.0 um
+     - 6.0 um
+     - as M8; the chip's bumps land on the M9 straps
+
+The static drop limit of 3% of the supply is split into 0.75% for the lane
+and 2.25% for the top, because the drops add. The top carries six lanes of
+about 31 mW each and its own cells of about 6 mW. The drop analysis draws
+each lane's current at one node on the lane's M6 strap nearest its centre,
+and the drop along that strap grows by about 2.8 mV for each micron to the
+nearest M7 strap of the rail, which sets the M7 pitch and offset. Each SRAM
+counts 2.5 mW.
+
 Kit update
 ----------
 

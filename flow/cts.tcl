@@ -99,12 +99,13 @@ proc report_tree {stage} {
   return $figures
 }
 
-# Build the tree from strong LVT buffers, with the level's skew limit. A slew aim of 50 ps at SS, against the tree
-# builder's 37.5, saves a level and stays under 40 ps at TT.
+# Build the tree from strong LVT buffers, with the level's skew limit. A slew aim of 60 ps at SS, against the tree
+# builder's 37.5, saves a level: on the 112 um wide lane, 50 ps took 123 buffers and 206 ps of insertion, and 60 ps
+# took 88 buffers and 196 ps.
 # The memories stay on their gates' nets. Taken off, the statistics gate keeps no sink, is built as a leaf, and
 # clocks both memories 200 ps late; on their nets the tree builder balances them with the registers.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew 50
+  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew 60
 report_cts -out_file $reports/cts.rpt
 
 # Time the built tree with the port budgets at the mean clock arrival
@@ -122,7 +123,9 @@ repair_timing -setup -setup_margin $setup_margin -few_cells
 # Repair hold at both corners. Sign-off's extraction put the port registers' FF hold 5 ps below this flow's, and
 # flat timing of the top loses a few ps more against the lane alone, so the margin covers both.
 set hold_margin 12
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 report_stage Repaired
 
 # Count SLVT cells against the limit

@@ -141,13 +141,42 @@ proc tap_area {} {
   return $area
 }
 
+# Width of the central region that a 7:1 strip of lanes of this outline leaves
+proc strip_central_width {die_width die_height} {
+  global top_aspect lane_count channel_width core_margin_x core_margin_y lane_width_grid
+  set band_height  [snap_up $::south_band_height $::y_grid]
+  set strip_height [expr {$band_height + $die_height + $::spine_height + 2 * $core_margin_y}]
+  set central [expr {$top_aspect * $strip_height - $lane_count * $die_width - ($lane_count + 2) * $channel_width \
+    - 2 * $core_margin_x}]
+  return [snap $central $lane_width_grid]
+}
+
+# Take the widest and lowest lane that still leaves the central units their room with margin
+proc lane_core_size {core_area} {
+  global core_margin_x core_margin_y lane_width_grid
+  set die_width [snap_up [expr {2 * sqrt($core_area)}] $lane_width_grid]
+  while {$die_width > sqrt($core_area)} {
+    set core_width  [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [snap_up [expr {$core_area / $core_width}] $::y_grid]
+    set die_height  [expr {$core_height + 2 * $core_margin_y}]
+    set central     [strip_central_width $die_width $die_height]
+    set need [expr {$::central_margin * $::central_area_estimate / ($::central_utilization * $die_height)}]
+    if {$central >= $need} {
+      puts [format "Lane outline: %.3f x %.3f um leaves a central region of %.2f um, %.2f um needed with margin" \
+        $die_width $die_height $central $need]
+      return [list $core_width $core_height]
+    }
+    set die_width [expr {$die_width - $lane_width_grid}]
+  }
+  error "no lane outline leaves the central units their room"
+}
+
 # Size the core, with the tap share from a first try
 set fixed_area [expr {$cell_area + $memory_area}]
 set tap_share 0.0
 foreach pass {first final} {
-  set core_area   [expr {$fixed_area / ($target_utilization - $tap_share)}]
-  set core_width  [snap_up [expr {sqrt($core_area / $lane_aspect)}] $x_grid]
-  set core_height [snap_up [expr {$core_area / $core_width}] $y_grid]
+  set core_area [expr {$fixed_area / ($target_utilization - $tap_share)}]
+  lassign [lane_core_size $core_area] core_width core_height
   build_floorplan $core_width $core_height
   set tap_share [expr {[tap_area] / ($core_width * $core_height)}]
   puts [format "Lane core (%s pass): %.3f x %.3f um, taps %.2f%% of the core" $pass $core_width $core_height [expr {100 * $tap_share}]]

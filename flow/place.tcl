@@ -7,6 +7,7 @@ set_thread_count $threads
 # Read the floorplan
 read_kit
 read_db $results/2_floorplan.odb
+run_hook design
 tee -variable sdc_log [list read_sdc $sdc_file]
 set_wire_values
 set_routing_layers -signal $signal_layers($level)

@@ -19,9 +19,10 @@ unset_dont_use $sizable_flops
 
 set block [ord::get_db_block]
 
-# Repair hold at global route to a margin above the tree stage's. The top lost about 8 ps of fast hold from global
-# to detailed routing, and sign-off's extraction reads fast hold about 4 ps below this flow's.
-set hold_margin 20
+# Repair hold at global route to the tree stage's margin. A margin of 20 ps, for the 8 ps of fast hold that the top
+# lost from global to detailed routing, gave most of the top's 6,100 hold buffers to scan shift paths, which have
+# no logic between their registers. The routed design's own repair now mends what detailed routing takes.
+set hold_margin 12
 
 # Report timing at both corners
 proc report_stage {stage} {
@@ -58,7 +59,9 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -few_cells
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
@@ -79,14 +82,10 @@ lassign [split $signal_layers($level) -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 progress "Detailed route"
 
-# Even out the routed tree at the top, whose gated branches come out of the tree builder up to 30 ps apart, with the
-# router's and extraction's own settings
-if {$level eq "ekf_tracker"} {
-  repair_clock_tree -max_skew $routed_skew_aim \
-    -route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-  progress "Clock tree repair"
-}
+# Even out the routed tree and mend what timing the routes left short of the margins
+unset_dont_use $hold_cells
+run_hook routed
+set_dont_use $hold_cells
 set_thread_count $threads
 
 # Count what the router left

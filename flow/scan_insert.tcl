@@ -101,6 +101,30 @@ proc scan_order {flops home column} {
     return $chain
 }
 
+# Order a chain's flops clock net by clock net, nearest group to the ports first, each group as a loop. A chain that
+# wanders between the branches of the clock tree meets their skew at every step, and each such step needed hold
+# buffers: at the top, whose registers of many clock gates share the band and the spine, they took 4,400 of its
+# 7,500 hold buffers.
+proc scan_order_by_clock {flops home column} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {name members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex [$flop getLocation] 0]
+        }
+        lappend keyed [list [expr {abs(double($sum) / [llength $members] - $home)}] $name $members]
+    }
+    set chain {}
+    foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend chain {*}[scan_order [lindex $item 2] $home $column]
+    }
+    return $chain
+}
+
 # Take the port's net off whatever tied it, and remove tie cells and buffers that are left without loads
 proc scan_free_port {bterm} {
     set net [$bterm getNet]
@@ -192,7 +216,7 @@ proc scan_stitch {{column 6.0}} {
     foreach bit $bits group $groups home $homes {
         set input [$block findBTerm "scan_in\[$bit\]"]
         set output [$block findBTerm "scan_out\[$bit\]"]
-        set chain [scan_order $group $home [expr {round($column * $microns)}]]
+        set chain [scan_order_by_clock $group $home [expr {round($column * $microns)}]]
 
         # Wire scan_in, each QN to the next SI, and the last QN to scan_out
         set net [$input getNet]

@@ -29,7 +29,6 @@ set lib_groups {SEQ_%1$s_%2$s_nldm_220123.lib AO_%1$s_%2$s_nldm_211120.lib.gz IN
 
 # Lane floorplan
 set target_utilization 0.54
-set lane_aspect        1.0
 set core_margin_x      0.432
 set core_margin_y      0.540
 set tap_distance       25
@@ -47,6 +46,16 @@ set keepout_fill       0.5
 set x_grid             0.432
 set y_grid             0.540
 set memory_pin_grid    0.048
+
+# Lane outline from the strip. The lane's height sets the strip's height, and the 7:1 aspect then sets its length,
+# so the lane is as low as the central region allows. The central units' area with scan flops comes from the top's
+# first synthesis, and the margin leaves room for the cells that repair adds there.
+set lane_count            [env_or NUM_LANES 6]
+set central_area_estimate 6516
+set central_margin        1.10
+
+# Lane widths and the central region are whole pairs of M7 straps, so the top's M7 straps lie alike over every lane
+set lane_width_grid    4.32
 
 # Top floorplan
 # The first global route of the top overflowed at the inner edges of the west and east copies of the broadcast, in
@@ -97,11 +106,11 @@ set memory_m5_pitch 1.08
 set m6_width     0.288
 set m6_pitch     5.4
 set m7_width     0.544
-set m7_pitch     10.8
-set m8_width     1.6
-set m8_pitch     25.0
-set m9_width     1.6
-set m9_pitch     25.0
+set m7_pitch     4.32
+set m8_width     2.0
+set m8_pitch     6.0
+set m9_width     2.0
+set m9_pitch     6.0
 
 # Space the V6 and V8 cuts as the rule deck wants, wider than the grid's default
 set m6_m7_cut_pitch 0.078
@@ -114,6 +123,11 @@ set place_seed     1
 # Bar the cells that no step may choose, as synthesis does, but let repair size the scan flops once they are in
 set dont_use_cells [env_or DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}]
 set sizable_flops  SDFH*
+
+# Hold repair may also take the kit's delay cells in LVT and RVT, which the platform's pattern bars with the other
+# small cells. One gives the delay of three to four buffers, and the top's symbol inputs took seven or eight
+# buffers each for the derated clock latency of a port path.
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Buffer in LVT, and keep SLVT for the cells of paths that miss without it
 set port_buffer    BUFx2_ASAP7_75t_L
@@ -133,8 +147,21 @@ set clock_skew_limit(ekf_tracker) 70
 # Skew to aim at when the routed tree is evened out, under the plan's 40 ps inside a level
 set routed_skew_aim 35
 
+# Margins in ps that the routed design keeps after its last repair. Sign-off's extraction read the top's hold at FF
+# 1.5 ps below the flow's, and flat timing loses a few ps more.
+set routed_setup_margin 5
+set routed_hold_margin  10
+
 # Pictures
 set picture_pixels 1200
+
+# Run a step's hook of the layout tool, where the tool's make include names a folder of them
+proc run_hook {name} {
+  set folder [env_or PNR_HOOKS ""]
+  if {$folder ne "" && [file exists $folder/$name.tcl]} {
+    uplevel #0 [list source $folder/$name.tcl]
+  }
+}
 
 # Read the kit's layout views
 proc read_kit_views {} {

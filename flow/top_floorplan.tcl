@@ -146,13 +146,13 @@ if {$band_height > $south_band_limit} {
 
 # Size the central region from its units, then meet the strip's aspect with a taller spine or a wider centre
 set lanes_width   [expr {$lane_count * $lane_width + ($lane_count + 2) * $channel_width}]
-set central_least [snap_up [expr {$central_area / ($central_utilization * $lane_height)}] $x_grid]
+set central_least [snap_up [expr {$central_area / ($central_utilization * $lane_height)}] $lane_width_grid]
 set central_width $central_least
 set die_width     [expr {$lanes_width + $central_width + 2 * $core_margin_x}]
 set spine_height_used [snap_up [expr {max($spine_height_used, $die_width / $top_aspect - 2 * $core_margin_y - $band_height - $lane_height)}] $y_grid]
 set core_height   [expr {$band_height + $lane_height + $spine_height_used}]
 set die_height    [expr {$core_height + 2 * $core_margin_y}]
-set central_width [expr {max($central_least, [snap [expr {$top_aspect * $die_height - 2 * $core_margin_x - $lanes_width}] $x_grid])}]
+set central_width [expr {max($central_least, [snap [expr {$top_aspect * $die_height - 2 * $core_margin_x - $lanes_width}] $lane_width_grid])}]
 set core_width    [expr {$lanes_width + $central_width}]
 set die_width     [expr {$core_width + 2 * $core_margin_x}]
 puts [format "Central region: %.3f um wide, %.3f um needed at %.0f%%; spine %.2f um" $central_width $central_least [expr {100 * $central_utilization}] $spine_height_used]

@@ -17,7 +17,7 @@ The first detailed route stopped before it began::
 
 The lanes stood 4.0 um apart, which is no whole number of M5 tracks
 (48 nm), so every lane but the first sat off the top's tracks. The channels
-are now 4.32 um, ten sites and nine M5 tracks.
+are now 4.32 um, 80 sites and 90 M5 tracks.
 
 Congestion in the spine and the band
 ------------------------------------

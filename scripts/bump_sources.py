@@ -52,34 +52,39 @@ def main():
         if not found.get(net):
             sys.exit(f"bumps: no {args.layer} stripe of {net} in {args.def_file}")
 
-    # Stagger the rails by half a pitch in both directions, each bump over a strap of its own net
+    # Stagger the rails by half a pitch in both directions, and feed every strap of the bump's net under its pad
     low = min(y0 for net in found for _, y0, _ in found[net])
     high = max(y1 for net in found for _, _, y1 in found[net])
+    left = min(x for net in found for x, _, _ in found[net])
+    right = max(x for net in found for x, _, _ in found[net])
     rows = int((high - low) // args.pitch) + 1
     first_row = low + ((high - low) - (rows - 1) * args.pitch) / 2
+    columns = int((right - left) // args.pitch) + 1
+    first_column = left + ((right - left) - (columns - 1) * args.pitch) / 2
+    count = int(args.pad // args.step) + 1
     lines = [HEADER, "[power]\n"]
     for index, net in enumerate(("VDD", "VSS")):
-        columns = sorted(x for x, _, _ in found[net])
-        spacing = columns[1] - columns[0]
-        every = max(1, round(args.pitch / spacing))
-        offset = index * round(every / 2)
+        straps_x = sorted(x for x, _, _ in found[net])
         points = []
-        for column in columns[offset::every]:
-            for row in range(rows):
-                centre = first_row + row * args.pitch + index * args.pitch / 2
-                if centre > high:
+        bumps = 0
+        for column in range(columns + index):
+            x_centre = first_column + (column - index / 2) * args.pitch
+            under = [x for x in straps_x if abs(x - x_centre) <= args.pad / 2]
+            for row in range(rows + index):
+                y_centre = first_row + (row - index / 2) * args.pitch
+                if not under or not low <= y_centre <= high:
                     continue
-                count = int(args.pad // args.step) + 1
-                for k in range(count):
-                    y = centre - args.pad / 2 + k * args.step
-                    if low <= y <= high:
-                        points.append((column, y))
+                bumps += 1
+                for x in under:
+                    for k in range(count):
+                        y = y_centre - args.pad / 2 + k * args.step
+                        if low <= y <= high:
+                            points.append((x, y))
         if not points:
             sys.exit(f"bumps: no feed point for {net}")
         cells = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{cells}]\n")
-        bumps = len(points) // (int(args.pad // args.step) + 1)
-        print(f"bumps: {net} about {bumps} bumps, {len(points)} points on {args.layer}")
+        print(f"bumps: {net} {bumps} bumps, {len(points)} points on {args.layer}")
     with open(args.out, "w") as out:
         out.writelines(lines)
     print(f"bumps: wrote {args.out}")
