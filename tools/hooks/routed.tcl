@@ -5,7 +5,7 @@ set hook_route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_lay
   -top_routing_layer $top_layer]
 set hook_extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 if {$level eq "ekf_tracker"} {
-  repair_clock_tree -max_skew $routed_skew_aim -route_args $hook_route_args -extract_args $hook_extract_args
+  repair_clock_tree -max_skew $routed_skew_aim -judge_by skew -route_args $hook_route_args -extract_args $hook_extract_args
   progress "Clock tree repair"
 }
 
