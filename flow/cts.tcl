@@ -19,20 +19,6 @@ set_wire_rc -clock -layer M5
 set_dont_use [concat $dont_use_cells $slvt_buffers]
 unset_dont_use $sizable_flops
 
-# Report timing at both corners
-proc report_stage {stage} {
-  set figures {}
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set wns [worst_slack -$side -corner $scene]
-      set tns [total_negative_slack -$side -corner $scene]
-      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
-      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
-    }
-  }
-  return $figures
-}
-
 # Clock arrival at a pin, midway between early and late
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -99,14 +85,15 @@ proc report_tree {stage} {
   return $figures
 }
 
-# Build the tree from strong LVT buffers, with the level's skew limit. A slew aim of 60 ps at SS, against the tree
-# builder's 37.5, saves a level: on the 112 um wide lane, 50 ps took 123 buffers and 206 ps of insertion, and 60 ps
-# took 88 buffers and 196 ps.
+# Build the tree from strong LVT buffers, with the level's skew and slew aims. The tree builder's own slew aim is
+# 37.5 ps. On the 112 um wide lane, 50 ps took 123 buffers and 206 ps of insertion, and 60 ps took 88 buffers and
+# 196 ps.
 # The memories stay on their gates' nets. Taken off, the statistics gate keeps no sink, is built as a leaf, and
 # clocks both memories 200 ps late; on their nets the tree builder balances them with the registers.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew 60
+  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew $clock_slew_aim($level)
 report_cts -out_file $reports/cts.rpt
+run_hook tree
 
 # Time the built tree with the port budgets at the mean clock arrival
 set ::clock_tree_built 1
@@ -120,9 +107,7 @@ report_stage Tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -few_cells
 
-# Repair hold at both corners. Sign-off's extraction put the port registers' FF hold 5 ps below this flow's, and
-# flat timing of the top loses a few ps more against the lane alone, so the margin covers both.
-set hold_margin 12
+# Repair hold at both corners
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -2,27 +2,6 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-set route_threads [env_or ROUTE_THREADS 8]
-set start [clock seconds]
-
-# Report timing at both corners
-proc report_stage {stage} {
-  set figures {}
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set wns [worst_slack -$side -corner $scene]
-      set tns [total_negative_slack -$side -corner $scene]
-      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
-      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
-    }
-  }
-  return $figures
-}
-
-# Report the time since the start
-proc progress {step} {
-  puts "$step: done after [expr {[clock seconds] - $::start}] s"
-}
 
 # Read the closed level at the slow and fast corners, with the updated kit's layer values. At the top the lane's
 # views are its ECO views, which LANE_RESULTS names.
@@ -506,7 +485,6 @@ proc repair_round {setup_aim hold_aim} {
 }
 
 # Repair on the global routes to the routing stage's margins, again while short
-set hold_margin 12
 for {set round 1} {$round <= 3} {incr round} {
   repair_round $setup_margin $hold_margin
   estimate_parasitics -global_routing

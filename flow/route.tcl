@@ -2,8 +2,6 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-set route_threads [env_or ROUTE_THREADS 8]
-set start [clock seconds]
 
 # Read the clock tree at the slow and fast corners
 read_kit_corners
@@ -19,29 +17,6 @@ unset_dont_use $sizable_flops
 
 set block [ord::get_db_block]
 
-# Repair hold at global route to the tree stage's margin. A margin of 20 ps, for the 8 ps of fast hold that the top
-# lost from global to detailed routing, gave most of the top's 6,100 hold buffers to scan shift paths, which have
-# no logic between their registers. The routed design's own repair now mends what detailed routing takes.
-set hold_margin 12
-
-# Report timing at both corners
-proc report_stage {stage} {
-  set figures {}
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set wns [worst_slack -$side -corner $scene]
-      set tns [total_negative_slack -$side -corner $scene]
-      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
-      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
-    }
-  }
-  return $figures
-}
-
-# Report the time since the start
-proc progress {step} {
-  puts "$step: done after [expr {[clock seconds] - $::start}] s"
-}
 
 # Route globally, with a quarter of each layer kept for the detailed router
 set_global_routing_layer_adjustment $signal_layers($level) 0.25

@@ -9,6 +9,7 @@ set results    $::env(RESULTS)
 set netlist    [env_or NETLIST $results/synth.v]
 set sdc_file   [env_or SDC constraints/$level.sdc]
 set threads    [env_or THREADS 4]
+set route_threads [env_or ROUTE_THREADS 8]
 set reports    $results/reports
 set corner     [env_or CORNER SS]
 set lane_results [env_or LANE_RESULTS build/ekf_lane]
@@ -138,13 +139,26 @@ set slvt_limit     0.25
 # Repair setup to a small margin in ps, which the wires of the clock tree and routing will take
 set setup_margin   10
 
+# Repair hold to a margin in ps after the tree and at global route. Sign-off's extraction put the port registers'
+# FF hold 5 ps below this flow's, and flat timing of the top loses a few ps more against the lane alone. A margin
+# of 20 ps at global route gave most of the top's 6,100 hold buffers to scan shift paths, which have no logic
+# between their registers, and the routed design's own repair now mends what detailed routing takes.
+set hold_margin    12
+
 # Clock tree skew limits in ps, the tree's own skew and its reserve for routing together. At the top the tree builder
 # keeps back about 58 ps for routing (CTS-0911), so a limit of 30 left the tree no room and it balanced to 42 ps only,
 # 60 ps once routed.
 set clock_skew_limit(ekf_lane)    30
 set clock_skew_limit(ekf_tracker) 70
 
-# Skew to aim at when the routed tree is evened out, under the plan's 40 ps inside a level
+# Slew in ps that the tree builder aims at, at SS. The lane's 60 ps saves a tree level and 10 ps of insertion. At
+# the top 60 ps let the tree's skew grow from 40 to 51 ps, and 85 ps once routed.
+set clock_slew_aim(ekf_lane)    60
+set clock_slew_aim(ekf_tracker) 50
+
+# Skew to aim at when the built tree is evened out on placement wires, and again once routed, under the plan's
+# 40 ps inside a level
+set tree_skew_aim   25
 set routed_skew_aim 35
 
 # Margins in ps that the routed design keeps after its last repair. Sign-off's extraction read the top's hold at FF
@@ -154,6 +168,26 @@ set routed_hold_margin  10
 
 # Pictures
 set picture_pixels 1200
+
+# Report timing at both corners
+proc report_stage {stage} {
+  set figures {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set wns [worst_slack -$side -corner $scene]
+      set tns [total_negative_slack -$side -corner $scene]
+      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $scene [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
+      lappend figures ${scene}_${side}_wns_ps $wns ${scene}_${side}_tns_ps $tns
+    }
+  }
+  return $figures
+}
+
+# Report the time since the start
+set start [clock seconds]
+proc progress {step} {
+  puts "$step: done after [expr {[clock seconds] - $::start}] s"
+}
 
 # Run a step's hook of the layout tool, where the tool's make include names a folder of them
 proc run_hook {name} {

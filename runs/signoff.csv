@@ -1,17 +1,17 @@
 name,figure,value
 ekf_lane,bench_block_cycles,96
-ekf_lane,cell_area_um2,4867.62
-ekf_lane,core_area_um2,9542.55
-ekf_lane,die_area_um2,9733.37
+ekf_lane,cell_area_um2,4748.18
+ekf_lane,core_area_um2,9569.61
+ekf_lane,die_area_um2,9765.1
 ekf_lane,excepted_endpoints,0
 ekf_lane,exceptions,1
-ekf_lane,hold_slack_ns,0.012121
+ekf_lane,hold_slack_ns,0.010799
 ekf_lane,period_ns,0.909
-ekf_lane,power_mw,30.8113
-ekf_lane,setup_slack_ns,0.027314
+ekf_lane,power_mw,30.5818
+ekf_lane,setup_slack_ns,0.025973
 ekf_lane,synth_cells,31799
 ekf_lane,timed_endpoints,13846
-ekf_lane,wire_length_um,194244
+ekf_lane,wire_length_um,191502
 ekf_tracker,bench_block_cycles,96
 ekf_tracker,cell_area_um2,11216
 ekf_tracker,core_area_um2,128479
