@@ -63,5 +63,210 @@ Test
 Scan uses ``scan_en`` and ``2*NUM_LANES + 2`` chains. Chains ``2i`` and
 ``2i+1`` run through lane ``i``, and the last two through the top's own
 registers. The kit's scan flops have only an inverting output, so a chain may
-invert the pattern: the chain lengths and inversions are in the hand-off
-reports.
+invert the pattern: the chain lengths and inversions are in the table that
+``make scan-flush-lane`` and ``make scan-flush-top`` print.
+
+Hand-off views
+--------------
+
+You receive both levels, the lane partition (``ekf_lane``) and the top
+(``ekf_tracker``), as first closed and after the kit update ECO. Make writes
+the views of each level and state from its routed database into a folder of
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Folder
+     - Read from
+   * - ``make handoff-lane``
+     - ``build/handoff/ekf_lane/``
+     - ``build/ekf_lane/``
+   * - ``make handoff-top``
+     - ``build/handoff/ekf_tracker/``
+     - ``build/ekf_tracker/``
+   * - ``make handoff-lane-eco``
+     - ``build/handoff/ekf_lane_eco/``
+     - ``build/ekf_lane_eco/``
+   * - ``make handoff-top-eco``
+     - ``build/handoff/ekf_tracker_eco/``
+     - ``build/ekf_tracker_eco/``
+
+``make handoff`` builds all four. Each target first brings the routed level,
+its GDS and the lane's timing views up to date, and writes its views again
+only when one of its inputs has changed. The logs, and the constraints that
+the top's timing models were written from, are kept in
+``build/handoff/work/``. The folders are built and never committed.
+
+Each folder holds the files below, where ``LEVEL`` is ``ekf_lane`` or
+``ekf_tracker``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout with the kit's cells merged in. The top's GDS contains the
+       lane's. The SRAM (``fakeregfile_64x64``) is an empty cell, because
+       the kit has no layout for it.
+   * - ``LEVEL.lef``
+     - Abstract for placing the level as a block: its outline, its pins,
+       and every layer that it uses blocked over its area. The lane's is the
+       abstract that the top was built with.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model at one corner, each written in a session that loaded
+       that corner alone. The lane's are the models that the top was built
+       and timed with.
+   * - ``LEVEL.v``
+     - Routed netlist without fill and tap cells. The top's netlist
+       contains the lanes as instances ``g_lane[i].u_lane`` of ``ekf_lane``,
+       whose module is in the lane's netlist.
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Parasitics extracted from the routed layout, one file for each
+       corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and the scan shift mode.
+
+Corners
+~~~~~~~
+
+Use the files of a corner together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Liberty
+     - SPEF
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - ``LEVEL_ss.lib``
+     - ``LEVEL_ss.spef``
+     - Setup at 1.1 GHz
+   * - TT
+     - 0.70 V, 25 C
+     - ``LEVEL_tt.lib``
+     - ``LEVEL_tt.spef``
+     - Clock slew and typical figures
+   * - FF
+     - 0.77 V, 0 C
+     - ``LEVEL_ff.lib``
+     - ``LEVEL_ff.spef``
+     - Hold
+
+The timing models were written from the level's constraints without the
+driving cells and without the general derate (0.95 early, 1.05 late), so
+that you apply your own drive and derate at the level above. The SRAM's own
+derate is already in the lane's arcs.
+
+The kit has one set of extraction rules and none for corners, so the three
+SPEF files of a folder hold the same values, and the corners differ only in
+their cell libraries. The block's sign-off extracts its slow, typical and
+fast corners with that same set of rules. The closed views were extracted
+with the kit's rules, and the ECO views with the rules of the kit update.
+The top's SPEF contains the top's own nets. To time the top with the wires
+inside its lanes, read the lane's SPEF for each lane instance under the
+instance's path (``read_spef -path g_lane[i].u_lane`` in OpenSTA), as
+``make flat-timing`` does.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each level's Liberty gives its clock insertion delay from ``clk`` as clock
+tree path arcs, to its earliest and to its latest register. At a clock slew
+of 20 ps at ``clk`` these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - SS
+     - TT
+     - FF
+   * - Lane, closed
+     - 171 to 196 ps
+     - 127 to 148 ps
+     - 102 to 121 ps
+   * - Lane, ECO
+     - 173 to 198 ps
+     - 129 to 149 ps
+     - 103 to 123 ps
+   * - Top, closed
+     - 410 to 471 ps
+     - 313 to 364 ps
+     - 257 to 306 ps
+   * - Top, ECO
+     - 418 to 479 ps
+     - 319 to 371 ps
+     - 261 to 311 ps
+
+The top's clock tree counts the lane's insertion delay and drives each
+lane's ``clk`` pin early by about that much, so that the lane's registers
+are clocked together with the top's own. At SS the top's registers see the
+clock about 440 ps after the edge at ``clk`` (mean), and the lanes' ``clk``
+pins 160 to 190 ps before them. If you time the top from its netlist, read
+the lanes by their Liberty, or by their netlist and SPEF. A lane model
+without its clock tree path would put every path across a lane boundary
+out by about 190 ps at SS. The top's Liberty contains the lanes already, so
+for the chip you balance the neighbours' registers against its clock tree
+path, as the Clocks section asks.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clock
+     - ``scan_en``
+   * - Functional
+     - ``LEVEL_func.sdc``
+     - ``core_clk``, 909 ps
+     - Held at 0 by case analysis
+   * - Scan shift
+     - ``LEVEL_shift.sdc``
+     - ``scan_clk``, 10,000 ps
+     - Held at 1 by case analysis
+
+Each file holds what the timer had after reading ``constraints/LEVEL.sdc``
+in that mode on the routed level, with propagated clocks and the extracted
+wires at SS and FF. The case analysis on ``scan_en`` is kept in the written
+file, so the files are written this way rather than copied from the source.
+Every value is concrete. Each port budget names the clock pin of the
+register nearest the mean clock arrival at both corners as its
+``-reference_pin``, and the drive (``BUFx2_ASAP7_75t_L``), the load
+(10 fF), the uncertainties and the derates are written out in full. Times
+are in ps and capacitances in fF. Replace the drive and the load
+by those of the real neighbours when you time the block in place. The
+flow's own copy of the constraints, in which ``scan_en`` is a timed input,
+is not handed off.
+
+Estimates
+~~~~~~~~~
+
+The SRAM has a typical view only. Every corner reads it, with its delays
+derated by 10% either way. Figures on a path through an SRAM at SS or FF
+are therefore estimates: the lane's internal setup and hold on those paths,
+and the minimum period and pulse width in the lane's and the top's Liberty
+wherever an SRAM sets them. The port arcs of both levels pass no SRAM,
+because every lane port but ``clk`` and ``scan_en`` meets a register at the
+pin, and ``scan_en`` drives only the scan flops and the clock gates.
+
+ECO views
+~~~~~~~~~
+
+The ECO views carry the kit update. No instance of a banned cell is left at
+either level (the smallest-drive SLVT cells, and every four-input AOI and
+OAI cell in every threshold voltage). The wires were repaired and
+extracted with 10% more capacitance on M1 to M3 and 6% more on M4 to M7.
+The ECO keeps the outline, the pins, the lane boundaries and the SRAM
+placement, so the LEF abstracts are the same as the closed ones, and you
+can put the ECO views in place of the closed views without moving the
+block. Take the views of one state together, because the ECO top was built
+and timed with the ECO lane.
