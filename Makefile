@@ -135,6 +135,7 @@ equiv-lane: place-lane
 -include tools/checks.mk
 -include tools/route.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 
 SIGNOFF = signoff run -j $(THREADS)
 
