@@ -71,8 +71,10 @@ def main():
         sys.exit(f"gds: no GDS for {', '.join(missing)}")
     print(f"gds: {merged} cells merged, empty: {', '.join(empty) or 'none'}")
 
-    # Write the top cell and what it holds
+    # Write the top cell and what it holds, without time stamps, so that the same layout gives the same file, which
+    # the top's sign-off compares against the lane's own run
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds: wrote {args.out}")
