@@ -8,7 +8,8 @@ of the plan, and rows V1 to V5 from the review of the lane's outline change.
 Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``). The ECO
-sign-off has not run yet.
+databases hold no banned cell, but their sign-off has not run yet, and the
+function group has not been run with ``--release``, which V1 needs.
 
 .. list-table::
    :header-rows: 1

@@ -822,7 +822,7 @@ top repeats the M5 and M6 straps over its own cells and adds three layers:
 
 The static drop limit of 3% of the supply is split into 0.75% for the lane
 and 2.25% for the top, because the drops add. The top carries six lanes of
-about 31 mW each and its own cells of about 6 mW. The drop analysis draws
+about 31 mW each and its own cells of about 5 mW. The drop analysis draws
 each lane's current at one node on the lane's M6 strap nearest its centre,
 and the drop along that strap grows by about 2.8 mV for each micron to the
 nearest M7 strap of the rail, which sets the M7 pitch and offset. Each SRAM

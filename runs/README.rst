@@ -129,3 +129,63 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 11,216
+   * - ``outline``
+     - ``43b0c86``
+     - lane (112.32 x 86.94 um)
+     - routed, GDS
+     - +23.7 ps
+     - 0
+     - +11.1 ps FF
+     - 16, 0 after repair
+     - 0 router violations
+     - 4,748
+   * - ``outline``
+     - ``43b0c86``
+     - top (869.2 x 124.2 um)
+     - routed, GDS, tree evened out before and after routing
+     - +14.3 ps (flat)
+     - 0
+     - +10.9 ps FF (flat)
+     - 180 (all with free tracks)
+     - 0 router violations
+     - 9,071
+   * - ``signoff``
+     - ``844543f``
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +26.0 ps
+     - 0
+     - +10.8 ps FF
+     - 0
+     - 0 (deck and router checker)
+     - 4,748
+   * - ``signoff``
+     - ``844543f``
+     - top
+     - whole sign-off, OPEN on mutants
+     - +19.0 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,071
+   * - ``kit_margins``
+     - ``844543f``
+     - lane / top, closed, new wire capacitance
+     - sign-off timing group
+     - +23.4 / +15.2 ps
+     - 0
+     - +11.0 / +10.2 ps
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco``
+     - ``43b0c86``
+     - lane / top, ECO
+     - routed, GDS, no banned cell
+     - +12.0 / +20.9 ps (stage)
+     - 0
+     - +11.0 / +11.0 ps FF (stage)
+     - n/a
+     - 0 router violations
+     - n/a

@@ -42,6 +42,37 @@ as listed below.
        reports, within 0.75%, 2.25% and 3% together
      - a report with a lane drop of 0.9% (``ir-budget: FAIL 1``), and a
        missing report (``can't read``)
+   * - ``make check-banned-lane``, ``make check-banned-top``
+       (``scripts/banned_cells.py``)
+     - no instance of a cell that the kit update bans, in the ECO databases
+     - the closed databases (``FAIL 2000 banned instances of 36 masters``
+       in the lane), and ``tests/cases/banned_one.def``, which holds one
+       ``AOI22xp5_ASAP7_75t_R``
 
 A check that can't run fails: a missing netlist, report or figure, a crash
 or an unparsed line ends each of these scripts with a non-zero status.
+
+Results at 844543f
+------------------
+
+All pass on the routed databases of commit ``844543f``::
+
+    flat: SS func: setup WNS 14.3 ps, hold WNS 28.5 ps
+    flat: top skew 31.8 ps over 7563 registers, mean arrival 438.3 ps
+    flat: g_lane[0].u_lane insertion 183.5 ps, skew 11.9 ps over 3151 registers
+    flat: boundary skew 30.3 ps over 26834 register pairs
+    flat: port registers within 11.0 ps of the top's mean over 360
+    flat: FF func: setup WNS 287.6 ps, hold WNS 10.9 ps, top skew 24.7 ps, boundary skew 26.3 ps
+    flat-timing: 0 of 4 sessions failed
+    scan-flush ekf_lane: PASS, 2 chains, longest 1576
+    scan-flush ekf_tracker: PASS, 14 chains, longest 3782
+    reset-x: PASS
+    slvt: lane 6.4%, top 1.5% of the routed cells
+    check-floorplan: lane 32 passed (53.7% of a 111.456 x 85.860 um core), top 22 passed
+    ir-budget: lane and top together 1.73% within 3.00%
+
+The lanes' insertion is 183 to 188 ps at SS and 111 to 115 ps at FF. The
+flat runs of the first routed top of the new outline had failed on skew
+(66.0 ps in the top, 52.2 ps across a boundary), before the built tree was
+evened out on placement wires (``runs/outline.rst``). None of these checks
+has run on the ECO databases yet, except the banned-instance count.

@@ -13,15 +13,15 @@ ekf_lane,synth_cells,31799
 ekf_lane,timed_endpoints,13846
 ekf_lane,wire_length_um,191502
 ekf_tracker,bench_block_cycles,96
-ekf_tracker,cell_area_um2,11216
-ekf_tracker,core_area_um2,128479
-ekf_tracker,die_area_um2,129624
+ekf_tracker,cell_area_um2,9071.43
+ekf_tracker,core_area_um2,106908
+ekf_tracker,die_area_um2,107953
 ekf_tracker,excepted_endpoints,0
 ekf_tracker,exceptions,1
-ekf_tracker,hold_slack_ns,0.004569
+ekf_tracker,hold_slack_ns,0.009721
 ekf_tracker,period_ns,0.909
-ekf_tracker,power_mw,190.641
-ekf_tracker,setup_slack_ns,0.039447
+ekf_tracker,power_mw,188.558
+ekf_tracker,setup_slack_ns,0.019038
 ekf_tracker,synth_cells,55554
 ekf_tracker,timed_endpoints,32806
-ekf_tracker,wire_length_um,812318
+ekf_tracker,wire_length_um,748637

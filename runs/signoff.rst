@@ -1,11 +1,113 @@
 Whole sign-off of both levels
 =============================
 
-Both levels were rebuilt from synthesis to GDS at commit ``f5e09cf`` and
-given to the sign-off command in full, the lane first, each with
-``--record`` (``signoff run signoff/NAME.toml -j 8 --record``). The
-project's own checks ran on the same databases (``make checks``,
-``make check-floorplan``, ``make ir-budget``) and all pass.
+Both levels were rebuilt from synthesis to GDS with the outline derived
+from the strip (``runs/outline.rst``) and given to the sign-off command in
+full at commit ``844543f``, the lane first, each with ``--record``
+(``signoff run signoff/NAME.toml -j 8 --record``). The project's own checks
+ran on the same databases (``make checks``, ``make check-floorplan``,
+``make check-bumps``, ``make ir-budget``) and all pass (``runs/checks.rst``).
+
+Lane at 844543f
+---------------
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.55286 % (at most 0.75), 3.87 mV
+    figures: die_area_um2=9765.1 cell_area_um2=4748.2 power_mw=30.582 setup_slack_ns=0.025973 hold_slack_ns=0.010799
+    SIGNOFF PASS ekf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lane's mutants pass with its extra bench. By the top's bench alone,
+which is what counts at a release, they are 25 of 30 (83.3%) and 18 of 20
+in control. The survivors that the top's bench leaves are a result-load
+reset guard that differs only for a reset shorter than the 8-cycle minimum
+(0), a memory gate held shut in reset, whose state the first read reloads
+(3), a statistics memory gate forced open while both of its enables are 0
+(5), and the derotator's saturation (4 and 31), which needs a matrix of more
+than unit norm that the top never sends.
+
+The first whole run of the top at this commit failed ``levels``: a rebuild
+had rewritten the lane's GDS with a new time stamp after the lane's run,
+and the top's run then took no power for the lanes. The GDS merge now
+writes no time stamps, and both levels were run again.
+
+Top at 844543f
+--------------
+
+::
+
+    PASS  size         2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.1503 % (at most 2.25), 8.05 mV at g_lane[2].u_lane (294.192, 53.46)
+            drop/VSS: 1.1726 % (at most 2.25), 8.21 mV at g_lane[5].u_lane (808.272, 53.46)
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    figures: die_area_um2=1.0795e+05 cell_area_um2=9071.4 power_mw=188.56 setup_slack_ns=0.019038 hold_slack_ns=0.009721
+    SIGNOFF OPEN ekf_tracker (not signed off): 28 passed; open: mutants
+
+Every check passes but mutants, which are open in ``signoff/pending`` with
+the reason for each survivor. The run took about 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``f5e09cf``
+     - ``844543f``
+   * - Die area
+     - 129,624 um2
+     - 107,953 um2
+   * - Setup slack, worst corner
+     - +39.4 ps
+     - +19.0 ps
+   * - Hold slack, worst corner
+     - +4.6 ps
+     - +9.7 ps
+   * - Static drop, VDD / VSS
+     - 3.91% / 4.03%
+     - 1.15% / 1.17%
+   * - Drop of both levels (``make ir-budget``)
+     - 4.53%
+     - 1.73%
+   * - Power at the workload, of it in the lanes
+     - 190.6 mW, 184.9 mW
+     - 188.6 mW, 183.5 mW
+   * - Placed cells of the top
+     - 89,030
+     - 64,965
+   * - Cell area of the top
+     - 11,216 um2
+     - 9,071 um2
+   * - Mutants, all / control
+     - 25 of 30 / 16 of 20
+     - 25 of 30 / 17 of 20
+   * - Clock skew / port registers from the mean
+     - 34.1 ps / 17.8 ps
+     - 38.0 ps / 17.0 ps
+
+The worst drop is still at the lanes' centres, where the check draws each
+lane's 30.6 mW, 8 mV below the supply. The size check passes against the
+corrected planned size of 74,100 cells (55,285 logic cells, ceiling 1.5
+times the setting).
+
+Earlier runs at f5e09cf
+-----------------------
+
+The first closed outline, with square lanes, was signed off at commit
+``f5e09cf``. Those runs are kept below.
 
 Lane
 ----
