@@ -104,8 +104,15 @@ unchanged cell has moved.
 What was not run
 ----------------
 
-The whole sign-off of the ECO databases (``signoff/ekf_lane_eco.toml`` and
-``signoff/ekf_tracker_eco.toml``) has not run on these databases. A dry run
+The lane's ECO database had a whole sign-off run at commit ``e204709``
+(``signoff run signoff/ekf_lane_eco.toml --record``)::
+
+    figures: die_area_um2=9765.1 cell_area_um2=5077.3 power_mw=31.695 setup_slack_ns=0.01802 hold_slack_ns=0.010421
+    SIGNOFF PASS ekf_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``frozen`` check holds ports, pins, pin order and outline to the closed
+lane. The top's ECO database (``signoff/ekf_tracker_eco.toml``) has not had
+its whole sign-off yet. A dry run
 of the same stage on the previous outline's databases passed the sign-off's
 slack, electrical, routing and placement groups on the lane (setup +6.3 ps,
 hold +13.1 ps) and slack and electrical on the top (setup +23.6 ps, hold

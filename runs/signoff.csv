@@ -12,6 +12,19 @@ ekf_lane,setup_slack_ns,0.025973
 ekf_lane,synth_cells,31799
 ekf_lane,timed_endpoints,13846
 ekf_lane,wire_length_um,191502
+ekf_lane_eco,bench_block_cycles,96
+ekf_lane_eco,cell_area_um2,5077.34
+ekf_lane_eco,core_area_um2,9569.61
+ekf_lane_eco,die_area_um2,9765.1
+ekf_lane_eco,excepted_endpoints,0
+ekf_lane_eco,exceptions,1
+ekf_lane_eco,hold_slack_ns,0.010421
+ekf_lane_eco,period_ns,0.909
+ekf_lane_eco,power_mw,31.6947
+ekf_lane_eco,setup_slack_ns,0.01802
+ekf_lane_eco,synth_cells,31799
+ekf_lane_eco,timed_endpoints,13846
+ekf_lane_eco,wire_length_um,203117
 ekf_tracker,bench_block_cycles,96
 ekf_tracker,cell_area_um2,9071.43
 ekf_tracker,core_area_um2,106908

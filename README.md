@@ -46,8 +46,10 @@ Open:
 - The kit update ECO. The kit update (`scripts/kit_update.py`), the
   banned-instance count, the ECO stage (`flow/eco.tcl`) and the ECO
   sign-off configurations are in place, and `make eco` builds both ECO
-  databases with no banned instance (`runs/eco.rst`). Their whole sign-off,
-  flat timing, scan shift and drop have not run yet.
+  databases with no banned instance (`runs/eco.rst`). The lane's ECO
+  database is **SIGNOFF PASS** (29 checks, setup +18.0 ps, hold +10.4 ps,
+  at commit `e204709`). The top's ECO sign-off, and flat timing, scan shift
+  and the drop budget of the ECO databases, have not run yet.
 - Release 1.0 is not marked.
 - The CI's function group of the top failed once on this machine under
   load, when the sign-off command's mutant runner could not start a bench
