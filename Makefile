@@ -137,7 +137,9 @@ equiv-lane: place-lane
 -include tools/eco.mk
 -include tools/handoff.mk
 
-SIGNOFF = signoff run -j $(THREADS)
+# Cores for each sign-off run, which sets no layout result
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
 
 signoff-ci:
 	$(SIGNOFF) signoff/ekf_tracker.toml --only lock,design,bench --out $(BUILD)/signoff/ekf_tracker.ci
@@ -150,14 +152,19 @@ early-top: place-top
 
 ci: signoff-ci early-top early-lane equiv-lane
 
-# Build both levels to GDS, run the project's own checks, sign off the lane and then the top, and read the drops.
-# Every step runs even if an earlier one fails, and the target fails if any did.
+# Build both levels to GDS and through the kit update ECO, run the project's own checks, sign off the lane and then the
+# top, first closed and after the ECO, and read the drops. Every step runs even if an earlier one fails, and the
+# target fails if any did. SIGNOFF_FLAGS passes options to each sign-off run, such as --record.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan check-bumps" \
-	"$(SIGNOFF) signoff/ekf_lane.toml" "$(SIGNOFF) signoff/ekf_tracker.toml" \
-	"$(MAKE) --no-print-directory ir-budget"
+	"$(SIGNOFF) signoff/ekf_lane.toml $(SIGNOFF_FLAGS)" "$(SIGNOFF) signoff/ekf_tracker.toml $(SIGNOFF_FLAGS)" \
+	"$(MAKE) --no-print-directory ir-budget" \
+	"$(MAKE) --no-print-directory checks-eco check-banned-lane check-banned-top" \
+	"$(SIGNOFF) signoff/ekf_lane_eco.toml $(SIGNOFF_FLAGS)" "$(SIGNOFF) signoff/ekf_tracker_eco.toml $(SIGNOFF_FLAGS)" \
+	"$(MAKE) --no-print-directory ir-budget-eco"
 
-signoff: gds-top abstract-lane
+signoff: gds-top abstract-lane eco
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; $$step || { failed=$$((failed + 1)); echo "signoff: failed: $$step"; }; \
 	done; \
