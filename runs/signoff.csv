@@ -38,3 +38,16 @@ ekf_tracker,setup_slack_ns,0.019038
 ekf_tracker,synth_cells,55554
 ekf_tracker,timed_endpoints,32806
 ekf_tracker,wire_length_um,748637
+ekf_tracker_eco,bench_block_cycles,96
+ekf_tracker_eco,cell_area_um2,9346.03
+ekf_tracker_eco,core_area_um2,106908
+ekf_tracker_eco,die_area_um2,107953
+ekf_tracker_eco,excepted_endpoints,0
+ekf_tracker_eco,exceptions,1
+ekf_tracker_eco,hold_slack_ns,0.011118
+ekf_tracker_eco,period_ns,0.909
+ekf_tracker_eco,power_mw,195.481
+ekf_tracker_eco,setup_slack_ns,0.027466
+ekf_tracker_eco,synth_cells,55554
+ekf_tracker_eco,timed_endpoints,32806
+ekf_tracker_eco,wire_length_um,750601
