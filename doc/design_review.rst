@@ -7,9 +7,10 @@ the test or run that covers it. Rows R16 and R17 come from a second review
 of the plan, and rows V1 to V5 from the review of the lane's outline change.
 Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
-script passes at SS and FF in both modes (``runs/checks.rst``). The ECO
-databases hold no banned cell, but their sign-off has not run yet, and the
-function group has not been run with ``--release``, which V1 needs.
+script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
+databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
+had whole sign-off runs in the release run (``runs/release.rst``). V1 stays
+open: its release runs fail on mutants.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +166,11 @@ function group has not been run with ``--release``, which V1 needs.
      - The lane keeps the top's bench as its own, and the lane-level bench
        stays an extra bench. The top's bench is strengthened until both
        levels reach 26 of 30 and 14 of 20 in control.
-     - Sign-off function group with ``--release`` at both levels.
+     - Whole ``signoff run --release`` of both ECO configurations at commit
+       ``fad0246`` (``runs/release.rst``); the sign-off takes no ``--only``
+       with ``--release``. Open: both fail on mutants alone, 25 of 30 at
+       each level by the top's bench. No input reaches the survivors, whose
+       reasons are in ``signoff/pending`` and ``runs/signoff.rst``.
    * - V2
      - minor
      - The locked planned sizes were twice the specification's, so the

@@ -189,3 +189,33 @@ clocks are ideal before the tree.
      - n/a
      - 0 router violations
      - n/a
+   * - ``eco``
+     - ``c84ede0``
+     - top, ECO, working build
+     - whole sign-off, FAIL on levels and mutants
+     - +27.5 ps
+     - 0
+     - +11.1 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,346
+   * - ``release``
+     - ``fad0246``
+     - lane / lane ECO, clean build
+     - whole sign-off, SIGNOFF PASS both
+     - +26.0 / +18.0 ps
+     - 0
+     - +10.8 / +10.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,748 / 5,077
+   * - ``release``
+     - ``fad0246``
+     - top / top ECO, clean build
+     - whole sign-off, OPEN on mutants both
+     - +19.0 / +27.5 ps
+     - 0
+     - +9.7 / +11.1 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,071 / 9,346

@@ -2,8 +2,9 @@ Project checks
 ==============
 
 The sign-off command does not measure these targets, so the project's own
-scripts do. ``make checks`` runs the first six on the routed databases, and
-``make signoff`` runs them all. Each was seen to fail once on a bad input,
+scripts do. ``make checks`` runs the first six on the routed databases,
+``make checks-eco`` runs them on the ECO's databases, and ``make signoff``
+runs them all on both. Each was seen to fail once on a bad input,
 as listed below.
 
 .. list-table::
@@ -74,5 +75,9 @@ All pass on the routed databases of commit ``844543f``::
 The lanes' insertion is 183 to 188 ps at SS and 111 to 115 ps at FF. The
 flat runs of the first routed top of the new outline had failed on skew
 (66.0 ps in the top, 52.2 ps across a boundary), before the built tree was
-evened out on placement wires (``runs/outline.rst``). None of these checks
-has run on the ECO databases yet, except the banned-instance count.
+evened out on placement wires (``runs/outline.rst``).
+
+The release run at commit ``fad0246`` (``runs/release.rst``) ran every check
+again on a clean build, with the same figures, and ran them on the ECO
+databases too (``make checks-eco``, ``make ir-budget-eco``), where all pass;
+those figures are in ``runs/eco.rst``.

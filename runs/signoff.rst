@@ -8,6 +8,10 @@ full at commit ``844543f``, the lane first, each with ``--record``
 ran on the same databases (``make checks``, ``make check-floorplan``,
 ``make check-bumps``, ``make ir-budget``) and all pass (``runs/checks.rst``).
 
+The release run at commit ``fad0246`` (``runs/release.rst``) rebuilt both
+levels from a clean checkout into the same files, byte for byte, and its
+whole runs of both levels gave the same figures as those below.
+
 Lane at 844543f
 ---------------
 
