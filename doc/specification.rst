@@ -107,6 +107,267 @@ declared in the RTL with tied outputs and stitched after placement.
 ``scan_en`` goes straight to its loads at both levels, without a register,
 because a registered enable would make the first shift edge a capture.
 
+Clock gating
+------------
+
+Every clock gate is a ``clock_gate`` wrapper with ``scan_en`` on its test
+enable, so every gate is open in ``shift``. In ``func`` a gate passes an edge
+of ``clk`` only in a cycle whose enable, as listed below, was set before the
+edge, or in a cycle of reset. The reset term makes every gate open for the
+whole reset, so that every register behind it takes its reset value, and
+registers without a reset are loaded there as well. There is one exception:
+the symbol data gates of ``top_ingress`` have no reset term, because their
+registers have no reset, and they are open in reset only because the band
+stage holds ``symbol_load`` at 1 then.
+
+While its enable is low, a gate's registers hold their value and a gated
+memory holds its read data. The last column says whether anything reads
+them then. Where something does, the design relies on the gate for that
+value, and the RTL checks that the value holds.
+
+The RTL carries three assertions for each gate, named after the instance
+without its ``u_`` prefix. ``NAME_edge`` fails when the gated clock rises in
+a cycle whose enable, reset term and ``scan_en`` were all low. ``NAME_reset``
+fails when a cycle that started in reset gave no gated edge. ``NAME_hold``
+fails when a value that the last column marks as read changes after a cycle
+whose enable was low. They run in every bench run from the point at which
+the bench arms the design's assertions. ``make gate-faults`` forces each
+gate's enable open or shut in a copy of the wrapper and checks that each of
+these assertions fails (``runs/clock_gating.rst``).
+
+``ekf_lane`` (paths from the lane):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 28
+
+   * - Gate
+     - Clocks
+     - Enable
+     - While the enable is low
+   * - ``u_matrix_gate``
+     - ``matrix``
+     - ``jm_valid``, a new matrix at the lane's pins
+     - Holds. The derotator reads it for every symbol of the block.
+   * - ``u_pipeline_gate``
+     - The registers of ``lane_derotate`` and ``lane_slicer``, and the
+       forwarding and product registers of ``lane_stats`` and
+       ``lane_contrib``
+     - A symbol in one of the first six drain stages (``stage_valid[5:0]``)
+     - Holds. Nothing reads them until the next symbol's stage valid.
+   * - ``u_buffer.u_memory_gate``
+     - The buffer SRAM and ``high_half``
+     - A symbol write (``write_enable``) or an issue (``issue``)
+     - Holds. The read data is used only in the cycles of an issue.
+   * - ``u_stats.u_memory_gate``
+     - Both statistics SRAMs
+     - A statistics read (``stage_valid[3]``), a write-back
+       (``stage_valid[5]``) or an initialization write
+     - Holds. The read data is used only in the cycle after a read.
+   * - ``u_contrib.u_accumulator_gate``
+     - The nine block accumulators
+     - A contribution to accumulate (``stage_valid[6]``)
+     - Holds. The next contribution of the block adds to it.
+   * - ``u_contrib.u_result_gate``
+     - The nine result registers on ``acc_*``
+     - ``result_load``, the last contribution of a block
+     - Holds. The top reads ``acc_*`` after ``acc_valid``.
+   * - ``u_ctrl.u_counter_gate``
+     - ``stat_blocks`` and ``stat_drops``
+     - A block's first symbol, accepted or dropped
+     - Holds. The top copies them for read-backs at any time, and their own
+       load conditions hold them too.
+
+``ekf_tracker`` (paths from the top; band, reduction and entry gates repeat
+in each instance):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 28
+
+   * - Gate
+     - Clocks
+     - Enable
+     - While the enable is low
+   * - ``u_ingress.u_counter_gate``
+     - ``block_count`` and ``drop_count``
+     - ``block_first``
+     - Holds. Read by read-backs and by the block queue.
+   * - ``u_ingress.g_symbol[i].u_gate``
+     - ``lane_sym_data`` of lane ``i``
+     - ``symbol_load[i]``, a copy of ``symbol_next`` from the band stage
+     - Holds. The lane reads it with its symbol valid.
+   * - ``u_ingress.g_entry[k].u_gate``
+     - Block queue entry ``k``
+     - An accepted first symbol (``block_first`` and ``block_accept``)
+       while ``tail_index`` points at the entry
+     - Holds. Read at the queue head until the block's state word pops it.
+   * - ``u_west_band.u_settings_gate``, ``u_east_band.u_settings_gate``
+     - ``lane_length``, ``lane_alpha`` and ``lane_enable``
+     - ``block_first``, accepted or dropped
+     - Holds. The lanes read them for the whole block.
+   * - ``u_west_band.g_packet.u_gate``
+     - ``packet_data``
+     - ``packet_load``
+     - Holds. The parser reads it with ``packet_valid`` in the next cycle.
+   * - ``u_west_band.u_stat_gate``, ``u_east_band.u_stat_gate``
+     - ``lane_blocks`` and ``lane_drops``
+     - ``stat_load``, a packet or a waiting read-back
+     - Holds. Not read, because a read-back pops only while requests wait.
+   * - ``u_west_band.u_word_gate``, ``u_east_band.u_word_gate``
+     - ``lane_word``
+     - ``readback_pop``
+     - Holds. The state word reads it in the cycle after the pop.
+   * - ``u_parser.u_register_gate``
+     - ``block_length``, ``lane_enable``, ``alpha``, ``proc_noise``,
+       ``det_floor`` and ``p_clamp``
+     - A write packet (``packet_valid`` with ``OPCODE_WRITE``)
+     - Holds. Read by every block and by read-backs.
+   * - ``u_parser.u_readback_gate``
+     - ``readback_address`` and ``readback_data``
+     - ``readback_pop``
+     - Holds. The state word reads it in the cycle after the pop.
+   * - ``g_west[j].g_outer.u_stage.u_gate`` and the other reduction stages
+     - ``sums``
+     - ``upstream_valid``
+     - Holds. The next stage reads it, and the root reads the last stage of
+       each half until the block fires.
+   * - ``u_root.u_gate``
+     - ``lambda_a11`` to ``lambda_a23`` and ``lambda_b1`` to ``lambda_b3``
+     - Sums valid or waiting, with ``prior_ready``
+     - Holds. The solver reads them after ``lambda_valid``.
+   * - ``u_solver.u_block_gate``
+     - ``proc_noise``, ``det_floor`` and ``p_clamp`` of the block
+     - ``lambda_valid``
+     - Holds. Read by the hold test in step 7 and the prior in step 11.
+   * - ``u_solver.u_lm_gate``
+     - ``lm_row`` and ``shift_l``
+     - ``lambda_valid`` or ``prior_step[0]``
+     - Holds. Read by the products in step 3 and the hold stage in step 7.
+   * - ``u_solver.u_cm_gate``
+     - ``cm`` and ``shift_c``
+     - ``solve_step[3]`` or ``prior_step[3]``
+     - Holds. Read by the products in step 6 and the hold stage in step 7.
+   * - ``u_solver.u_bm_gate``
+     - ``bm`` and ``shift_b``
+     - ``lambda_valid``
+     - Holds. Read by the products in step 3 and the hold stage in step 7.
+   * - ``u_solver.u_vector_shift_gate``
+     - ``shift_u``
+     - ``solve_step[6]``
+     - Holds. Not read, since step 7 reads it in the next cycle only.
+   * - ``u_solver.u_hold_gate``
+     - ``hold``, ``scale_shift`` and ``solve_exponent``
+     - ``solve_step[7]`` or ``prior_step[7]``
+     - Holds. Read by the output, posterior and prior stages in steps 11
+       and 12.
+   * - ``u_solver.u_output_gate``
+     - ``delta1`` to ``delta3``, ``held``, ``p_exponent`` and ``p_trace``
+     - ``solve_step[11]``
+     - Holds. ``state_out`` reads them when it sends the state word.
+   * - ``u_solver.u_posterior_gate``
+     - ``posterior[0]`` to ``posterior[5]`` and ``exponent``
+     - ``solve_step[11]`` of a block that is not held
+     - Holds. Read by the prior, the trace of a held block and the next
+       solve.
+   * - ``u_solver.u_off_diagonal_gate``
+     - ``prior_a12``, ``prior_a13`` and ``prior_a23``
+     - ``prior_step[11]`` with ``hold`` low
+     - Holds. The root reads them with the next block.
+   * - ``u_solver.u_diagonal_gate``
+     - ``prior_a11``, ``prior_a22`` and ``prior_a33``
+     - ``prior_step[12]`` with ``hold`` low
+     - Holds. The root reads them with the next block.
+   * - ``u_solver.u_reciprocal.u_seed_gate``
+     - ``seed`` and the seed's pipeline registers
+     - ``seed_load``, step 6 of a solve or a prior
+     - Holds. The Newton correction reads ``seed`` in step 8.
+   * - ``u_solver.u_reciprocal.u_error_gate``
+     - ``error``
+     - ``error_load``, step 7 of a solve or a prior
+     - Holds. Not read, since step 8 reads it in the next cycle only.
+   * - ``u_solver.u_prior.u_noise_gate``
+     - ``noise``, ``limit_enable``, ``limit`` and ``limit_mask``
+     - ``noise_load`` (``solve_step[11]``)
+     - Holds. Not read, since the sum stage reads them in the next cycle
+       only.
+   * - ``u_solver.u_prior.u_sum_gate``
+     - ``sum`` and ``clamped``
+     - ``sum_load`` (``solve_step[12]``)
+     - Holds. Read-backs and the state word read ``clamped`` until the next
+       prior.
+   * - ``u_solver.u_products.u_multiplicand_gate``
+     - ``multiplicand_high`` and ``multiplicand_low``
+     - The cofactor, determinant or seed phase
+     - Holds. The correction phase reads the seed phase's multiplicands.
+   * - ``u_solver.u_products.u_multiplier_gate``
+     - ``multiplier``
+     - Any operand phase
+     - Holds. Not read, since the products read it in the next cycle only.
+   * - ``u_solver.u_products.u_product_gate``
+     - ``high`` and ``low``
+     - Any product phase
+     - Holds. Not read, since the sums read them in the next cycle only.
+   * - ``u_solver.u_products.u_shared_gate``
+     - Sums 0, 1, 2, 4, 6 and 7
+     - Any sum phase
+     - Holds. The correction adds to the seed sums, and the solver reads
+       the final sums in steps 11 and 12.
+   * - ``u_solver.u_products.u_single_gate``
+     - Sums 3, 5 and 8
+     - The seed or correction sum phase
+     - Holds. Read as for the shared sums.
+   * - ``u_rebuild.u_square_gate``
+     - ``square_high`` and ``square_low``
+     - ``stage[5]``, ``norm_start`` or ``norm_phase[2:0]``, while the matrix
+       elements are squared in turn
+     - Holds. The norm sum reads the last square in ``norm_phase[3]``.
+   * - ``u_rebuild.u_norm_gate``
+     - ``norm``
+     - ``norm_phase[3:0]``, while the squares are summed
+     - Holds. The norm step reads it in ``norm_phase[4]``.
+   * - ``u_rebuild.u_step_gate``
+     - ``norm_step``
+     - ``norm_phase[4]``
+     - Holds. Stages 1 and 3 of every later update read it.
+   * - ``u_rebuild.u_stage1_gate``
+     - ``delta_square``, ``delta_high`` and ``delta_low``
+     - ``delta_valid``
+     - Holds. Stage 2 reads them in ``stage[1]``.
+   * - ``u_rebuild.u_stage2_gate``
+     - ``rotation_loss``, ``rho_i``, ``sigma_r`` and ``sigma_i``
+     - ``stage[1]``
+     - Holds. Stage 3 reads them in ``stage[2]``.
+   * - ``u_rebuild.u_stage3_gate``
+     - ``rho_r``, ``cross_high`` and ``cross_low``
+     - ``stage[2]``
+     - Holds. Stage 4 reads them in ``stage[3]``.
+   * - ``u_rebuild.u_stage4_gate``
+     - ``rho_high``, ``rho_low`` and ``cross_sum``
+     - ``stage[3]``
+     - Holds. The rounding into the state reads them in ``stage[4]``.
+   * - ``u_rebuild.u_state_gate``
+     - The matrix ``p`` and ``q`` and its negated parts
+     - ``stage[4]``
+     - Holds. Read by the next update, the norm step, the broadcast and the
+       state word.
+   * - ``u_broadcast.u_west_gate``, ``u_broadcast.u_east_gate``
+     - ``west_data`` and ``east_data``
+     - ``jm_valid``
+     - Holds. The lanes of each half load it with ``jm_valid`` in the next
+       cycle.
+   * - ``u_state.u_word_gate``
+     - ``st_data``
+     - ``jm_valid`` or ``readback_valid``
+     - Holds. The last word stays on ``st_data``.
+
+No hold is checked where the last column says that nothing reads the
+registers while the enable is low (the lane's pipeline and both memories,
+the band's ``u_stat_gate``, and the solver's pipeline registers ``shift_u``,
+``error``, ``noise``, ``multiplier`` and the products), nor for the lane's
+counters, whose own load conditions hold them as well. There the gate saves
+power only, and the edge and reset checks cover it.
+
 Ports
 -----
 

@@ -97,6 +97,11 @@ module ekf_lane (
     end
   end
 
+  // Check the matrix gate
+  matrix_gate_edge: assert property (@(posedge matrix_clk) jm_valid || !reset_n || scan_en);
+  matrix_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> matrix_clk);
+  matrix_gate_hold: assert property (@(posedge clk) !(jm_valid || !reset_n || scan_en) |=> $stable(matrix));
+
   // Leave the chains to the scan insertion
   assign scan_out = 2'b00;
 
@@ -208,5 +213,9 @@ module ekf_lane (
     .acc_b2           (acc_b2),
     .acc_b3           (acc_b3)
   );
+
+  // Check the pipeline gate
+  pipeline_gate_edge: assert property (@(posedge pipeline_clk) (|stage_valid[5:0]) || !reset_n || scan_en);
+  pipeline_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> pipeline_clk);
 
 endmodule

@@ -42,6 +42,10 @@ module lane_buffer (
     high_half <= issue_index[0];
   end
 
+  // Check the memory gate
+  memory_gate_edge: assert property (@(posedge memory_clk) write_enable || issue || !reset_n || scan_en);
+  memory_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> memory_clk);
+
   assign symbol = high_half ? word[63:32] : word[31:0];
 
 endmodule

@@ -199,6 +199,13 @@ module lane_contrib (
     end
   end
 
+  // Check the accumulator gate
+  accumulator_gate_edge: assert property (@(posedge accumulator_clk) accumulate || !reset_n || scan_en);
+  accumulator_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> accumulator_clk);
+  accumulator_gate_hold: assert property (@(posedge clk) !(accumulate || !reset_n || scan_en)
+    |=> $stable({accumulator[0], accumulator[1], accumulator[2], accumulator[3], accumulator[4], accumulator[5],
+                 accumulator[6], accumulator[7], accumulator[8]}));
+
   // Hold the sums on the outputs
   clock_gate u_result_gate (
     .clk         (clk),
@@ -212,6 +219,12 @@ module lane_contrib (
       result[n] <= accumulator[n];
     end
   end
+
+  // Check the result gate
+  result_gate_edge: assert property (@(posedge result_clk) result_load || !reset_n || scan_en);
+  result_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> result_clk);
+  result_gate_hold: assert property (@(posedge clk) !(result_load || !reset_n || scan_en)
+    |=> $stable({result[0], result[1], result[2], result[3], result[4], result[5], result[6], result[7], result[8]}));
 
   // Extend the 29-bit sums to the ports
   assign acc_a11 = 32'(result[0]);

@@ -208,6 +208,10 @@ module lane_ctrl (
     end
   end
 
+  // Check the counter gate
+  counter_gate_edge: assert property (@(posedge counter_clk) block_start || block_drop || !reset_n || scan_en);
+  counter_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> counter_clk);
+
   // Accept only into a bank whose issue has started
   assert property (@(posedge clk) disable iff (!reset_n)
     block_start |-> !block_open && !bank_full[write_bank]);

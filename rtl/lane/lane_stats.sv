@@ -32,6 +32,11 @@ module lane_stats (
     .gated_clk   (memory_clk)
   );
 
+  // Check the memory gate
+  memory_gate_edge: assert property (@(posedge memory_clk)
+    read_valid || write_valid || init_write || !reset_n || scan_en);
+  memory_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> memory_clk);
+
   // Memory and forwarding per polarization
   for (genvar p = 0; p < 2; p++) begin : g_memory
     logic [5:0]  point;

@@ -81,6 +81,12 @@ module band_stage #(
     lane_enable <= block_enable;
   end
 
+  // Check the settings gate
+  settings_gate_edge: assert property (@(posedge settings_clk) block_first || !rst_n || scan_en);
+  settings_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> settings_clk);
+  settings_gate_hold: assert property (@(posedge clk) !(block_first || !rst_n || scan_en)
+    |=> $stable({lane_length, lane_alpha, lane_enable}));
+
   // Copy the packet bits, which arrive under the outer lanes
   if (PACKET) begin : g_packet
     logic packet_clk;
@@ -95,6 +101,11 @@ module band_stage #(
     always_ff @(posedge packet_clk) begin
       packet_data <= packet_in;
     end
+
+    // Check the packet gate
+    gate_edge: assert property (@(posedge packet_clk) packet_load || !rst_n || scan_en);
+    gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> packet_clk);
+    gate_hold: assert property (@(posedge clk) !(packet_load || !rst_n || scan_en) |=> $stable(packet_data));
   end else begin : g_no_packet
     assign packet_data = '0;
   end
@@ -111,6 +122,11 @@ module band_stage #(
     lane_blocks <= stat_blocks;
     lane_drops <= stat_drops;
   end
+
+  // Check the stat gate
+  // The copies are read only through a pop, and a pop comes only while requests wait, so no hold is checked.
+  stat_gate_edge: assert property (@(posedge stat_clk) stat_load || !rst_n || scan_en);
+  stat_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> stat_clk);
 
   // Select the counter of the request that pops and register it here, so that only one word travels to the
   // centre
@@ -133,5 +149,10 @@ module band_stage #(
   always_ff @(posedge word_clk) begin
     lane_word <= word_next;
   end
+
+  // Check the word gate
+  word_gate_edge: assert property (@(posedge word_clk) readback_pop || !rst_n || scan_en);
+  word_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> word_clk);
+  word_gate_hold: assert property (@(posedge clk) !(readback_pop || !rst_n || scan_en) |=> $stable(lane_word));
 
 endmodule

@@ -110,6 +110,13 @@ module cfg_parser #(
     end
   end
 
+  // Check the register gate
+  register_gate_edge: assert property (@(posedge register_clk)
+    (packet_valid && opcode == OPCODE_WRITE) || !rst_n || scan_en);
+  register_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> register_clk);
+  register_gate_hold: assert property (@(posedge clk) !((packet_valid && opcode == OPCODE_WRITE) || !rst_n || scan_en)
+    |=> $stable({block_length, lane_enable, alpha, proc_noise, det_floor, p_clamp}));
+
   // Queue read requests, dropping one that finds the queue full
   assign queue_push = read & (queue_count != 3'd4);
 
@@ -192,6 +199,12 @@ module cfg_parser #(
     readback_address <= head_address;
     readback_data <= head_value;
   end
+
+  // Check the read-back gate
+  readback_gate_edge: assert property (@(posedge readback_clk) readback_pop || !rst_n || scan_en);
+  readback_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> readback_clk);
+  readback_gate_hold: assert property (@(posedge clk) !(readback_pop || !rst_n || scan_en)
+    |=> $stable({readback_address, readback_data}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

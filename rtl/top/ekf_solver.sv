@@ -85,6 +85,12 @@ module ekf_solver (
     p_clamp <= block_p_clamp;
   end
 
+  // Check the block gate
+  block_gate_edge: assert property (@(posedge block_clk) lambda_valid || !rst_n || scan_en);
+  block_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> block_clk);
+  block_gate_hold: assert property (@(posedge clk) !(lambda_valid || !rst_n || scan_en)
+    |=> $stable({proc_noise, det_floor, p_clamp}));
+
   // normalize the matrix (steps 0 and 3) and the vector (steps 0 and 6)
   logic [9*37-1:0]   sums;
   logic [6*33-1:0]   noisy;
@@ -203,6 +209,27 @@ module ekf_solver (
     shift_u <= vector_shift;
   end
 
+  // Check the lm gate
+  lm_gate_edge: assert property (@(posedge lm_clk) lambda_valid || prior_step[0] || !rst_n || scan_en);
+  lm_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> lm_clk);
+  lm_gate_hold: assert property (@(posedge clk) !(lambda_valid || prior_step[0] || !rst_n || scan_en)
+    |=> $stable({lm_row, shift_l}));
+
+  // Check the cm gate
+  cm_gate_edge: assert property (@(posedge cm_clk) solve_step[3] || prior_step[3] || !rst_n || scan_en);
+  cm_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> cm_clk);
+  cm_gate_hold: assert property (@(posedge clk) !(solve_step[3] || prior_step[3] || !rst_n || scan_en)
+    |=> $stable({cm, shift_c}));
+
+  // Check the bm gate
+  bm_gate_edge: assert property (@(posedge bm_clk) lambda_valid || !rst_n || scan_en);
+  bm_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> bm_clk);
+  bm_gate_hold: assert property (@(posedge clk) !(lambda_valid || !rst_n || scan_en) |=> $stable({bm, shift_b}));
+
+  // Check the vector shift gate
+  vector_shift_gate_edge: assert property (@(posedge vector_shift_clk) solve_step[6] || !rst_n || scan_en);
+  vector_shift_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> vector_shift_clk);
+
   // Products load their operands in steps 0 (cofactors), 3 (determinant and
   // vector), 6 (seed) and 8 (correction), multiply in the next step and sum
   // in the one after.
@@ -269,6 +296,12 @@ module ekf_solver (
     scale_shift <= prior_step[7] ? 8'(prior_shift) : 8'(solve_shift);
     solve_exponent <= 8'(block_exponent);
   end
+
+  // Check the hold gate
+  hold_gate_edge: assert property (@(posedge hold_clk) solve_step[7] || prior_step[7] || !rst_n || scan_en);
+  hold_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> hold_clk);
+  hold_gate_hold: assert property (@(posedge clk) !(solve_step[7] || prior_step[7] || !rst_n || scan_en)
+    |=> $stable({hold, scale_shift, solve_exponent}));
 
   // Scale by the output shift. Step 11 scales the vector of a solve or the
   // off-diagonal of a prior, step 12 of a prior the diagonal.
@@ -344,6 +377,12 @@ module ekf_solver (
     p_trace <= trace[19:4];
   end
 
+  // Check the output gate
+  output_gate_edge: assert property (@(posedge output_clk) solve_step[11] || !rst_n || scan_en);
+  output_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> output_clk);
+  output_gate_hold: assert property (@(posedge clk) !(solve_step[11] || !rst_n || scan_en)
+    |=> $stable({delta1, delta2, delta3, held, p_exponent, p_trace}));
+
   // posterior covariance, kept for held blocks
   logic posterior_clk;
 
@@ -370,6 +409,12 @@ module ekf_solver (
       exponent <= solve_exponent;
     end
   end
+
+  // Check the posterior gate
+  posterior_gate_edge: assert property (@(posedge posterior_clk) (solve_step[11] && !hold) || !rst_n || scan_en);
+  posterior_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> posterior_clk);
+  posterior_gate_hold: assert property (@(posedge clk) !((solve_step[11] && !hold) || !rst_n || scan_en)
+    |=> $stable({posterior[0], posterior[1], posterior[2], posterior[3], posterior[4], posterior[5], exponent}));
 
   // process noise and clamp (steps 11 and 12 of the solve)
   logic [6*18-1:0] posterior_bits;
@@ -433,6 +478,18 @@ module ekf_solver (
       prior_a33 <= scaled[2];
     end
   end
+
+  // Check the off-diagonal gate
+  off_diagonal_gate_edge: assert property (@(posedge off_diagonal_clk) (prior_step[11] && !hold) || !rst_n || scan_en);
+  off_diagonal_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> off_diagonal_clk);
+  off_diagonal_gate_hold: assert property (@(posedge clk) !((prior_step[11] && !hold) || !rst_n || scan_en)
+    |=> $stable({prior_a12, prior_a13, prior_a23}));
+
+  // Check the diagonal gate
+  diagonal_gate_edge: assert property (@(posedge diagonal_clk) (prior_step[12] && !hold) || !rst_n || scan_en);
+  diagonal_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> diagonal_clk);
+  diagonal_gate_hold: assert property (@(posedge clk) !((prior_step[12] && !hold) || !rst_n || scan_en)
+    |=> $stable({prior_a11, prior_a22, prior_a33}));
 
   // the root holds a block until the prior is ready
   assert property (@(posedge clk) disable iff (!rst_n) lambda_valid |-> prior_ready && solve_step == '0 && prior_step == '0);

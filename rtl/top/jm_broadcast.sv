@@ -33,9 +33,19 @@ module jm_broadcast (
     west_data <= jm_data;
   end
 
+  // Check the west gate
+  west_gate_edge: assert property (@(posedge west_clk) jm_valid || !rst_n || scan_en);
+  west_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> west_clk);
+  west_gate_hold: assert property (@(posedge clk) !(jm_valid || !rst_n || scan_en) |=> $stable(west_data));
+
   always_ff @(posedge east_clk) begin
     east_data <= jm_data;
   end
+
+  // Check the east gate
+  east_gate_edge: assert property (@(posedge east_clk) jm_valid || !rst_n || scan_en);
+  east_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> east_clk);
+  east_gate_hold: assert property (@(posedge clk) !(jm_valid || !rst_n || scan_en) |=> $stable(east_data));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

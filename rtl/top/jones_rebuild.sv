@@ -74,6 +74,13 @@ module jones_rebuild (
     square_low <= 24'(square_input * $signed({1'b0, square_input[7:0]}));
   end
 
+  // Check the square gate
+  square_gate_edge: assert property (@(posedge square_clk)
+    stage[5] || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en);
+  square_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> square_clk);
+  square_gate_hold: assert property (@(posedge clk) !(stage[5] || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en)
+    |=> $stable({square_high, square_low}));
+
   // Sum the squares, the first into a cleared sum
   assign norm_base = norm_phase[0] ? 33'd0 : norm;
 
@@ -88,6 +95,11 @@ module jones_rebuild (
     norm <= norm_base + 33'(square_high <<< 8) + 33'(square_low);
   end
 
+  // Check the norm gate
+  norm_gate_edge: assert property (@(posedge norm_clk) (|norm_phase[3:0]) || !rst_n || scan_en);
+  norm_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> norm_clk);
+  norm_gate_hold: assert property (@(posedge clk) !((|norm_phase[3:0]) || !rst_n || scan_en) |=> $stable(norm));
+
   clock_gate u_step_gate (
     .clk         (clk),
     .enable      (norm_phase[4] || !rst_n),
@@ -98,6 +110,11 @@ module jones_rebuild (
   always_ff @(posedge step_clk) begin
     norm_step <= 20'(($signed(35'd805306368) - $signed({2'b00, norm})) >>> 13);
   end
+
+  // Check the step gate
+  step_gate_edge: assert property (@(posedge step_clk) norm_phase[4] || !rst_n || scan_en);
+  step_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> step_clk);
+  step_gate_hold: assert property (@(posedge clk) !(norm_phase[4] || !rst_n || scan_en) |=> $stable(norm_step));
 
   // Stage 1: squares of the increment and its products with s. The solver
   // clamps the increment to 8192, so 15 bits carry it.
@@ -125,6 +142,13 @@ module jones_rebuild (
       delta_low[k] <= 24'(delta[k] * $signed({1'b0, norm_step[9:0]}));
     end
   end
+
+  // Check the stage 1 gate
+  stage1_gate_edge: assert property (@(posedge increment_clk) delta_valid || !rst_n || scan_en);
+  stage1_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> increment_clk);
+  stage1_gate_hold: assert property (@(posedge clk) !(delta_valid || !rst_n || scan_en)
+    |=> $stable({delta_square[0], delta_square[1], delta_square[2], delta_high[0], delta_high[1], delta_high[2],
+                 delta_low[0], delta_low[1], delta_low[2]}));
 
   // stage 2: rho_i = d1, sigma_r = -d3 and sigma_i = d2, each times s >>> 16
   logic               scale_clk;
@@ -157,6 +181,12 @@ module jones_rebuild (
       sigma_r[c] <= 17'((-delta_scaled[2]) >>> 16);
     end
   end
+
+  // Check the stage 2 gate
+  stage2_gate_edge: assert property (@(posedge scale_clk) stage[1] || !rst_n || scan_en);
+  stage2_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> scale_clk);
+  stage2_gate_hold: assert property (@(posedge clk) !(stage[1] || !rst_n || scan_en)
+    |=> $stable({rotation_loss, rho_i[0], rho_i[1], sigma_i[0], sigma_i[1], sigma_r[0], sigma_r[1]}));
 
   // stage 3: rho_r = ((65536 - loss) * s) >>> 16, and the products of
   // rho_i, sigma_r and sigma_i with p and q split at bit 8
@@ -198,6 +228,16 @@ module jones_rebuild (
     end
   end
 
+  // Check the stage 3 gate
+  stage3_gate_edge: assert property (@(posedge product_clk) stage[2] || !rst_n || scan_en);
+  stage3_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> product_clk);
+  stage3_gate_hold: assert property (@(posedge clk) !(stage[2] || !rst_n || scan_en)
+    |=> $stable({rho_r,
+                 cross_high[0], cross_high[1], cross_high[2], cross_high[3], cross_high[4], cross_high[5],
+                 cross_high[6], cross_high[7], cross_high[8], cross_high[9], cross_high[10], cross_high[11],
+                 cross_low[0], cross_low[1], cross_low[2], cross_low[3], cross_low[4], cross_low[5],
+                 cross_low[6], cross_low[7], cross_low[8], cross_low[9], cross_low[10], cross_low[11]}));
+
   // stage 4: products of rho_r with p and q, sums of the cross products
   logic               sum_clk;
   logic signed [35:0] cross_product [3][4];
@@ -231,6 +271,13 @@ module jones_rebuild (
     cross_sum[2] <= cross_product[1][0] - cross_product[2][1] + cross_product[0][3];
     cross_sum[3] <= cross_product[1][1] + cross_product[2][0] - cross_product[0][2];
   end
+
+  // Check the stage 4 gate
+  stage4_gate_edge: assert property (@(posedge sum_clk) stage[3] || !rst_n || scan_en);
+  stage4_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> sum_clk);
+  stage4_gate_hold: assert property (@(posedge clk) !(stage[3] || !rst_n || scan_en)
+    |=> $stable({rho_high[0], rho_high[1], rho_high[2], rho_high[3], rho_low[0], rho_low[1], rho_low[2], rho_low[3],
+                 cross_sum[0], cross_sum[1], cross_sum[2], cross_sum[3]}));
 
   // stage 5: round to Q2.14, with the saturated negations of the broadcast
   logic signed [37:0] rho_product [4];
@@ -286,6 +333,12 @@ module jones_rebuild (
       p_imag_negated <= negated[1];
     end
   end
+
+  // Check the state gate
+  state_gate_edge: assert property (@(posedge state_clk) stage[4] || !rst_n || scan_en);
+  state_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> state_clk);
+  state_gate_hold: assert property (@(posedge clk) !(stage[4] || !rst_n || scan_en)
+    |=> $stable({p_real, p_imag, q_real, q_imag, q_real_negated, p_imag_negated}));
 
   // broadcast layout J11, J12, J21, J22, real part first
   assign jm_data = {p_imag_negated, p_real, q_imag, q_real, q_imag, q_real_negated, p_imag, p_real};

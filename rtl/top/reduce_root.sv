@@ -97,6 +97,13 @@ module reduce_root #(
     lambda_b3 <= vector_next[2];
   end
 
+  // Check the lambda gate
+  gate_edge: assert property (@(posedge gated_clk) ((sums_valid || waiting) && prior_ready) || !rst_n || scan_en);
+  gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> gated_clk);
+  gate_hold: assert property (@(posedge clk) !(((sums_valid || waiting) && prior_ready) || !rst_n || scan_en)
+    |=> $stable({lambda_a11, lambda_a22, lambda_a33, lambda_a12, lambda_a13, lambda_a23,
+                 lambda_b1, lambda_b2, lambda_b3}));
+
   // Check that no block arrives while one waits
   assert property (@(posedge clk) disable iff (!rst_n) !(sums_valid && waiting));
 

@@ -59,6 +59,11 @@ module reduce_stage #(
     sums <= sums_next;
   end
 
+  // Check the sums gate
+  gate_edge: assert property (@(posedge gated_clk) upstream_valid || !rst_n || scan_en);
+  gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> gated_clk);
+  gate_hold: assert property (@(posedge clk) !(upstream_valid || !rst_n || scan_en) |=> $stable(sums));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;

@@ -65,6 +65,10 @@ module solver_prior (
     limit_mask <= ~(limit_value - 32'd1);
   end
 
+  // Check the noise gate
+  noise_gate_edge: assert property (@(posedge noise_clk) noise_load || !rst_n || scan_en);
+  noise_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> noise_clk);
+
   // add the noise to the diagonal and clamp
   logic signed [32:0] diagonal [3];
   logic [2:0]         over;
@@ -108,5 +112,10 @@ module solver_prior (
       sum[(k+3)*33 +: 33] <= off_diagonal[k];
     end
   end
+
+  // Check the sum gate
+  sum_gate_edge: assert property (@(posedge sum_clk) sum_load || !rst_n || scan_en);
+  sum_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> sum_clk);
+  sum_gate_hold: assert property (@(posedge clk) !(sum_load || !rst_n || scan_en) |=> $stable(clamped));
 
 endmodule

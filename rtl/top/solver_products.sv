@@ -209,6 +209,25 @@ module solver_products (
     end
   end
 
+  // Check the multiplicand gate
+  multiplicand_gate_edge: assert property (@(posedge multiplicand_clk)
+    operand_phase[COFACTOR] || operand_phase[DETERMINANT] || operand_phase[SEED] || !rst_n || scan_en);
+  multiplicand_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> multiplicand_clk);
+  multiplicand_gate_hold: assert property (@(posedge clk)
+    !(operand_phase[COFACTOR] || operand_phase[DETERMINANT] || operand_phase[SEED] || !rst_n || scan_en)
+    |=> $stable({multiplicand_high[0], multiplicand_high[1], multiplicand_high[2], multiplicand_high[3],
+                 multiplicand_high[4], multiplicand_high[5], multiplicand_high[6], multiplicand_high[7],
+                 multiplicand_high[8], multiplicand_high[9], multiplicand_high[10], multiplicand_high[11],
+                 multiplicand_low[0], multiplicand_low[1], multiplicand_low[2], multiplicand_low[3],
+                 multiplicand_low[4], multiplicand_low[5], multiplicand_low[6], multiplicand_low[7],
+                 multiplicand_low[8], multiplicand_low[9], multiplicand_low[10], multiplicand_low[11]}));
+
+  // Check the multiplier gate
+  multiplier_gate_edge: assert property (@(posedge multiplier_clk)
+    operand_phase[COFACTOR] || operand_phase[DETERMINANT] || operand_phase[SEED] || operand_phase[CORRECTION]
+    || !rst_n || scan_en);
+  multiplier_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> multiplier_clk);
+
   // Phases of the partial products and of the sums follow the operands.
   // The complement select and each lane gate of the sums are flops of their
   // own, one copy for each sum, as they fan out to whole partial products.
@@ -261,6 +280,12 @@ module solver_products (
       low[l] <= 28'(multiplicand_low[l] * $signed({1'b0, multiplier[l][8:0]})) + ((complement && SUBTRACTED[l]) ? 28'(multiplicand_low[l]) : 28'sd0);
     end
   end
+
+  // Check the product gate
+  product_gate_edge: assert property (@(posedge product_clk)
+    product_phase[COFACTOR] || product_phase[DETERMINANT] || product_phase[SEED] || product_phase[CORRECTION]
+    || !rst_n || scan_en);
+  product_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> product_clk);
 
   // one lane's product, gated by its phase
   function automatic logic signed [36:0] lane(
@@ -337,5 +362,20 @@ module solver_products (
     assign sum[k] = value;
     assign sums[k*37 +: 37] = value;
   end
+
+  // Check the shared gate
+  shared_gate_edge: assert property (@(posedge shared_clk)
+    sum_phase[COFACTOR] || sum_phase[DETERMINANT] || sum_phase[SEED] || sum_phase[CORRECTION] || !rst_n || scan_en);
+  shared_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> shared_clk);
+  shared_gate_hold: assert property (@(posedge clk)
+    !(sum_phase[COFACTOR] || sum_phase[DETERMINANT] || sum_phase[SEED] || sum_phase[CORRECTION] || !rst_n || scan_en)
+    |=> $stable({sum[0], sum[1], sum[2], sum[4], sum[6], sum[7]}));
+
+  // Check the single gate
+  single_gate_edge: assert property (@(posedge single_clk)
+    sum_phase[SEED] || sum_phase[CORRECTION] || !rst_n || scan_en);
+  single_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> single_clk);
+  single_gate_hold: assert property (@(posedge clk) !(sum_phase[SEED] || sum_phase[CORRECTION] || !rst_n || scan_en)
+    |=> $stable({sum[3], sum[5], sum[8]}));
 
 endmodule

@@ -75,6 +75,11 @@ module solver_reciprocal (
     seed_remainder <= remainder;
   end
 
+  // Check the seed gate
+  seed_gate_edge: assert property (@(posedge seed_clk) seed_load || !rst_n || scan_en);
+  seed_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> seed_clk);
+  seed_gate_hold: assert property (@(posedge clk) !(seed_load || !rst_n || scan_en) |=> $stable(seed));
+
   // error of the seed, e0 - 2^17 = (2^35 - mantissa * seed) >>> 18
   logic                error_clk;
   logic signed [29:0]  residual;
@@ -92,6 +97,10 @@ module solver_reciprocal (
   always_ff @(posedge error_clk) begin
     error <= residual[28:18];
   end
+
+  // Check the error gate
+  error_gate_edge: assert property (@(posedge error_clk) error_load || !rst_n || scan_en);
+  error_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> error_clk);
 
   // Newton correction. The reciprocal is the seed plus this correction,
   // which the product bank registers.

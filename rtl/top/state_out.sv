@@ -67,6 +67,12 @@ module state_out (
     end
   end
 
+  // Check the word gate
+  word_gate_edge: assert property (@(posedge word_clk) jm_valid || readback_valid || !rst_n || scan_en);
+  word_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> word_clk);
+  word_gate_hold: assert property (@(posedge clk) !(jm_valid || readback_valid || !rst_n || scan_en)
+    |=> $stable(st_data));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_valid <= 1'b0;

@@ -124,6 +124,12 @@ module top_ingress #(
     end
   end
 
+  // Check the counter gate
+  counter_gate_edge: assert property (@(posedge counter_clk) block_first || !rst_n || scan_en);
+  counter_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> counter_clk);
+  counter_gate_hold: assert property (@(posedge clk) !(block_first || !rst_n || scan_en)
+    |=> $stable({block_count, drop_count}));
+
   // Register each lane's symbols at its pins and delay them under the lane to meet the block control
   // The last stage loads on every symbol of the bus, by a copy of symbol_next from the band.
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_symbol
@@ -148,6 +154,11 @@ module top_ingress #(
     always_ff @(posedge data_clk) begin
       lane_sym_data[32*i +: 32] <= delayed;
     end
+
+    // Check the symbol gate
+    // The enable has no reset term because these registers have no reset.
+    gate_edge: assert property (@(posedge data_clk) symbol_load[i] || scan_en);
+    gate_hold: assert property (@(posedge clk) !(symbol_load[i] || scan_en) |=> $stable(lane_sym_data[32*i +: 32]));
   end
 
   // Queue the configuration of accepted blocks
@@ -181,6 +192,16 @@ module top_ingress #(
     always_ff @(posedge entry_clk) begin
       entry <= {block_count[11:0], lane_enable & LANE_MASK, proc_noise, det_floor, p_clamp};
     end
+
+    // Check the entry gate
+    // The hold check names the entry through queue_entry, because the simulator mixes up $stable on a signal that
+    // each loop iteration declares under the same name.
+    gate_edge: assert property (@(posedge entry_clk)
+      (block_first && block_accept && tail_index[1:0] == k) || !rst_n || scan_en);
+    gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> entry_clk);
+    gate_hold: assert property (@(posedge clk)
+      !((block_first && block_accept && tail_index[1:0] == k) || !rst_n || scan_en)
+      |=> $stable(queue_entry[k]));
 
     assign queue_entry[k] = entry;
   end

@@ -79,6 +79,10 @@ module reset_x_tb;
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
+
+    // Arm the design's assertions once the reset has reached every unit. Until then the clock gate enables are
+    // unknown, and an unknown gated clock fails the gate checks.
+    $assertoff;
     foreach (acc_valid_count[lane])
       acc_valid_count[lane] = 0;
     $display("reset-x: %0d lanes, reset for %0d cycles from an unknown state", NUM_LANES, reset_cycles);
@@ -90,6 +94,7 @@ module reset_x_tb;
     $display("reset-x: at the start st_valid %b, acc_valid %b, stat_ready %b", st_valid, acc_valid, stat_ready);
     repeat (reset_cycles) @(negedge clk);
     rst_n = 1'b1;
+    $asserton;
     $display("reset-x: reset released, watching for %0d cycles", WATCH_CYCLES);
 
     // Idle through the ready point, then read STATUS and send one block
