@@ -92,3 +92,23 @@ bench-lanes:
 		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
 	done; \
 	test $$failed -eq 0
+
+# Force each clock gate's enable open or shut in a copy of the gate wrapper and see the gate assertions fail
+GATE_FAULT_BUILD := $(SIM_BUILD)/gate_faults
+GATE_FAULT_RTL := rtl/macros/fakeregfile_64x64.v tests/gating/clock_gate.sv rtl/common/sram_64x64.sv \
+	$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+GATE_FAULT_JOBS ?= 4
+
+.PHONY: gate-faults
+
+$(GATE_FAULT_BUILD)/$(BENCH_TOP): $(BENCH_FILES) $(GATE_FAULT_RTL)
+	@echo "gate-faults: building with Verilator in $(GATE_FAULT_BUILD)"
+	@mkdir -p $(GATE_FAULT_BUILD)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(GATE_FAULT_BUILD) \
+		$(BENCH_FILES) $(GATE_FAULT_RTL) -v $(KIT_CELLS) > $(GATE_FAULT_BUILD)/build.log 2>&1 \
+		|| { tail -30 $(GATE_FAULT_BUILD)/build.log; exit 1; }
+
+gate-faults: $(GATE_FAULT_BUILD)/$(BENCH_TOP)
+	python3 scripts/gate_faults.py --bench $(GATE_FAULT_BUILD)/$(BENCH_TOP) --cases tests/cases/gate_faults.txt \
+		--out $(GATE_FAULT_BUILD)/runs --period-ns $(PERIOD_NS) --jobs $(GATE_FAULT_JOBS) \
+		$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
