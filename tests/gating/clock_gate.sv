@@ -1,7 +1,4 @@
 // Clock gate with a forced enable
-// A copy of rtl/common/clock_gate.sv for fault runs only. The plusarg +gate=PATH names an instance by its
-// hierarchical path below the bench's dut, or several separated by commas, and +fault=open or +fault=shut holds
-// the enable of each named instance at 1 or 0.
 module clock_gate (
   input  logic clk,
   input  logic enable,
@@ -18,6 +15,8 @@ module clock_gate (
   logic  forced_enable;
 
   // Match this instance against each path of the plusarg
+  // +gate=PATH names instances by their paths below the bench's dut, separated by commas, and +fault=open or
+  // +fault=shut holds the enable of each of them at 1 or 0.
   initial begin
     path = $sformatf("%m");
     selected = 1'b0;
