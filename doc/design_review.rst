@@ -4,7 +4,8 @@ Design review
 Each row below is a fault that the design review of the plan found by
 working concrete cases through it, with the fix now in the specification and
 the test or run that covers it. Rows R16 and R17 come from a second review
-of the plan, and rows V1 to V5 from the review of the lane's outline change.
+of the plan, rows V1 to V5 from the review of the lane's outline change, and
+rows G1 and G2 from the review of release 1.0.
 Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
@@ -200,3 +201,25 @@ open: its release runs fail on mutants.
      - The outline is sized at 54% on the placed scan netlist and snapped
        once in each direction.
      - The sign-off's die-area goal and ``scripts/check_floorplan.py``.
+   * - G1
+     - serious
+     - A clock gate held open, or a gate enable that loses its reset term,
+       passes every bench run. The top's survivors 1 and 6 (control 93 and
+       100) and the lane's 3 and 5 are such gates, and no run checked that
+       every gate is open in reset.
+     - The specification tabulates every gate with its enable and what its
+       registers do while the enable is low. Three assertions per gate check
+       the table in every bench run: no gated edge without the enable, an
+       edge in every reset cycle, and a hold where a held value is read. The
+       synthesized netlists stay byte-identical.
+     - ``make gate-faults``, in which each of the 133 assertions fails on a
+       forced gate, and the survivors applied to a scratch copy of the RTL
+       (``runs/clock_gating.rst``). The sign-off's mutants check still counts
+       these survivors, because its mutant runs leave the RTL's assertions
+       out.
+   * - G2
+     - minor
+     - Neither level has spare cells, so a late functional fix could not be
+       made in metal only.
+     - Left for a later release.
+     - None yet.

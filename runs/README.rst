@@ -219,3 +219,23 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 9,071 / 9,346
+   * - ``clock_gating``
+     - ``c2e39f4``
+     - lane / lane ECO, release 1.0's databases
+     - whole sign-off, SIGNOFF PASS both
+     - +26.0 / +18.0 ps
+     - 0
+     - +10.8 / +10.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,748 / 5,077
+   * - ``clock_gating``
+     - ``c2e39f4``
+     - top / top ECO, release 1.0's databases
+     - whole sign-off, OPEN on mutants both
+     - +19.0 / +27.5 ps
+     - 0
+     - +9.7 / +11.1 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,071 / 9,346

@@ -14,17 +14,20 @@ partition, `ekf_lane`, each with three 64x64 SRAMs.
 
 ## Status
 
-**Release 1.0 is commit `fad0246`.** A clean checkout of it ran `make
-signoff` once: it rebuilt both levels from RTL to GDS, applied the kit
-update, ran the ECO of the lane and then the top, and signed off all four
-databases with every project check, in 143 minutes with no failed step
-(`runs/release.rst`). The rebuild gave the same netlists, DEFs and GDS,
-byte for byte, as the working build.
+**Release 1.1 is commit `6b77e95`.** It adds a table of every clock gate to
+the specification and 133 assertions that check it in every bench run
+(`runs/clock_gating.rst`). The design's logic is unchanged: both
+synthesized netlists are byte-identical to release 1.0's, so the routed and
+ECO databases of release 1.0 stand. `make signoff` at `c2e39f4`, whose
+design files equal the release's, signed off all four databases with every
+project check and no failed step, with the same figures as release 1.0.
 
 | Level | First closed | After the kit update ECO |
 |---|---|---|
 | `ekf_lane` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks with `frozen` |
 | `ekf_tracker` | SIGNOFF OPEN: all pass but mutants | SIGNOFF OPEN: all pass but mutants |
+
+Release 1.0 is commit `fad0246` (`runs/release.rst`).
 
 Closed:
 
@@ -39,6 +42,10 @@ Closed:
   databases: flat timing at SS and FF in both modes, scan flush through all
   chains, the four-state reset, SLVT share, floorplan, bumps, banned cells
   and the drop budget (`runs/checks.rst`, `runs/eco.rst`).
+- Every clock gate is tabulated in `doc/specification.rst` (section *Clock
+  gating*) and checked by assertions in every bench run. `make
+  gate-faults` forces each gate's enable open or shut and sees each of the
+  133 assertions fail.
 - The hand-off views of both levels, first closed and after the ECO, build
   with `make handoff` (`doc/integration.rst`).
 
@@ -50,29 +57,35 @@ Open:
   open whose registers are read only after their valid, a memory address
   bit inverted alike at every read and write, a 2^32 saturation compare and
   a variance bit that no error reaches. Each is listed with its reason in
-  `signoff/pending`.
+  `signoff/pending`. The new gate assertions fail on both gate survivors
+  in RTL bench runs, but the sign-off's mutant runs simulate a flattened
+  copy of the RTL with the assertions left out, so the count does not move
+  (`runs/clock_gating.rst`).
 - **Release bars.** `signoff run --release` fails at both levels on
-  mutants, the only check that fails there (`runs/release.rst`). At a
+  mutants, the only check that fails there (`runs/clock_gating.rst`). At a
   release the lane counts only the top's bench, which catches 25 of 30 in
   the lane; the lane-level bench, an extra bench, brings it to 27. The
   lane's survivors by the top's bench are a reset guard on the result load,
   two memory clock gates, and the derotator's saturation, which needs a
   matrix of more than unit norm that the top never sends
   (`runs/signoff.rst`).
+- Neither level has spare cells for a metal-only fix (design review G2).
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
   rerun.
 
-**RTL freeze** is declared at commit `a638237`, the last RTL change, which
-the top's RTL comparison called for (`runs/top_route.rst`). The ECO changed
-no RTL.
+**RTL freeze** is declared at commit `a638237`, the last change to the
+design's logic, which the top's RTL comparison called for
+(`runs/top_route.rst`). The ECO changed no RTL, and release 1.1 added only
+assertions, which synthesis ignores.
 
 ## Targets
 
 Sign-off and project-check figures from the release run at commit
 `fad0246` (`runs/release.rst`), which repeated the figures first recorded
 at `844543f` (`runs/signoff.rst`, `runs/checks.rst`) and for the ECO
-(`runs/eco.rst`).
+(`runs/eco.rst`). `make signoff` at `c2e39f4` repeated them on the same
+databases (`runs/clock_gating.rst`).
 
 | Target | Limit | First closed | After the ECO | Run |
 |---|---|---|---|---|
@@ -94,6 +107,7 @@ at `844543f` (`runs/signoff.rst`, `runs/checks.rst`) and for the ECO
 | Static IR drop, lane share | 0.75% | 0.55% (VDD) | 0.51% (VSS) | sign-off `ir` |
 | Static IR drop, top share | 2.25% | VDD 1.15%, VSS 1.17% (bumps at 50 um) | VDD 1.19%, VSS 1.22% | sign-off `ir` |
 | Static IR drop, both | 3% | 1.73% | 1.72% | `make ir-budget`, `make ir-budget-eco` |
+| Clock gate assertions seen to fail on a forced gate | every one | 133 of 133, in 101 runs | same RTL | `make gate-faults` |
 | Mutants, top's bench | 26 of 30, 14 of 20 control | top 25, 17; lane 25, 18 (27, 20 with the lane bench) | same | sign-off `mutants` (open) |
 | Cells, total | about 209,000 | 246,000 synthesized (six lanes of 31,799 and a top of 55,554); 276,500 placed (six of 35,251 and 64,965) | 292,300 (six of 37,790 and 65,582) | `runs/synthesis_first.rst`, `runs/eco.rst` |
 | SRAMs | 24 planned | 18 (six lanes) | 18 | `runs/synthesis_first.rst` |
@@ -117,9 +131,10 @@ The sign-off command's verdict is the project's sign-off, and only
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, regenerated cases, bench, coverage and mutants at both levels, lane synthesis and placement, floorplan check, equivalence, and early sign-off of the placed lane and the placed top |
+| `bash .ci/run` | the test command: model tests, regenerated cases, bench, coverage and mutants at both levels, the clock gate fault runs, lane synthesis and placement, floorplan check, equivalence, and early sign-off of the placed lane and the placed top |
 | `make signoff` | rebuilds both levels to GDS and through the kit update ECO, runs the project's own checks on both pairs of databases, signs off the lane and then the top, first closed and after the ECO, and checks the static drop budgets (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make gds-lane`, `make gds-top` | a level from synthesis through placement, clock tree and routing to GDS |
+| `make bench`, `make gate-faults` | the bench runs in Verilator, and the clock gate fault runs, in which every gate assertion must fail |
 | `make checks`, `make checks-eco` | flat timing, scan shift, four-state reset, and SLVT share on the routed databases, first closed or after the ECO |
 | `make kit-update`, `make eco` | the kit update's copy of the kit under `build/kit/`, and the ECO of the lane and then the top |
 | `make handoff` | the hand-off views of both levels, first closed and after the ECO (`doc/integration.rst`) |
