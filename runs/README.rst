@@ -239,3 +239,24 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 9,071 / 9,346
+   * - ``clock_gating``
+     - ``6b77e95``
+     - lane / lane ECO, ``--release``
+     - whole sign-off at the release bars, FAIL on mutants both
+     - +26.0 / +18.0 ps
+     - 0
+     - +10.8 / +10.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,748 / 5,077
+   * - ``clock_gating``
+     - ``6b77e95``
+     - top / top ECO, ``--release``
+     - whole sign-off at the release bars, FAIL on mutants both, and the
+       top on ``levels`` from the lane's release verdict
+     - +19.0 / +27.5 ps
+     - 0
+     - +9.7 / +11.1 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,071 / 9,346

@@ -23,6 +23,12 @@ RTL at ``7edec20`` gave the same files, byte for byte, as release 1.0::
 The layout stages take their inputs by content, so every routed and ECO
 database of release 1.0 stands as built.
 
+The four-state reset run (``make reset-x``) starts from unknown registers,
+so the gate enables and gated clocks are unknown until the reset has
+arrived, and the new checks failed there at the first edges. That run now
+arms the design's assertions when it releases the reset, as the bench arms
+them 48 cycles after the first reset starts, and it passes.
+
 Each assertion fails on a forced gate
 -------------------------------------
 
@@ -135,6 +141,33 @@ hold +10.8, +9.7, +10.4 and +11.1 ps (lane, top, lane ECO, top ECO), power
 30.6, 188.6, 31.7 and 195.5 mW. The flat timing, skew, insertion, scan
 flush, four-state reset and SLVT checks gave release 1.0's figures on both
 pairs of databases (``runs/checks.rst``, ``runs/eco.rst``).
+
+Release bars at 6b77e95
+-----------------------
+
+``signoff run -j 10 signoff/NAME.toml --release --out
+build/signoff/release/NAME`` then ran on all four configurations, lane
+first, at commit ``6b77e95`` (the design files of ``c2e39f4``, the forced
+wrapper's header and the CI step). The sign-off takes no ``--only`` with
+``--release``, so these are whole runs::
+
+    SIGNOFF FAIL ekf_lane (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ekf_tracker (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL ekf_lane_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ekf_tracker_eco (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Every level fails on mutants, 25 of 30 caught by its own bench (the lane
+with 2 others proved equivalent, the top with 1 set aside), against 26. The
+first closed top also fails ``levels``, because that check read the lane's
+release report, which says FAIL on mutants::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ekf_lane: build/signoff/release/ekf_lane/report.json says FAIL
+
+The top's ECO run read the lane ECO's whole sign-off and passed
+``levels``. Every other check passes at the release bars, so release 1.1,
+like release 1.0, is not signed off at a release: only the listed
+survivors remain.
 
 Weaknesses
 ----------

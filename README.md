@@ -21,6 +21,9 @@ synthesized netlists are byte-identical to release 1.0's, so the routed and
 ECO databases of release 1.0 stand. `make signoff` at `c2e39f4`, whose
 design files equal the release's, signed off all four databases with every
 project check and no failed step, with the same figures as release 1.0.
+`signoff run --release` of all four at `6b77e95` fails on mutants alone
+(and the first closed top on `levels`, which reads the lane's release
+verdict), so release 1.1 is not signed off at a release.
 
 | Level | First closed | After the kit update ECO |
 |---|---|---|
@@ -62,7 +65,9 @@ Open:
   copy of the RTL with the assertions left out, so the count does not move
   (`runs/clock_gating.rst`).
 - **Release bars.** `signoff run --release` fails at both levels on
-  mutants, the only check that fails there (`runs/clock_gating.rst`). At a
+  mutants, first closed and after the ECO, the only check that fails there
+  apart from the first closed top's `levels`, which follows from the lane's
+  release verdict (`runs/clock_gating.rst`). At a
   release the lane counts only the top's bench, which catches 25 of 30 in
   the lane; the lane-level bench, an extra bench, brings it to 27. The
   lane's survivors by the top's bench are a reset guard on the result load,
