@@ -73,13 +73,14 @@ LAYOUT_COMMON = flow/settings.tcl /opt/signoff/sdc.tcl $(PNR_HOOK_FILES)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl
 
 FLOORPLAN_LANE_INPUTS = $(BUILD)/ekf_lane/synth.v constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/lane_floorplan.tcl flow/lane_pdn.tcl
-PLACE_LANE_INPUTS = $(BUILD)/ekf_lane/2_floorplan.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
+PLACE_LANE_INPUTS = $(BUILD)/ekf_lane/2_floorplan.odb constraints/ekf_lane.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl \
+	flow/spares.tcl
 ABSTRACT_LANE_INPUTS = $(BUILD)/ekf_lane/5_route.odb $(BUILD)/ekf_lane/5_route.spef constraints/ekf_lane.sdc $(LAYOUT_COMMON) \
 	flow/lane_abstract.tcl
 FLOORPLAN_TOP_INPUTS = $(BUILD)/ekf_tracker/synth.v $(LANE_VIEWS) \
 	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pdn.tcl
 PLACE_TOP_INPUTS = $(BUILD)/ekf_tracker/2_floorplan.odb $(LANE_VIEWS) \
-	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl
+	constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/place.tcl flow/scan_insert.tcl flow/spares.tcl
 
 .PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top picture-lane picture-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top

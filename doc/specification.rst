@@ -1052,6 +1052,108 @@ statistics SRAMs at the west and east edges halfway up, each mirrored so
 that its pins face the logic. In front of each SRAM's pins 3.7 um are kept
 free of logic for the hold buffers that its inputs need.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late functional fix can
+be made in the metal layers alone. Each group can carry a small fix on its
+own. Its cells stand side by side in one row, 5.02 um wide (1.36 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inverter, or the select inverter of a 2:1 mux
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - buffer or delay
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - two-input gates
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - three-input gates
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - with one inverter, a 2:1 mux (the kit has no mux cell)
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - flip-flop
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - tie cells for the group's 24 inputs, 12 each
+
+Every master is LVT, the design's own flavour, and none is of a class that
+the kit update bans (the smallest SLVT drive of each function, four-input
+AOI and OAI cells), so every spare stays legal through the ECO and after it.
+
+Every input is tied low through a tie cell of its own group, so that no gate
+input floats or sits on a supply rail, and a fix only has to cut a tie wire.
+The outputs are left unconnected and load nothing. The flip-flop has its
+clock and data tied low as well, so it is no sink of the clock tree and is on
+no scan chain. A fix that uses it connects its clock to the nearest leaf of
+the tree, and that flip-flop then stays outside scan test. Every spare is
+named ``spare_<group>_<cell>`` (``spare_7_nand1``), so that checks can select
+them by the prefix ``spare_``.
+
+The groups are placed after the scan swap and before global placement,
+fixed, so that the placer spreads the design's cells around them. Repair and
+sizing may not touch the gates and tie cells. The flip-flops are left free of
+that mark, because the tree builder stops on a flip-flop that it may not
+touch, but being fixed and off every clock, no step changes them. The ECO's
+sign-off configuration checks that every spare keeps its master and place.
+
+A fix routes from a spare to the nets that it changes and back. At 25 um of
+routing distance from the nearest group, the wires add at most 50 um, about
+8.7 fF (the load of ten gate inputs) and 7 ps of wire delay at the flow's
+signal RC (32.3 ohm/um, 0.173 fF/um). Every point of the core where logic
+may go is therefore kept within 25 um of a group. Over a box of width ``W``
+and height ``H``, a grid of ``n`` by ``m`` groups meets a reach ``a`` when
+``W / (2 n) + H / (2 m) <= a``, and the fewest groups that meet it are
+taken. The grids aim at 22.5 um, because each group moves from its grid
+point to the nearest free slot, and the flow fails the placement if any
+point ends up further than 25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Box
+     - Groups
+   * - Lane
+     - grid over the core, around the three SRAMs and the datapath
+     - 111.456 x 85.86 um
+     - 5 x 4
+   * - Lane
+     - in front of each SRAM's pins, past its keep-out
+     - 
+     - 3
+   * - Top
+     - spine, at its mid-height along every lane's north edge
+     - 868.32 x 26.0 um
+     - 46 x 1
+   * - Top
+     - south band, at its mid-height along every lane's south edge
+     - 868.32 x 8.18 um
+     - 24 x 1
+   * - Top
+     - central region
+     - 159.84 x 86.94 um
+     - 7 x 4
+
+A lane thus holds 23 groups and the top 98. Groups stay out of macro halos,
+the SRAMs' pin keep-outs and the channels beside the lanes, which hold the
+lanes' wires, repeaters and clock buffers. They may stand inside a register
+region, whose registers are placed around them. The spares take 0.33% of
+the lane's core and 0.12% of the top's, so the lane's utilization is
+reported for the design's own cells (the 54% above, on the scan netlist)
+and separately with the spares.
+
 Power grid
 ----------
 

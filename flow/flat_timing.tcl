@@ -73,7 +73,7 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-# Sort the register clock pins by level, leaving out clock gates and memories
+# Sort the register clock pins by level, leaving out clock gates, memories and the spare flops, whose clock is tied
 set level_pins [dict create top {}]
 foreach lane $lanes {
   dict set level_pins $lane {}
@@ -81,7 +81,7 @@ foreach lane $lanes {
 set times [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
-  if {[get_property $cell ref_name] eq $sram_cell} {
+  if {[get_property $cell ref_name] eq $sram_cell || [string match $spare_prefix* [get_property $cell name]]} {
     continue
   }
   if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {

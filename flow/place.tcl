@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scan_insert.tcl
+source flow/spares.tcl
 set_thread_count $threads
 
 # Read the floorplan
@@ -70,6 +71,12 @@ proc utilization {} {
 set scan_utilization [utilization]
 puts [format "Scan netlist: %.1f%% of the core" [expr {100 * $scan_utilization}]]
 save_step 3_0_place_scan
+
+# Fix the spare groups in place before the placer spreads the design's cells
+lassign [spare_plan_$level] spare_points spare_boxes
+set spare_area [place_spares $spare_points $spare_boxes]
+set core [$block getCoreArea]
+set spare_share [expr {$spare_area * $dbu * $dbu / (double([$core dx]) * [$core dy])}]
 
 # Place, buffer and repair without SLVT first
 set_dont_use $slvt_cells
@@ -167,7 +174,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 set placed_utilization [utilization]
-puts [format "Placed: %.1f%% of the core" [expr {100 * $placed_utilization}]]
+puts [format "Placed: %.1f%% of the core, %.1f%% without the spares" [expr {100 * $placed_utilization}] \
+  [expr {100 * ($placed_utilization - $spare_share)}]]
 set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 
@@ -192,6 +200,7 @@ puts $metrics [format "wns_ps %.1f" $wns]
 puts $metrics [format "tns_ps %.1f" $tns]
 puts $metrics [format "scan_utilization %.4f" $scan_utilization]
 puts $metrics [format "placed_utilization %.4f" $placed_utilization]
+puts $metrics [format "spare_share %.4f" $spare_share]
 puts $metrics "cells $cells"
 puts $metrics [format "slvt_share %.4f" $slvt_share]
 puts $metrics "route_usage_pct $usage"

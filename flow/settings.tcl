@@ -117,6 +117,25 @@ set m9_pitch     6.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# Spare cells for metal-only fixes. A group holds what a small fix needs on its own, in LVT masters that the kit
+# update keeps: the kit has no 2:1 mux cell, so the AO22 and one inverter make one. Every input is tied low, a
+# dozen to a tie cell.
+set spare_prefix spare_
+set spare_tie    TIELOx1_ASAP7_75t_L
+set spare_inputs_per_tie 12
+set spare_group {
+  inv0 INVx2_ASAP7_75t_L    inv1 INVx2_ASAP7_75t_L
+  buf0 BUFx2_ASAP7_75t_L    buf1 BUFx2_ASAP7_75t_L
+  nand0 NAND2x1_ASAP7_75t_L nand1 NAND2x1_ASAP7_75t_L
+  nor0 NOR2x1_ASAP7_75t_L   nor1 NOR2x1_ASAP7_75t_L
+  aoi AOI21x1_ASAP7_75t_L   oai OAI21x1_ASAP7_75t_L
+  mux AO22x1_ASAP7_75t_L    flop DFFHQNx1_ASAP7_75t_L
+}
+# Routing distance in um from any point where logic may go to the nearest group. The grids aim a little closer,
+# because a group moves to the nearest free slot from its grid point.
+set spare_reach_limit 25.0
+set spare_reach_aim   22.5
+
 # Placement
 set place_density  0.60
 set place_seed     1

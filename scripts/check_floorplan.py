@@ -90,6 +90,7 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
         components[match.group(1)] = {
             "master": match.group(2),
+            "fixed": bool(place) and place.group(1) == "FIXED",
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
@@ -242,7 +243,52 @@ def check_utilization(check, layout, scan_layout, macros):
     check.expect(abs(utilization - target) <= TOLERANCE,
                  f"scan netlist utilization {100 * utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}"
                  f" um core, target {100 * target:.0f}% +- {100 * TOLERANCE:.1f}")
-    print(f"  info  placed utilization after repair {100 * cell_area(layout, macros) / core_area:.1f}%")
+    spares = {name: component for name, component in layout["components"].items() if is_spare(name)}
+    spare_area = cell_area({"components": spares}, macros)
+    placed = cell_area(layout, macros)
+    print(f"  info  placed utilization after repair {100 * (placed - spare_area) / core_area:.1f}% of the design's cells,"
+          f" {100 * placed / core_area:.1f}% with the spares")
+
+
+def is_spare(name):
+    return name.startswith(SETTINGS["spare_prefix"])
+
+
+def check_spares(check, layout, macros):
+    """Spare groups: fixed, every input on a tie cell of its own group, outputs open, flops off clocks and chains."""
+    print("Spare cells")
+    spares = {name: component for name, component in layout["components"].items() if is_spare(name)}
+    groups = {re.match(r"(.*?\d+)_", name).group(1) for name in spares}
+    loose = sorted(name for name, component in spares.items() if not component["fixed"])
+    check.expect(groups and not loose, f"{len(groups)} groups, {len(spares)} cells, all fixed ({', '.join(loose[:3]) or 'none'} loose)")
+
+    tie = SETTINGS["spare_tie"]
+    pins_of = {}
+    for net, connections in layout["nets"].items():
+        for component, pin in connections:
+            pins_of[(component, pin)] = net
+    untied = []
+    driven = []
+    for name, component in spares.items():
+        macro = macros[component["master"]]
+        group = re.match(r"(.*?\d+)_", name).group(1)
+        for pin, info in macro["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = pins_of.get((name, pin))
+            if info["direction"] == "INPUT":
+                drivers = [other for other, other_pin in layout["nets"].get(net, [])
+                           if other != name and layout["components"].get(other, {}).get("master") == tie]
+                if len(drivers) != 1 or not drivers[0].startswith(group + "_"):
+                    untied.append(f"{name}/{pin}")
+            elif component["master"] != tie and net is not None:
+                driven.append(f"{name}/{pin}")
+    check.expect(not untied, f"every spare input on its group's tie cell ({', '.join(untied[:3]) or 'all'})")
+    check.expect(not driven, f"spare outputs unconnected ({', '.join(driven[:3]) or 'all'})")
+    flops = [name for name, component in spares.items() if component["master"].startswith(("DFF", "SDF"))]
+    scan = [name for name in flops if spares[name]["master"].startswith("SDF")]
+    check.expect(flops and not scan, f"{len(flops)} spare flops, none a scan flop ({', '.join(scan[:3]) or 'none'})")
+    return set(flops)
 
 
 def check_memories(check, layout, macros):
@@ -420,7 +466,7 @@ def trace_chain(layout, start_net, target):
     return flops, "break"
 
 
-def check_chains(check, layout, macros, level, lanes):
+def check_chains(check, layout, macros, level, lanes, spare_flops):
     print("Scan chains")
     global OUTPUTS
     OUTPUTS = {}
@@ -439,6 +485,7 @@ def check_chains(check, layout, macros, level, lanes):
         lengths.append(len(flops))
     flops = {name for name, component in layout["components"].items() if component["master"].startswith("SDF")}
     check.expect(flops == chained, f"{len(chained)} of {len(flops)} scan flops on the level's own chains")
+    check.expect(not spare_flops & chained, f"no spare flop on a chain ({len(spare_flops & chained)} found)")
     check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} balanced")
     if level == "ekf_tracker":
         wrong = 0
@@ -484,7 +531,8 @@ def main():
         check_lane_pins(check, layout)
     else:
         lanes = check_top(check, layout, macros)
-    check_chains(check, layout, macros, args.level, lanes)
+    spare_flops = check_spares(check, layout, macros)
+    check_chains(check, layout, macros, args.level, lanes, spare_flops)
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0
