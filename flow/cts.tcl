@@ -85,6 +85,62 @@ proc report_tree {stage} {
   return $figures
 }
 
+# Find the output net of the clock gate above a register's clock pin, through the tree's buffers
+proc branch_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set ref [get_property [$driver instance] ref_name]
+    if {[string match ICG* $ref]} {
+      return [get_full_name $net]
+    }
+    if {![regexp {^(BUF|CKINV|INV|HB)} $ref]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+  }
+  return ""
+}
+
+# Put a tree buffer after each gate whose registers arrive more than a margin ahead of the mean, unless its latest
+# register would then pass the latest of all
+proc delay_early_branches {scene margin} {
+  set branches [dict create]
+  set times {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] in [list $::sram_cell ekf_lane]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    set time [clock_arrival $pin $scene]
+    lappend times $time
+    set gate [branch_gate $pin]
+    if {$gate ne ""} {
+      dict lappend branches $gate $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set high [tcl::mathfunc::max {*}$times]
+  set count 0
+  dict for {net arrivals} $branches {
+    set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$branch_mean < $mean - $margin && [tcl::mathfunc::max {*}$arrivals] < $high - $::branch_buffer_delay} {
+      insert_buffer -net $net -buffer_cell $::branch_buffer -buffer_name branch_delay$count \
+        -net_name branch_delay_net$count
+      puts [format "Delayed: %s, %d registers %.1f ps ahead of the mean" $net [llength $arrivals] \
+        [expr {$mean - $branch_mean}]]
+      incr count
+    }
+  }
+  puts "Delayed: $count branches"
+}
+
 # Build the tree from strong LVT buffers, with the level's skew and slew aims. The tree builder's own slew aim is
 # 37.5 ps. On the 112 um wide lane, 50 ps took 123 buffers and 206 ps of insertion, and 60 ps took 88 buffers and
 # 196 ps.
@@ -102,6 +158,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree Tree
 report_stage Tree
+
+# Delay the top's early gated branches. A branch of one buffer under its gate came out 12 to 15 ps ahead of the
+# mean, which the tree's own repair left, and with the deep branches late the top's skew was 46 ps.
+if {$level eq "ekf_tracker"} {
+  delay_early_branches slow $branch_delay_margin
+  estimate_parasitics -placement
+  report_tree Delayed
+}
 
 # Repair slew and load, then setup on the failing paths alone
 repair_design

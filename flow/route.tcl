@@ -29,9 +29,12 @@ estimate_parasitics -global_routing
 set global_figures [report_stage "Global route"]
 progress "Global route"
 
-# Repair on the global routes where setup or hold is short of its margin
+# Even out the tree on the global routes, and repair where setup or hold is short of its margin. The routed tree's
+# own evening out is judged against hold that is already met, and at the top it was undone for a 14 ps miss, which
+# the repair here mends.
 if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   global_route -start_incremental
+  run_hook global
   repair_design
   repair_timing -setup -setup_margin $setup_margin -few_cells
   unset_dont_use $hold_cells

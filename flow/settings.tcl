@@ -175,6 +175,12 @@ set clock_skew_limit(ekf_tracker) 70
 set clock_slew_aim(ekf_lane)    60
 set clock_slew_aim(ekf_tracker) 50
 
+# Gated branches of the top whose registers arrive more than this margin in ps ahead of the mean get one more tree
+# buffer, of about this delay at SS
+set branch_delay_margin 10
+set branch_buffer       BUFx12_ASAP7_75t_L
+set branch_buffer_delay 15
+
 # Skew to aim at when the built tree is evened out on placement wires, and again once routed, under the plan's
 # 40 ps inside a level
 set tree_skew_aim   25
