@@ -17,6 +17,9 @@ SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)\w*_ASAP7_75t_(L|R|SL)$")
+
+# Spare flops for metal-only fixes, which stay off the chains
+SPARE_PREFIX = "spare_"
 VT_SUFFIX = re.compile(r"_ASAP7_75t_R\b")
 
 # Cycles shifted beyond the longest chain, which are compared bit by bit
@@ -47,6 +50,7 @@ class Chain:
 class Level:
     def __init__(self, module, blocks):
         self.module = module
+        self.spares = []
         self.blocks = blocks
         self.alias = {}
         for left, right in module.assigns:
@@ -198,6 +202,8 @@ def trace_level(module, blocks):
                 if (instance.name, detail) not in reached and not failures:
                     failures.append(f"chain {detail} of {instance.name} is not on a chain of {module.name}")
     plain = [instance.name for instance in module.instances if PLAIN_FLOP.match(instance.master)]
+    level.spares = [name for name in plain if name.startswith(SPARE_PREFIX)]
+    plain = [name for name in plain if not name.startswith(SPARE_PREFIX)]
     if plain:
         failures.append(f"{len(plain)} registers have no scan twin, for example {plain[0]}")
     level.failures = failures
@@ -205,7 +211,8 @@ def trace_level(module, blocks):
 
 
 def report_trace(level):
-    say(f"{level.module.name}: {len(level.flops)} scan flops of its own, {len(level.chains)} chains")
+    say(f"{level.module.name}: {len(level.flops)} scan flops of its own, {len(level.chains)} chains, "
+        f"{len(level.spares)} spare flops off the chains")
     for chain in level.chains:
         if chain.error:
             say(f"  chain {chain.index}: broken, {chain.error}")
