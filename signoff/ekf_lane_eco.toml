@@ -30,8 +30,9 @@ rcx = "build/kit/rcx_patterns.rules"
 # The ECO swaps and adds cells inside the lane only, so the top's view of it stays
 [frozen]
 start = "build/ekf_lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top places the lane by its first closed outline and pins"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+except = ["FILLER_*", "_*", "remap*", "rebuffer*", "u_*", "eco_*", "hold*", "input*", "matrix*", "output*", "load_*"]
+reason = "the top places the lane by its first closed outline and pins; the ECO swaps, splits, resizes and moves the design's own cells and refills the rows, which the names under except cover, and every spare cell (spare_*) must keep its master and place for a later metal-only fix"
 
 [[mode]]
 name = "func"

@@ -34,8 +34,9 @@ rcx = "build/kit/rcx_patterns.rules"
 # The ECO swaps and adds cells between the lanes only, so the chip's view of the top stays
 [frozen]
 start = "build/ekf_tracker/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the neighbours and the bumps are placed against the first closed outline and pins"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+except = ["FILLER_*", "_*", "u_*", "rebuffer*", "remap*", "g_*", "hold*", "eco_*", "load_*", "input*", "rst_*"]
+reason = "the neighbours and the bumps are placed against the first closed outline and pins; the ECO swaps, splits, resizes and moves the design's own cells and refills the rows, which the names under except cover, and every spare cell (spare_*) must keep its master and place for a later metal-only fix"
 
 [[mode]]
 name = "func"
