@@ -66,6 +66,53 @@ registers. The kit's scan flops have only an inverting output, so a chain may
 invert the pattern: the chain lengths and inversions are in the table that
 ``make scan-flush-lane`` and ``make scan-flush-top`` print.
 
+Metal-only fixes
+----------------
+
+Both levels carry groups of spare cells for a functional fix after the base
+layers are made: a lane holds 23 groups and the top 98, and every point of
+either core where logic may go lies within 25 um of a group. The
+specification's *Spare cells* section gives a group's cells and why they are
+tied as they are. Every spare is named ``spare_<group>_<cell>``, and
+``reports/spares.txt`` in each level's results lists the groups' centres.
+No metal-only fix has been made yet, so this procedure has not been run.
+
+A fix starts from the level's latest signed-off database, after the kit
+update ECO, and goes as follows:
+
+1. Change the RTL as a patch in ``eco/``, which make applies to a copy, and
+   synthesize the copy. The equivalence check between the new netlist and
+   the routed one names the registers and outputs whose logic changed.
+2. Write the changed logic in the spares' functions (inverter, buffer,
+   NAND2, NOR2, AOI21, OAI21, AO22 as a 2:1 mux with an inverter, and the
+   flip-flop), and take the cells from the groups nearest to the nets that
+   they join.
+3. In a scripted stage on the routed database, take each used input off its
+   tie net, and connect the used pins to the design's nets. A flip-flop's
+   clock goes to the nearest leaf net of the tree. No cell is added,
+   removed, moved or resized, fill included.
+4. Route the touched nets alone: ``global_route -start_incremental``, remove
+   the wires of every touched net (``odb::dbWire_destroy``),
+   ``global_route -end_incremental``, then ``detailed_route``, extraction and
+   timing. Placement, timing or design repair, the tree builder and filler
+   insertion may not run, because each of them changes cells.
+5. Sign the fix off with a configuration of its own: the ECO configuration's
+   limits and modes, ``files.synth`` set to the new netlist, and this frozen
+   table.
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/ekf_lane_eco/final.def"
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+   reason = "a metal-only fix changes wires and vias alone, so every cell, fill included, keeps its master and place"
+
+A spare flip-flop that a fix uses is on no scan chain, so its logic is not
+scan tested. Timing paths through used spares are closed by the choice of
+group, since no repair may add a buffer. A fix that needs more cells than
+the nearest groups hold, or a faster cell than their x1 and x2 drives, needs
+new base layers.
+
 Hand-off views
 --------------
 
