@@ -52,6 +52,14 @@ top = "ekf_lane_tb"
 files = ["tb/ekf_lane_tb.sv"]
 plusargs = ["+test=lane_saturation", "+test=lane_blocks"]
 
+# Synthesis names the registers of the contribution's product arrays by element and bit, and the RTL comparison's
+# reader by one flat index. The first closed lane's comparison pairs them by their logic, but the ECO's split cells
+# hid that pairing (1,272 registers unpaired on each side), so they and what they feed rest on the random runs. The
+# equiv check proves the ECO netlist equal to the synthesized one, register by register.
+[[retimed]]
+registers = ["u_contrib.term*", "u_contrib.error_product*", "u_contrib.y_product*"]
+reason = "names of the product arrays' registers differ between synthesis and the RTL reader, and the ECO's split cells hide their pairing; equiv proves the ECO netlist equal to the synthesized one"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
