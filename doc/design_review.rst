@@ -4,8 +4,9 @@ Design review
 Each row below is a fault that the design review of the plan found by
 working concrete cases through it, with the fix now in the specification and
 the test or run that covers it. Rows R16 and R17 come from a second review
-of the plan, rows V1 to V5 from the review of the lane's outline change, and
-rows G1 and G2 from the review of release 1.0.
+of the plan, rows V1 to V5 from the review of the lane's outline change,
+rows G1 and G2 from the review of release 1.0, and row G3 from the reading of
+the mutants check's verdicts in release 1.2.
 Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
@@ -223,5 +224,26 @@ catch in RTL runs but not in the sign-off's mutant runs.
      - minor
      - Neither level has spare cells, so a late functional fix could not be
        made in metal only.
-     - Left for a later release.
-     - None yet.
+     - Both levels carry fixed groups of spare cells, every point where
+       logic may go within 25 um of a group (specification, *Spare
+       cells*), and the integration notes give the metal-only fix
+       procedure.
+     - The placement stage, which fails on a point out of reach; the
+       floorplan check's spare section; ``frozen`` with ``base_layers`` in
+       both ECO configurations, which holds every spare to its master and
+       place through the ECO (``runs/spares.rst``).
+   * - G3
+     - minor
+     - The reasons listed for the mutant survivors came from reading the
+       RTL. The mutants check's own verdict differs: its proofs at the top
+       end at their 20 s limit before printing anything, so it can neither
+       replace the gate survivors, whose extra loads nothing uses, nor set
+       aside the relabelled SRAM address.
+     - No design change. The gate survivors and the address relabelling
+       stand as ``tool:`` rows with the gate assertions and ``make
+       gate-faults`` in their place. The other survivors need states that
+       no input reaches within the specification (a count of 2^32 - 1, a
+       variance of 2^30, a matrix of more than unit norm, a one-cycle
+       reset), and no bench test was added.
+     - The proof and set-aside logs and a differential trace of each
+       survivor against the original RTL (``runs/mutant_survivors.rst``).

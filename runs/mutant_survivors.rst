@@ -1,0 +1,141 @@
+Mutant survivors: the check's own verdicts
+==========================================
+
+The release runs of release 1.1 (``signoff run --release`` at ``6b77e95``,
+``runs/clock_gating.rst``) leave five survivors at each level. This record
+reads, for each one, what the mutants check itself concluded: its
+equivalence proof (``mutants/proofs/proofN.log``), its set-aside analysis
+(``spreadN.log``) and its bench runs. The RTL and the benches have not
+changed since, so the draw and the verdicts are those of every later run.
+
+What the logs show
+------------------
+
+Every proof at the top was stopped at its CPU limit of 20 s
+(``prlimit --cpu=20 ... dprove``) before it printed a line: all eight
+``proofN.log`` of the top's survivors are empty. So the check could neither
+replace a survivor as proved equivalent nor show a trace that changes an
+output. An empty log shows no progress either, so no survivor was given
+more time. The lane's proofs ran to an end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Proof log
+     - Set-aside log
+   * - top 1
+     - lane 0's pipeline gate enable stuck at 1
+     - empty (time-out)
+     - ``Output 0 of miter "spread" was asserted in frame 5``
+   * - top 6
+     - a reduction stage gate forced open (its reset term stuck at 1)
+     - empty (time-out)
+     - asserted in frame 9
+   * - top 10
+     - bit 3 of lane 4's slicer point register inverted, which addresses
+       the statistics SRAM
+     - empty (time-out)
+     - asserted in frame 0
+   * - top 17
+     - ``HOLD_COUNT`` saturation compare stuck, so the count wraps
+     - empty (time-out)
+     - still running at frame 54 when stopped
+   * - top 27
+     - variance bit 29 stuck at 0 in the leading-one search
+     - empty (time-out)
+     - asserted in frame 11
+   * - top 93, 100, 102 (control)
+     - prior sum gate and a stage gate's reset term; the prior interlock
+     - empty (time-out)
+     - 100 asserted in frame 8; 93 and 102 still running when stopped
+   * - lane 0
+     - no reset of ``result_load``
+     - ``No output failed in 4 frames``, conflict limit reached
+     - asserted in frame 75
+   * - lane 3
+     - buffer SRAM gate not opened in reset
+     - ``Output 0 ... was asserted in frame 0. Networks are not
+       equivalent``
+     - asserted in frame 0
+   * - lane 4, 31
+     - bits 11 and 5 of the derotator's saturation value 2047
+     - ``No output failed in 4 frames``, conflict limit reached
+     - asserted in frame 7
+   * - lane 5
+     - statistics SRAM gate enable stuck at 1
+     - ``No output failed in 4 frames``, conflict limit reached
+     - asserted in frame 65
+
+Lane 3's proof found a difference in the first cycle from a start of
+zeros. Every lane output is a register, so that difference lies on the cut
+out SRAM's clock pin during reset, a RAM pin while idle. The set-aside
+analysis still asserts, because the buffer's ``high_half`` register, behind
+the same gate, also misses its reset-cycle edges.
+
+What a test can reach
+---------------------
+
+No survivor changes anything at the top's ports that the specification
+lets a test provoke, so no bench test was added. This rests on reading the
+RTL at each mutation against the specification, and on a private
+comparison that is not part of the repository: the original RTL and a hand
+edited copy for each survivor ran the eleven committed cases and eight
+random stress stimuli of 36,000 cycles (mid-traffic resets of 8 to 20
+cycles with symbols driven during reset, every register written, small
+``P_CLAMP`` and large ``DET_FLOOR``, two stimuli over the two-in-three rate
+limit), and the reset survivors also ran from random power-up states. Every
+state word trace matched the original's cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test reaches it
+     - Verdict
+   * - top 1, 6; control 93, 100; lane 5
+     - a gate forced open or a gate's reset term: nothing reads the extra
+       loads before the next valid reloads the registers
+     - ``tool:`` a change that the check replaces when its proof finishes,
+       undecided at the time-out. The gate assertions fail on each in RTL
+       bench runs, and ``make gate-faults`` sees every assertion fail
+   * - top 10
+     - the SRAM's words are relabelled alike for read, forwarding and
+       write, and initialization writes the same word everywhere
+     - ``tool:`` one address bit inverted at every symbol access,
+       undecided at the time-out. The set-aside analysis differs in frame
+       0, most likely because the initialization writes keep the true
+       address
+   * - top 17
+     - it shows after 2^32 - 1 held blocks, at least 2e11 cycles
+     - no test reaches it
+   * - top 27; lane 4, 31
+     - they need a variance of 2^30, or a derotated component over 2047,
+       and with the unit-norm matrix that the top always sends a variance
+       stays under 2^28 and no component saturates
+     - no test from the top reaches them; the lane's bench catches 4 and
+       31, but an extra bench does not count at a release
+   * - control 102
+     - the root never waits for the prior under the acceptance rule, so the
+       interlock never acts
+     - no test reaches it
+   * - lane 0
+     - it needs a lane reset of one cycle, and the specification asks for
+       at least eight
+     - no test reaches it
+   * - lane 3
+     - only the SRAM clock and ``high_half`` differ in reset, and
+       ``high_half`` is loaded again before it is used
+     - no test reaches it; ``memory_gate_reset`` fails in the top's
+       ``reset`` and ``lane_disable`` runs
+
+The bench built with the survivors applied to a copy of the RTL, with
+assertions on, failed every run for 1, 6, 93 and lane 5
+(``pipeline_gate_edge``, ``gate_edge``, ``sum_gate_edge``,
+``memory_gate_edge``) and the ``reset`` and ``lane_disable`` runs for 100
+and lane 3 (``gate_reset``, ``memory_gate_reset``). The sign-off's mutant
+runs leave assertions out, so these failures do not count there.
+
+Not run: a second mutants run with more time for the proofs, since none of
+their logs showed progress.
