@@ -11,10 +11,11 @@ Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
 databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
-had whole sign-off runs in the release run (``runs/release.rst``) and again
-at release 1.1 (``runs/clock_gating.rst``). V1 stays open: the release runs
-of release 1.1 still fail on mutants, whose gate survivors G1's checks now
-catch in RTL runs but not in the sign-off's mutant runs.
+had whole sign-off runs in the release run (``runs/release.rst``), at
+release 1.1 (``runs/clock_gating.rst``) and at release 1.2, laid out again
+with the spares (``runs/spares.rst``). V1 stays open: the release runs of
+release 1.2 still fail on mutants, whose gate survivors G1's checks catch in
+RTL runs but not in the sign-off's mutant runs (row G3).
 
 .. list-table::
    :header-rows: 1

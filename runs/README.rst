@@ -260,3 +260,75 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 9,071 / 9,346
+   * - ``spares``
+     - ``00675f4``
+     - top, with spares, release 1.1's tree steps
+     - routed; flat skew 43.3 ps in the top and 54.4 ps across lane
+       boundaries at SS, over the targets
+     - +4.8 ps (flat)
+     - 0
+     - +10.7 ps at FF (flat)
+     - 194 at global route, 0 routed
+     - 0 (router)
+     - n/a
+   * - ``spares``
+     - ``5a84636``
+     - top, early branches delayed and tree evened on global routes
+     - routed; flat skew 34.2 ps and 39.2 ps at SS, all flat checks pass
+     - +8.0 ps (flat)
+     - 0
+     - +10.7 ps at FF (flat)
+     - 141 at global route, 0 routed
+     - 0 (router)
+     - n/a
+   * - ``spares``
+     - ``50734c5``
+     - lane / top
+     - whole sign-off, SIGNOFF PASS / OPEN on mutants
+     - +23.4 / +17.3 ps
+     - 0
+     - +10.7 / +12.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,776 / 9,223
+   * - ``spares``
+     - ``50734c5``
+     - lane ECO
+     - whole sign-off, FAIL on rtl (unpaired product array registers)
+     - +13.9 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - 0 (deck and router checker)
+     - 5,089
+   * - ``spares``
+     - ``76a7a9d``
+     - lane ECO, product array registers under ``[[retimed]]``
+     - whole sign-off, SIGNOFF PASS
+     - +13.9 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - 0 (deck and router checker)
+     - 5,089
+   * - ``spares``
+     - ``76a7a9d``
+     - lane / lane ECO, ``--release``
+     - whole sign-off at the release bars, FAIL on mutants both
+     - +23.4 / +13.9 ps
+     - 0
+     - +10.7 / +11.5 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,776 / 5,089
+   * - ``spares``
+     - ``76a7a9d``
+     - top / top ECO, ``--release``
+     - whole sign-off at the release bars, FAIL on mutants both, the top
+       on ``levels`` and the top ECO on ``record``
+     - +17.3 / +41.6 ps
+     - 0
+     - +12.4 / +10.0 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,223 / 9,577

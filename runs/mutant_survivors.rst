@@ -6,7 +6,9 @@ The release runs of release 1.1 (``signoff run --release`` at ``6b77e95``,
 reads, for each one, what the mutants check itself concluded: its
 equivalence proof (``mutants/proofs/proofN.log``), its set-aside analysis
 (``spreadN.log``) and its bench runs. The RTL and the benches have not
-changed since, so the draw and the verdicts are those of every later run.
+changed since, and the release runs of release 1.2 at ``76a7a9d`` drew the
+same mutants, left the same survivors and again stopped every proof of the
+top's survivors with an empty log.
 
 What the logs show
 ------------------

@@ -1,43 +1,43 @@
 name,figure,value
 ekf_lane,bench_block_cycles,96
-ekf_lane,cell_area_um2,4748.18
+ekf_lane,cell_area_um2,4776.19
 ekf_lane,core_area_um2,9569.61
 ekf_lane,die_area_um2,9765.1
 ekf_lane,excepted_endpoints,0
 ekf_lane,exceptions,1
-ekf_lane,hold_slack_ns,0.010799
+ekf_lane,hold_slack_ns,0.010693
 ekf_lane,period_ns,0.909
-ekf_lane,power_mw,30.5818
-ekf_lane,setup_slack_ns,0.025973
+ekf_lane,power_mw,30.6705
+ekf_lane,setup_slack_ns,0.023354
 ekf_lane,synth_cells,31799
 ekf_lane,timed_endpoints,13846
-ekf_lane,wire_length_um,191502
+ekf_lane,wire_length_um,191464
 ekf_lane_eco,bench_block_cycles,96
-ekf_lane_eco,cell_area_um2,5077.34
+ekf_lane_eco,cell_area_um2,5088.58
 ekf_lane_eco,core_area_um2,9569.61
 ekf_lane_eco,die_area_um2,9765.1
 ekf_lane_eco,excepted_endpoints,0
 ekf_lane_eco,exceptions,1
-ekf_lane_eco,hold_slack_ns,0.010421
+ekf_lane_eco,hold_slack_ns,0.011527
 ekf_lane_eco,period_ns,0.909
-ekf_lane_eco,power_mw,31.6947
-ekf_lane_eco,setup_slack_ns,0.01802
+ekf_lane_eco,power_mw,31.7489
+ekf_lane_eco,setup_slack_ns,0.013946
 ekf_lane_eco,synth_cells,31799
 ekf_lane_eco,timed_endpoints,13846
-ekf_lane_eco,wire_length_um,203117
+ekf_lane_eco,wire_length_um,203068
 ekf_tracker,bench_block_cycles,96
-ekf_tracker,cell_area_um2,9071.43
+ekf_tracker,cell_area_um2,9222.74
 ekf_tracker,core_area_um2,106908
 ekf_tracker,die_area_um2,107953
 ekf_tracker,excepted_endpoints,0
 ekf_tracker,exceptions,1
-ekf_tracker,hold_slack_ns,0.009721
+ekf_tracker,hold_slack_ns,0.012415
 ekf_tracker,period_ns,0.909
-ekf_tracker,power_mw,188.558
-ekf_tracker,setup_slack_ns,0.019038
+ekf_tracker,power_mw,189.039
+ekf_tracker,setup_slack_ns,0.017281
 ekf_tracker,synth_cells,55554
 ekf_tracker,timed_endpoints,32806
-ekf_tracker,wire_length_um,748637
+ekf_tracker,wire_length_um,753143
 ekf_tracker_eco,bench_block_cycles,96
 ekf_tracker_eco,cell_area_um2,9346.03
 ekf_tracker_eco,core_area_um2,106908
