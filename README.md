@@ -14,7 +14,7 @@ partition, `ekf_lane`, each with three 64x64 SRAMs.
 
 ## Status
 
-**Release 1.2 is commit `@REL12@`.** It adds groups of spare cells to both
+**Release 1.2 is commit `af69e53`.** It adds groups of spare cells to both
 levels for metal-only fixes, and both levels were laid out again and taken
 through the kit update ECO with them (`runs/spares.rst`). The outline, pins,
 pin order, lane boundaries and SRAM places are release 1.1's, so the
