@@ -39,15 +39,15 @@ ekf_tracker,synth_cells,55554
 ekf_tracker,timed_endpoints,32806
 ekf_tracker,wire_length_um,753143
 ekf_tracker_eco,bench_block_cycles,96
-ekf_tracker_eco,cell_area_um2,9346.03
+ekf_tracker_eco,cell_area_um2,9577.28
 ekf_tracker_eco,core_area_um2,106908
 ekf_tracker_eco,die_area_um2,107953
 ekf_tracker_eco,excepted_endpoints,0
 ekf_tracker_eco,exceptions,1
-ekf_tracker_eco,hold_slack_ns,0.011118
+ekf_tracker_eco,hold_slack_ns,0.009972
 ekf_tracker_eco,period_ns,0.909
-ekf_tracker_eco,power_mw,195.481
-ekf_tracker_eco,setup_slack_ns,0.027466
+ekf_tracker_eco,power_mw,195.875
+ekf_tracker_eco,setup_slack_ns,0.041642
 ekf_tracker_eco,synth_cells,55554
 ekf_tracker_eco,timed_endpoints,32806
-ekf_tracker_eco,wire_length_um,750601
+ekf_tracker_eco,wire_length_um,755960
