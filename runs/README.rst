@@ -332,3 +332,23 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 9,223 / 9,577
+   * - ``spares``
+     - ``178d615``
+     - top ECO, ``--record``
+     - whole sign-off, SIGNOFF OPEN on mutants
+     - +41.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,577
+   * - ``spares``
+     - ``4741e14``
+     - top ECO, ``--release``
+     - whole sign-off at the release bars, FAIL on mutants only
+     - +41.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0 (deck and router checker)
+     - 9,577

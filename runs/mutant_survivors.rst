@@ -8,7 +8,10 @@ equivalence proof (``mutants/proofs/proofN.log``), its set-aside analysis
 (``spreadN.log``) and its bench runs. The RTL and the benches have not
 changed since, and the release runs of release 1.2 at ``76a7a9d`` drew the
 same mutants, left the same survivors and again stopped every proof of the
-top's survivors with an empty log.
+top's survivors with an empty log. The whole run of the ECO top at
+``178d615`` tried them once more, with the same draw: again 25 of 30, every
+survivor's proof log empty at the 20 s limit, and the same set-aside frames
+as in the table below.
 
 What the logs show
 ------------------

@@ -257,5 +257,30 @@ lane's release report, which is FAIL. The ECO top's ``record`` compares with
 Every other check of the ECO top passed, ``frozen`` and ``levels`` among
 them: +41.6 ps of setup, +10.0 ps of hold, 195.9 mW (190.5 mW in the lanes),
 and a drop of 1.19% (VDD) and 1.22% (VSS), 1.69% with the ECO lane's
-(``scripts/ir_budget.py`` on the two reports). Not run: a whole run of the
-ECO top with ``--record``, which would update its rows.
+(``scripts/ir_budget.py`` on the two reports).
+
+Whole run of the ECO top at 178d615
+-----------------------------------
+
+``signoff run -j 8 signoff/ekf_tracker_eco.toml --record`` at ``178d615``
+(40 minutes), against the ECO lane's whole-run report of ``76a7a9d``::
+
+    SIGNOFF OPEN ekf_tracker_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Every check but mutants passed, ``frozen`` and ``levels`` among them:
++41.6 ps of setup (func, SS), +10.0 ps of hold (func, FF), 195.9 mW
+(190.5 mW in the lanes), a drop of 1.22% and 1.69% with the ECO lane's
+(``make ir-budget-eco``), and no DRC or router violation. Mutants gave 25 of
+30 with the survivors 1, 6, 10, 17 and 27 (control 93, 100 and 102), each
+proof log again empty at the 20 s limit (``runs/mutant_survivors.rst``).
+The run wrote its 13 figures to ``runs/signoff.csv`` (commit ``4741e14``),
+in place of release 1.1's rows for the ECO top.
+
+The release run of the ECO top followed at ``4741e14`` (``--release --out
+build/signoff/release/ekf_tracker_eco``, 50 minutes)::
+
+    SIGNOFF FAIL ekf_tracker_eco (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+``record`` now passes (15 of 15 figures within their bands), so mutants,
+with the listed survivors, are the only open item of the ECO top at the
+release bars.

@@ -23,14 +23,20 @@ abstracts that chip integration holds stay valid, and the RTL is unchanged.
 databases, signed off the lane and left the top open on mutants alone. Its
 ECO lane failed the RTL comparison on registers of three product arrays
 that the ECO's split cells left unpaired; the ECO configuration now lists
-them, and the run again at `76a7a9d` signs it off. The ECO top is judged by
-its release run, which runs every check. Every figure in the targets table
-below is met at both levels. `signoff run --release` of all four at `76a7a9d` fails on mutants, as at release 1.1, and the first closed top also on `levels`, which reads the lane's release verdict; the ECO top also fails `record`, because the recorded figures of `runs/signoff.csv` are still release 1.1's for it. Release 1.2 is therefore not signed off at a release.
+them, and the run again at `76a7a9d` signs it off. The ECO top's whole run
+with `--record` at `178d615` leaves it open on mutants alone and recorded
+its figures in `runs/signoff.csv`. Every figure in the targets table below
+is met at both levels. `signoff run --release` of all four at `76a7a9d`
+fails on mutants, as at release 1.1, and the first closed top also on
+`levels`, which reads the lane's release verdict; the ECO top's release run
+again at `4741e14` fails on mutants alone. The only open item at every
+level is the listed mutant survivors, so release 1.2 is not signed off at a
+release.
 
 | Level | First closed | After the kit update ECO |
 |---|---|---|
 | `ekf_lane` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks with `frozen` (run at `76a7a9d`) |
-| `ekf_tracker` | SIGNOFF OPEN: all pass but mutants | every check but mutants and `record` passes in the release run at `76a7a9d` (29 checks, `frozen` and `levels` among them) |
+| `ekf_tracker` | SIGNOFF OPEN: all pass but mutants | SIGNOFF OPEN: all 29 pass but mutants, `frozen` and `levels` among them (run at `178d615`) |
 
 Release 1.1 is commit `6b77e95` (`runs/clock_gating.rst`) and release 1.0
 commit `fad0246` (`runs/release.rst`); each builds from its commit.
@@ -72,7 +78,11 @@ Open:
   assertions and `make gate-faults` stand in for the gate survivors. No
   test reaches the other two, a 2^32 saturation and a variance of 2^30
   (`runs/mutant_survivors.rst`).
-- **Release bars.** `signoff run --release` at `76a7a9d` fails at both levels on mutants, first closed and after the ECO, as at release 1.1; the first closed top also fails `levels` (the lane's release verdict), and the ECO top `record`, whose top ECO rows in `runs/signoff.csv` wait for a whole run of it with `--record`. At a release the lane counts only the
+- **Release bars.** `signoff run --release` at `76a7a9d` fails at both
+  levels on mutants, first closed and after the ECO, as at release 1.1; the
+  first closed top also fails `levels` (the lane's release verdict). The
+  ECO top's release run at `4741e14`, after its rows in `runs/signoff.csv`
+  were recorded, fails on mutants alone (30 checks pass). At a release the lane counts only the
   top's bench, which catches 25 of 30 in the lane; the lane-level bench, an
   extra bench, brings it to 27. The lane's survivors by the top's bench
   need a one-cycle reset, a memory clock seen only in reset or a matrix of
@@ -89,14 +99,15 @@ assertions, which synthesis ignores, and release 1.2 changed no RTL.
 
 ## Targets
 
-Sign-off figures from `make signoff` at commit `50734c5` (`runs/spares.rst`);
-project-check figures from the same layouts. Release 1.1's figures are in
+Sign-off figures from `make signoff` at commit `50734c5` (`runs/spares.rst`),
+the ECO lane's from its run at `76a7a9d` and the ECO top's from its run at
+`178d615`; project-check figures from the same layouts. Release 1.1's figures are in
 `runs/clock_gating.rst`.
 
 | Target | Limit | First closed | After the ECO | Run |
 |---|---|---|---|---|
 | Clock at SS, lane | 909 ps | +23.4 ps setup, +10.7 ps hold (sign-off, all corners) | +13.9 ps, +11.5 ps | sign-off `slack` |
-| Clock at SS, top | 909 ps | +17.3 ps setup, +12.4 ps hold (sign-off, all corners) | +41.6 ps, +10.0 ps (release run) | sign-off `slack` |
+| Clock at SS, top | 909 ps | +17.3 ps setup, +12.4 ps hold (sign-off, all corners) | +41.6 ps, +10.0 ps (run at `178d615`) | sign-off `slack` |
 | Flat timing, both levels | 909 ps | +8.0 ps setup at SS, +10.7 ps hold at FF | +10.2 ps, +10.9 ps | `make flat-timing`, `make checks-eco` |
 | New wire capacitance on the closed layouts | trial | lane -2.6 ps, top -3.8 ps of setup (release 1.0's layouts) | | `runs/kit_margins.rst` |
 | Block interval at full rate | at most 96 cycles | 96 | same RTL | bench run `workload` |
