@@ -92,8 +92,12 @@ module top_ingress #(
     end
   end
 
-  // Space accepted blocks by max(N + 32, 48) cycles
-  assign holdoff_load = (block_length > 7'd16) ? block_length + 7'd31 : 7'd47;
+  // Space accepted blocks by max(N + 32, 48) cycles, or max(N + 32, 49) with seven or eight lanes
+  // The loop of seven or eight lanes is one cycle longer, and with a 48-cycle floor a short block would reach its
+  // bank the cycle after the bank's previous block starts to issue. The 49-cycle floor keeps two cycles between them.
+  localparam logic [6:0] SHORT_HOLDOFF = (NUM_LANES > 6) ? 7'd48 : 7'd47;
+
+  assign holdoff_load = (block_length > 7'd16) ? block_length + 7'd31 : SHORT_HOLDOFF;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
