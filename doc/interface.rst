@@ -4,12 +4,15 @@ Interface
 Ambanja-EKF (``ekf_tracker``) takes symbols and configuration packets from
 the equalizer on one bus and sends a 160-bit state word to the derotator for
 every block that it accepts. It contains ``NUM_LANES`` lane partitions
-(``ekf_lane``, six by default). This page gives what you see at the ports
-and registers of both levels, the cycle of each event, and the outcome
-wherever two requests meet on one register or resource. The bit layouts of
-symbols, packets, state words and read-back words are in
-``doc/specification.rst`` (sections Symbol and packet formats, and State
-word and read-back), and the arithmetic behind the state word is there too.
+(``ekf_lane``, six by default). The derivative ``ekf_tracker8`` has the same
+ports with eight lanes (so 18 scan chains) and uses every symbol position of
+the bus. Where a figure depends on the lane count, this page gives both.
+This page gives what you see at the ports and registers of both levels, the
+cycle of each event, and the outcome wherever two requests meet on one
+register or resource. The bit layouts of symbols, packets, state words and
+read-back words are in ``doc/specification.rst`` (sections Symbol and packet
+formats, and State word and read-back), and the arithmetic behind the state
+word is there too.
 
 Cycles on this page are counted at the pins. An input is in cycle ``t``
 when the rising edge at the end of ``t`` samples it. An output is in cycle
@@ -30,8 +33,10 @@ The block cuts the valid symbol cycles into blocks of ``BLOCK_LEN``
 symbols. A block takes every configuration value that it uses when its
 first symbol arrives, so a write whose packet is in cycle ``w`` applies to
 every block whose first symbol is in a cycle after ``w``. A block whose
-first symbol comes too soon after the last accepted one is dropped whole
-(see Blocks in the specification).
+first symbol comes less than ``max(N' + 32, F)`` cycles after the last
+accepted first symbol is dropped whole, where ``N'`` is the length of the
+last accepted block and the floor ``F`` is 48 with six lanes and 49 with
+seven or eight.
 
 An accepted block of ``N`` symbols whose last symbol is in cycle ``l`` has
 its state word on ``st_data``, with ``st_valid`` set, in cycle
@@ -42,7 +47,10 @@ where ``w'`` is the cycle of the previous state word since reset. The second
 term applies when the block waits in the lanes for the matrix of the
 previous block. With seven or eight lanes the figures are 35 and 31. At the
 highest input rate with 64-symbol blocks, a state word leaves every 96
-cycles.
+cycles. With eight lanes the loop from a block's last contribution to the
+next matrix in every lane (``L`` in the specification) is 25 cycles, and
+with the lane drain ``D`` it is 32, so a 64-symbol block takes exactly
+``64 + D + L`` = 96 cycles, one more than with six lanes.
 
 A read packet in cycle ``r`` gives one read-back word, in the first cycle
 from ``r + 5`` on that carries no state word, in the order of the packets.
@@ -326,7 +334,9 @@ Where requests meet
 -------------------
 
 The last column names the bench runs that make the requests meet. A case
-marked none is stated but not yet driven by any run.
+marked none is stated but not yet driven by any run. The derivative's bench
+runs each of these at eight lanes under the same name with ``_l8`` added,
+and adds ``bank_reuse_l8``.
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +384,23 @@ marked none is stated but not yet driven by any run.
    * - A block is written into a buffer bank while the block two back is
        still read from it
      - Free: the bank was released when that block started to issue, and
-       the new block's writes trail its reads.
-     - ``short_loop``
+       the new block's writes trail its reads. The acceptance rule's floor
+       keeps the new block's first symbol from reaching the lane before
+       that issue starts, with one cycle to spare at six lanes and two at
+       seven or eight.
+     - ``short_loop``, ``bank_reuse_l8``
    * - A block arrives while the previous one is in the solver
      - The lanes hold it in the other bank and issue it in the cycle that
        the previous block's matrix arrives. Its word follows the latency
        rule above. The root never waits for the prior under the
        acceptance rule.
      - ``short_loop``, ``rotation``, ``workload``
-   * - A first symbol arrives less than ``max(N' + 32, 48)`` cycles after
-       the last accepted first symbol
+   * - A first symbol arrives less than ``max(N' + 32, F)`` cycles after
+       the last accepted first symbol (``F`` is 48 with six lanes and 49
+       with seven or eight)
      - The whole block is dropped and counted once in ``DROP_COUNT`` and in
        every lane's ``LANE_DROPS``.
-     - ``short_blocks``
+     - ``short_blocks``, ``bank_reuse_l8``
    * - The lanes' sums of one block reach the reduction tree
      - Every lane pulses ``acc_valid`` in the same cycle. The order of the
        additions is free, because the sums are exact.

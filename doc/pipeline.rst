@@ -7,10 +7,14 @@ lane. The requirements bound ``D + L`` by 32 cycles, and a block of 64
 symbols must complete in 96 cycles, the interval at which blocks arrive at
 the highest input rate. With six lanes the design has ``D = 7`` and
 ``L = 24``, so a block of 64 symbols takes 95 cycles and the loop has one
-cycle to spare. With seven or eight lanes ``L`` is 25 and ``D + L`` is
-exactly 32. The RTL
-checks both figures with assertions (``ekf_tracker.sv``), and the bench run
-``workload`` measures 96 cycles between state words.
+cycle to spare. With seven or eight lanes ``L`` is 25, ``D + L`` is exactly
+32 and a block of 64 symbols takes exactly 96 cycles, which is the case of
+the derivative ``ekf_tracker8``. The longer loop also takes up the spare
+cycle of the buffer's bank reuse, so the acceptance rule's floor for short
+blocks rises from 48 to 49 cycles (see Lane sequencing in the
+specification). The RTL checks both figures with assertions
+(``ekf_tracker.sv``), and the bench runs ``workload`` and ``workload_l8``
+measure 96 cycles between state words.
 
 Lane drain
 ----------

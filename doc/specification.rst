@@ -41,7 +41,8 @@ and a default of 6. The default comes from the first synthesis of both levels
 282,000 and eight about 314,000, and six lie nearest the planned total of
 209,000. Lane ``i`` takes symbol position ``i``
 (``sym_data[32i+31:32i]``). Positions at or above ``NUM_LANES`` are not used,
-and their bits are ignored.
+and their bits are ignored. The derivative ``ekf_tracker8`` is the same
+tracker with eight lanes, so it uses every symbol position.
 
 The lane contains ``lane_buffer``, ``lane_derotate``, ``lane_slicer``,
 ``lane_stats``, ``lane_contrib`` and ``lane_ctrl``. The top contains
@@ -651,13 +652,14 @@ uses is taken when its first symbol arrives: the length, the lane enables,
 after ``t``.
 
 A block whose first symbol arrives in cycle ``t`` is accepted when no block
-was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, 48)``, where
-``N'`` is the length of the block accepted at ``t'``. Otherwise the whole
-block is dropped: its symbols are discarded, ``DROP_COUNT`` counts it, and it
-gives no state word. Every lane counts the block in ``stat_blocks`` or
-``stat_drops`` whatever its enable. At the highest input rate (two valid
-cycles in three) with 64-symbol blocks, first symbols are 96 cycles apart, so
-every block is accepted.
+was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, F)``, where
+``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 48
+cycles with six lanes and 49 with seven or eight (see Lane sequencing).
+Otherwise the whole block is dropped: its symbols are discarded,
+``DROP_COUNT`` counts it, and it gives no state word. Every lane counts the
+block in ``stat_blocks`` or ``stat_drops`` whatever its enable. At the
+highest input rate (two valid cycles in three) with 64-symbol blocks, first
+symbols are 96 cycles apart, so every block is accepted.
 
 Accepted blocks are numbered from 0 after each reset. The lanes process them
 in order, each with the Jones matrix that the previous accepted block
@@ -682,11 +684,55 @@ issued symbol's contribution reaches the accumulators ``D`` cycles later, and
 ``jm_valid`` brings the matrix for the next block.
 
 A bank is released when its block starts to issue, and a later block's
-writes into it trail the issue's reads. The acceptance rule keeps accepted
-first symbols at least ``N' + 32`` cycles apart, while ``D + L`` is 31
-cycles, so the block two back has always started to issue when a block is
-accepted into its bank, with one cycle to spare. An assertion in the lane
-checks that writes stay behind reads.
+writes into it trail the issue's reads. Every block is written into the bank
+of the block accepted two before it, so it must not reach the lane before
+that block starts to issue. The lane takes a first symbol 4 cycles after it
+is at the pins. A block that does not wait for a matrix starts to issue 5
+cycles after its last symbol is at the pins. A block that waits starts to
+issue in the cycle that its matrix arrives, ``N' - 1 + D + L`` cycles after
+the block before it started, where ``N'`` is the length of that block.
+
+The latest issue start belongs to a block that waits for a 64-symbol block
+whose last symbol came in the cycle before the waiting block's first symbol
+``t``. The waiting block then starts to issue in cycle
+``t - 1 + 5 + 63 + D + L``. The second block after it arrives in cycle
+``t + 2F`` at the earliest and reaches the lane in cycle ``t + 2F + 4``,
+which must come after that issue start. Bank reuse therefore needs
+
+``2F >= 64 + D + L``
+
+Other cases leave more room. A block that waits behind a block that also
+waited starts earlier than this bound, because accepted first symbols are at
+least ``N' + 32`` cycles apart while their issue starts follow by
+``N' - 1 + D + L``, at least one cycle less. A block longer than 16 symbols
+only widens the spacing. A block that does not wait starts to issue no later
+than the next block's first symbol reaches the lane, well before the second
+block after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - ``D + L``
+     - ``F``
+     - Cycles to spare
+   * - 6
+     - 31
+     - 48
+     - 1
+   * - 7 or 8
+     - 32
+     - 49
+     - 2
+
+With seven or eight lanes a floor of 48 would meet the bound exactly, with
+no cycle to spare, and the floor of 49 leaves two. The floor depends only on
+``NUM_LANES``, so the six-lane logic does not change. The run
+``bank_reuse_l8`` drives the worst case at eight lanes, with short blocks
+first 48 cycles apart (every second one is dropped) and then 49 apart
+(``runs/bank_reuse.rst``). Two assertions in the lane check the reuse: a
+block is accepted only into a bank whose issue has started, and writes into
+a bank stay behind its reads.
 
 Lane datapath
 -------------
@@ -975,8 +1021,12 @@ The requirement bounds ``D + L`` by 32 cycles, and the block of 64 symbols
 must finish in 96. RTL assertions check ``L`` against its budget and
 ``64 + D + L <= 96`` whenever the root did not wait for the prior.
 
-The tables of ``D`` and ``L`` register by register are kept in
-``doc/pipeline.rst``, next to the RTL that implements them.
+With six lanes ``D`` is 7 and ``L`` is 24, so a 64-symbol block takes 95
+cycles. With seven or eight lanes ``L`` is 25, ``D + L`` is exactly 32, and
+``64 + D + L`` is exactly 96, so the derivative ``ekf_tracker8`` keeps up
+with the highest input rate with no cycle to spare. The tables of ``D`` and
+``L`` register by register are kept in ``doc/pipeline.rst``, next to the RTL
+that implements them.
 
 The next prior is ready 14 cycles after the increment, and the next block's
 sums can reach the root 19 cycles after it at the earliest, so the root

@@ -11,6 +11,10 @@ READY_DELAY = 80
 SETTLE_CYCLES = 150
 READ_GUARD = 16
 
+# Seven or eight lanes have one more reduction stage on the loop, so short blocks are spaced a cycle further
+ACCEPT_MARGIN = 32
+SHORT_BLOCK_FLOOR = {6: 48, 7: 49, 8: 49}
+
 REG_BLOCK_LEN = 0x00
 REG_LANE_EN = 0x01
 REG_ALPHA = 0x02
@@ -347,6 +351,11 @@ def readback_word(address, value):
     return (1 << 158) | ((address & 0xFF) << 150) | (value & 0xFFFF_FFFF)
 
 
+def accept_spacing(length, num_lanes):
+    """Fewest cycles from an accepted first symbol to the next one that is accepted."""
+    return max(length + ACCEPT_MARGIN, SHORT_BLOCK_FLOOR[num_lanes])
+
+
 # Tracker at its ports
 
 class Tracker:
@@ -462,7 +471,7 @@ class Tracker:
             raise ModelError(f"cycle {cycle}: first symbol {READ_GUARD} cycles or less after a read")
         self.last_first = cycle
         length = self.registers[REG_BLOCK_LEN]
-        accepted = all(cycle - start >= max(size + 32, 48) for start, size in self.accepted_starts)
+        accepted = all(cycle - start >= accept_spacing(size, self.num_lanes) for start, size in self.accepted_starts)
         lane_mask = (1 << self.num_lanes) - 1
         self.block = {
             "number": self.block_count, "first": cycle, "length": length, "accepted": accepted,

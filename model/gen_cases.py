@@ -393,23 +393,23 @@ def case_config_readback(lanes=6):
 
 
 ROTATION_BLOCK = 16
-ROTATION_PERIOD = 48
 ROTATION_TURN_BLOCKS = 54
 
 
 def case_rotation(lanes=6):
     """Fast rotation through a full turn about each Stokes axis in turn.
 
-    Blocks of 16 symbols every 48 cycles, the shortest interval that acceptance allows.
-    The Stokes vector turns by 2 pi about S1, then S2, then S3 (backwards), at 6.7 degrees
-    a block. The increments must act in the frame of the lanes' Jacobian for the tracker
-    to follow (review row R16).
+    Blocks of 16 symbols every 48 cycles (49 with seven or eight lanes), the shortest
+    interval that acceptance allows. The Stokes vector turns by 2 pi about S1, then S2,
+    then S3 (backwards), at 6.7 degrees a block. The increments must act in the frame of
+    the lanes' Jacobian for the tracker to follow (review row R16).
     """
     stim = Stimulus(301, lanes)
     start(stim, [(model.REG_BLOCK_LEN, ROTATION_BLOCK)])
     begin = stim.now
-    turn = ROTATION_TURN_BLOCKS * ROTATION_PERIOD
-    segments = [(0, 0.0, 6 * ROTATION_PERIOD), (0, 2 * math.pi, turn), (1, 2 * math.pi, turn),
+    period = model.accept_spacing(ROTATION_BLOCK, lanes)
+    turn = ROTATION_TURN_BLOCKS * period
+    segments = [(0, 0.0, 6 * period), (0, 2 * math.pi, turn), (1, 2 * math.pi, turn),
                 (2, -2 * math.pi, turn)]
     blocks = 6 + 3 * ROTATION_TURN_BLOCKS + 6
     source = ChannelSource(302, noise=1.5, segments=segments)
@@ -417,16 +417,17 @@ def case_rotation(lanes=6):
     shifted.channel = source.channel
     shifted.begin = begin
     for _ in range(blocks):
-        stim.block(shifted, ROTATION_BLOCK, ROTATION_PERIOD)
+        stim.block(shifted, ROTATION_BLOCK, period)
     return stim, shifted
 
 
 
 def case_lane_disable(lanes=6):
-    """Lane 3 disabled in mid-traffic and re-enabled, then lane 5 disabled and a reset.
+    """Lane 3 disabled in mid-traffic and re-enabled, then the last lane disabled and a reset.
 
-    The reset lands in mid-block while lane 5 is disabled, and the lane must come back
-    enabled and initialized after it (review row R1). The lane counters are read at idle.
+    The reset lands in mid-block while the last lane (5, or 7 with eight lanes) is disabled,
+    and the lane must come back enabled and initialized after it (review row R1). The lane
+    counters are read at idle.
     """
     stim = Stimulus(401, lanes)
     start(stim)
@@ -436,7 +437,7 @@ def case_lane_disable(lanes=6):
     stim.traffic(source, 64 * 12, {
         3 * 64 + 20: [(write, model.REG_LANE_EN, 0xF7)],
         7 * 64 + 50: [(write, model.REG_LANE_EN, 0xFF)],
-        9 * 64 + 63: [(write, model.REG_LANE_EN, 0xDF)],
+        9 * 64 + 63: [(write, model.REG_LANE_EN, 0xFF ^ (1 << (lanes - 1)))],
     })
     stim.traffic(source, 40)
     stim.reset(11)
@@ -488,7 +489,7 @@ def case_config_phase(lanes=6):
             else:
                 following = length
             length = following
-        # keep the blocks accepted: first symbols at least max(N + 32, 48) apart
+        # keep the blocks accepted: first symbols at least N + 32 cycles apart
         stim.idle(12)
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_BLOCK_LEN])
@@ -522,7 +523,7 @@ def case_short_blocks(lanes=6):
     first = stim.now + 1
     for length in ACCEPTANCE_LENGTHS:
         stim.write(model.REG_BLOCK_LEN, length)
-        gap = max(length + 32, 48)
+        gap = model.accept_spacing(length, lanes)
         first = max(first, stim.now)
         for offset in (0, gap - 1, 2 * gap, 3 * gap):
             stim.block_at(source, length, first + offset)
@@ -553,11 +554,12 @@ def case_full_scale(lanes=6):
     """
     stim = Stimulus(701, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 16)])
+    period = model.accept_spacing(16, lanes)
 
     # nearly noiseless short blocks
     quiet = GridSource(703, noise=0.2)
     for _ in range(6):
-        stim.block(quiet, 16, 48)
+        stim.block(quiet, 16, period)
 
     # information growth on exact corner points, then a step of the channel
     stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
@@ -575,9 +577,9 @@ def case_full_scale(lanes=6):
     stim.write(model.REG_BLOCK_LEN, 16, in_pattern=True)
     begin = stim.now
     turn = ChannelSource(705, noise=1.5, start=corners.jones,
-                         segments=[(RANGE_AXIS, RANGE_TURN, RANGE_TURN_BLOCKS * 48)])
+                         segments=[(RANGE_AXIS, RANGE_TURN, RANGE_TURN_BLOCKS * period)])
     for _ in range(RANGE_TURN_BLOCKS + 2):
-        stim.block(lambda cycle: turn(cycle - begin), 16, 48)
+        stim.block(lambda cycle: turn(cycle - begin), 16, period)
 
     # largest slicer errors that the matrix allows, then full scale
     stim.write(model.REG_BLOCK_LEN, 64, in_pattern=True)
@@ -720,10 +722,10 @@ WAIT_LENGTH = 16
 def case_short_loop(lanes=6):
     """Back-to-back blocks of 1, 2, 8, 15, 16 and 17 symbols at the full rate (review row R17).
 
-    Accepted blocks are 48 cycles apart or a little more, so the loop of each block runs
-    while the next one arrives. The length changes land in mid-traffic. A 64-symbol block
-    then arrives at one symbol in three cycles, and the 16-symbol blocks after it must wait
-    in the lanes for its matrix.
+    Accepted blocks are 48 cycles apart (49 with seven or eight lanes) or a little more,
+    so the loop of each block runs while the next one arrives. The length changes land in
+    mid-traffic. A 64-symbol block then arrives at one symbol in three cycles, and the
+    16-symbol blocks after it must wait in the lanes for its matrix.
     """
     stim = Stimulus(1101, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 1)])
@@ -741,9 +743,41 @@ def case_short_loop(lanes=6):
     stim.write(model.REG_BLOCK_LEN, 64)
     stim.trickle(source, 64, 3, {1: [(model.OP_WRITE, model.REG_BLOCK_LEN, WAIT_LENGTH)]})
     for _ in range(4):
-        stim.block(source, WAIT_LENGTH, 48)
+        stim.block(source, WAIT_LENGTH, model.accept_spacing(WAIT_LENGTH, lanes))
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
+    return stim, source
+
+
+REUSE_LENGTH = 16
+REUSE_BLOCKS = 10
+
+
+def case_bank_reuse(lanes=8):
+    """A 64-symbol block, then 16-symbol blocks at the acceptance limit (review row E1).
+
+    BLOCK_LEN = 16 is written in the middle of the 64-symbol block, and the first short
+    block follows its last symbol in the next cycle. Each short block waits in the lanes
+    for the matrix of the block before it and is written into the bank of the block two
+    back. The short blocks come first 48 cycles apart, the floor of six lanes, which seven
+    or eight lanes accept only every second time, and then at the lane count's own floor,
+    where every block is accepted and reuses its bank with the least margin. The counters
+    are read at idle.
+    """
+    stim = Stimulus(1201, lanes)
+    start(stim)
+    source = ChannelSource(1202, noise=1.5, start=channel.stokes_rotation((0, 1, 1), 0.2),
+                           segments=[((1, 0, 0), 1.0, 3000)])
+    floors = (model.SHORT_BLOCK_FLOOR[6], model.accept_spacing(REUSE_LENGTH, lanes))
+    for number, spacing in enumerate(floors):
+        if number > 0:
+            stim.write(model.REG_BLOCK_LEN, 64)
+        stim.traffic(source, 64, {32: [(model.OP_WRITE, model.REG_BLOCK_LEN, REUSE_LENGTH)]})
+        first = stim.now + (1 if stim.phase == 2 else 0)
+        for index in range(REUSE_BLOCKS):
+            stim.block_at(source, REUSE_LENGTH, first + index * spacing)
+        stim.idle(SETTLE)
+    stim.reads(all_counters(lanes))
     return stim, source
 
 
@@ -761,6 +795,17 @@ CASES = {
     "short_loop": (case_short_loop, 6),
     "workload_l7": (case_workload, 7),
     "workload_l8": (case_workload, 8),
+    "bank_reuse_l8": (case_bank_reuse, 8),
+    "short_blocks_l8": (case_short_blocks, 8),
+    "config_phase_l8": (case_config_phase, 8),
+    "config_readback_l8": (case_config_readback, 8),
+    "lane_disable_l8": (case_lane_disable, 8),
+    "reset_l8": (case_reset, 8),
+    "rotation_l8": (case_rotation, 8),
+    "full_scale_l8": (case_full_scale, 8),
+    "loss_of_signal_l8": (case_loss_of_signal, 8),
+    "forwarding_l8": (case_forwarding, 8),
+    "short_loop_l8": (case_short_loop, 8),
 }
 
 

@@ -1,6 +1,11 @@
 // Tracker top-level testbench
 `timescale 1ns/1ps
 
+// Test the six-lane top unless a design description names its own
+`ifndef TRACKER_MODULE
+`define TRACKER_MODULE ekf_tracker
+`endif
+
 module ekf_tracker_tb;
 
   localparam int STIMULUS_DEPTH = 16384;
@@ -46,7 +51,7 @@ module ekf_tracker_tb;
   int mismatches = 0;
   int reports = 0;
 
-  ekf_tracker dut (
+  `TRACKER_MODULE dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

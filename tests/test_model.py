@@ -73,6 +73,37 @@ def test_next_prior_clamp():
     assert prior[:3] == [1, 1, 1]
 
 
+def short_block_counts(num_lanes, spacing, blocks=6):
+    """Accepted and dropped counts of 16-symbol blocks whose first symbols are spacing cycles apart."""
+    cycles = [(0, 0, 0, 0)] * model.RESET_MIN_CYCLES
+    cycles.append((1, 1, 1, model.OP_WRITE | (model.REG_BLOCK_LEN << 8) | (16 << 16)))
+    first = len(cycles) + model.READY_DELAY + 4
+    for block in range(blocks):
+        start = first + block * spacing
+        cycles.extend([(1, 0, 0, 0)] * (start - len(cycles)))
+        for index in range(16):
+            cycles.append((1, 1, 0, 0x0808_0808))
+            if index % 2 == 1:
+                cycles.append((1, 0, 0, 0))
+    tracker = model.Tracker(num_lanes)
+    tracker.run(cycles)
+    return tracker.block_count, tracker.drop_count
+
+
+def test_acceptance_floor():
+    assert model.accept_spacing(16, 6) == 48
+    assert model.accept_spacing(16, 7) == 49
+    assert model.accept_spacing(1, 8) == 49
+    assert model.accept_spacing(17, 6) == model.accept_spacing(17, 8) == 49
+    assert model.accept_spacing(64, 8) == 96
+
+    # short blocks 48 cycles apart pass at six lanes, and every second one is dropped at eight
+    assert short_block_counts(6, 48) == (6, 0)
+    assert short_block_counts(8, 48) == (3, 3)
+    assert short_block_counts(8, 49) == (6, 0)
+    assert short_block_counts(6, 47) == (3, 3)
+
+
 def test_expected_words_match_model():
     for stim in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.stim"))):
         name = os.path.basename(stim)[:-5]
