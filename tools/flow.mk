@@ -15,7 +15,7 @@ SYNTH_LANE = gatesyn tools/synth_ekf_lane.tcl $(BUILD)/ekf_lane $(THREADS) const
 
 # Synthesize the top with the lanes as black boxes
 SYNTH_TOP = gatesyn tools/synth_ekf_tracker.tcl $(BUILD)/ekf_tracker $(THREADS) constraints/ekf_tracker.sdc \
-	$(NUM_LANES) $(TOP_RTL) 2>&1 | tee $(BUILD)/ekf_tracker/synth.log | grep -E '^(synth |Warning|ERROR|Note: \[FLOW-04[02]\])'
+	ekf_tracker $(NUM_LANES) $(TOP_RTL) 2>&1 | tee $(BUILD)/ekf_tracker/synth.log | grep -E '^(synth |Warning|ERROR|Note: \[FLOW-04[02]\])'
 
 # Prove the lane's placed scan netlist equal to its RTL
 EQUIV_LANE = bash tools/equiv.sh ekf_lane $(BUILD)/ekf_lane $(LANE_PLACED_NETLIST) $(THREADS) $(LANE_RTL)

@@ -67,8 +67,8 @@ bench-poppy:
 	test $$failed -eq 0
 
 # Build at 7 and 8 lanes outside sign-off
-# The simulators override parameters of the top only, so a copy of the bench
-# under the build folder gets the lane count at its design instance.
+# The bench takes its design module from a define, which here carries the
+# lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
 
 bench-lanes:
@@ -76,10 +76,9 @@ bench-lanes:
 	for lanes in $(LANE_COUNTS); do \
 		dir=$(SIM_BUILD)/lanes$$lanes; \
 		mkdir -p $$dir; \
-		sed "s/^\( *\)ekf_tracker dut (/\1ekf_tracker #(.NUM_LANES($$lanes)) dut (/" $(BENCH_FILES) > $$dir/$(BENCH_TOP).sv; \
-		grep -q "NUM_LANES($$lanes)" $$dir/$(BENCH_TOP).sv || { echo "bench: no design instance found"; exit 1; }; \
 		echo "bench: building with $$lanes lanes in $$dir"; \
-		$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$dir $$dir/$(BENCH_TOP).sv $(RTL_FILES) -v $(KIT_CELLS) \
+		$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$dir "-DTRACKER_MODULE=ekf_tracker #(.NUM_LANES($$lanes))" \
+			$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) \
 			> $$dir/build.log 2>&1 || { tail -30 $$dir/build.log; exit 1; }; \
 		run=workload_l$$lanes; \
 		start=$$(date +%s.%N); \

@@ -1,10 +1,10 @@
 # Top synthesis
 
-lassign $argv out_dir threads sdc_file lanes
-set sources [lrange $argv 4 end]
+lassign $argv out_dir threads sdc_file top lanes
+set sources [lrange $argv 5 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $platform/lib/NLDM
-puts "synth ekf_tracker: [llength $sources] sources, $lanes lanes, $threads threads, results in $out_dir"
+puts "synth $top: [llength $sources] sources, $lanes lanes, $threads threads, results in $out_dir"
 
 # Read the slow corner, LVT first, then RVT and SLVT, and the SRAM last
 foreach vt {LVT RVT SLVT} {
@@ -18,10 +18,21 @@ read_liberty $kit/fakeregfile_64x64.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeregfile_64x64.lef]
-flow_source $platform/setRC.tcl
+if {[info exists ::env(KIT_RC_SCRIPT)]} {
+    flow_source $::env(KIT_RC_SCRIPT)
+} else {
+    flow_source $platform/setRC.tcl
+}
 
 # Bar the cells that the Makefile lists, so that flops map to LVT DFFHQN for the swap to SDFH
 set_dont_use $::env(SYNTH_DONT_USE)
+
+# Bar the cells that the kit update bans, where the level is built on the updated kit
+if {[info exists ::env(KIT_DONT_USE)]} {
+    source $::env(KIT_DONT_USE)
+    set_dont_use $kit_banned_cells
+    puts "synth $top: [llength $kit_banned_cells] cells of the kit update barred"
+}
 
 # Free the clock gate that the RTL places, which the platform bars only against inference
 unset_dont_use ICGx1_ASAP7_75t_R
@@ -37,7 +48,12 @@ set_keep_registers
 set_reset_inputs rst_n
 
 # Read the RTL with the lanes as black boxes, so that they stay instances for the hardened partition
-read_rtl -top ekf_tracker -blackbox ekf_lane -parameter NUM_LANES=$lanes $sources
+# The eight-lane top sets its lane count in its own RTL
+if {$top eq "ekf_tracker"} {
+    read_rtl -top $top -blackbox ekf_lane -parameter NUM_LANES=$lanes $sources
+} else {
+    read_rtl -top $top -blackbox ekf_lane $sources
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Time the ports from the registers' clock edge, because the port budgets count from the mean clock arrival
@@ -51,7 +67,7 @@ foreach cell [get_cells -hierarchical *] {
         lappend gates $cell
     }
 }
-puts "synth ekf_tracker: [llength $gates] clock gates kept"
+puts "synth $top: [llength $gates] clock gates kept"
 if {[llength $gates]} {
     set_dont_touch $gates
 }
@@ -70,4 +86,4 @@ write_netlist $out_dir/synth.v
 
 # Count cells by threshold voltage
 source [file dirname [info script]]/synth_counts.tcl
-write_vt_counts ekf_tracker $out_dir/synth_counts.rpt $out_dir/synth_estimate.rpt
+write_vt_counts $top $out_dir/synth_counts.rpt $out_dir/synth_estimate.rpt
