@@ -18,6 +18,7 @@ set_wire_rc -clock -layer M5
 # Bar the cells that no step may choose, and SLVT buffers
 set_dont_use [concat $dont_use_cells $slvt_buffers]
 unset_dont_use $sizable_flops
+bar_banned_cells
 
 # Clock arrival at a pin, midway between early and late
 proc clock_arrival {pin scene} {
@@ -146,8 +147,13 @@ proc delay_early_branches {scene margin} {
 # 196 ps.
 # The memories stay on their gates' nets. Taken off, the statistics gate keeps no sink, is built as a leaf, and
 # clocks both memories 200 ps late; on their nets the tree builder balances them with the registers.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew $clock_slew_aim($level)
+# The eight-lane top gets a designed trunk, with the builder's subtrees below its taps
+if {$clock_trunk($level)} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_skew_limit($level) -max_slew $clock_slew_aim($level)
+}
 report_cts -out_file $reports/cts.rpt
 run_hook tree
 
@@ -161,7 +167,7 @@ report_stage Tree
 
 # Delay the top's early gated branches. A branch of one buffer under its gate came out 12 to 15 ps ahead of the
 # mean, which the tree's own repair left, and with the deep branches late the top's skew was 46 ps.
-if {$level eq "ekf_tracker"} {
+if {$level_is_top} {
   delay_early_branches slow $branch_delay_margin
   estimate_parasitics -placement
   report_tree Delayed

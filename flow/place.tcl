@@ -19,6 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Bar the cells that placement may not choose
 set_dont_use $dont_use_cells
 unset_dont_use $sizable_flops
+bar_banned_cells
 
 # Fail on a constraint that matches nothing
 if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log unmatched]} {
@@ -105,6 +106,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $slvt_cells
 set_dont_use [concat $dont_use_cells $slvt_buffers]
 unset_dont_use $sizable_flops
+bar_banned_cells
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -few_cells
 save_step 3_3_place_repaired
 

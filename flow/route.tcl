@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers($level) -clock M4-M6
 set_dont_use [concat $dont_use_cells $slvt_buffers]
 unset_dont_use $sizable_flops
+bar_banned_cells
 
 set block [ord::get_db_block]
 
@@ -89,7 +90,7 @@ write_def $results/5_route.def
 progress "Save"
 
 # Report timing on extracted wires, read at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $results/5_route.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $results/5_route.spef

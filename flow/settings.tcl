@@ -15,6 +15,7 @@ set corner     [env_or CORNER SS]
 set lane_results [env_or LANE_RESULTS build/ekf_lane]
 set lane_lef   $lane_results/ekf_lane.lef
 set lane_lib   $lane_results/ekf_lane_[string tolower $corner].lib
+set level_is_top [string match ekf_tracker* $level]
 file mkdir $reports
 
 # Kit
@@ -23,6 +24,8 @@ set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set vt_flavors {L R SL}
 set vt_names   {L LVT R RVT SL SLVT}
 set sram_cell  fakeregfile_64x64
+set rc_script  [env_or KIT_RC_SCRIPT $platform/setRC.tcl]
+set rc_rules   [env_or KIT_RC_RULES $platform/rcx_patterns.rules]
 set site       asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set lib_groups {SEQ_%1$s_%2$s_nldm_220123.lib AO_%1$s_%2$s_nldm_211120.lib.gz INVBUF_%1$s_%2$s_nldm_220122.lib.gz
@@ -72,7 +75,7 @@ set top_aspect         7.0
 set central_utilization 0.60
 set scan_pin_reach     2.0
 set pin_register_reach 2.0
-set central_units      {^(u_parser|u_root|u_solver|u_rebuild|u_state)[./]}
+set central_units      {u_parser|u_root|u_solver|u_rebuild|u_state}
 
 # Hold these registers in place: region, instance prefix, spine or south band, and the west or east quarter point,
 # the centre, or a lane pin, under which each lane gets the registers that the prefix names with its index
@@ -96,6 +99,7 @@ set pin_layer_horizontal M4
 # Routing layers
 set signal_layers(ekf_lane)    M2-M6
 set signal_layers(ekf_tracker) M2-M7
+set signal_layers(ekf_tracker8) M2-M7
 
 # Power grid
 set rail_width   0.018
@@ -144,6 +148,17 @@ set place_seed     1
 set dont_use_cells [env_or DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}]
 set sizable_flops  SDFH*
 
+# A level built on the updated kit bars the cells that the update bans, after every other change of the lists
+set kit_banned_cells {}
+if {[info exists ::env(KIT_DONT_USE)]} {
+  source $::env(KIT_DONT_USE)
+}
+proc bar_banned_cells {} {
+  if {[llength $::kit_banned_cells]} {
+    set_dont_use $::kit_banned_cells
+  }
+}
+
 # Hold repair may also take the kit's delay cells in LVT and RVT, which the platform's pattern bars with the other
 # small cells. One gives the delay of three to four buffers, and the top's symbol inputs took seven or eight
 # buffers each for the derated clock latency of a port path.
@@ -169,11 +184,31 @@ set hold_margin    12
 # 60 ps once routed.
 set clock_skew_limit(ekf_lane)    30
 set clock_skew_limit(ekf_tracker) 70
+set clock_skew_limit(ekf_tracker8) 70
 
 # Slew in ps that the tree builder aims at, at SS. The lane's 60 ps saves a tree level and 10 ps of insertion. At
 # the top 60 ps let the tree's skew grow from 40 to 51 ps, and 85 ps once routed.
 set clock_slew_aim(ekf_lane)    60
 set clock_slew_aim(ekf_tracker) 50
+set clock_slew_aim(ekf_tracker8) 50
+
+# The eight-lane top's clock trunk: its buffers, and the height of its line above the lanes in um
+set clock_trunk(ekf_lane)     0
+set clock_trunk(ekf_tracker)  0
+set clock_trunk(ekf_tracker8) 1
+array set clock_trunk_cells {
+  root BUFx24_ASAP7_75t_L branch BUFx24_ASAP7_75t_L tap BUFx16f_ASAP7_75t_L repeater BUFx24_ASAP7_75t_L
+  delay BUFx12_ASAP7_75t_L
+}
+set clock_trunk_rise 3.0
+# Sites kept free beside a fixed trunk cell, for the placer's padding
+set clock_trunk_clearance 2
+# Repeat the trunk about every 120 um. The lanes' pins were clocked 484 ps after the source with 120 um, 510 ps with
+# 80 um, 499 ps with 170 um, and 613 ps with no repeater.
+set clock_trunk_spacing 120.0
+# Delay cells that the balance at the root may add, and the offset in ps that it leaves
+set clock_trunk_balance_steps 24
+set clock_trunk_balance_margin 12.0
 
 # Gated branches of the top whose registers arrive more than this margin in ps ahead of the mean get one more tree
 # buffer, of about this delay at SS
@@ -228,14 +263,14 @@ proc read_kit_views {} {
     read_lef $lef
   }
   read_lef $::platform/lef/$::sram_cell.lef
-  if {$::level eq "ekf_tracker"} {
+  if {$::level_is_top} {
     read_lef $::lane_lef
   }
 }
 
 # Read the lane's timing view of a corner at the top
 proc read_lane_view {tag args} {
-  if {$::level eq "ekf_tracker"} {
+  if {$::level_is_top} {
     read_liberty {*}$args $::lane_results/ekf_lane_[string tolower $tag].lib
   }
 }
@@ -269,7 +304,7 @@ proc read_kit {} {
 
 # Set the wire values
 proc set_wire_values {} {
-  source $::platform/setRC.tcl
+  source $::rc_script
 }
 
 # Area of a master in um2

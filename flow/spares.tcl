@@ -397,3 +397,8 @@ proc spare_plan_ekf_tracker {} {
   }
   return [list $points $boxes]
 }
+
+# The eight-lane top takes the top's plan
+proc spare_plan_ekf_tracker8 {} {
+  return [spare_plan_ekf_tracker]
+}

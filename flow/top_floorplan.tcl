@@ -6,7 +6,7 @@ set_thread_count $threads
 # Read the synthesized top and the lane views
 read_kit
 read_verilog $netlist
-link_design ekf_tracker
+link_design $level
 read_sdc $sdc_file
 set_wire_values
 
@@ -22,6 +22,16 @@ proc lane_index {inst} {
   return $index
 }
 
+# Find the tracker's path in the netlist, which a wrapper adds in front of every name
+set prefix ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ekf_lane"} {
+    regexp {^(.*)g_lane} [$inst getName] -> prefix
+    break
+  }
+}
+set central_pattern "^[string map {. \\.} $prefix]($central_units)\[./\]"
+
 # Find the lanes, and label the top's registers by unit
 set lanes {}
 set label [dict create]
@@ -31,7 +41,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master getName] eq "ekf_lane"} {
     lappend lanes [list [lane_index $inst] $inst]
-  } elseif {[regexp $central_units $name]} {
+  } elseif {[regexp $central_pattern $name]} {
     dict set label $name central
   } elseif {[$master isSequential]} {
     dict set label $name other
@@ -217,12 +227,12 @@ set point(east)   [expr {([lindex $lane_x $west_count] + [lindex $lane_x end] + 
 set point(centre) [expr {($central_x0 + $central_x1) / 2}]
 set held(spine) 0
 set held(band) 0
-foreach {name prefix band place} $held_registers {
+foreach {name registers band place} $held_registers {
   lassign $rows($band) y0 y1
   if {[info exists point($place)]} {
     set x0 [expr {$point($place) - $lane_width / 4}]
     set x1 [expr {$point($place) + $lane_width / 4}]
-    incr held($band) [hold_registers $name $prefix $x0 $y0 $x1 $y1]
+    incr held($band) [hold_registers $name $prefix$registers $x0 $y0 $x1 $y1]
     continue
   }
   set box [[$lane_master findMTerm $place] getBBox]
@@ -231,7 +241,7 @@ foreach {name prefix band place} $held_registers {
     set index [lane_index $inst]
     set x0 [expr {$x + $pin_x - $pin_register_reach}]
     set x1 [expr {$x + $pin_x + $pin_register_reach}]
-    incr held($band) [hold_registers ${name}_$index [format $prefix $index] $x0 $y0 $x1 $y1]
+    incr held($band) [hold_registers ${name}_$index $prefix[format $registers $index] $x0 $y0 $x1 $y1]
   }
 }
 puts "Spine: $held(spine) registers held"
