@@ -135,6 +135,12 @@ bench, so the draw and its five survivors are the same, and the row
 Both ``frozen`` checks hold ports, pins, pin order and outline to the first
 closed databases with no change.
 
+The ``[[retimed]]`` entry of the ECO lane's configuration names a naming
+mismatch, not retiming (synthesis and the RTL comparison's reader name the
+contribution's product-array registers differently), and it is kept with
+its reason because the lane is not synthesized again in this release
+(design review, row I2).
+
 The routed pictures of the ECO databases are ``runs/lane_eco_route.png``
 and ``runs/top_eco_route.png``.
 

@@ -84,14 +84,19 @@ What a test can reach
 
 No survivor changes anything at the top's ports that the specification
 lets a test provoke, so no bench test was added. This rests on reading the
-RTL at each mutation against the specification, and on a private
-comparison that is not part of the repository: the original RTL and a hand
-edited copy for each survivor ran the eleven committed cases and eight
-random stress stimuli of 36,000 cycles (mid-traffic resets of 8 to 20
-cycles with symbols driven during reset, every register written, small
-``P_CLAMP`` and large ``DET_FLOOR``, two stimuli over the two-in-three rate
-limit), and the reset survivors also ran from random power-up states. Every
-state word trace matched the original's cycle for cycle.
+RTL at each mutation against the specification, and on the survivor replay
+(``make mutant-replay``, ``runs/mutant_replay.rst``). The replay applied
+each survivor's change, as the mutants check describes it, to a copy of
+the RTL, and ran the copy beside the original on the eleven committed
+cases and on eight seeded stress stimuli of 36,000 cycles (mid-traffic
+resets of 8 to 20 cycles with symbols driven during reset, every register
+written, small ``P_CLAMP`` and large ``DET_FLOOR``, traffic over the
+two-in-three rate limit, lane enables toggled), each from an all-0 and an
+all-1 start. No output port of any survivor, at the top or in the lane,
+differed in any cycle of its 38 runs, valid or not. The lane's mutants 4
+and 31 left the top's ports unchanged as well. Caught mutants replayed the
+same way differed, and random power-up states were not replayed, because
+the two copies cannot share one.
 
 .. list-table::
    :header-rows: 1
