@@ -33,16 +33,23 @@ FLOORPLAN_TOP8_INPUTS = $(TOP8_DIR)/synth.v $(TOP8_COMMON) flow/top_floorplan.tc
 PLACE_TOP8_INPUTS = $(TOP8_DIR)/2_floorplan.odb $(TOP8_COMMON) flow/place.tcl flow/scan_insert.tcl flow/spares.tcl
 CTS_TOP8_INPUTS = $(TOP8_DIR)/3_place.odb $(TOP8_COMMON) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_TOP8_INPUTS = $(TOP8_DIR)/4_cts.odb $(TOP8_COMMON) flow/route.tcl
-GDS_TOP8_INPUTS = $(TOP8_DIR)/5_route.def $(BUILD)/ekf_lane_eco/final.gds $(BUILD)/ekf_lane_eco/ekf_lane.lef \
+BALANCE_TOP8_INPUTS = $(TOP8_DIR)/5_route.odb $(TOP8_DIR)/5_route.spef $(TOP8_COMMON) flow/clock_balance.tcl
+GDS_TOP8_INPUTS = $(TOP8_FINAL)/5_route.def $(BUILD)/ekf_lane_eco/final.gds $(BUILD)/ekf_lane_eco/ekf_lane.lef \
 	scripts/gds_merge.py flow/picture.tcl flow/settings.tcl
 
-GDS_TOP8 = $(PYTHON_EXE) scripts/gds_merge.py --def $(TOP8_DIR)/5_route.def \
+# The routed top's clock is balanced by a scripted stage on the routed database, whose results stand in a folder of
+# their own like an ECO's; every later step reads them
+TOP8_FINAL := $(BUILD)/$(TOP8)_balanced
+TOP8_FINAL_ENV = $(TOP8_ENV) RESULTS=$(TOP8_FINAL) ROUTED_RESULTS=$(TOP8_DIR)
+
+GDS_TOP8 = $(PYTHON_EXE) scripts/gds_merge.py --def $(TOP8_FINAL)/5_route.def \
 	--tech $(ASAP7_DIR)/KLayout/asap7.lyt --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
 	--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	--lef $(BUILD)/ekf_lane_eco/ekf_lane.lef --gds $(BUILD)/ekf_lane_eco/final.gds --out $(TOP8_DIR)/final.gds
+	--lef $(BUILD)/ekf_lane_eco/ekf_lane.lef --gds $(BUILD)/ekf_lane_eco/final.gds --out $(TOP8_FINAL)/final.gds
 
-.PHONY: floorplan-top8 place-top8 cts-top8 route-top8 gds-top8 picture-top8
+.PHONY: floorplan-top8 place-top8 cts-top8 route-top8 balance-top8 gds-top8 picture-top8
+BALANCE_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Routed|Balance|Balanced|Final|Detailed route|Antennas|Save|Error|\[ERROR)' || true; }
 
 floorplan-top8: synth-top8 abstract-lane-eco
 	$(call stage,$@,$(TOP8_DIR)/floorplan.sha256,$(FLOORPLAN_TOP8_INPUTS),$(LAYOUT_SETTINGS),\
@@ -60,10 +67,30 @@ route-top8: cts-top8
 	$(call stage,$@,$(TOP8_DIR)/route.sha256,$(ROUTE_TOP8_INPUTS),$(LAYOUT_SETTINGS) route threads $(ROUTE_THREADS),\
 	$(TOP8_ENV) $(PNR) flow/route.tcl $(call ROUTE_LOG,$(TOP8),5_route))
 
-gds-top8: route-top8 gds-lane-eco
-	$(call stage,$@,$(TOP8_DIR)/gds.sha256,$(GDS_TOP8_INPUTS),$(PYTHON_EXE) $(ASAP7_DIR),\
-	$(GDS_TOP8) $(call ROUTE_LOG,$(TOP8),6_gds) && cp $(TOP8_DIR)/5_route.def $(TOP8_DIR)/final.def && \
-	$(TOP8_ENV) STAGE=5_route $(PICTURE) $(call ROUTE_LOG,$(TOP8),6_picture))
+balance-top8: route-top8
+	@mkdir -p $(TOP8_FINAL)
+	$(call stage,$@,$(TOP8_FINAL)/balance.sha256,$(BALANCE_TOP8_INPUTS),$(LAYOUT_SETTINGS) route threads $(ROUTE_THREADS),\
+	$(TOP8_FINAL_ENV) $(PNR) flow/clock_balance.tcl $(call BALANCE_LOG,$(TOP8)_balanced,6_balance))
+
+gds-top8: balance-top8 gds-lane-eco
+	$(call stage,$@,$(TOP8_FINAL)/gds.sha256,$(GDS_TOP8_INPUTS),$(PYTHON_EXE) $(ASAP7_DIR),\
+	$(GDS_TOP8) $(call ROUTE_LOG,$(TOP8)_balanced,6_gds) && cp $(TOP8_FINAL)/5_route.def $(TOP8_FINAL)/final.def && \
+	$(TOP8_FINAL_ENV) STAGE=5_route $(PICTURE) $(call ROUTE_LOG,$(TOP8)_balanced,6_picture))
 
 picture-top8: place-top8
 	$(TOP8_ENV) $(PICTURE) $(call LAYOUT_LOG,$(TOP8),picture)
+
+# Hand-off views of the derivative, with the lane's views after its ECO
+HANDOFF_TOP8_INPUTS = $(TOP8_FINAL)/final.gds $(TOP8_FINAL)/5_route.odb $(TOP8_FINAL)/5_route.spef $(TOP8_COMMON) \
+	flow/export_netlist.tcl flow/handoff.tcl flow/lane_abstract.tcl
+
+.PHONY: handoff-top8
+
+handoff: handoff-top8
+
+handoff-top8: gds-top8 abstract-lane-eco
+	$(call stage,$@,$(HANDOFF_WORK)/$(TOP8)/handoff.sha256,$(HANDOFF_TOP8_INPUTS),$(HANDOFF_SETTINGS),\
+	$(call HANDOFF_LEVEL,$(TOP8),$(TOP8_FINAL),$(TOP8_FINAL_ENV),$(TOP8)) && \
+	$(call HANDOFF_TOP_VIEWS,$(TOP8_FINAL_ENV),$(TOP8)) && \
+	$(call HANDOFF_VIEWS,$(TOP8),$(HANDOFF_WORK)/$(TOP8),$(TOP8)) && \
+	$(call HANDOFF_CHECK,$(TOP8),$(TOP8)))
