@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import functools
 import json
 import math
 import os
@@ -215,6 +216,51 @@ class EdgeSource:
     def __call__(self, cycle):
         self.count += 1
         return self.word if self.count % 4 == 1 else self.random(cycle)
+
+
+class BoundarySource:
+    """Symbols that the given matrix turns onto a slicer boundary only by rounding.
+
+    In each symbol one derotated component, in turn, lies exactly half a y LSB below a
+    multiple of 64 within the slicer's range, so the lowest bit of each of its products
+    decides the slice. The X samples are odd, so that the products with the X elements
+    carry a lowest bit wherever the element is odd.
+    """
+
+    POOL = 48
+    BATCH = 1 << 20
+    TRIES = 64
+
+    def __init__(self, seed, jm):
+        self.rng = np.random.default_rng(seed)
+        j11r, j11i, j12r, j12i, j21r, j21i, j22r, j22i = jm
+        rows = ((j11r, -j11i, j12r, -j12i), (j11i, j11r, j12i, j12r),
+                (j21r, -j21i, j22r, -j22i), (j21i, j21r, j22i, j22r))
+        odd = np.arange(-127, 128, 2)
+        self.pools = []
+        for row in rows:
+            found = set()
+            for _ in range(self.TRIES):
+                x = self.rng.integers(-128, 128, size=(self.BATCH, 4))
+                x[:, :2] = odd[self.rng.integers(0, len(odd), size=(self.BATCH, 2))]
+                carried = x @ np.array(row, dtype=np.int64) + 2048
+                hit = (carried % (1 << 18) == 0) & (np.abs(carried >> 18) <= 3)
+                found.update(map(tuple, x[hit].tolist()))
+                if len(found) >= self.POOL:
+                    break
+            else:
+                raise ValueError(f"matrix {jm}: too few boundary symbols for row {row}")
+            self.pools.append(sorted(found)[:self.POOL])
+        self.count = 0
+
+    def __call__(self, cycle):
+        word = 0
+        for lane in range(8):
+            pool = self.pools[(self.count + lane) % 4]
+            for index, value in enumerate(pool[self.rng.integers(0, len(pool))]):
+                word |= (int(value) & 0xFF) << (32 * lane + 8 * index)
+        self.count += 1
+        return word
 
 
 class SparseSource:
@@ -540,7 +586,7 @@ RANGE_TURN_BLOCKS = 12
 TINY_PROC_NOISE = (63 << 16) | 1
 
 
-def case_full_scale(lanes=6):
+def case_full_scale(lanes=6, boundary=False):
     """The range of the lane sums and of the solve, ending in full-scale symbols (review row R4).
 
     Nearly noiseless 16-symbol blocks give the smallest information vectors. Exact corner
@@ -551,6 +597,9 @@ def case_full_scale(lanes=6):
     with every fourth symbol at the extremes that this matrix amplifies most drives the
     X imaginary variance above 2^26. Full-scale symbols follow, the lane sums stay within
     29 bits, and every counter is read at idle.
+
+    With boundary set, as in the eight-lane case, a block of symbols that the derotator
+    rounds onto slicer boundaries comes before the counters are read.
     """
     stim = Stimulus(701, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 16)])
@@ -588,12 +637,21 @@ def case_full_scale(lanes=6):
     stim.write(model.REG_ALPHA, 4, in_pattern=True)
     source = FullScaleSource(702)
     stim.traffic(source, 64 * 10)
+
+    # symbols on the slicer boundaries, once J11 has an odd real part
+    if boundary:
+        # The lowest bit of J11r * x1r reaches y only through an odd J11r, so full-scale
+        # blocks continue until the matrix has one.
+        while current_matrix(stim)[0] % 2 == 0:
+            stim.traffic(source, 64)
+        stim.traffic(BoundarySource(707, current_matrix(stim)), 64)
+        stim.traffic(source, 64 * 2)
     stim.idle(SETTLE)
     stim.reads(all_counters(lanes))
     return stim, source
 
 
-def case_loss_of_signal(lanes=6):
+def case_loss_of_signal(lanes=6, clamp_blocks=0):
     """A long run of all-zero symbols in 8-symbol blocks, then every lane disabled (review row R4).
 
     A process noise of 2^-8 and a P_CLAMP of -6 let the covariance grow to the clamp, and a
@@ -603,7 +661,8 @@ def case_loss_of_signal(lanes=6):
     lane is disabled while the covariance grows again, and finally every lane is enabled.
     A P_CLAMP of -128 then clamps every diagonal of the next few priors to the smallest
     covariance, so that the prior saturates at 35 bits. HOLD_COUNT and CLAMP_COUNT are read
-    at idle.
+    at idle. With clamp_blocks, that many 8-symbol blocks at the acceptance limit follow with
+    the lowest P_CLAMP, so that CLAMP_COUNT passes 511, and it is read again.
     """
     stim = Stimulus(801, lanes)
     start(stim)
@@ -634,6 +693,16 @@ def case_loss_of_signal(lanes=6):
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_HOLD_COUNT,
                 model.REG_CLAMP_COUNT])
+
+    # clamp every block until the clamp count passes 511
+    if clamp_blocks:
+        stim.write(model.REG_BLOCK_LEN, 8)
+        stim.write(model.REG_P_CLAMP, 0x80)
+        period = model.accept_spacing(8, lanes)
+        for _ in range(clamp_blocks):
+            stim.block(source, 8, period)
+        stim.idle(SETTLE)
+        stim.reads([model.REG_CLAMP_COUNT, model.REG_BLOCK_COUNT])
     return stim, source
 
 
@@ -802,8 +871,8 @@ CASES = {
     "lane_disable_l8": (case_lane_disable, 8),
     "reset_l8": (case_reset, 8),
     "rotation_l8": (case_rotation, 8),
-    "full_scale_l8": (case_full_scale, 8),
-    "loss_of_signal_l8": (case_loss_of_signal, 8),
+    "full_scale_l8": (functools.partial(case_full_scale, boundary=True), 8),
+    "loss_of_signal_l8": (functools.partial(case_loss_of_signal, clamp_blocks=500), 8),
     "forwarding_l8": (case_forwarding, 8),
     "short_loop_l8": (case_short_loop, 8),
 }

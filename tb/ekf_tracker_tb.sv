@@ -8,8 +8,8 @@
 
 module ekf_tracker_tb;
 
-  localparam int STIMULUS_DEPTH = 16384;
-  localparam int EXPECT_DEPTH = 16384;
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 32768;
   localparam int RESET_CYCLES = 8;
   localparam int STATE_SPACING = 30;
   localparam int BLOCK_LIMIT = 96;
