@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-lane synth-top equiv-lane signoff-ci early-lane early-top ci clean
+.PHONY: all synth synth-lane synth-top equiv-lane signoff-ci early-lane early-top early-top8 ci clean
 
 all: synth
 
@@ -137,6 +137,7 @@ equiv-lane: place-lane
 -include tools/route.mk
 -include tools/eco.mk
 -include tools/handoff.mk
+-include tools/tracker8.mk
 
 # Cores for each sign-off run, which sets no layout result
 SIGNOFF_THREADS ?= $(THREADS)
@@ -151,11 +152,15 @@ early-lane: place-lane
 early-top: place-top
 	$(SIGNOFF) signoff/ekf_tracker.toml --early $(BUILD)/ekf_tracker/3_place.def --out $(BUILD)/signoff/ekf_tracker.early
 
-ci: signoff-ci early-top early-lane equiv-lane
+early-top8: place-top8
+	$(SIGNOFF) signoff/ekf_tracker8.toml --early $(BUILD)/ekf_tracker8/3_place.def --out $(BUILD)/signoff/ekf_tracker8.early
 
-# Build both levels to GDS and through the kit update ECO, run the project's own checks, sign off the lane and then the
-# top, first closed and after the ECO, and read the drops. Every step runs even if an earlier one fails, and the
-# target fails if any did. SIGNOFF_FLAGS passes options to each sign-off run, such as --record.
+ci: signoff-ci early-top early-top8 early-lane equiv-lane
+
+# Build both levels to GDS and through the kit update ECO, and the eight-lane top on the updated kit, run the project's
+# own checks, sign off the lane and then the top, first closed and after the ECO, then the eight-lane top, and read the
+# drops. Every step runs even if an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS passes options to
+# each sign-off run, such as --record.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan check-bumps" \
@@ -163,9 +168,11 @@ SIGNOFF_STEPS = "$(MAKE) --no-print-directory checks check-floorplan check-bumps
 	"$(MAKE) --no-print-directory ir-budget" \
 	"$(MAKE) --no-print-directory checks-eco check-banned-lane check-banned-top" \
 	"$(SIGNOFF) signoff/ekf_lane_eco.toml $(SIGNOFF_FLAGS)" "$(SIGNOFF) signoff/ekf_tracker_eco.toml $(SIGNOFF_FLAGS)" \
-	"$(MAKE) --no-print-directory ir-budget-eco"
+	"$(MAKE) --no-print-directory ir-budget-eco" \
+	"$(MAKE) --no-print-directory checks-top8 check-floorplan-top8 check-bumps-top8 check-banned-top8" \
+	"$(SIGNOFF) signoff/ekf_tracker8.toml $(SIGNOFF_FLAGS)" "$(MAKE) --no-print-directory ir-budget-top8"
 
-signoff: gds-top abstract-lane eco
+signoff: gds-top abstract-lane eco gds-top8
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; $$step || { failed=$$((failed + 1)); echo "signoff: failed: $$step"; }; \
 	done; \
@@ -204,3 +211,26 @@ check-banned-lane:
 
 check-banned-top:
 	python3 scripts/banned_cells.py $(BUILD)/ekf_tracker_eco/final.def
+
+# Survivor replay
+# Apply each listed mutant of a mutants check to a renamed copy of the RTL, run the bench's cases and seeded stress
+# stimuli on the original and the copy side by side, and compare every output port in every cycle. The caught
+# controls must differ. REPLAY_MUTANTS and REPLAY_CONTROLS take numbers or survivors, caught, auto, none.
+REPLAY_CSV ?= $(BUILD)/signoff/ekf_tracker/mutants/mutants.csv
+REPLAY_DESIGN ?= design.json
+REPLAY_MUTANTS ?= survivors
+REPLAY_CONTROLS ?= auto
+REPLAY_STRESS ?= 8
+REPLAY_CYCLES ?= 36000
+REPLAY_JOBS ?= 4
+REPLAY_OUT ?= $(BUILD)/replay/$(notdir $(patsubst %/mutants/mutants.csv,%,$(REPLAY_CSV)))
+REPLAY_MODELS ?= rtl/macros/fakeregfile_64x64.v
+REPLAY_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: mutant-replay
+
+mutant-replay:
+	python3 scripts/mutant_replay.py $(REPLAY_CSV) $(REPLAY_DESIGN) --out $(REPLAY_OUT) \
+		--mutants $(REPLAY_MUTANTS) --controls $(REPLAY_CONTROLS) --stress $(REPLAY_STRESS) \
+		--cycles $(REPLAY_CYCLES) --jobs $(REPLAY_JOBS) $(foreach model,$(REPLAY_MODELS),--model $(model)) \
+		$(foreach cells,$(REPLAY_CELLS),-v $(cells))

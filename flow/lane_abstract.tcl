@@ -34,7 +34,7 @@ read_spef $results/5_route.spef
 set view_name ${level}_[string tolower $corner]
 set view_lib $views/$view_name.lib
 set view_lef $views/$level.lef
-set label [dict get {ekf_lane Lane ekf_tracker Top} $level]
+set label [expr {$level_is_top ? "Top" : "Lane"}]
 write_timing_model -library_name $view_name $view_lib
 puts "$label views: $view_lib"
 if {$corner eq "SS"} {
