@@ -22,13 +22,13 @@ foreach {vt name} $vt_names {
 }
 read_liberty $platform/lib/NLDM/$sram_cell.lib
 read_verilog $flat/ekf_lane.v
-read_verilog $flat/ekf_tracker.v
-link_design -hier ekf_tracker
+read_verilog $flat/$level.v
+link_design -hier $level
 
 # Time the mode as sign-off does, the lane's memory derate included
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-read_sdc constraints/ekf_tracker.sdc
+read_sdc $sdc_file
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_cell]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_cell]
 set_propagated_clock [all_clocks]
@@ -37,8 +37,8 @@ set_propagated_clock [all_clocks]
 read_spef $results/5_route.spef
 set lane_cells [get_cells -quiet -filter "ref_name == ekf_lane" *]
 set lanes [lmap cell $lane_cells {get_full_name $cell}]
-if {[llength $lanes] == 0} {
-  error "the top holds no lane"
+if {[llength $lanes] != $lane_count} {
+  error "$level holds [llength $lanes] lanes, not $lane_count"
 }
 foreach lane $lanes {
   read_spef -path $lane $lane_results/5_route.spef

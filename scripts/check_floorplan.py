@@ -9,6 +9,9 @@ import sys
 
 ORIENTS_ALLOWED = {"N": "R0", "FN": "MY", "FS": "MX"}
 
+# Allow 1% on a top's aspect, because its central region grows in whole 4.32 um steps of 0.4% of the strip
+ASPECT_TOLERANCE = 0.01
+
 LANE_EDGES = [
     ("south", r"^(sym_|cfg_|stat_|scan_|rst_n$)"),
     ("north", r"^(acc_|jm_|clk$)"),
@@ -193,8 +196,9 @@ def check_settings(check, level):
     print("Settings")
     check.expect(math.isclose(float(SETTINGS["target_utilization"]), 0.54),
                  f"target utilization {SETTINGS['target_utilization']} is 0.54")
+    top = "ekf_tracker" if level == "ekf_lane" else level
     lane_top = SETTINGS["signal_layers(ekf_lane)"].split("-")[1]
-    top_top = SETTINGS["signal_layers(ekf_tracker)"].split("-")[1]
+    top_top = SETTINGS[f"signal_layers({top})"].split("-")[1]
     check.expect(lane_top == "M6", f"lane signals route up to {lane_top}, M6 allowed")
     check.expect(top_top == "M7", f"top signals route up to {top_top}, M7 allowed")
     check.expect(float(SETTINGS["south_band_limit"]) <= 12.0 and float(SETTINGS["south_band_height"]) <= 12.0,
@@ -366,21 +370,25 @@ def check_lane_pins(check, layout):
     check.expect(not wrong, f"{len(layout['pins'])} pins on their edges ({', '.join(wrong[:5]) or 'all'})")
 
 
-def check_top(check, layout, macros):
+def check_top(check, layout, macros, lane_count, aspect):
     print("Lanes and regions")
     die = layout["die"]
     core = core_box(layout)
     lanes = sorted(((int(re.search(r"g_lane\\?\[(\d+)\\?\]", name).group(1)), name, component)
                     for name, component in layout["components"].items() if component["master"] == "ekf_lane"))
     count = len(lanes)
-    check.expect(6 <= count <= 8, f"{count} lanes in the netlist")
+    if lane_count is None:
+        check.expect(6 <= count <= 8, f"{count} lanes in the netlist")
+    else:
+        check.expect(count == lane_count, f"{count} lanes in the netlist, {lane_count} expected")
     check.expect(all(component["orient"] == "N" for _, _, component in lanes), "every lane in R0")
     boxes = [placed_box(component, macros["ekf_lane"]) for _, _, component in lanes]
     check.expect(all(boxes[i][0] < boxes[i + 1][0] for i in range(count - 1)), "lanes in index order from west to east")
     check.expect(len({round(box[1], 3) for box in boxes}) == 1, "lanes in one row")
     west = count // 2
     gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(count - 1) if i != west - 1]
-    check.expect(max(gaps) <= 12.0, f"channels between lanes {min(gaps):.2f} to {max(gaps):.2f} um, at most 12")
+    check.expect(0.0 < min(gaps) and max(gaps) <= 12.0,
+                 f"channels between lanes {min(gaps):.2f} to {max(gaps):.2f} um, at most 12")
     open_channels = 0
     for i in range(count - 1):
         if i == west - 1:
@@ -399,6 +407,10 @@ def check_top(check, layout, macros):
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     print(f"  info  outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({ratio:.2f}:1),"
           f" central region {central[1] - central[0]:.2f} um wide")
+    if aspect is not None:
+        check.expect(abs(ratio / aspect - 1) <= ASPECT_TOLERANCE,
+                     f"aspect {ratio:.3f}:1 within {100 * ASPECT_TOLERANCE:.0f}% of {aspect:g}:1,"
+                     f" die area {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2")
 
     print("Pin sides")
     wrong = []
@@ -487,7 +499,7 @@ def check_chains(check, layout, macros, level, lanes, spare_flops):
     check.expect(flops == chained, f"{len(chained)} of {len(flops)} scan flops on the level's own chains")
     check.expect(not spare_flops & chained, f"no spare flop on a chain ({len(spare_flops & chained)} found)")
     check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} balanced")
-    if level == "ekf_tracker":
+    if level != "ekf_lane":
         wrong = 0
         for index, name, _ in lanes:
             for bit in (0, 1):
@@ -502,12 +514,14 @@ def check_chains(check, layout, macros, level, lanes, spare_flops):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level to the floorplan and scan targets.")
-    parser.add_argument("level", choices=["ekf_lane", "ekf_tracker"])
+    parser.add_argument("level", choices=["ekf_lane", "ekf_tracker", "ekf_tracker8"])
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the lane's abstract")
     parser.add_argument("--scan-def", help="DEF of the scan netlist before placement, for utilization")
     parser.add_argument("--tolerance", type=float, default=0.015, help="allowed utilization error")
+    parser.add_argument("--lanes", type=int, help="the number of lanes that a top must hold")
+    parser.add_argument("--aspect", type=float, help="the aspect ratio, length to height, that a top must meet")
     args = parser.parse_args()
 
     global SETTINGS, TOLERANCE
@@ -530,7 +544,7 @@ def main():
         check_memories(check, layout, macros)
         check_lane_pins(check, layout)
     else:
-        lanes = check_top(check, layout, macros)
+        lanes = check_top(check, layout, macros, args.lanes, args.aspect)
     spare_flops = check_spares(check, layout, macros)
     check_chains(check, layout, macros, args.level, lanes, spare_flops)
 

@@ -6,12 +6,12 @@ import json
 import sys
 
 # Shares of the 3% static drop limit, lane and top
-SHARES = {"ekf_lane": 0.75, "ekf_tracker": 2.25}
+SHARES = {"lane": 0.75, "top": 2.25}
 TOTAL = 3.0
 
 
 def drop(path):
-    """Return the worst static drop in percent from a sign-off report."""
+    """Return the level's name and its worst static drop in percent from a sign-off report."""
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -20,7 +20,10 @@ def drop(path):
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         sys.exit(f"ir-budget: {path} has no ir_drop_pct figure")
-    return float(figure)
+    level = report.get("top")
+    if not isinstance(level, str):
+        sys.exit(f"ir-budget: {path} names no top module")
+    return level, float(figure)
 
 
 def main():
@@ -29,13 +32,15 @@ def main():
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
     args = parser.parse_args()
 
-    drops = {"ekf_lane": drop(args.lane), "ekf_tracker": drop(args.top)}
+    drops = {"lane": drop(args.lane), "top": drop(args.top)}
+    if drops["lane"][0] != "ekf_lane" or drops["top"][0] == "ekf_lane":
+        sys.exit(f"ir-budget: the reports are of {drops['lane'][0]} and {drops['top'][0]}, not of the lane and a top")
     failed = 0
-    for level, value in drops.items():
-        verdict = "within" if value <= SHARES[level] else "over"
+    for role, (level, value) in drops.items():
+        verdict = "within" if value <= SHARES[role] else "over"
         failed += verdict == "over"
-        print(f"ir-budget: {level} {value:.2f}% {verdict} its share of {SHARES[level]:.2f}%")
-    total = sum(drops.values())
+        print(f"ir-budget: {level} {value:.2f}% {verdict} its share of {SHARES[role]:.2f}%")
+    total = sum(value for _, value in drops.values())
     verdict = "within" if total <= TOTAL else "over"
     failed += verdict == "over"
     print(f"ir-budget: lane and top together {total:.2f}% {verdict} {TOTAL:.2f}%")

@@ -273,9 +273,10 @@ def run(command, log):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
-    parser.add_argument("level", choices=["ekf_lane", "ekf_tracker"])
+    parser.add_argument("level", choices=["ekf_lane", "ekf_tracker", "ekf_tracker8"])
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("--lane-netlist", type=Path, help="the lane's netlist, for the top")
+    parser.add_argument("--lane-netlist", type=Path, help="the lane's netlist, for a top")
+    parser.add_argument("--chains", type=int, help="the number of chains that the level must have")
     parser.add_argument("--build", type=Path, default=Path("build/checks"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
@@ -291,10 +292,11 @@ def main():
     # Copy the netlists so that a flow run can't change them underneath
     sources = []
     blocks = {}
+    top = arguments.level != "ekf_lane"
     try:
-        if arguments.level == "ekf_tracker":
+        if top:
             if arguments.lane_netlist is None:
-                raise SystemExit("scan: the top needs --lane-netlist")
+                raise SystemExit("scan: a top needs --lane-netlist")
             lane_copy = copy_netlist(arguments.lane_netlist, folder / "ekf_lane.v")
             lane_modules = netlist.read(lane_copy)
             if "ekf_lane" not in lane_modules:
@@ -321,6 +323,8 @@ def main():
     report_trace(level)
     failures = [f"trace: {failure}" for block in blocks.values() for failure in block.failures]
     failures += [f"trace: {failure}" for failure in level.failures]
+    if arguments.chains is not None and len(level.chains) != arguments.chains:
+        failures.append(f"trace: {len(level.chains)} chains, {arguments.chains} expected")
 
     # Build the simulation
     total = len(level.flops)
@@ -337,8 +341,8 @@ def main():
                "--x-assign", "unique", "--x-initial", "unique", "-j", str(arguments.threads),
                "--top-module", "scan_flush_tb", "-Mdir", str(build), "-o", "scan_flush_tb",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0"]
-    if arguments.level == "ekf_tracker":
-        command += ["-DSCAN_TOP", f"-DSCAN_CHAINS={len(level.chains)}"]
+    if top:
+        command += [f"-DSCAN_TOP={arguments.level}", f"-DSCAN_CHAINS={len(level.chains)}"]
     command += [str(arguments.bench), str(arguments.macro)] + [str(source) for source in sources]
     for library in libraries:
         command += ["-v", str(library)]

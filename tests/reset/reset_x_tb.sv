@@ -28,7 +28,14 @@ module reset_x_tb;
   wire [NUM_LANES-1:0] acc_valid;
   wire [NUM_LANES-1:0] stat_ready;
 
+  // Instantiate the top at NUM_LANES, or a wrapper that sets the lane count itself and holds the top as u_tracker
+`ifdef TRACKER_WRAPPER
+  `define TRACKER dut.u_tracker
+  `TRACKER_WRAPPER dut (
+`else
+  `define TRACKER dut
   ekf_tracker #(.NUM_LANES(NUM_LANES)) dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
@@ -43,8 +50,8 @@ module reset_x_tb;
 
   // Watch each lane at its ports
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_watch
-    assign acc_valid[lane] = dut.g_lane[lane].u_lane.acc_valid;
-    assign stat_ready[lane] = dut.g_lane[lane].u_lane.stat_ready;
+    assign acc_valid[lane] = `TRACKER.g_lane[lane].u_lane.acc_valid;
+    assign stat_ready[lane] = `TRACKER.g_lane[lane].u_lane.stat_ready;
   end
 
   always #0.5 clk = ~clk;
@@ -86,6 +93,8 @@ module reset_x_tb;
     foreach (acc_valid_count[lane])
       acc_valid_count[lane] = 0;
     $display("reset-x: %0d lanes, reset for %0d cycles from an unknown state", NUM_LANES, reset_cycles);
+    if (`TRACKER.NUM_LANES != NUM_LANES)
+      fail($sformatf("the design has %0d lanes", `TRACKER.NUM_LANES));
 
     // Hold the reset, with the data unknown while it is not valid
     #0.25;
@@ -142,3 +151,5 @@ module reset_x_tb;
   end
 
 endmodule
+
+`undef TRACKER

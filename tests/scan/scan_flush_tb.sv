@@ -27,7 +27,7 @@ module scan_flush_tb;
   int length [CHAINS];
 
 `ifdef SCAN_TOP
-  ekf_tracker dut (
+  `SCAN_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
