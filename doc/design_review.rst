@@ -5,8 +5,10 @@ Each row below is a fault that the design review of the plan found by
 working concrete cases through it, with the fix now in the specification and
 the test or run that covers it. Rows R16 and R17 come from a second review
 of the plan, rows V1 to V5 from the review of the lane's outline change,
-rows G1 and G2 from the review of release 1.0, and row G3 from the reading of
-the mutants check's verdicts in release 1.2.
+rows G1 and G2 from the review of release 1.0, row G3 from the reading of
+the mutants check's verdicts in release 1.2, rows I1 and I2 from the review
+of release 1.2, and rows E1 to E7 from the review of the eight-lane
+derivative.
 Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
@@ -246,5 +248,98 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        no input reaches within the specification (a count of 2^32 - 1, a
        variance of 2^30, a matrix of more than unit norm, a one-cycle
        reset), and no bench test was added.
-     - The proof and set-aside logs and a differential trace of each
-       survivor against the original RTL (``runs/mutant_survivors.rst``).
+     - The proof and set-aside logs (``runs/mutant_survivors.rst``) and
+       the survivor replay, which compares every output port of each
+       survivor's copy with the original in every cycle
+       (``runs/mutant_replay.rst``, row I1).
+
+   * - I1
+     - serious
+     - The survivor record's finding that no test reaches a survivor rested
+       on a comparison of hand-edited RTL copies that was not in the
+       repository, so it could not be repeated.
+     - ``make mutant-replay`` applies each survivor's change, as the
+       mutants check describes it, to a renamed copy of the RTL under
+       ``build/``, runs the bench's cases and eight seeded stress stimuli on
+       both copies, and compares every output port in every cycle. It fails
+       on a caught control that shows no difference.
+     - The replay of both released levels and of the derivative, and its
+       failing run on caught mutant 22 (``runs/mutant_replay.rst``).
+   * - I2
+     - minor
+     - The ECO lane's RTL comparison lists 1,272 product-array registers
+       under ``[[retimed]]``, though synthesis did not move them. Their
+       names differ between synthesis and the RTL reader.
+     - Kept with its reason, because the lane is not synthesized again in
+       this release.
+     - ``runs/eco.rst``; the entry goes at the next lane synthesis.
+   * - E1
+     - serious
+     - At eight lanes ``D + L`` is 32, one more than at six, and a 64-symbol
+       block with a write of ``BLOCK_LEN`` = 16 inside it, followed by
+       16-symbol blocks at the 48-cycle floor, brings the bank reuse to its
+       limit. The bench run shows no collision at 48 but no cycle to spare:
+       the fourth block reaches the lane in the cycle after the second
+       starts to issue.
+     - The short-block floor is 49 cycles at seven or eight lanes, behind
+       ``NUM_LANES``, which leaves two cycles. The specification derives
+       the bank reuse (``2F >= 64 + D + L``), and the interface and the
+       model carry the rule. The six-lane netlists are byte-identical.
+     - ``bank_reuse_l8``, which fails on the previous rule and passes on
+       this one (``runs/bank_reuse.rst``); the short-block,
+       configuration, reset and lane-disable runs at eight lanes in the
+       derivative's bench.
+   * - E2
+     - minor
+     - The plan counted nine channels, but the floorplan puts one beside
+       every lane, so eight lanes need ten and the lane row is 941.76 um.
+     - The floorplan script places ten channels and sizes the strip from
+       them.
+     - The floorplan script's outline report and the derivative's
+       sign-off goal on ``die_area_um2`` (``runs/tracker8.rst``).
+   * - E3
+     - minor
+     - A central region set only from the need is no whole number of
+       4.32 um and would move lanes 4 to 7 off the M5 tracks and the M7
+       straps.
+     - The central width is rounded up to a whole number of 4.32 um
+       (129.6 um).
+     - The derivative's detailed route, which ends with no violation
+       (``runs/tracker8.rst``).
+   * - E4
+     - minor
+     - The sign-off's bench may not override parameters, so a netlist
+       renamed in synthesis alone would leave the bench, mutants, netlist
+       simulations and equivalence without an eight-lane RTL top.
+     - The one-file wrapper ``ekf_tracker8``, its own design description,
+       and the bench's design module set by a define.
+     - The derivative's function group in CI.
+   * - E5
+     - minor
+     - The reset register at the middle of the south edge reaches the outer
+       reduction stages and broadcast gates, about 490 um, with a high
+       fanout, and the broadcast's quarter-point register is about 290 um
+       from the far lanes' pins.
+     - Both are timed at placement and after routing at SS. They meet the
+       clock, so no reset repeater register was added and the minimum
+       reset length stays 8 cycles.
+     - Routed timing at SS of the derivative and the reset run at eight
+       lanes (``runs/tracker8.rst``).
+   * - E6
+     - minor
+     - The far lanes' clock pins are 560 to 590 um from ``clk``, and the
+       top's mean arrival rises, while the neighbours are clocked at that
+       mean.
+     - A designed trunk, balanced by construction to each half and each
+       lane (specification, *Eight-lane derivative*); the integration notes
+       give the derivative's own mean arrival.
+     - ``make checks-top8`` (flat timing of the derivative, port registers
+       within 30 ps of the mean).
+   * - E7
+     - minor
+     - The drop argument used the average power density, but the worst
+       nodes are the lanes' centres, each the same lane under the same
+       straps.
+     - About 1.2% at the top and 0.47% in the lane are expected.
+     - The derivative's sign-off ``ir`` and ``make ir-budget-top8``
+       (``runs/tracker8.rst``).

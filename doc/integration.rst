@@ -317,3 +317,49 @@ placement, so the LEF abstracts are the same as the closed ones, and you
 can put the ECO views in place of the closed views without moving the
 block. Take the views of one state together, because the ECO top was built
 and timed with the ECO lane.
+
+Eight-lane derivative
+---------------------
+
+``ekf_tracker8`` is the same tracker with eight lanes, so it uses every
+symbol position of the bus. You place and connect it as the six-lane top,
+with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ekf_tracker8``
+   * - Outline
+     - 1,072.224 x 153.36 um, the symbol bits of lane ``i`` under lane ``i``
+       for all eight lanes, the controls south and ``st_*`` north of the
+       central region
+   * - Scan
+     - 18 chains, ``2i`` and ``2i+1`` through lane ``i`` and chains 16 and
+       17 through the top's own registers
+   * - Lanes
+     - eight copies of the lane after the kit update ECO, as instances
+       ``u_tracker.g_lane[i].u_lane``
+   * - Kit
+     - built on the updated kit from its first synthesis: no banned cell,
+       wires repaired and extracted with the update's capacitance
+   * - Acceptance
+     - short blocks at least 49 cycles apart (``doc/interface.rst``)
+   * - Mean clock arrival at the registers
+     - 648.8 ps at SS and 409.0 ps at FF after the edge at ``clk``
+       (``make checks-top8``)
+
+The mean clock arrival is later than the six-lane top's, because the far
+lanes' clock pins are 560 to 590 um from ``clk`` and the top's own tree is
+delayed to match them. Clock the equalizer's output registers and the
+derotator's input registers at this mean, as the Clocks section asks. The
+drop figures assume the same bump grid as the six-lane top, laid over the
+derivative's outline; ``make bumps-top8`` writes the points into
+``signoff/ekf_tracker8.bumps.toml``.
+
+``make handoff-top8`` writes the derivative's views into
+``build/handoff/ekf_tracker8/``, with the same files and corners as the
+other folders. It reads the lane's ECO views, so take the lane's views from
+``build/handoff/ekf_lane_eco/``. The layout comes from a clock balance stage
+on the routed database (``flow/clock_balance.tcl``), whose results are in
+``build/ekf_tracker8_balanced/``.

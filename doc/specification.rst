@@ -1241,6 +1241,86 @@ and the drop along that strap grows by about 2.8 mV for each micron to the
 nearest M7 strap of the rail, which sets the M7 pitch and offset. Each SRAM
 counts 2.5 mW.
 
+Eight-lane derivative
+---------------------
+
+``ekf_tracker8`` is the tracker with eight lanes, a second top level beside
+the six-lane ``ekf_tracker``. Its RTL is the wrapper
+``rtl/tracker8/ekf_tracker8.sv``, which instantiates ``ekf_tracker`` as
+``u_tracker`` with ``NUM_LANES`` = 8 and has the same ports, with 18 scan
+chains. Every symbol position of the bus is used. The lane is the lane after
+the kit update ECO, used as it is, with its GDS, abstract and timing views.
+The derivative is built on the updated kit from its first synthesis: every
+step reads the update's wire values, extraction rules and list of banned
+cells, and there is no ECO step. Its rules of function differ from the
+six-lane top's in two places only, both set by ``NUM_LANES``: the acceptance
+floor of 49 cycles (section *Blocks*) and ``L`` of 25 cycles (section
+*Pipeline and latency*).
+
+The floorplan follows the six-lane rules. Four lanes stand west and four
+east of the central region, all in R0, with a 4.32 um channel beside every
+lane, ten in all. The floorplan script reads the lane's size from its
+abstract and the central units' area from the netlist, and sizes the
+central region from that need at the lane's height, rounded up to a whole
+number of 4.32 um so that lanes 4 to 7 stay on the M5 tracks and under the
+M7 straps. The strip's 7:1 aspect then sets the height, and the height above
+the band and the lanes goes to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Rule
+   * - Lane row
+     - 941.76 um
+     - eight lanes of 112.32 um and ten channels of 4.32 um
+   * - Central region
+     - 129.60 um
+     - 6,731 um2 of central units with scan flops at 60% of 86.94 um
+       (129.0 um), rounded up to 30 times 4.32 um
+   * - South band
+     - 9.18 um
+     - half the M2, M4 and M6 tracks for its 155 wires, at least 9 um
+   * - Spine
+     - 56.16 um
+     - what the 7:1 strip leaves, at least the 27 um that its 445 wires need
+   * - Block
+     - 1,072.224 x 153.36 um
+     - 6.99:1, 164,436 um2 against the goal of at most 175,000 um2
+
+Pins follow the data flow as in the six-lane top: each lane's 32 symbol bits
+under that lane on the south edge, ``clk``, ``rst_n``, ``scan_en``,
+``sym_valid`` and ``sb_cfg`` south of the central region, ``st_*`` north of
+it, and the scan ports on the south edge, each lane's chain ends under the
+lane's own scan pins.
+
+The clock enters at the middle of the south edge, and the far lanes' clock
+pins are 560 to 590 um away along the wires. The derivative's tree is a
+designed trunk with the tree builder's tree of the top's own registers
+beside it:
+
+* A root buffer at ``clk`` drives two branches.
+* The lanes' branch rises to a centre point in the spine, 3 um above the
+  lanes, splits there into a west and an east half, each half into two
+  pairs of lanes, and each pair into one tap per lane, straight above the
+  lane's ``clk`` pin. Each branch point lies halfway between the points
+  that it feeds, so every lane's pin is behind the same seven buffers and the
+  same length of wire, repeated about every 120 um.
+* The second branch feeds the top's registers and clock gates. The tree
+  builder builds the branches behind the clock gates first and then the
+  rest, which balances every gate by the time behind it.
+* The trunk's cells are fixed at their points. The top's branch is then
+  delayed at the root by buffers until the lanes' registers (each lane pin's
+  arrival plus the lane's insertion delay) sit at the top registers' mean,
+  halfway between the slow and the fast corner.
+
+The targets are those of the six-lane top: skew at most 40 ps inside the
+top and 50 ps across a lane boundary, lane insertion at most 200 ps, and
+the port registers within 30 ps of the mean arrival. The power grid, the
+bump model and the spare plan are the six-lane top's, applied to the
+derivative's outline by the same scripts.
+
 Kit update
 ----------
 

@@ -303,3 +303,45 @@ seven and eight lanes in ``rtl/top/top_ingress.sv``, which changes nothing
 at six lanes but moves that file's lines after line 92 by four. The top's
 caught mutants 3 and 96, which name such lines, were therefore refused as
 not found. No survivor is in that file.
+
+The eight-lane derivative
+-------------------------
+
+The derivative's whole sign-off run at ``c43b513`` caught 26 of 30 mutants
+and 18 of 20 in control logic, which meets both bars. Its survivors are 6,
+7, 15 and 18, and control 92 and 95
+(``build/signoff/ekf_tracker8/mutants/mutants.csv``). The replay of them
+with the derivative's twelve cases and eight stress stimuli ran as::
+
+    make mutant-replay REPLAY_CSV=build/signoff/ekf_tracker8/mutants/mutants.csv REPLAY_DESIGN=designs/ekf_tracker8.json REPLAY_OUT=build/replay/ekf_tracker8 REPLAY_JOBS=3
+
+and ended ``REPLAY FAIL``::
+
+    replay: survivor 92: ERROR change not applied: rst_q not found in 'posterior[4] <= '0' or the logic of u_tracker.u_solver.posterior
+    replay: baseline: no output differs in 40 runs, 713,964 cycles
+    replay: survivor 6: no output differs in 40 runs, 713,964 cycles [rtl/lane/lane_buffer.sv:23, expression]
+    replay: survivor 7: outputs differ in 16 of 40 runs, first at cycle 30981 of stress_1 from start 0 (st_data) [rtl/top/band_stage.sv:116, operand]
+    replay: survivor 15: no output differs in 40 runs, 713,964 cycles [rtl/top/reduce_stage.sv:41, operand]
+    replay: survivor 18: outputs differ in 40 of 40 runs, first at cycle 284 of workload_l8 from start 0 (st_data) [rtl/top/solver_scale.sv:23, constant]
+    replay: survivor 95: no output differs in 40 runs, 713,964 cycles [rtl/top/reduce_stage.sv:41, expression]
+    replay: control 0: outputs differ in 30 of 40 runs, first at cycle 1436 of workload_l8 from start 0 (st_data), as a caught mutant must [rtl/lane/lane_stats.sv:122, operand]
+    REPLAY FAIL: survivor 7, survivor 18, survivor 92 (4.6 min)
+
+Each of the three is a finding of the replay, not of the design, and each
+stays listed:
+
+* Survivor 7 (the west band's statistics gate without its reset term)
+  changes ``st_data`` only between a reset and the first word after it,
+  after statistics reads. The stress stimuli compare every cycle, valid or
+  not, and see it. The interface leaves that word undefined, so a bench that
+  follows the specification can't check it (``runs/mutant_survivors.rst``).
+* Survivor 18 is one ``$mux`` of a width table, the entry of one loop index.
+  The replay changes the constant on its line for every index, a wider
+  change than the check's, and that wider change shows in every run. The
+  check's own mutant needs a scaled value of magnitude 256 to 511, which no
+  input reaches (``runs/mutant_survivors.rst``). The replay can't yet narrow
+  a change to one loop index, which is a weakness of the replay.
+* Survivor 92 names an operand (``rst_q``) that is another instance's net,
+  which the replay refuses to guess, so it fails on it as it must.
+
+The gate survivors 6, 15 and 95 change no port, as at the released top.

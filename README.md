@@ -8,7 +8,10 @@ Once per block of 64 symbols it solves the 3x3 update with process noise,
 rotates the Jones matrix by the increment and sends a 160-bit state word to
 the derotator. It is implemented in ASAP7 for 1.1 GHz at SS (0.63 V,
 100 C) as a top, `ekf_tracker`, and six copies of a hardened lane
-partition, `ekf_lane`, each with three 64x64 SRAMs.
+partition, `ekf_lane`, each with three 64x64 SRAMs. The derivative
+`ekf_tracker8` is the same tracker with eight lanes and 24 SRAMs, a second
+top level that uses every symbol of the bus, built on the updated kit with
+the lane after its kit update ECO.
 
 ![Routed top after the kit update ECO](runs/top_eco_route.png)
 
