@@ -200,6 +200,12 @@ extract_and_read
 report_lanes Balanced
 unset_dont_use $hold_cells
 run_hook routed
+
+# Repair once more to margins above the routed design's. Sign-off read the first balanced top 2.5 ps short of setup
+# on four lane-to-stage paths at SS, and two long nets 3% and 5% over their slew limits.
+set balanced_setup_margin 14
+set balanced_slew_margin 10
+run_hook balanced
 set_dont_use $hold_cells
 
 # Fill the rows again and count what the router left
