@@ -352,3 +352,33 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 9,577
+   * - ``tracker8``
+     - ``05712bd``
+     - derivative, first synthesis
+     - synthesis, 61,866 cells of its own
+     - +14.5 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,475
+   * - ``tracker8``
+     - ``2fb4e47``
+     - derivative
+     - routed, clock trunk
+     - +5.7 ps
+     - 0
+     - +28.4 ps, +10.7 ps at FF
+     - 373 at global route
+     - 0
+     - n/a
+   * - ``tracker8``
+     - ``c43b513``
+     - derivative, balanced
+     - whole sign-off, FAIL on slack, electrical and ``levels``
+     - -2.5 ps
+     - -6.5 ps
+     - +6.8 ps
+     - 0
+     - 0 (deck and router checker)
+     - 10,958

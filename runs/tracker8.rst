@@ -1,0 +1,189 @@
+Eight-lane derivative
+=====================
+
+``ekf_tracker8`` was built from its first synthesis on the updated kit, with
+the lane after the kit update ECO as it was signed off. This record follows
+it from synthesis to sign-off. Timing is at SS unless it says otherwise, and
+figures on paths through an SRAM pin are estimates.
+
+Released levels unchanged
+-------------------------
+
+The RTL change behind the lane count, the synthesis script's new arguments
+and the flow's support for a second top were checked against the released
+levels. Both six-lane netlists, synthesized again into a folder of their own
+with the RTL at ``b1c1eff`` and the scripts of ``05712bd``, are
+byte-identical to those of ``e2b5b54``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - SHA-256, before and after
+   * - ``ekf_lane`` ``synth.v``
+     - ``b0c04607c2d2cd9b92920f0cb7a03e3d80d36744ff7a088c5c04d745ebb949f7``
+   * - ``ekf_tracker`` ``synth.v``
+     - ``26e5ad616743ca9269be543dfd87bf8728713829d84432ae76e7a56d2abde812``
+
+Every layout stage of both levels, first closed and through the ECO, ran
+again with the changed flow scripts at ``2fb4e47``. The lane's and the top's
+routed DEF, SPEF and GDS, the ECO lane's timing views and the ECO top's
+DEF, SPEF and GDS came out byte-identical to those of ``e2b5b54``, so the
+released sign-off runs still describe them.
+
+Synthesis
+---------
+
+The first synthesis counted 61,866 cells of the top's own (8,411 registers,
+4.7% SLVT) against the plan's estimate of about 61,000 and the locked
+ceiling of twice that. The estimate of the layout met the clock with 14.5 ps
+to spare. The top's six-lane count was 55,554, so the two extra lanes cost
+6,312 cells, mostly the two reduction stages and the band and broadcast
+copies.
+
+Outline and placement
+---------------------
+
+The floorplan script gave::
+
+    Top netlist: 8 lanes of 112.320 x 86.940 um, 4 west of the centre
+    Top area with scan flops: 9087.8 um2, of which 6730.9 um2 in the central units
+    South band: 155 wires, 9.18 um; spine: 445 wires, 27.00 um
+    Central region: 129.600 um wide, 129.600 um needed at 60%; spine 56.16 um
+    Top outline: 1072.224 x 153.360 um, 6.99:1
+
+The die is 164,436 um2 against the goal of 175,000 um2. The placed scan
+netlist fills 54.3% of the core with no global-route overflow at placement.
+After repair and legalization the worst path missed by 219.5 ps at ideal
+clocks, a reduction hop from ``g_west[1]`` to ``g_west[2]`` through a weak
+full-adder cell that legalization had moved; the clock tree stage's repair
+took it back to -35.7 ps and routing to +5.7 ps.
+
+Clock trunk
+-----------
+
+The tree was designed as a trunk (specification, *Eight-lane derivative*)
+in four attempts on the placed database. Each row is the clock tree stage's
+own estimate on placement wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - What followed
+   * - Taps for each lane's section, with the top's registers of that
+       section, subtrees built in one pass
+     - skew 745 ps: the gated branches were built without the time behind
+       the gates
+     - gated branches built first
+   * - The same, gated branches first
+     - skew 593 ps: sections with a lane pin and sections without differ
+       by the lane's insertion
+     - the lanes' pins alone on the trunk, the top's registers on a
+       branch of their own
+   * - Trunk to the lanes' pins alone, no repeaters
+     - lanes 313 to 357 ps late against the top's registers
+     - repeaters every 120 um (80 and 170 um were slower), and delay
+       buffers at the root of the top's branch
+   * - The same, repeated, balanced at the root, cells fixed at their points
+     - lanes' registers within 7.4 ps of each other, -11.0 to -18.4 ps from
+       the top's mean at SS and +31.8 to +38.2 ps at FF
+     - routed
+
+Before the trunk's cells were fixed, legalization moved them up to 22 um in
+the crowded spine and the two pairs of one half came 37 ps apart.
+
+Routing and clock balance
+-------------------------
+
+Global routing overflowed by 373 tracks, most at the channel mouths under
+the broadcast copies at the quarter points, which with four lanes a half
+fall above the channel between the second and third lane. Detailed routing
+took 1,083 s and ended with no violation, and the routed repairs left
++5.7 ps of setup at SS, +28.4 ps of hold at SS and +10.7 ps at FF.
+
+Flat timing of that database failed. The routed trunk was faster than its
+estimate, and the lanes' registers came 53.2 to 77.8 ps ahead of the top's
+mean at SS, with 25 ps between the pairs of a half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (``func``)
+     - Routed
+     - Balanced
+   * - Setup WNS, SS
+     - -8.1 ps
+     - +6.5 ps
+   * - Hold WNS, SS / FF
+     - +6.5 / +10.7 ps
+     - +17.9 / +10.1 ps
+   * - Top skew, SS / FF (limit 40 ps)
+     - 43.2 / 42.4 ps
+     - 35.6 / 34.4 ps
+   * - Boundary skew, SS / FF (limit 50 ps)
+     - 90.4 / 44.9 ps
+     - 35.0 / 31.9 ps
+   * - Port registers from the mean, SS / FF (limit 30 ps)
+     - 23.5 / 13.7 ps
+     - 18.5 / 13.3 ps
+   * - Mean arrival, SS / FF
+     - 644.8 / 406.6 ps
+     - 648.8 / 409.0 ps
+
+The clock balance stage (``flow/clock_balance.tcl``, ``make balance-top8``)
+works on the routed database. It put two or three buffers ahead of each
+lane's clock pin (18 in all), as many as bring the lane nearest the mean
+halfway between the corners, and delayed 32 of the top's earliest leaf
+clusters by a tree buffer each. It routed the changed nets, ran the routed
+repair, and ended with no router violation and no antenna, +5.6 ps of setup
+at SS, and +28.6 and +10.1 ps of hold at SS and FF. Lane insertion in flat
+timing is 188.5 to 188.8 ps at SS, under the 200 ps target.
+
+Reset and broadcast reach
+-------------------------
+
+Design review row E5 asked for the reset and the broadcast to be timed
+first. On the routed database at SS with the flow's extraction, the reset
+register ``u_tracker.rst_q`` meets its loads with 167.4 ps to spare (its
+worst end is the last east reduction stage's gate), and the quarter-point
+broadcast copies meet the far lanes' ``jm_data`` pins with 6.7 ps. No reset
+repeater register was needed, and the minimum reset length stays 8 cycles.
+
+Sign-off
+--------
+
+The project's checks on the balanced database all pass: flat timing in both
+modes at SS and FF (figures above), the scan flush through all 18 chains,
+the four-state reset at eight lanes, SLVT at 4.7% synthesized and 1.0%
+routed, the floorplan check (28 items), the bump points, and no banned cell.
+
+The whole sign-off run with ``--record`` at ``c43b513`` took 134 minutes and
+ended::
+
+    FAIL  electrical   7 of 13 items passed, 4686 s
+            fail slew/func/SS: 2 pins over; worst rebuffer13993/A 0.3363 ns (at most 0.32), u_tracker.g_lane[1].u_lane/jm_data[105] 0.3303 ns (at most 0.3199)
+    FAIL  slack        35 of 36 items passed, 4688 s
+            fail setup/func/SS: -0.002491 ns (at least 0), u_tracker.g_lane[2].u_lane/acc_a11[0] to u_tracker.g_west[2].g_inner.u_stage.sums[14]$_DFF_P_/D; 4 of 18294 endpoints miss, by 0.006461 ns in all
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ekf_lane: build/signoff/ekf_lane_eco/report.json says PASS, but changed since: rtl/top/top_ingress.sv
+    figures: bench_block_cycles=96 synth_cells=61866 die_area_um2=1.6444e+05 core_area_um2=1.6315e+05 cell_area_um2=10958 wire_length_um=9.0592e+05 power_mw=260.58 period_ns=0.909 setup_slack_ns=-0.002491 hold_slack_ns=0.006762 timed_endpoints=36946 exceptions=1 excepted_endpoints=0
+    SIGNOFF FAIL ekf_tracker8 (not signed off): 26 passed; failed: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, mutants (26 of 30, 18 of 20 in control), DRC,
+LVS, ``ir`` (VDD 1.20%, VSS 1.19%), the clocks and the goals among them.
+The sign-off's extraction read setup 8 ps below the flow's and the two
+long nets' slew up to 5% over it. Commit ``2e374b6`` adds a second repair
+round to the clock balance stage, to 14 ps of setup and with a 10% slew
+margin. On the same routed database it leaves +14.8 ps of setup in the
+flow, but no sign-off run has read its result, and adding its hook makes
+every layout stage run again. The ``levels`` failure is the lane's sign-off
+report, which predates the RTL change; the ECO lane's sign-off was run again
+afterwards.
+
+Not run: the release run of the derivative, and ``make signoff`` from a clean
+checkout, which now includes the derivative. The hand-off views of the
+derivative were built from the database of the run at ``c43b513`` with
+``make -o gds-top8 -o abstract-lane-eco handoff-top8``, so that they match
+the signed figures rather than the later repair.

@@ -17,6 +17,32 @@ the lane after its kit update ECO.
 
 ## Status
 
+**Release 1.3 is in progress: the eight-lane derivative `ekf_tracker8`.**
+It is a second top level beside the released one, built on the updated kit
+from its first synthesis with the lane after its kit update ECO, and it
+uses every symbol of the bus (`runs/tracker8.rst`). The only RTL change is
+the acceptance floor for short blocks, 49 cycles at seven or eight lanes
+(`runs/bank_reuse.rst`), and both six-lane netlists are byte-identical, as
+are the released levels' routed databases, which every layout stage built
+again with the changed flow scripts. Every project check passes on the
+derivative, and its clock is a designed trunk balanced after routing by a
+scripted stage. Its whole sign-off run with `--record` at `c43b513` ends
+`SIGNOFF FAIL ekf_tracker8: 26 passed; failed: slack, electrical, levels`.
+Setup misses by 2.5 ps at SS on four lane-to-stage paths, two long nets
+exceed their slew limits by 3% and 5%, and `levels` reads the ECO lane's
+sign-off report as older than the RTL change, which the lane's
+configuration reads through the top's bench. All three stand in
+`signoff/pending`. Commit `2e374b6` adds a repair round with larger margins
+to the clock balance stage, aimed at the first two; no sign-off run has read
+its database yet, so `make signoff` at that commit builds a database that
+differs from the one these figures describe. The release run of the
+derivative was not made. Its hand-off views were built from the database of
+the run at `c43b513`.
+
+| Level | Release 1.3 |
+|---|---|
+| `ekf_tracker8` | SIGNOFF FAIL: 26 checks pass, mutants (26 of 30) among them; slack (-2.5 ps), electrical (two pins' slew) and `levels` fail (run at `c43b513`) |
+
 **Release 1.2 is commit `af69e53`.** It adds groups of spare cells to both
 levels for metal-only fixes, and both levels were laid out again and taken
 through the kit update ECO with them (`runs/spares.rst`). The outline, pins,
@@ -91,6 +117,18 @@ Open:
   need a one-cycle reset, a memory clock seen only in reset or a matrix of
   more than unit norm, none of which the specification lets a test give
   (`runs/mutant_survivors.rst`).
+- **Eight-lane derivative.** Its whole run at `c43b513` fails on setup
+  (-2.5 ps on four endpoints at SS), on the slew of two pins, and on
+  `levels` (rows in `signoff/pending`). The repair round of `2e374b6` is
+  not yet signed off, and no release run of the derivative was made
+  (`runs/tracker8.rst`).
+- **Lane reports after the RTL change.** Each lane configuration reads the
+  top's RTL, because the lane is tested by the top's bench, so the change to
+  `rtl/top/top_ingress.sv` makes the lanes' sign-off reports older than their
+  RTL, which `levels` at every top reads. The ECO lane's sign-off was run
+  again at `1b3b41e`'s RTL; the first closed lane's was not, so the first
+  closed top's `levels` fails until it is. The six-lane netlists and layouts
+  are byte-identical, so no other figure of release 1.2 changes.
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
   rerun.
@@ -99,6 +137,9 @@ Open:
 design's logic, which the top's RTL comparison called for
 (`runs/top_route.rst`). The ECO changed no RTL, release 1.1 added only
 assertions, which synthesis ignores, and release 1.2 changed no RTL.
+Release 1.3 adds the wrapper `ekf_tracker8` and the 49-cycle floor behind
+the lane count (`b1c1eff`), which leaves the six-lane netlists
+byte-identical.
 
 ## Targets
 
@@ -142,6 +183,36 @@ Figures on paths that touch an SRAM rest on the SRAM's typical-only view,
 with 10% of derate either way, and are estimates. So are the power and drop
 figures, which count each SRAM at 2.5 mW.
 
+### Eight-lane derivative
+
+Sign-off figures from the whole run of `ekf_tracker8` at commit `c43b513`;
+project-check figures from `make checks-top8` and the other `*-top8`
+targets on the same balanced database (`runs/tracker8.rst`).
+
+| Target | Limit | `ekf_tracker8` | Run |
+|---|---|---|---|
+| Clock at SS | 909 ps | -2.5 ps setup on 4 endpoints (open), +6.8 ps hold (sign-off, all corners) | sign-off `slack` |
+| Slew at every pin | Liberty and SDC limits | 2 pins over at SS, worst 0.336 ns against 0.32 ns (open) | sign-off `electrical` |
+| Flat timing with the eight lanes | 909 ps | +6.5 ps setup at SS, +17.9 ps hold at SS, +10.1 ps at FF, both modes | `make checks-top8` |
+| Block interval at full rate | at most 96 cycles | 96 | bench run `workload_l8` |
+| Loop latency D + L | at most 32 cycles | 32 (D 7, L 25) | RTL assertions in every bench run |
+| Lane insertion delay at SS | at most 200 ps | 188.5 to 188.8 ps (flat) | `make checks-top8` |
+| Skew inside the top | at most 40 ps | 35.6 ps at SS, 34.4 ps at FF | `make checks-top8` |
+| Skew across a lane boundary | at most 50 ps | 35.0 ps at SS, 31.9 ps at FF | `make checks-top8` |
+| Port registers at the mean arrival | within 30 ps | 18.5 ps at SS, 13.3 ps at FF (mean 648.8 and 409.0 ps) | `make checks-top8` |
+| SLVT share | at most 25% | 4.7% synthesized, 1.0% routed | `make checks-top8` |
+| Banned cells of the kit update | none | none | `make check-banned-top8` |
+| Die area | at most 175,000 um2 | 164,436 um2 (1,072.224 x 153.36 um, 6.99:1) | sign-off `goals`, `make check-floorplan-top8` |
+| Plain top channels | at most 12 um | 4.32 um, ten | `make check-floorplan-top8` |
+| Spare cell reach | 25 um | 22.1 um, 177 groups | placement stage |
+| Static IR drop, top share | 2.25% | VDD 1.20%, VSS 1.19% (bumps at 50 um) | sign-off `ir` |
+| Static IR drop, both | 3% | __IRBOTH__ | `make ir-budget-top8` |
+| Scan chains | 18, all shifting | 18 pass | `make checks-top8` |
+| Mutants | 26 of 30, 14 of 20 control | 26, 18 | sign-off `mutants` |
+| Cells of the top's own | plan about 61,000, ceiling twice | 61,866 synthesized, 82,351 routed with the lanes as blocks | `runs/tracker8.rst` |
+| SRAMs | 24 | 24 (eight lanes) | |
+| Power at the workload | none set | 260.6 mW, 254.0 mW of it in the eight lanes | sign-off `power` |
+
 ## Using the repository
 
 The project needs the tools listed in `tools/README.rst` (synthesis, place
@@ -160,6 +231,8 @@ The sign-off command's verdict is the project's sign-off, and only
 | `make kit-update`, `make eco` | the kit update's copy of the kit under `build/kit/`, and the ECO of the lane and then the top |
 | `make handoff` | the hand-off views of both levels, first closed and after the ECO (`doc/integration.rst`) |
 | `make bumps` | the bumps' feed points for the top's drop check, from the routed top |
+| `make gds-top8`, `make checks-top8`, `make handoff-top8` | the eight-lane derivative from synthesis through placement, clock tree, routing and the clock balance stage to GDS; its project checks (also `check-floorplan-top8`, `check-bumps-top8`, `check-banned-top8`, `ir-budget-top8`); its hand-off views |
+| `make mutant-replay` | the survivor replay: each mutant survivor's change on a copy of the RTL, compared port by port with the original (`runs/mutant_replay.rst`) |
 | `python3 model/gen_cases.py`, `python3 model/gen_lane_cases.py` | regenerate the test cases in `tests/cases/` from the reference model |
 
 The lane's sign-off counts a lane-level testbench (`tb/ekf_lane_tb.sv`) as
