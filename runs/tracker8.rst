@@ -179,8 +179,11 @@ round to the clock balance stage, to 14 ps of setup and with a 10% slew
 margin. On the same routed database it leaves +14.8 ps of setup in the
 flow, but no sign-off run has read its result, and adding its hook makes
 every layout stage run again. The ``levels`` failure is the lane's sign-off
-report, which predates the RTL change; the ECO lane's sign-off was run again
-afterwards.
+report, which predates the RTL change. Both lanes' whole sign-off runs were
+made again at ``3e840e8`` and give ``SIGNOFF PASS ekf_lane: 29 passed`` and
+``SIGNOFF PASS ekf_lane_eco: 30 passed``. With the new ECO lane report,
+``make ir-budget-top8`` gives 0.47% in the lane and 1.20% at the top, 1.68%
+together against 3%.
 
 Not run: the release run of the derivative, and ``make signoff`` from a clean
 checkout, which now includes the derivative. The hand-off views of the

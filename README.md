@@ -124,11 +124,12 @@ Open:
   (`runs/tracker8.rst`).
 - **Lane reports after the RTL change.** Each lane configuration reads the
   top's RTL, because the lane is tested by the top's bench, so the change to
-  `rtl/top/top_ingress.sv` makes the lanes' sign-off reports older than their
-  RTL, which `levels` at every top reads. The ECO lane's sign-off was run
-  again at `1b3b41e`'s RTL; the first closed lane's was not, so the first
-  closed top's `levels` fails until it is. The six-lane netlists and layouts
-  are byte-identical, so no other figure of release 1.2 changes.
+  `rtl/top/top_ingress.sv` made the lanes' sign-off reports older than their
+  RTL, which `levels` at every top reads. Both lanes' whole sign-off runs
+  were made again at `3e840e8` and give **SIGNOFF PASS** (29 checks first
+  closed, 30 after the ECO), so the reports are current again; no top has
+  been signed off since. The six-lane netlists and layouts are
+  byte-identical, so no other figure of release 1.2 changes.
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
   rerun.
@@ -206,7 +207,7 @@ targets on the same balanced database (`runs/tracker8.rst`).
 | Plain top channels | at most 12 um | 4.32 um, ten | `make check-floorplan-top8` |
 | Spare cell reach | 25 um | 22.1 um, 177 groups | placement stage |
 | Static IR drop, top share | 2.25% | VDD 1.20%, VSS 1.19% (bumps at 50 um) | sign-off `ir` |
-| Static IR drop, both | 3% | __IRBOTH__ | `make ir-budget-top8` |
+| Static IR drop, both | 3% | 1.68% (lane 0.47% + top 1.20%) | `make ir-budget-top8` |
 | Scan chains | 18, all shifting | 18 pass | `make checks-top8` |
 | Mutants | 26 of 30, 14 of 20 control | 26, 18 | sign-off `mutants` |
 | Cells of the top's own | plan about 61,000, ceiling twice | 61,866 synthesized, 82,351 routed with the lanes as blocks | `runs/tracker8.rst` |
