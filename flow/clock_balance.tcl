@@ -208,6 +208,13 @@ set balanced_slew_margin 10
 run_hook balanced
 set_dont_use $hold_cells
 
+# Sign-off's extraction read the slew of one long broadcast net 12% above the flow's, past its limit, where the
+# repairs saw it within their margin: split the nets that stay within that margin on the extracted wires
+source flow/slew_split.tcl
+extract_and_read
+split_slow_nets $balanced_slew_margin BUFx12f_ASAP7_75t_L
+progress "Slew split"
+
 # Fill the rows again and count what the router left
 filler_placement [concat {*}[lmap vt $vt_flavors {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 check_placement -verbose
