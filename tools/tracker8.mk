@@ -33,7 +33,7 @@ FLOORPLAN_TOP8_INPUTS = $(TOP8_DIR)/synth.v $(TOP8_COMMON) flow/top_floorplan.tc
 PLACE_TOP8_INPUTS = $(TOP8_DIR)/2_floorplan.odb $(TOP8_COMMON) flow/place.tcl flow/scan_insert.tcl flow/spares.tcl
 CTS_TOP8_INPUTS = $(TOP8_DIR)/3_place.odb $(TOP8_COMMON) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_TOP8_INPUTS = $(TOP8_DIR)/4_cts.odb $(TOP8_COMMON) flow/route.tcl
-BALANCE_TOP8_INPUTS = $(TOP8_DIR)/5_route.odb $(TOP8_DIR)/5_route.spef $(TOP8_COMMON) flow/clock_balance.tcl
+BALANCE_TOP8_INPUTS = $(TOP8_DIR)/5_route.odb $(TOP8_DIR)/5_route.spef $(TOP8_COMMON) flow/clock_balance.tcl flow/slew_split.tcl
 GDS_TOP8_INPUTS = $(TOP8_FINAL)/5_route.def $(BUILD)/ekf_lane_eco/final.gds $(BUILD)/ekf_lane_eco/ekf_lane.lef \
 	scripts/gds_merge.py flow/picture.tcl flow/settings.tcl
 
@@ -49,7 +49,7 @@ GDS_TOP8 = $(PYTHON_EXE) scripts/gds_merge.py --def $(TOP8_FINAL)/5_route.def \
 	--lef $(BUILD)/ekf_lane_eco/ekf_lane.lef --gds $(BUILD)/ekf_lane_eco/final.gds --out $(TOP8_FINAL)/final.gds
 
 .PHONY: floorplan-top8 place-top8 cts-top8 route-top8 balance-top8 gds-top8 picture-top8
-BALANCE_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Routed|Balance|Balanced|Final|Detailed route|Antennas|Save|Error|\[ERROR)' || true; }
+BALANCE_LOG = 2>&1 | tee $(BUILD)/$(1)/$(2).log | { grep -E '^(Routed|Balance|Balanced|Slew split|Final|Detailed route|Antennas|Save|Error|\[ERROR)' || true; }
 
 floorplan-top8: synth-top8 abstract-lane-eco
 	$(call stage,$@,$(TOP8_DIR)/floorplan.sha256,$(FLOORPLAN_TOP8_INPUTS),$(LAYOUT_SETTINGS),\
