@@ -382,3 +382,24 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 10,958
+   * - ``tracker8``
+     - ``8769102``
+     - derivative, second repair round
+     - whole sign-off, stopped after ``macros``: setup passes, the same two
+       pins over their slew limit
+     - passes
+     - 0
+     - not reached
+     - 0
+     - 0 (deck)
+     - n/a
+   * - ``tracker8``
+     - ``d3a8303``
+     - derivative, slew split
+     - whole sign-off, **SIGNOFF PASS** (29 checks)
+     - +7.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0 (deck and router checker)
+     - 10,957

@@ -308,7 +308,8 @@ The eight-lane derivative
 -------------------------
 
 The derivative's whole sign-off run at ``c43b513`` caught 26 of 30 mutants
-and 18 of 20 in control logic, which meets both bars. Its survivors are 6,
+and 18 of 20 in control logic, which meets both bars; its run at
+``d3a8303`` drew the same mutants and left the same survivors. Its survivors are 6,
 7, 15 and 18, and control 92 and 95
 (``build/signoff/ekf_tracker8/mutants/mutants.csv``). The replay of them
 with the derivative's twelve cases and eight stress stimuli ran as::

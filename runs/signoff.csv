@@ -39,18 +39,18 @@ ekf_tracker,synth_cells,55554
 ekf_tracker,timed_endpoints,32806
 ekf_tracker,wire_length_um,753143
 ekf_tracker8,bench_block_cycles,96
-ekf_tracker8,cell_area_um2,10958.4
+ekf_tracker8,cell_area_um2,10957.4
 ekf_tracker8,core_area_um2,163147
 ekf_tracker8,die_area_um2,164436
 ekf_tracker8,excepted_endpoints,0
 ekf_tracker8,exceptions,1
-ekf_tracker8,hold_slack_ns,0.006762
+ekf_tracker8,hold_slack_ns,0.006904
 ekf_tracker8,period_ns,0.909
-ekf_tracker8,power_mw,260.58
-ekf_tracker8,setup_slack_ns,-0.002491
+ekf_tracker8,power_mw,260.582
+ekf_tracker8,setup_slack_ns,0.007378
 ekf_tracker8,synth_cells,61866
 ekf_tracker8,timed_endpoints,36946
-ekf_tracker8,wire_length_um,905921
+ekf_tracker8,wire_length_um,905169
 ekf_tracker_eco,bench_block_cycles,96
 ekf_tracker_eco,cell_area_um2,9577.28
 ekf_tracker_eco,core_area_um2,106908

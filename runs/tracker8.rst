@@ -109,28 +109,40 @@ mean at SS, with 25 ps between the pairs of a half:
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Flat timing (``func``)
      - Routed
-     - Balanced
+     - Balanced (``c43b513``)
+     - Final (``d3a8303``)
    * - Setup WNS, SS
      - -8.1 ps
      - +6.5 ps
+     - +10.2 ps
    * - Hold WNS, SS / FF
      - +6.5 / +10.7 ps
+     - +17.9 / +10.1 ps
      - +17.9 / +10.1 ps
    * - Top skew, SS / FF (limit 40 ps)
      - 43.2 / 42.4 ps
      - 35.6 / 34.4 ps
+     - 35.6 / 34.4 ps
    * - Boundary skew, SS / FF (limit 50 ps)
      - 90.4 / 44.9 ps
      - 35.0 / 31.9 ps
+     - 35.1 / 31.8 ps
    * - Port registers from the mean, SS / FF (limit 30 ps)
      - 23.5 / 13.7 ps
      - 18.5 / 13.3 ps
+     - 18.4 / 13.3 ps
    * - Mean arrival, SS / FF
      - 644.8 / 406.6 ps
      - 648.8 / 409.0 ps
+     - 648.8 / 409.0 ps
+   * - Lane insertion, SS (limit 200 ps)
+     -
+     - 188.5 to 188.8 ps
+     - 188.7 to 189.5 ps
 
 The clock balance stage (``flow/clock_balance.tcl``, ``make balance-top8``)
 works on the routed database. It put two or three buffers ahead of each
@@ -139,7 +151,14 @@ halfway between the corners, and delayed 32 of the top's earliest leaf
 clusters by a tree buffer each. It routed the changed nets, ran the routed
 repair, and ended with no router violation and no antenna, +5.6 ps of setup
 at SS, and +28.6 and +10.1 ps of hold at SS and FF. Lane insertion in flat
-timing is 188.5 to 188.8 ps at SS, under the 200 ps target.
+timing was 188.5 to 188.8 ps at SS, under the 200 ps target.
+
+Two steps were added to the stage after the first whole sign-off run (below):
+a second repair round to 14 ps of setup and a 10% slew margin (``2e374b6``),
+and the slew split (``92d789f``, ``flow/slew_split.tcl``). The final
+column of the table is the database of ``d3a8303``, built by ``make
+gds-top8`` with both; the stage's own timing ends at +14.8 ps of setup and
++27.2 ps of hold at SS, and +10.1 ps of hold at FF.
 
 Reset and broadcast reach
 -------------------------
@@ -154,10 +173,13 @@ repeater register was needed, and the minimum reset length stays 8 cycles.
 Sign-off
 --------
 
-The project's checks on the balanced database all pass: flat timing in both
-modes at SS and FF (figures above), the scan flush through all 18 chains,
-the four-state reset at eight lanes, SLVT at 4.7% synthesized and 1.0%
-routed, the floorplan check (28 items), the bump points, and no banned cell.
+The project's checks pass on the balanced database of ``c43b513`` and
+again on the final one of ``d3a8303`` (``make checks-top8
+check-floorplan-top8 check-bumps-top8 check-banned-top8``): flat timing in
+both modes at SS and FF (figures above), the scan flush through all 18
+chains, the four-state reset at eight lanes, SLVT at 4.7% synthesized and
+1.0% routed (1.1%, 872 of 82,354 cells, on the final database), the
+floorplan check (28 items), the bump points, and no banned cell.
 
 The whole sign-off run with ``--record`` at ``c43b513`` took 134 minutes and
 ended::
@@ -173,20 +195,78 @@ ended::
 
 Every other check passed, mutants (26 of 30, 18 of 20 in control), DRC,
 LVS, ``ir`` (VDD 1.20%, VSS 1.19%), the clocks and the goals among them.
-The sign-off's extraction read setup 8 ps below the flow's and the two
-long nets' slew up to 5% over it. Commit ``2e374b6`` adds a second repair
-round to the clock balance stage, to 14 ps of setup and with a 10% slew
-margin. On the same routed database it leaves +14.8 ps of setup in the
-flow, but no sign-off run has read its result, and adding its hook makes
-every layout stage run again. The ``levels`` failure is the lane's sign-off
-report, which predates the RTL change. Both lanes' whole sign-off runs were
-made again at ``3e840e8`` and give ``SIGNOFF PASS ekf_lane: 29 passed`` and
-``SIGNOFF PASS ekf_lane_eco: 30 passed``. With the new ECO lane report,
-``make ir-budget-top8`` gives 0.47% in the lane and 1.20% at the top, 1.68%
-together against 3%.
+The sign-off's extraction read setup 8 ps below the flow's. The ``levels``
+failure was the lane's sign-off report, which predated the RTL change. Both
+lanes' whole sign-off runs were made again at ``3e840e8`` and give
+``SIGNOFF PASS ekf_lane: 29 passed`` and ``SIGNOFF PASS ekf_lane_eco: 30
+passed``. With the new ECO lane report, ``make ir-budget-top8`` gives 0.47%
+in the lane and 1.20% at the top, 1.68% together against 3%.
 
-Not run: the release run of the derivative, and ``make signoff`` from a clean
-checkout, which now includes the derivative. The hand-off views of the
-derivative were built from the database of the run at ``c43b513`` with
-``make -o gds-top8 -o abstract-lane-eco handoff-top8``, so that they match
-the signed figures rather than the later repair.
+Commit ``2e374b6`` added a second repair round to the clock balance stage,
+to 14 ps of setup and with a 10% slew margin, which left +14.8 ps of setup
+in the flow. A whole run of that database at ``8769102`` was stopped after
+its ``macros`` check (5,194 s), once it had shown that setup now passed and
+that the two slew failures were unchanged to the picosecond::
+
+    OPEN  electrical   7 of 13 items passed, 2647 s
+            fail slew/func/SS: 2 pins over; worst rebuffer13993/A 0.3363 ns (at most 0.32), u_tracker.g_lane[1].u_lane/jm_data[105] 0.3303 ns (at most 0.3199)
+    FAIL  slack        36 of 37 items passed, 2649 s
+            fail pending/setup/func/SS: nothing fails under the pending row ekf_tracker8:slack:setup/func/SS: remove the row
+
+Slew split
+----------
+
+Both pins are the loads of one net, ``net9261``, a bit of the west
+broadcast to lane 1. Its driver, a 12x repair buffer, had been legalized
+into the 4.32 um channel beside lane 1, at (234.8, 90.5) um, and the
+channel's mouth is where the spine's wires crowd. The router left the
+channel at its south end and came back up on M7: 278 um of wire for loads
+71 um and 37 um away. The flow's extraction read 299 ps at the far load,
+within the 320 ps limit but inside the 10% margin; the routed repairs
+estimate a net's wire from its pins' places, so they saw nothing to
+mend. Sign-off read 336 ps, 12% more.
+
+The slew split (``flow/slew_split.tcl``, run by the clock balance stage
+after its repairs) lists the load pins whose slew on the extracted wires
+lies within the slew margin of the limit. A buffer that drives such a net
+is moved halfway between its own driver and its loads; any other driver
+gets a new buffer at the loads' centre. Only the moved and new cells are
+legalized, and the changed nets are routed again. In the balance stage at
+``92d789f`` it handled four nets and moved ``rebuffer9261`` into the spine
+at (220.3, 97.7) um; the router closed in one call. On a scratch copy of the
+database ``net9261`` then had 48 um of wire and 28 ps of slew at its loads,
+and no pin was left within 10% of its limit. Setup in the flow stayed at
++14.8 ps. A first attempt that only put a buffer at the loads' centre kept
+the detour on the driver's side (261 um, 267 ps), and a 13% margin touched
+six nets and cost 5.8 ps of setup; neither was kept.
+
+Whole sign-off run
+------------------
+
+The whole sign-off run with ``--record`` of the final database, at
+``d3a8303`` with ``-j 14``, took 122 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 575 s
+    PASS  lvs          7 of 7 items passed, 1661 s
+    PASS  drc          3 of 3 items passed, 2291 s
+    PASS  electrical   13 of 13 items passed, 3484 s
+    PASS  slack        36 of 36 items passed, 3487 s
+    PASS  ir           2 of 2 items passed, 7053 s
+    PASS  routing      6 of 6 items passed, 7307 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_block_cycles=96 synth_cells=61866 die_area_um2=1.6444e+05 core_area_um2=1.6315e+05 cell_area_um2=10957 wire_length_um=9.0517e+05 power_mw=260.58 period_ns=0.909 setup_slack_ns=0.007378 hold_slack_ns=0.006904 timed_endpoints=36946 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS ekf_tracker8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst setup path at SS is lane 0's ``acc_b2[20]`` into the
+``g_west[1]`` outer reduction stage (+7.4 ps); the flow's extraction read
++14.8 ps. The drop is 1.20% on VDD and 1.19% on VSS, and ``make
+ir-budget-top8`` gives 0.47% in the lane and 1.20% at the top, 1.68%
+together against 3%. The mutants check drew the same mutants as before and
+caught 26 of 30 and 18 of 20 in control, with the same survivors (6, 7, 15,
+18; control 92 and 95). Its 13 figures replaced the first run's in
+``runs/signoff.csv``. The hand-off views (``make handoff-top8``) were built
+again from this database.
+
+Not run: the release run of the derivative, and ``make signoff`` from a
+clean checkout, which now includes the derivative.

@@ -26,22 +26,20 @@ the acceptance floor for short blocks, 49 cycles at seven or eight lanes
 are the released levels' routed databases, which every layout stage built
 again with the changed flow scripts. Every project check passes on the
 derivative, and its clock is a designed trunk balanced after routing by a
-scripted stage. Its whole sign-off run with `--record` at `c43b513` ends
-`SIGNOFF FAIL ekf_tracker8: 26 passed; failed: slack, electrical, levels`.
-Setup misses by 2.5 ps at SS on four lane-to-stage paths, two long nets
-exceed their slew limits by 3% and 5%, and `levels` reads the ECO lane's
-sign-off report as older than the RTL change, which the lane's
-configuration reads through the top's bench. All three stand in
-`signoff/pending`. Commit `2e374b6` adds a repair round with larger margins
-to the clock balance stage, aimed at the first two; no sign-off run has read
-its database yet, so `make signoff` at that commit builds a database that
-differs from the one these figures describe. The release run of the
-derivative was not made. Its hand-off views were built from the database of
-the run at `c43b513`.
+scripted stage, which also repairs to sign-off's margins and splits the
+nets whose slew comes near its limit. Its whole sign-off run with `--record` at `d3a8303`
+gives **`SIGNOFF PASS ekf_tracker8: 29 passed`**: +7.4 ps of setup at SS,
++6.9 ps of hold, no pin over its slew limit, 26 of 30 mutants caught (18 of
+20 in control), a drop of 1.20% at the top and 1.68% with the lane, and
+260.6 mW. The three rows that the first run at `c43b513` left in
+`signoff/pending` are gone.
+The derivative's release run and `make signoff` from a clean checkout were
+not made yet, so release 1.3 is not marked. Its hand-off views were built
+from the signed database.
 
 | Level | Release 1.3 |
 |---|---|
-| `ekf_tracker8` | SIGNOFF FAIL: 26 checks pass, mutants (26 of 30) among them; slack (-2.5 ps), electrical (two pins' slew) and `levels` fail (run at `c43b513`) |
+| `ekf_tracker8` | **SIGNOFF PASS**, 29 checks, mutants (26 of 30) among them (run at `d3a8303`) |
 
 **Release 1.2 is commit `af69e53`.** It adds groups of spare cells to both
 levels for metal-only fixes, and both levels were laid out again and taken
@@ -72,6 +70,10 @@ commit `fad0246` (`runs/release.rst`); each builds from its commit.
 
 Closed:
 
+- The eight-lane derivative `ekf_tracker8` signs off: **SIGNOFF PASS**, 29
+  checks, in its whole run at `d3a8303`, with every project check passing
+  on the same database and every derivative target in the table below met
+  (`runs/tracker8.rst`). Its hand-off views build with `make handoff-top8`.
 - Both levels are laid out and routed on an outline that fills the 7:1
   strip: the lane is 112.32 x 86.94 um (9,765 um2) and the top 869.184 x
   124.2 um (107,953 um2) (`runs/outline.rst`).
@@ -117,19 +119,23 @@ Open:
   need a one-cycle reset, a memory clock seen only in reset or a matrix of
   more than unit norm, none of which the specification lets a test give
   (`runs/mutant_survivors.rst`).
-- **Eight-lane derivative.** Its whole run at `c43b513` fails on setup
-  (-2.5 ps on four endpoints at SS), on the slew of two pins, and on
-  `levels` (rows in `signoff/pending`). The repair round of `2e374b6` is
-  not yet signed off, and no release run of the derivative was made
-  (`runs/tracker8.rst`).
+- **Eight-lane derivative.** Its whole run at `d3a8303` gives SIGNOFF PASS.
+  Not yet made: its release run (`signoff run --release`, about two hours),
+  and `make signoff` from a clean checkout, which now takes every level and
+  the derivative through sign-off; release 1.3 is marked only after both.
+  The survivors 6, 7, 15 and 18 and control 92 and 95 are within the bars;
+  the survivor replay fails on 7, 18 and 92 for the reasons in
+  `runs/mutant_replay.rst`.
 - **Lane reports after the RTL change.** Each lane configuration reads the
   top's RTL, because the lane is tested by the top's bench, so the change to
   `rtl/top/top_ingress.sv` made the lanes' sign-off reports older than their
   RTL, which `levels` at every top reads. Both lanes' whole sign-off runs
   were made again at `3e840e8` and give **SIGNOFF PASS** (29 checks first
-  closed, 30 after the ECO), so the reports are current again; no top has
-  been signed off since. The six-lane netlists and layouts are
-  byte-identical, so no other figure of release 1.2 changes.
+  closed, 30 after the ECO). The ECO top's whole run again at `8769102`
+  gives `SIGNOFF OPEN ekf_tracker_eco: 29 passed; open: mutants`, with
+  `levels` passing and every figure as at `178d615`. The first closed top
+  has not been signed off since the change. The six-lane netlists and
+  layouts are byte-identical, so no other figure of release 1.2 changes.
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
   rerun.
@@ -186,22 +192,22 @@ figures, which count each SRAM at 2.5 mW.
 
 ### Eight-lane derivative
 
-Sign-off figures from the whole run of `ekf_tracker8` at commit `c43b513`;
+Sign-off figures from the whole run of `ekf_tracker8` at commit `d3a8303`;
 project-check figures from `make checks-top8` and the other `*-top8`
-targets on the same balanced database (`runs/tracker8.rst`).
+targets on the same database (`runs/tracker8.rst`).
 
 | Target | Limit | `ekf_tracker8` | Run |
 |---|---|---|---|
-| Clock at SS | 909 ps | -2.5 ps setup on 4 endpoints (open), +6.8 ps hold (sign-off, all corners) | sign-off `slack` |
-| Slew at every pin | Liberty and SDC limits | 2 pins over at SS, worst 0.336 ns against 0.32 ns (open) | sign-off `electrical` |
-| Flat timing with the eight lanes | 909 ps | +6.5 ps setup at SS, +17.9 ps hold at SS, +10.1 ps at FF, both modes | `make checks-top8` |
+| Clock at SS | 909 ps | +7.4 ps setup, +6.9 ps hold (sign-off, all corners) | sign-off `slack` |
+| Slew at every pin | Liberty and SDC limits | none over (0.336 ns against 0.32 ns at `c43b513`, before the slew split) | sign-off `electrical` |
+| Flat timing with the eight lanes | 909 ps | +10.2 ps setup at SS, +17.9 ps hold at SS, +10.1 ps at FF, both modes | `make checks-top8` |
 | Block interval at full rate | at most 96 cycles | 96 | bench run `workload_l8` |
 | Loop latency D + L | at most 32 cycles | 32 (D 7, L 25) | RTL assertions in every bench run |
-| Lane insertion delay at SS | at most 200 ps | 188.5 to 188.8 ps (flat) | `make checks-top8` |
+| Lane insertion delay at SS | at most 200 ps | 188.7 to 189.5 ps (flat) | `make checks-top8` |
 | Skew inside the top | at most 40 ps | 35.6 ps at SS, 34.4 ps at FF | `make checks-top8` |
-| Skew across a lane boundary | at most 50 ps | 35.0 ps at SS, 31.9 ps at FF | `make checks-top8` |
-| Port registers at the mean arrival | within 30 ps | 18.5 ps at SS, 13.3 ps at FF (mean 648.8 and 409.0 ps) | `make checks-top8` |
-| SLVT share | at most 25% | 4.7% synthesized, 1.0% routed | `make checks-top8` |
+| Skew across a lane boundary | at most 50 ps | 35.1 ps at SS, 31.8 ps at FF | `make checks-top8` |
+| Port registers at the mean arrival | within 30 ps | 18.4 ps at SS, 13.3 ps at FF (mean 648.8 and 409.0 ps) | `make checks-top8` |
+| SLVT share | at most 25% | 4.7% synthesized, 1.1% routed | `make checks-top8` |
 | Banned cells of the kit update | none | none | `make check-banned-top8` |
 | Die area | at most 175,000 um2 | 164,436 um2 (1,072.224 x 153.36 um, 6.99:1) | sign-off `goals`, `make check-floorplan-top8` |
 | Plain top channels | at most 12 um | 4.32 um, ten | `make check-floorplan-top8` |
@@ -210,7 +216,7 @@ targets on the same balanced database (`runs/tracker8.rst`).
 | Static IR drop, both | 3% | 1.68% (lane 0.47% + top 1.20%) | `make ir-budget-top8` |
 | Scan chains | 18, all shifting | 18 pass | `make checks-top8` |
 | Mutants | 26 of 30, 14 of 20 control | 26, 18 | sign-off `mutants` |
-| Cells of the top's own | plan about 61,000, ceiling twice | 61,866 synthesized, 82,351 routed with the lanes as blocks | `runs/tracker8.rst` |
+| Cells of the top's own | plan about 61,000, ceiling twice | 61,866 synthesized, 82,354 routed with the lanes as blocks | `runs/tracker8.rst` |
 | SRAMs | 24 | 24 (eight lanes) | |
 | Power at the workload | none set | 260.6 mW, 254.0 mW of it in the eight lanes | sign-off `power` |
 
