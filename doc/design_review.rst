@@ -16,7 +16,8 @@ databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
 had whole sign-off runs in the release run (``runs/release.rst``), at
 release 1.1 (``runs/clock_gating.rst``) and at release 1.2, laid out again
 with the spares (``runs/spares.rst``). V1 stays open: the release runs of
-release 1.2 still fail on mutants, whose gate survivors G1's checks catch in
+release 1.2, and those of release 1.3 in ``make signoff`` at ``2158cfc``
+(``runs/tracker8.rst``), still fail on mutants, whose gate survivors G1's checks catch in
 RTL runs but not in the sign-off's mutant runs (row G3).
 
 .. list-table::

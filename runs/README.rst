@@ -403,3 +403,36 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 10,957
+   * - ``tracker8``
+     - ``2158cfc``
+     - lane / top, ``--release`` in ``make signoff``
+     - whole sign-off at the release bars, FAIL on mutants both, the top
+       also on ``levels`` (the lane's release report)
+     - +23.4 / +17.3 ps
+     - 0
+     - +10.7 / +12.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,776 / 9,223
+   * - ``tracker8``
+     - ``2158cfc``
+     - lane / top ECO, ``--release`` in ``make signoff``
+     - whole sign-off at the release bars, FAIL on mutants both, the top
+       also on ``levels`` (the lane ECO's release report)
+     - +13.9 / +41.6 ps
+     - 0
+     - +11.5 / +10.0 ps
+     - 0
+     - 0 (deck and router checker)
+     - 5,089 / 9,577
+   * - ``tracker8``
+     - ``2158cfc``
+     - derivative, ``--release`` in ``make signoff``
+     - whole sign-off at the release bars, 28 pass, FAIL on ``levels``
+       alone (the lane ECO's release report)
+     - +7.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0 (deck and router checker)
+     - 10,957

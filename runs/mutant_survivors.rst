@@ -11,7 +11,11 @@ same mutants, left the same survivors and again stopped every proof of the
 top's survivors with an empty log. The whole run of the ECO top at
 ``178d615`` tried them once more, with the same draw: again 25 of 30, every
 survivor's proof log empty at the 20 s limit, and the same set-aside frames
-as in the table below.
+as in the table below. The release runs of both tops in ``make signoff`` at
+``2158cfc`` (release 1.3, ``runs/tracker8.rst``) tried them again with the
+same draw and gave the same result: 25 of 30 and 17 of 20 in control, every
+proof log of the top's mutants empty, and set-aside frames 5, 9, 0, 11 and 8
+for survivors 1, 6, 10, 27 and control 100.
 
 What the logs show
 ------------------

@@ -268,5 +268,69 @@ caught 26 of 30 and 18 of 20 in control, with the same survivors (6, 7, 15,
 ``runs/signoff.csv``. The hand-off views (``make handoff-top8``) were built
 again from this database.
 
-Not run: the release run of the derivative, and ``make signoff`` from a
-clean checkout, which now includes the derivative.
+Release run and ``make signoff``
+--------------------------------
+
+``make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release`` ran on a clean
+clone of ``2158cfc`` whose ``build`` folder held the earlier results, so
+every layout stage found its inputs unchanged and no database was built
+again (the stage hashes name relative paths only; a dry run of the target
+gave the same commands in the clone and in the working tree). The target
+runs the project's checks on each pair of databases and then each level's
+sign-off, lane before top, first closed, after the ECO and then the
+derivative, each as ``signoff run -j 14 signoff/NAME.toml --release``. The
+derivative's run in it is the release run that release 1.3 needs; since
+every run of the target went to the release bars, there is no plain whole
+run of the six-lane levels at this commit. The clone has no lock folder
+beside it, so ``lock`` was not applicable there; the derivative's whole
+run at ``d3a8303``, made in the working tree, passed it. The target took 4 h 2
+min (03:05 to 07:07 UTC) and ended with ``signoff: 5 steps failed``, the
+five release runs below; every project check and drop budget passed::
+
+    SIGNOFF FAIL ekf_lane (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ekf_tracker (not signed off): 27 passed; failed: mutants, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+    ir-budget: lane and top together 1.65% within 3.00%
+    SIGNOFF FAIL ekf_lane_eco (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ekf_tracker_eco (not signed off): 28 passed; failed: mutants, levels; not applicable: lock, antenna, rebuilt, faults
+    ir-budget: lane and top together 1.69% within 3.00%
+    SIGNOFF FAIL ekf_tracker8 (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+    ir-budget: lane and top together 1.68% within 3.00%
+
+Every project check in the target passed, on the first closed, the ECO
+and the derivative's databases: flat timing at SS and FF in both modes (the
+derivative at +10.2 ps setup, +17.9 / +10.1 ps hold, skew 35.6 / 34.4 ps
+in the top and 35.1 / 31.8 ps across a lane boundary, port registers
+within 18.4 / 13.3 ps of the mean), scan flush (2, 14 and 18 chains), the
+four-state reset, SLVT share, floorplan (37 items in the lane, 27 at the
+top, 28 at the derivative), bumps, banned cells (none in the ECO lane, the
+ECO top or the derivative) and the drop budgets (1.65% first closed, 1.69%
+after the ECO, 1.68% for the derivative, each against 3%).
+
+The derivative's release run passes every check of its own at the release
+bars, ``mutants`` (the same draw and survivors as at ``d3a8303``),
+``record`` (15 of 15 figures equal to ``runs/signoff.csv``) and ``goals``
+among them, with the whole run's figures to the last digit: +7.4 ps of
+setup, +6.9 ps of hold, 260.58 mW, 10,957 um2 of cells. It fails
+``levels`` alone::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ekf_lane: build/signoff/ekf_lane_eco/report.json says FAIL
+
+That report is the lane ECO's release run just before it in the same
+target, which fails on mutants: at a release the lane counts only the
+top's bench, 25 of 30, the open item *Release bars* in the README. The
+lane ECO's whole run at ``3e840e8`` signs it off, and the derivative's
+whole run, which read that report, passes ``levels``. So at the release
+bars the derivative inherits the lane's listed mutant survivors and nothing
+of its own. A release run of the derivative that reads the lane ECO's
+whole-run report was not made (about two hours).
+
+The released levels fail at the release bars as they did at release 1.1
+and 1.2 (``runs/clock_gating.rst``, ``runs/spares.rst``): each level's own
+bench catches 25 of 30 mutants against 26, and each top also fails
+``levels``, which reads its lane's report from the same target, a release
+report that says FAIL. The tops' figures match ``runs/signoff.csv`` (its
+``record`` check passes, 15 of 15), so the first closed top, whose last
+whole run predates the change to ``rtl/top/top_ingress.sv``, gives release
+1.2's figures at the current RTL. Its survivors' proofs again stopped with
+empty logs (``runs/mutant_survivors.rst``).

@@ -17,29 +17,41 @@ the lane after its kit update ECO.
 
 ## Status
 
-**Release 1.3 is in progress: the eight-lane derivative `ekf_tracker8`.**
-It is a second top level beside the released one, built on the updated kit
-from its first synthesis with the lane after its kit update ECO, and it
-uses every symbol of the bus (`runs/tracker8.rst`). The only RTL change is
-the acceptance floor for short blocks, 49 cycles at seven or eight lanes
-(`runs/bank_reuse.rst`), and both six-lane netlists are byte-identical, as
-are the released levels' routed databases, which every layout stage built
-again with the changed flow scripts. Every project check passes on the
-derivative, and its clock is a designed trunk balanced after routing by a
-scripted stage, which also repairs to sign-off's margins and splits the
-nets whose slew comes near its limit. Its whole sign-off run with `--record` at `d3a8303`
-gives **`SIGNOFF PASS ekf_tracker8: 29 passed`**: +7.4 ps of setup at SS,
-+6.9 ps of hold, no pin over its slew limit, 26 of 30 mutants caught (18 of
-20 in control), a drop of 1.20% at the top and 1.68% with the lane, and
-260.6 mW. The three rows that the first run at `c43b513` left in
-`signoff/pending` are gone.
-The derivative's release run and `make signoff` from a clean checkout were
-not made yet, so release 1.3 is not marked. Its hand-off views were built
-from the signed database.
+**Release 1.3: the eight-lane derivative `ekf_tracker8`.** It is a second top level beside the released one, built
+on the updated kit from its first synthesis with the lane after its kit
+update ECO, and it uses every symbol of the bus (`runs/tracker8.rst`). The
+only RTL change is the acceptance floor for short blocks, 49 cycles at
+seven or eight lanes (`runs/bank_reuse.rst`), and both six-lane netlists are
+byte-identical, as are the released levels' routed databases, which every
+layout stage built again with the changed flow scripts. Every project check
+passes on the derivative, and its clock is a designed trunk balanced after
+routing by a scripted stage, which also repairs to sign-off's margins and
+splits the nets whose slew comes near its limit. Its whole sign-off run
+with `--record` at `d3a8303` gives **`SIGNOFF PASS ekf_tracker8: 29
+passed`**: +7.4 ps of setup at SS, +6.9 ps of hold, no pin over its slew
+limit, 26 of 30 mutants caught (18 of 20 in control), a drop of 1.20% at
+the top and 1.68% with the lane, and 260.6 mW. `signoff/pending` has no
+row for it.
+
+`make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release` (4 h 2 min) on a clean clone of `2158cfc` (the
+design files of this release) passed every project check at every level
+and ran every level's sign-off at the release bars. The derivative's release run, in that target, gives
+`SIGNOFF FAIL ekf_tracker8: 28 passed; failed: levels`: every check of its
+own passes at the release bars, mutants and `record` among them, with the
+whole run's figures, and `levels` fails only because it reads the lane
+ECO's release report from the same target, which fails on the lane's
+mutants (open item *Release bars* below). The
+released levels fail at the release bars on mutants, as at releases 1.1
+and 1.2, and their tops on `levels`, which reads the lane's release report
+of the same target; every other check passes, and the tops' figures are
+release 1.2's (`record` passes). `make handoff` in the same clone built
+the released levels' views again, since the flow scripts that they read had
+changed, and found the derivative's, with the lane's views after the ECO,
+current.
 
 | Level | Release 1.3 |
 |---|---|
-| `ekf_tracker8` | **SIGNOFF PASS**, 29 checks, mutants (26 of 30) among them (run at `d3a8303`) |
+| `ekf_tracker8` | **SIGNOFF PASS**, 29 checks, mutants (26 of 30) among them (whole run at `d3a8303`); at the release bars (`2158cfc`) 28 of 29 pass; `levels` fails on the lane ECO's release report (the lane's mutants, open item *Release bars*) |
 
 **Release 1.2 is commit `af69e53`.** It adds groups of spare cells to both
 levels for metal-only fixes, and both levels were laid out again and taken
@@ -73,7 +85,10 @@ Closed:
 - The eight-lane derivative `ekf_tracker8` signs off: **SIGNOFF PASS**, 29
   checks, in its whole run at `d3a8303`, with every project check passing
   on the same database and every derivative target in the table below met
-  (`runs/tracker8.rst`). Its hand-off views build with `make handoff-top8`.
+  (`runs/tracker8.rst`). `make signoff` on a clean clone of `2158cfc` took
+  every level and the derivative through the project's checks (all pass)
+  and sign-off at the release bars. Its hand-off views build with `make
+  handoff-top8`.
 - Both levels are laid out and routed on an outline that fills the 7:1
   strip: the lane is 112.32 x 86.94 um (9,765 um2) and the top 869.184 x
   124.2 um (107,953 um2) (`runs/outline.rst`).
@@ -113,18 +128,20 @@ Open:
   levels on mutants, first closed and after the ECO, as at release 1.1; the
   first closed top also fails `levels` (the lane's release verdict). The
   ECO top's release run at `4741e14`, after its rows in `runs/signoff.csv`
-  were recorded, fails on mutants alone (30 checks pass). At a release the lane counts only the
+  were recorded, fails on mutants alone (30 checks pass). The release runs
+  of all four in `make signoff` at `2158cfc` fail the same way: mutants at
+  every level, and `levels` at both tops, which read their lanes' release
+  reports (`runs/tracker8.rst`). At a release the lane counts only the
   top's bench, which catches 25 of 30 in the lane; the lane-level bench, an
   extra bench, brings it to 27. The lane's survivors by the top's bench
   need a one-cycle reset, a memory clock seen only in reset or a matrix of
   more than unit norm, none of which the specification lets a test give
   (`runs/mutant_survivors.rst`).
 - **Eight-lane derivative.** Its whole run at `d3a8303` gives SIGNOFF PASS.
-  Not yet made: its release run (`signoff run --release`, about two hours),
-  and `make signoff` from a clean checkout, which now takes every level and
-  the derivative through sign-off; release 1.3 is marked only after both.
-  The survivors 6, 7, 15 and 18 and control 92 and 95 are within the bars;
-  the survivor replay fails on 7, 18 and 92 for the reasons in
+  Its release run in `make signoff` at `2158cfc` fails `levels` alone,
+  on the lane ECO's release report (*Release bars* above); a release run
+  that reads the lane ECO's whole-run report was not made. The survivors 6, 7, 15 and 18 and control 92 and 95 are within
+  the bars; the survivor replay fails on 7, 18 and 92 for the reasons in
   `runs/mutant_replay.rst`.
 - **Lane reports after the RTL change.** Each lane configuration reads the
   top's RTL, because the lane is tested by the top's bench, so the change to
@@ -134,7 +151,9 @@ Open:
   closed, 30 after the ECO). The ECO top's whole run again at `8769102`
   gives `SIGNOFF OPEN ekf_tracker_eco: 29 passed; open: mutants`, with
   `levels` passing and every figure as at `178d615`. The first closed top
-  has not been signed off since the change. The six-lane netlists and
+  has had no plain whole run since the change; its release run at
+  `2158cfc` passes every check but mutants and `levels` (the lane's release
+  report), with release 1.2's figures (`record` passes). The six-lane netlists and
   layouts are byte-identical, so no other figure of release 1.2 changes.
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
@@ -230,13 +249,13 @@ The sign-off command's verdict is the project's sign-off, and only
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, regenerated cases, bench, coverage and mutants at both levels, the clock gate fault runs, lane synthesis and placement, floorplan check, equivalence, and early sign-off of the placed lane and the placed top |
-| `make signoff` | rebuilds both levels to GDS and through the kit update ECO, runs the project's own checks on both pairs of databases, signs off the lane and then the top, first closed and after the ECO, and checks the static drop budgets (`SIGNOFF_FLAGS=--record` records the figures) |
+| `bash .ci/run` | the test command: model tests, regenerated cases, bench, coverage and mutants at both levels and the derivative, the clock gate fault runs, lane synthesis and placement, floorplan check, equivalence, and early sign-off of the placed lane, the placed top and the placed derivative |
+| `make signoff` | rebuilds both levels to GDS and through the kit update ECO and the derivative to GDS, runs the project's own checks on each database, signs off the lane and then the top, first closed and after the ECO, then the derivative, and checks the static drop budgets (`SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_THREADS` sets the cores of each run) |
 | `make gds-lane`, `make gds-top` | a level from synthesis through placement, clock tree and routing to GDS |
 | `make bench`, `make gate-faults` | the bench runs in Verilator, and the clock gate fault runs, in which every gate assertion must fail |
 | `make checks`, `make checks-eco` | flat timing, scan shift, four-state reset, and SLVT share on the routed databases, first closed or after the ECO |
 | `make kit-update`, `make eco` | the kit update's copy of the kit under `build/kit/`, and the ECO of the lane and then the top |
-| `make handoff` | the hand-off views of both levels, first closed and after the ECO (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of both levels, first closed and after the ECO, and of the derivative (`doc/integration.rst`) |
 | `make bumps` | the bumps' feed points for the top's drop check, from the routed top |
 | `make gds-top8`, `make checks-top8`, `make handoff-top8` | the eight-lane derivative from synthesis through placement, clock tree, routing and the clock balance stage to GDS; its project checks (also `check-floorplan-top8`, `check-bumps-top8`, `check-banned-top8`, `ir-budget-top8`); its hand-off views |
 | `make mutant-replay` | the survivor replay: each mutant survivor's change on a copy of the RTL, compared port by port with the original (`runs/mutant_replay.rst`) |
