@@ -17,7 +17,8 @@ the lane after its kit update ECO.
 
 ## Status
 
-**Release 1.3: the eight-lane derivative `ekf_tracker8`.** It is a second top level beside the released one, built
+**Release 1.3 is commit `68b864c`: the eight-lane derivative
+`ekf_tracker8`.** It is a second top level beside the released one, built
 on the updated kit from its first synthesis with the lane after its kit
 update ECO, and it uses every symbol of the bus (`runs/tracker8.rst`). The
 only RTL change is the acceptance floor for short blocks, 49 cycles at
