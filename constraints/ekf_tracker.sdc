@@ -27,9 +27,24 @@ set_timing_derate -late 1.05
 # Drive the inputs and the clock
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
-# Hold scan_en in the sign-off modes only. The flow's copy leaves it free, so that shift paths through the clock gates are timed and their hold is repaired.
-if {$signoff_mode ne ""} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Hold the sign-off modes. In func scan_en is held at 0. In shift the scan flops' SE pins are held at 1 and scan_en
+# itself stays free, since a clock gate whose SE is held at 1 has no clock arc in the timer and the registers behind it
+# would go untimed. The flow's copy leaves scan_en free, so that shift paths through the clock gates are timed and
+# their hold is repaired.
+if {$signoff_mode eq "shift"} {
+    set scan_enables {}
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                lappend scan_enables $pin
+            }
+        }
+    }
+    if {[llength $scan_enables] > 0} {
+        set_case_analysis 1 $scan_enables
+    }
+} elseif {$signoff_mode ne ""} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Load the outputs
