@@ -126,10 +126,11 @@ Ports of ekf_tracker
      - 160
      - The word while ``st_valid`` is 1. It keeps the last word while
        ``st_valid`` is 0.
-     - From the fourth cycle with ``rst_n`` low, a read-back word (bits
+     - From the third cycle with ``rst_n`` low, a read-back word (bits
        159:158 are ``01`` and bits 149:32 are 0) whose address and value
-       are not defined. It keeps that word until the first word after
-       reset.
+       are not defined and may change while ``rst_n`` is low. From the
+       first cycle with ``rst_n`` high it keeps that word until the first
+       word after reset.
 
 ``st_data`` is loaded in reset because every clock gate is open while its
 registers are in reset. Do not use the word that it holds then.
@@ -410,8 +411,10 @@ and adds ``bank_reuse_l8``.
        that carries no state word.
      - none
    * - A read packet is parsed while four requests are queued
-     - The read is lost, and nothing else changes. Only a burst of back to
-       back read packets that meets three state words can do this.
+     - A read packet in cycle ``r`` is lost when four earlier reads that
+       were not lost have their read-back words in cycle ``r + 4`` or
+       later. Nothing else changes. Only a burst of back to back read
+       packets that meets three state words can do this.
      - none
    * - A counter is read while a block changes it
      - The word shows the counter by the sampling rules above.

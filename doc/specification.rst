@@ -136,6 +136,9 @@ the bench arms the design's assertions. ``make gate-faults`` forces each
 gate's enable open or shut in a copy of the wrapper and checks that each of
 these assertions fails (``runs/clock_gating.rst``).
 
+The other assertions hold in ``func`` only, so a testbench keeps them off
+while ``scan_en`` is 1 and until the reset that follows.
+
 ``ekf_lane`` (paths from the lane):
 
 .. list-table::
@@ -599,7 +602,7 @@ Registers
    * - 0x10
      - ``STATUS``
      - R
-     - 0
+     - ``NUM_LANES`` in bits 11:8
      - bit 0 ready; bits 11:8 ``NUM_LANES``
    * - 0x11
      - ``BLOCK_COUNT``
@@ -971,7 +974,8 @@ One state word is sent for each accepted block, in block order.
    * - 144
      - clamped: the block's prior had a clamped diagonal
    * - 143:136
-     - lane enables used by the block
+     - lane enables used by the block, with bits at or above
+       ``NUM_LANES`` 0
    * - 135:128
      - ``eP``, 8-bit two's complement
    * - 127:112, 111:96
