@@ -35,8 +35,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/ekf_tracker/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-except = ["FILLER_*", "_*", "u_*", "rebuffer*", "remap*", "g_*", "hold*", "eco_*", "load_*", "input*", "rst_*"]
-reason = "the neighbours and the bumps are placed against the first closed outline and pins; the ECO swaps, splits, resizes and moves the design's own cells and refills the rows, which the names under except cover, and every spare cell (spare_*) must keep its master and place for a later metal-only fix"
+except = ["FILLER_*", "_*", "u_*DFF*", "rebuffer*", "remap*", "g_*DFF*", "hold*", "eco_*", "load_*", "input*", "rst_*"]
+reason = "the neighbours and the bumps are placed against the first closed outline and pins; the ECO swaps, splits, resizes and moves the synthesized gates (_*) and registers (u_*DFF*, g_*DFF*), adds and removes buffers and refills the rows, which the names under except cover; the six lane instances, the clock gates and every spare cell (spare_*) must keep their master and place, the spares for a later metal-only fix"
 
 [[mode]]
 name = "func"
