@@ -15,6 +15,11 @@ READ_GUARD = 16
 ACCEPT_MARGIN = 32
 SHORT_BLOCK_FLOOR = {6: 48, 7: 49, 8: 49}
 
+# A state word leaves its block's length after the later of two points: the issue latency after the block's last
+# symbol and the loop latency after the previous state word since reset
+ISSUE_LATENCY = {6: 34, 7: 35, 8: 35}
+LOOP_LATENCY = {6: 30, 7: 31, 8: 31}
+
 REG_BLOCK_LEN = 0x00
 REG_LANE_EN = 0x01
 REG_ALPHA = 0x02
@@ -392,6 +397,7 @@ class Tracker:
         self.completed = []
         self.last_read = None
         self.last_first = None
+        self.last_due = None
         self.read_cycles = []
 
     def ready(self, cycle):
@@ -554,8 +560,15 @@ class Tracker:
         self.completed.append({"number": block["number"], "last": block["last"],
                                "length": block["length"]})
         self.completed = self.completed[-8:]
+
+        # cycle of the state word
+        due = block["last"] + ISSUE_LATENCY[self.num_lanes]
+        if self.last_due is not None:
+            due = max(due, self.last_due + LOOP_LATENCY[self.num_lanes])
+        due += block["length"]
+        self.last_due = due
         self.output.append({"kind": "state", "cycle": block["last"], "length": block["length"],
-                            "word": word, "block": block["number"]})
+                            "due": due, "word": word, "block": block["number"]})
         if self.trace_enabled:
             self.trace.append(record)
 
@@ -564,13 +577,10 @@ class Tracker:
     def enter_reset(self, cycle):
         if self.last_read is not None and cycle - self.last_read <= READ_GUARD:
             raise ModelError(f"cycle {cycle}: reset {READ_GUARD} cycles or less after a read")
+        # Keep a state word due in the cycle after the reset's first cycle, and lose every later one
         kept = []
         for entry in self.output:
-            if entry["kind"] == "state" and entry["cycle"] + SETTLE_CYCLES > cycle:
-                if cycle > entry["cycle"] + entry["length"]:
-                    raise ModelError(
-                        f"cycle {cycle}: reset {cycle - entry['cycle']} cycles after the last "
-                        f"symbol of block {entry['block']}, its state word may or may not be sent")
+            if entry["kind"] == "state" and entry["due"] > cycle + 1:
                 continue
             kept.append(entry)
         self.output = kept

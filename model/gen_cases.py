@@ -818,6 +818,45 @@ def case_short_loop(lanes=6):
     return stim, source
 
 
+LOOP_RESET_LEADS = range(19, 11, -1)
+
+
+def case_reset_in_loop(lanes=6):
+    """Resets in the loop of the first block after a reset, 19 to 12 cycles before its word.
+
+    The block comes after the idle time to ready, so its state word is due its issue
+    latency plus its length after its last symbol. The reset falls in one of the eight
+    cycles from 19 to 12 before that, and is 8 cycles long. Two blocks at the acceptance
+    limit follow it, and a reset at idle starts the next block's queue afresh. Every
+    position is taken with a 64-symbol block and then with a one-symbol block, and the
+    counters are read at idle.
+    """
+    stim = Stimulus(1301, lanes)
+    source = ChannelSource(1302, noise=1.5, start=channel.stokes_rotation((1, 1, 0), 0.2),
+                           segments=[((0, 0, 1), 1.0, 10000)])
+    plan = [(length, lead) for length in (64, 1) for lead in LOOP_RESET_LEADS]
+    start(stim)
+    for index, (length, lead) in enumerate(plan):
+        # one block, and a reset before its word
+        stim.traffic(source, length)
+        due = stim.now - 1 + model.ISSUE_LATENCY[lanes] + length
+        stim.idle_until(due - lead)
+        stim.reset()
+        stim.write(model.REG_BLOCK_LEN, length)
+        stim.wait_ready()
+
+        # normal traffic, then a reset at idle
+        for _ in range(2):
+            stim.block(source, length, model.accept_spacing(length, lanes))
+        stim.idle(SETTLE)
+        if index + 1 < len(plan):
+            stim.reset()
+            stim.write(model.REG_BLOCK_LEN, plan[index + 1][0])
+            stim.wait_ready()
+    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_BLOCK_LEN])
+    return stim, source
+
+
 REUSE_LENGTH = 16
 REUSE_BLOCKS = 10
 
@@ -862,8 +901,11 @@ CASES = {
     "forwarding": (case_forwarding, 6),
     "reset": (case_reset, 6),
     "short_loop": (case_short_loop, 6),
+    "reset_in_loop": (case_reset_in_loop, 6),
     "workload_l7": (case_workload, 7),
     "workload_l8": (case_workload, 8),
+    "reset_in_loop_l7": (case_reset_in_loop, 7),
+    "reset_in_loop_l8": (case_reset_in_loop, 8),
     "bank_reuse_l8": (case_bank_reuse, 8),
     "short_blocks_l8": (case_short_blocks, 8),
     "config_phase_l8": (case_config_phase, 8),

@@ -104,6 +104,28 @@ def test_acceptance_floor():
     assert short_block_counts(6, 47) == (3, 3)
 
 
+def words_after_reset(num_lanes, lead):
+    """Words of a one-symbol block whose word is due lead cycles after a reset's first cycle."""
+    cycles = [(0, 0, 0, 0)] * model.RESET_MIN_CYCLES
+    cycles.append((1, 1, 1, model.OP_WRITE | (model.REG_BLOCK_LEN << 8) | (1 << 16)))
+    cycles.extend([(1, 0, 0, 0)] * (model.READY_DELAY + 4))
+    last = len(cycles)
+    cycles.append((1, 1, 0, 0x0808_0808))
+    due = last + model.ISSUE_LATENCY[num_lanes] + 1
+    cycles.extend([(1, 0, 0, 0)] * (due - lead - len(cycles)))
+    cycles.extend([(0, 0, 0, 0)] * model.RESET_MIN_CYCLES)
+    words, _ = model.run(cycles, num_lanes)
+    return words
+
+
+def test_reset_before_word():
+    # a word due in the cycle after the reset's first cycle is sent, and a later one is lost
+    for num_lanes in (6, 8):
+        assert len(words_after_reset(num_lanes, 1)) == 1
+        for lead in (2, 12, 19):
+            assert words_after_reset(num_lanes, lead) == []
+
+
 def test_expected_words_match_model():
     for stim in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.stim"))):
         name = os.path.basename(stim)[:-5]
