@@ -60,7 +60,8 @@
       "+test=loss_of_signal",
       "+test=forwarding",
       "+test=reset",
-      "+test=short_loop"
+      "+test=short_loop",
+      "+test=reset_in_loop"
     ]
   },
   "spec": "doc/specification.rst",

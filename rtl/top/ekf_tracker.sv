@@ -603,13 +603,15 @@ module ekf_tracker #(
   // Check the loop latency L, leaving out any wait for the prior
   // L counts REDUCE_DEPTH + 4 cycles up to lambda_valid and two after the state word pops the
   // block queue, so the head index must have moved that much sooner than the budget allows.
+  // Both loop checks wait for ready, which rises READY_CYCLES after the reset, because a look-back
+  // that reaches into a reset finds the lambda_valid of a discarded block beside a cleared queue.
   assert property (@(posedge clk) disable iff (!rst_q)
-    $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 4)
+    ready && $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 4)
       |-> head_index != $past(head_index, LOOP_BUDGET - REDUCE_DEPTH - 5));
 
   // Check that the block fits in its 96 cycles
   assert property (@(posedge clk) disable iff (!rst_q)
-    $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4)
+    ready && $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4)
       |-> head_index != $past(head_index, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 5));
 
 endmodule
