@@ -7,7 +7,7 @@ PERIOD_NS ?= 0.909
 BENCH_TOP := ekf_tracker_tb
 BENCH_FILES ?= tb/ekf_tracker_tb.sv
 BENCH_RUNS ?= workload config_readback rotation lane_disable config_phase short_blocks \
-	full_scale loss_of_signal forwarding reset short_loop
+	full_scale loss_of_signal forwarding reset short_loop reset_in_loop
 BENCH_PLUSARGS ?=
 
 RTL_FILES ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) \
@@ -70,6 +70,7 @@ bench-poppy:
 # The bench takes its design module from a define, which here carries the
 # lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
+LANE_RUNS ?= workload reset_in_loop
 
 bench-lanes:
 	@failed=0; \
@@ -80,15 +81,17 @@ bench-lanes:
 		$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$dir "-DTRACKER_MODULE=ekf_tracker #(.NUM_LANES($$lanes))" \
 			$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) \
 			> $$dir/build.log 2>&1 || { tail -30 $$dir/build.log; exit 1; }; \
-		run=workload_l$$lanes; \
-		start=$$(date +%s.%N); \
-		$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1 \
-			&& status=0 || status=$$?; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		result=$$(grep -v '^- ' $$dir/$$run.log | tail -1 || true); \
-		test $$status -eq 0 || result="$$result (exit $$status)"; \
-		printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
-		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+		for name in $(LANE_RUNS); do \
+			run=$${name}_l$$lanes; \
+			start=$$(date +%s.%N); \
+			$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1 \
+				&& status=0 || status=$$?; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			result=$$(grep -v '^- ' $$dir/$$run.log | tail -1 || true); \
+			test $$status -eq 0 || result="$$result (exit $$status)"; \
+			printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+			case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+		done; \
 	done; \
 	test $$failed -eq 0
 
