@@ -11,6 +11,16 @@ STOKES = (
 )
 
 
+def jones_exponential(t):
+    """exp(j (t1 S1 + t2 S2 + t3 S3)), a rotation of the Jones vector by |t| (rad)."""
+    t = np.asarray(t, dtype=float)
+    angle = np.linalg.norm(t)
+    if angle == 0:
+        return np.eye(2, dtype=complex)
+    generator = sum(component * s for component, s in zip(t / angle, STOKES))
+    return np.cos(angle) * np.eye(2) + 1j * np.sin(angle) * generator
+
+
 def stokes_rotation(axis, angle):
     """Jones matrix that turns the Stokes vector by angle (rad) about axis (index or 3-vector)."""
     if np.isscalar(axis):
@@ -98,3 +108,18 @@ def tracking_error(jones, channel):
     scale = np.sqrt(abs(np.linalg.det(product)))
     cosine = min(1.0, abs(np.trace(product)) / (2 * scale))
     return np.degrees(2 * np.arccos(cosine))
+
+
+# The eight elements of SU(2) that map the 64-QAM pair onto itself
+QAM_SYMMETRIES = (
+    [np.diag([1j ** a, 1j ** -a]) for a in range(4)]
+    + [np.array([[0, 1j ** a], [1j ** (2 - a), 0]]) for a in range(4)]
+)
+
+
+def symmetry_residual(jones, channel):
+    """Rotation angle (rad) of J H, normalized to unit determinant, from the nearest QAM symmetry."""
+    product = jones @ channel
+    product = product / np.sqrt(abs(np.linalg.det(product)))
+    cosine = max(np.trace(s.conj().T @ product).real / 2 for s in QAM_SYMMETRIES)
+    return float(np.arccos(min(1.0, max(-1.0, cosine))))

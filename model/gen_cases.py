@@ -320,6 +320,29 @@ class ForwardingSource:
         return self.queue.pop(0)
 
 
+class BlockChannelSource:
+    """64-QAM symbols through a unitary channel that is constant within each block, with noise.
+
+    matrices holds the channel of each block in turn, and every block_length symbols the next one applies.
+    """
+
+    def __init__(self, seed, matrices, block_length=64, noise=1.5, lanes=8):
+        self.rng = np.random.default_rng(seed)
+        self.matrices = matrices
+        self.block_length = block_length
+        self.noise = noise
+        self.lanes = lanes
+        self.count = 0
+
+    def __call__(self, cycle):
+        matrix = self.matrices[self.count // self.block_length]
+        self.count += 1
+        symbols = channel.qam64(self.rng, self.lanes)
+        noise = self.rng.normal(scale=self.noise, size=(self.lanes, 2, 2))
+        received = symbols @ matrix.T + noise[..., 0] + 1j * noise[..., 1]
+        return channel.pack_symbols(*channel.quantize(received))
+
+
 def complete_block(stim, source):
     """Sends the symbols that the block still arriving at the end of the stimulus lacks."""
     tracker = model.Tracker(stim.lanes)
@@ -850,6 +873,49 @@ def case_bank_reuse(lanes=8):
     return stim, source
 
 
+LIGHTNING_BLOCKS = 235
+LIGHTNING_FOLLOW_FROM = 30
+LIGHTNING_TURN_BLOCKS = 5
+LIGHTNING_STEP = 0.2225
+LIGHTNING_START = 0.06
+
+
+def lightning_channel(rng):
+    """Channel parameters t of each block: still near 0, five steps along a random axis, then still again."""
+    direction = rng.normal(size=3)
+    begin = direction / np.linalg.norm(direction) * rng.uniform(0, LIGHTNING_START)
+    axis = rng.normal(size=3)
+    axis = axis / np.linalg.norm(axis)
+    path = []
+    for block in range(LIGHTNING_BLOCKS):
+        steps = min(max(block - LIGHTNING_FOLLOW_FROM + 1, 0), LIGHTNING_TURN_BLOCKS)
+        path.append(begin + steps * LIGHTNING_STEP * axis)
+    return path, axis
+
+
+def case_lightning(lanes=6, seed=1301):
+    """A polarization transient at the rate measured after lightning strikes on aerial fiber, then 200 still blocks.
+
+    The channel is exp(j (t1 S1 + t2 S2 + t3 S3)) and holds within each 64-symbol block. Blocks 0 to 29 keep a
+    random t within 0.06 rad of 0. In blocks 30 to 34, t moves by 0.2225 rad a block along a random unit axis,
+    which at the full rate is 5.1 Mrad/s in Stokes space, the highest rate reported in "Field measurements of SOP
+    transients in OPGW, with time and location correlation to lightning strikes" (Optics Express 25(9), 2017).
+    Blocks 35 to 234 keep the last t. The registers keep their reset values. The channel of each block is written
+    beside the stimulus, and the bench checks that the state word of every block from 30 on leaves J H within
+    0.05 rad of a symmetry of 64-QAM, and that each of the last 20 leaves it within 0.01 rad.
+    """
+    stim = Stimulus(seed, lanes)
+    start(stim)
+    rng = np.random.default_rng(seed + 1)
+    path, axis = lightning_channel(rng)
+    source = BlockChannelSource(seed + 2, [channel.jones_exponential(t) for t in path])
+    source.axis = axis
+    stim.traffic(source, LIGHTNING_BLOCKS * 64)
+    stim.idle(SETTLE)
+    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
+    return stim, source
+
+
 CASES = {
     "workload": (case_workload, 6),
     "config_readback": (case_config_readback, 6),
@@ -875,6 +941,12 @@ CASES = {
     "loss_of_signal_l8": (functools.partial(case_loss_of_signal, clamp_blocks=500), 8),
     "forwarding_l8": (case_forwarding, 8),
     "short_loop_l8": (case_short_loop, 8),
+    "lightning_a": (case_lightning, 6),
+    "lightning_a_l7": (case_lightning, 7),
+    "lightning_a_l8": (case_lightning, 8),
+    "lightning_b": (functools.partial(case_lightning, seed=1401), 6),
+    "lightning_b_l7": (functools.partial(case_lightning, seed=1401), 7),
+    "lightning_b_l8": (functools.partial(case_lightning, seed=1401), 8),
 }
 
 
@@ -904,6 +976,28 @@ def write_case(name, stim, tracker, lanes):
                 handle.write(f"// block {entry['block']} last {entry['cycle']} length {entry['length']}\n")
             handle.write(f"{entry['word']:040x}\n")
         handle.write(f"{END_MARKER:040x}\n")
+
+
+def write_channel(name, source):
+    """Writes the channel of each block, for the bench's residual check."""
+    with open(os.path.join(CASES_DIR, name + ".channel"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write(f"// {name}: {len(source.matrices)} blocks, axis {' '.join(f'{v:.6f}' for v in source.axis)}\n")
+        handle.write("// block, then H11 H12 H21 H22 as real and imaginary parts\n")
+        handle.write(f"// follow from block {LIGHTNING_FOLLOW_FROM}\n")
+        for block, matrix in enumerate(source.matrices):
+            values = " ".join(f"{v:.9f}" for element in matrix.flat for v in (element.real, element.imag))
+            handle.write(f"{block} {values}\n")
+
+
+def residuals(tracker, source):
+    """Residual (rad) of the state word of each block against that block's channel."""
+    rows = []
+    for record in tracker.trace:
+        jones = channel.jones_from_state(record["p"], record["q"])
+        matrix = source.matrices[record["block"]]
+        rows.append((record["block"], channel.symmetry_residual(jones, matrix)))
+    return rows
 
 
 def tracking(tracker, source):
@@ -941,6 +1035,10 @@ def summarize(name, stim, words, tracker, source):
         settled = [e for b, c, e in rows if b >= 4]
         summary["tracking_max_deg"] = round(max(settled), 2) if settled else None
         summary["tracking_mean_deg"] = round(float(np.mean(settled)), 2) if settled else None
+    if hasattr(source, "matrices"):
+        errors = residuals(tracker, source)
+        summary["residual_follow_max_rad"] = round(max(e for b, e in errors if b >= LIGHTNING_FOLLOW_FROM), 4)
+        summary["residual_last_20_max_rad"] = round(max(e for b, e in errors[-20:]), 4)
     return summary, rows
 
 
@@ -960,6 +1058,12 @@ def main():
         stim.finish()
         words, tracker = model.run(stim.cycles, lanes, trace=True)
         write_case(name, stim, tracker, lanes)
+        if hasattr(source, "matrices"):
+            write_channel(name, source)
+            with open(os.path.join(BUILD_DIR, name + ".residual.txt"), "w") as handle:
+                handle.write("block residual_rad\n")
+                for block, error in residuals(tracker, source):
+                    handle.write(f"{block} {error:.5f}\n")
         summary, rows = summarize(name, stim, words, tracker, source)
         summaries[name] = summary
         if not name.endswith(("_l7", "_l8")):

@@ -153,6 +153,108 @@ module ekf_tracker_tb;
     cycle++;
   end
 
+  // Residual against the channel of each block, in cases that give one
+  localparam int CHANNEL_DEPTH = 4096;
+  localparam real FOLLOW_LIMIT = 0.05;
+  localparam real LOCK_LIMIT = 0.01;
+  localparam int LOCK_BLOCKS = 20;
+  localparam real STATE_UNITY = 16384.0;
+
+  real channel [CHANNEL_DEPTH][8];
+  real residual [CHANNEL_DEPTH];
+  bit  residual_seen [CHANNEL_DEPTH];
+  int  channel_blocks = 0;
+  int  follow_from = -1;
+
+  // Take the real part of z times j^k
+  function automatic real real_turn(real re, real im, int k);
+    case (k & 3)
+      0: return re;
+      1: return -im;
+      2: return -re;
+      default: return im;
+    endcase
+  endfunction
+
+  // Measure the rotation angle of J H from the nearest symmetry of 64-QAM in SU(2)
+  function automatic real symmetry_residual(logic [159:0] word, int block);
+    real jr [2][2];
+    real ji [2][2];
+    real ur [2][2];
+    real ui [2][2];
+    real pr;
+    real pi;
+    real qr;
+    real qi;
+    real det_r;
+    real det_i;
+    real scale;
+    real cosine;
+    real best;
+
+    // Build J from p and q
+    pr = $itor($signed(word[127:112])) / STATE_UNITY;
+    pi = $itor($signed(word[111:96])) / STATE_UNITY;
+    qr = $itor($signed(word[95:80])) / STATE_UNITY;
+    qi = $itor($signed(word[79:64])) / STATE_UNITY;
+    jr[0][0] = pr;
+    ji[0][0] = pi;
+    jr[0][1] = -qr;
+    ji[0][1] = qi;
+    jr[1][0] = qr;
+    ji[1][0] = qi;
+    jr[1][1] = pr;
+    ji[1][1] = -pi;
+
+    // Multiply by H
+    for (int row = 0; row < 2; row++) begin
+      for (int column = 0; column < 2; column++) begin
+        ur[row][column] = 0.0;
+        ui[row][column] = 0.0;
+        for (int k = 0; k < 2; k++) begin
+          real hr;
+          real hi;
+          hr = channel[block][4 * k + 2 * column];
+          hi = channel[block][4 * k + 2 * column + 1];
+          ur[row][column] += jr[row][k] * hr - ji[row][k] * hi;
+          ui[row][column] += jr[row][k] * hi + ji[row][k] * hr;
+        end
+      end
+    end
+
+    // Normalize to unit determinant magnitude
+    det_r = ur[0][0] * ur[1][1] - ui[0][0] * ui[1][1] - ur[0][1] * ur[1][0] + ui[0][1] * ui[1][0];
+    det_i = ur[0][0] * ui[1][1] + ui[0][0] * ur[1][1] - ur[0][1] * ui[1][0] - ui[0][1] * ur[1][0];
+    scale = $sqrt($sqrt(det_r * det_r + det_i * det_i));
+    if (scale == 0.0)
+      return 4.0;
+
+    // Take Re tr(S^H U) / 2 for diag(j^a, j^-a) and [[0, j^a], [j^(2-a), 0]]
+    best = -1.0;
+    for (int a = 0; a < 4; a++) begin
+      cosine = (real_turn(ur[0][0], ui[0][0], -a) + real_turn(ur[1][1], ui[1][1], a)) / (2.0 * scale);
+      if (cosine > best)
+        best = cosine;
+      cosine = (real_turn(ur[1][0], ui[1][0], a - 2) + real_turn(ur[0][1], ui[0][1], -a)) / (2.0 * scale);
+      if (cosine > best)
+        best = cosine;
+    end
+    if (best > 1.0)
+      best = 1.0;
+    return $acos(best);
+  endfunction
+
+  task automatic check_residual(logic [159:0] word);
+    int block;
+    block = int'(word[157:146]);
+    if (block >= channel_blocks) begin
+      fail($sformatf("state word of block %0d, beyond the %0d blocks of the channel", block, channel_blocks));
+      return;
+    end
+    residual[block] = symmetry_residual(word, block);
+    residual_seen[block] = 1'b1;
+  endtask
+
   // Output checks
   int word_index = 0;
   int state_index = 0;
@@ -302,7 +404,11 @@ module ekf_tracker_tb;
         word_index++;
 
         case (st_data[159:158])
-          TYPE_STATE: check_state(st_data, word_index - 1);
+          TYPE_STATE: begin
+            check_state(st_data, word_index - 1);
+            if (channel_blocks > 0)
+              check_residual(st_data);
+          end
           TYPE_READBACK: check_readback(st_data);
           default: fail($sformatf("word of type %02b", st_data[159:158]));
         endcase
@@ -358,6 +464,45 @@ module ekf_tracker_tb;
     $fclose(handle);
   endtask
 
+  // Read the channel of each block, and the block from which the state must follow it
+  task automatic load_channel(string path);
+    int handle;
+    int block;
+    int number;
+    real value [8];
+    string line;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      if (test_name.substr(0, 8) == "lightning")
+        fail({"cannot read ", path});
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 2)
+        continue;
+      if (line.substr(0, 1) == "//") begin
+        if ($sscanf(line, "// follow from block %d", number) == 1)
+          follow_from = number;
+        continue;
+      end
+      if ($sscanf(line, "%d %f %f %f %f %f %f %f %f", block, value[0], value[1], value[2], value[3],
+                  value[4], value[5], value[6], value[7]) != 9 || block != channel_blocks
+          || block >= CHANNEL_DEPTH) begin
+        fail($sformatf("%s: cannot parse the line for block %0d: %s", path, channel_blocks, line));
+        break;
+      end
+      for (int i = 0; i < 8; i++)
+        channel[block][i] = value[i];
+      channel_blocks++;
+    end
+    $fclose(handle);
+    if (follow_from < 0 || follow_from >= channel_blocks || channel_blocks < LOCK_BLOCKS)
+      fail($sformatf("%s: %0d blocks, following from block %0d, too few to check", path, channel_blocks, follow_from));
+    else
+      $display("bench: channel of %0d blocks, following from block %0d", channel_blocks, follow_from);
+  endtask
+
   // Load the case
   task automatic load_case();
     string stimulus_path;
@@ -387,6 +532,7 @@ module ekf_tracker_tb;
 
     load_timing(expect_path);
     load_lanes(stimulus_path);
+    load_channel({case_dir, "/", test_name, ".channel"});
     if (lanes > 6) begin
       issue_latency = ISSUE_LATENCY + 1;
       loop_latency = LOOP_LATENCY + 1;
@@ -444,6 +590,81 @@ module ekf_tracker_tb;
     finish_run();
   end
 
+  // Report the residual of every block from the start of the transient, and check that the state follows the
+  // channel from there on and locks again in the last blocks
+  task automatic check_residuals();
+    int first_lock;
+    int worst_block;
+    int misses;
+    int group_first;
+    int group_last;
+    real worst;
+
+    for (int block = 0; block < channel_blocks; block++) begin
+      if (!residual_seen[block]) begin
+        fail($sformatf("no state word for block %0d, so its residual is unchecked", block));
+        residual[block] = 4.0;
+      end
+    end
+
+    // Print each block around the start, then the worst of each group of blocks
+    first_lock = channel_blocks - LOCK_BLOCKS;
+    for (int block = (follow_from >= 2 ? follow_from - 2 : 0); block <= follow_from + 10 && block < channel_blocks; block++)
+      $display("bench: block %0d residual %0.4f rad", block, residual[block]);
+    group_first = follow_from + 11;
+    while (group_first < channel_blocks) begin
+      group_last = first_lock - 1 - ((first_lock - 1 - group_first) / LOCK_BLOCKS) * LOCK_BLOCKS;
+      if (group_first >= first_lock)
+        group_last = channel_blocks - 1;
+      else if (group_last < group_first)
+        group_last = group_first;
+      worst = -1.0;
+      for (int block = group_first; block <= group_last; block++) begin
+        if (residual[block] > worst) begin
+          worst = residual[block];
+          worst_block = block;
+        end
+      end
+      $display("bench: blocks %0d to %0d worst residual %0.4f rad in block %0d", group_first, group_last, worst,
+               worst_block);
+      group_first = group_last + 1;
+    end
+
+    // Check the transient and what follows it
+    misses = 0;
+    worst = -1.0;
+    for (int block = follow_from; block < channel_blocks; block++) begin
+      if (residual[block] >= FOLLOW_LIMIT)
+        misses++;
+      if (residual[block] > worst) begin
+        worst = residual[block];
+        worst_block = block;
+      end
+    end
+    $display("bench: follow from block %0d: worst residual %0.4f rad in block %0d, limit %0.2f, %0d blocks over",
+             follow_from, worst, worst_block, FOLLOW_LIMIT, misses);
+    if (misses > 0)
+      fail($sformatf("residual at or over %0.2f rad in %0d of blocks %0d to %0d, worst %0.4f in block %0d",
+                     FOLLOW_LIMIT, misses, follow_from, channel_blocks - 1, worst, worst_block));
+
+    // Check the lock in the last blocks
+    misses = 0;
+    worst = -1.0;
+    for (int block = first_lock; block < channel_blocks; block++) begin
+      if (residual[block] >= LOCK_LIMIT)
+        misses++;
+      if (residual[block] > worst) begin
+        worst = residual[block];
+        worst_block = block;
+      end
+    end
+    $display("bench: lock in the last %0d blocks: worst residual %0.4f rad in block %0d, limit %0.2f, %0d blocks over",
+             LOCK_BLOCKS, worst, worst_block, LOCK_LIMIT, misses);
+    if (misses > 0)
+      fail($sformatf("residual at or over %0.2f rad in %0d of the last %0d blocks, worst %0.4f in block %0d",
+                     LOCK_LIMIT, misses, LOCK_BLOCKS, worst, worst_block));
+  endtask
+
   // Summarize the run
   task automatic finish_run();
     if (word_index != expected_count)
@@ -462,6 +683,9 @@ module ekf_tracker_tb;
         fail($sformatf("block interval %0d cycles, over %0d", block_cycles, BLOCK_LIMIT));
       $display("FIGURE block_cycles %0d", block_cycles);
     end
+
+    if (channel_blocks >= LOCK_BLOCKS && follow_from >= 0 && follow_from < channel_blocks)
+      check_residuals();
 
     $display("bench: %0d words, %0d mismatches, %0d errors", word_index, mismatches, errors);
     if (errors == 0)
