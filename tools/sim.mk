@@ -92,6 +92,43 @@ bench-lanes:
 	done; \
 	test $$failed -eq 0
 
+# Run the lightning-rate transient at each lane count, outside sign-off
+LIGHTNING_RUNS ?= lightning_a lightning_b
+LIGHTNING_LANES ?= 6 7 8
+LIGHTNING_BENCHES := $(foreach lanes,$(LIGHTNING_LANES),\
+	$(if $(filter 6,$(lanes)),$(SIM_BUILD)/verilator,$(SIM_BUILD)/lanes$(lanes))/$(BENCH_TOP))
+
+.PHONY: bench-lightning
+
+$(SIM_BUILD)/lanes%/$(BENCH_TOP): $(BENCH_FILES) $(RTL_FILES)
+	@echo "bench: building with $* lanes in $(@D)"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) "-DTRACKER_MODULE=ekf_tracker #(.NUM_LANES($*))" \
+		$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) > $(@D)/build.log 2>&1 \
+		|| { tail -30 $(@D)/build.log; exit 1; }
+
+bench-lightning: $(LIGHTNING_BENCHES)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for lanes in $(LIGHTNING_LANES); do \
+		if [ $$lanes -eq 6 ]; then dir=$(SIM_BUILD)/verilator; suffix=; \
+		else dir=$(SIM_BUILD)/lanes$$lanes; suffix=_l$$lanes; fi; \
+		for case in $(LIGHTNING_RUNS); do \
+			run=$$case$$suffix; \
+			log=$$dir/$$run.log; \
+			start=$$(date +%s.%N); \
+			$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+				&& status=0 || status=$$?; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			result=$$(grep -v '^- ' $$log | tail -1 || true); \
+			test $$status -eq 0 || result="$$result (exit $$status)"; \
+			printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+			grep -E '^bench: (follow from|lock in) ' $$log | sed 's/^bench: /    /' || true; \
+			case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
+		done; \
+	done; \
+	printf 'total %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
+	test $$failed -eq 0
+
 # Force each clock gate's enable open or shut in a copy of the gate wrapper and see the gate assertions fail
 GATE_FAULT_BUILD := $(SIM_BUILD)/gate_faults
 GATE_FAULT_RTL := rtl/macros/fakeregfile_64x64.v tests/gating/clock_gate.sv rtl/common/sram_64x64.sv \
