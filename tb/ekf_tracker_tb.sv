@@ -102,7 +102,7 @@ module ekf_tracker_tb;
     finish_run();
   end
 
-  // The design's assertions are disabled by pipelined copies of the reset and look back up to 25 cycles. From a
+  // The design's assertions are disabled by pipelined copies of the reset and look back up to 19 cycles. From a
   // random start, as in gate-level runs, neither the reset copies nor that history mean anything before the first
   // reset has reached every unit, so the bench arms the assertions ASSERT_ARM_CYCLES after the first reset starts.
   localparam int ASSERT_ARM_CYCLES = 48;
