@@ -113,11 +113,14 @@ RTL runs but not in the sign-off's mutant runs (row G3).
      - RTL assertions on ``L`` and ``64 + D + L``.
    * - R11
      - minor
-     - With ``scan_en`` held at 1, no edge passes an ICG in the timer, so the
-       flow times no gated register in shift.
-     - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
-       hold it.
-     - Sign-off timing in mode ``shift`` at both levels.
+     - With ``scan_en`` held at 1, no edge passes an ICG in the timer, so
+       neither the flow nor the mode ``shift`` would time a gated register.
+     - The flow's constraints leave ``scan_en`` free. In ``func`` sign-off
+       holds ``scan_en`` at 0, and in ``shift`` it holds the scan flops'
+       ``SE`` pins at 1 and leaves ``scan_en`` free, so every gate passes the
+       scan clock.
+     - Sign-off timing and flat timing in mode ``shift`` at both levels, and
+       the hand-off ``LEVEL_shift.sdc``.
    * - R12
      - minor
      - The kit has no mux cell, and a clock mux of AOI22 cells would be banned

@@ -279,12 +279,15 @@ Modes
    * - Scan shift
      - ``LEVEL_shift.sdc``
      - ``scan_clk``, 10,000 ps
-     - Held at 1 by case analysis
+     - Free. The ``SE`` pin of every scan flop is held at 1 by case analysis
 
 Each file holds what the timer had after reading ``constraints/LEVEL.sdc``
 in that mode on the routed level, with propagated clocks and the extracted
-wires at SS and FF. The case analysis on ``scan_en`` is kept in the written
-file, so the files are written this way rather than copied from the source.
+wires at SS and FF. The case analysis on ``scan_en`` or on the scan flops'
+``SE`` pins is kept in the written file, so the files are written this way
+rather than copied from the source. In shift the port stays free because a
+clock gate whose ``SE`` is held at 1 has no clock arc in the timer, and the
+registers behind it would go untimed.
 Every value is concrete. Each port budget names the clock pin of the
 register nearest the mean clock arrival at both corners as its
 ``-reference_pin``, and the drive (``BUFx2_ASAP7_75t_L``), the load

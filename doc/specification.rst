@@ -77,8 +77,10 @@ Clocks, reset and modes
 
 Both levels have one clock port. The chip's clock controller selects the core
 or the scan shift clock ahead of the block. In ``func`` the port ``scan_en``
-is 0, and in ``shift`` it is 1. The design has one clock domain and no
-asynchronous input.
+is 0, and in ``shift`` it is 1. The shift constraints hold the scan flops'
+``SE`` pins at 1 rather than the port, because a clock gate whose ``SE`` is
+held at 1 has no clock arc in the timer, and the registers behind it would
+go untimed. The design has one clock domain and no asynchronous input.
 
 ``rst_n`` is synchronous and active low. It is registered at the top's pin
 and sent to the lanes through two more register stages, and each lane
