@@ -8,8 +8,10 @@ of the plan, rows V1 to V5 from the review of the lane's outline change,
 rows G1 and G2 from the review of release 1.0, row G3 from the reading of
 the mutants check's verdicts in release 1.2, rows I1 and I2 from the review
 of release 1.2, and rows E1 to E7 from the review of the eight-lane
-derivative.
-Every bench run named here exists and passes. The scan shift simulation
+derivative. Row L1 comes from runs of a rotation at the rate reported for
+lightning on aerial fiber, and stays open.
+Every bench run named here exists and passes, except the lightning runs of
+row L1, which fail and are listed misses. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
 databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
@@ -347,3 +349,32 @@ RTL runs but not in the sign-off's mutant runs (row G3).
      - About 1.2% at the top and 0.47% in the lane are expected.
      - The derivative's sign-off ``ir`` and ``make ir-budget-top8``
        (``runs/tracker8.rst``).
+   * - L1
+     - serious
+     - A Jones rotation of 0.2225 rad per 64-symbol block at the full rate
+       (5.1 Mrad/s in Stokes space, the rate measured on aerial fiber and
+       correlated with lightning strikes in "Field measurements of SOP
+       transients in OPGW, with time and location correlation to lightning
+       strikes", Optics Express 25(9), 2017) is not followed. Each block is
+       derotated with the matrix of the block before it and sliced against
+       decisions, so the channel moves by a whole block's rotation before a
+       symbol is sliced, and past about 0.07 rad the outer points cross
+       their decision boundaries. After five such blocks the residual is
+       0.65 to 0.89 rad. It falls slowly once the channel stands still, and
+       over the last 20 of 200 still blocks the loop still rests about
+       0.30 rad from the nearest symmetry. Nothing detects a false lock.
+     - Open. The proposed change is a blind preview of each block, made
+       from fourth-order sums of the raw symbols that each lane keeps while
+       it writes the block into its buffer. The top turns them into an
+       error of the previous matrix, and when that error is large it
+       rebuilds the block's matrix before the block issues, so that the
+       decision-directed solve of the same block starts inside its capture
+       range. The decision-directed loop, ``D``, ``L`` and the state word
+       stay. The block issues after its own preview, about 65 cycles after
+       its last symbol, so the short-block floor ``F`` must rise or the
+       acceptance rule change, and the lane and the top's own logic grow.
+       These need the trial synthesis and the review of the changed lane
+       sequencing before the specification takes the change.
+     - ``lightning_a`` and ``lightning_b`` at six, seven and eight lanes
+       (``make bench-lightning``), which fail on the present design and
+       are held in CI as listed misses (``runs/lightning.rst``).
