@@ -427,7 +427,7 @@ and adds ``bank_reuse_l8``.
        ``rst_n`` low is still sent. Every later word is lost, blocks in
        flight give no state word, and every register returns to its reset
        value.
-     - ``reset``, ``lane_disable``
+     - ``reset``, ``lane_disable``, ``reset_in_loop``
    * - ``rst_n`` falls while read requests are queued
      - The requests are lost.
      - none
