@@ -372,9 +372,12 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        range. The decision-directed loop, ``D``, ``L`` and the state word
        stay. The block issues after its own preview, about 65 cycles after
        its last symbol, so the short-block floor ``F`` must rise or the
-       acceptance rule change, and the lane and the top's own logic grow.
-       These need the trial synthesis and the review of the changed lane
-       sequencing before the specification takes the change.
+       acceptance rule change. The preview adds logic to every lane and to
+       the top's central units, which can take the lane past its 54%
+       utilization and the central units past their region, so the
+       floorplan is reopened too. Trial synthesis and the review of the
+       changed lane sequencing come before the specification takes the
+       change.
      - ``lightning_a`` and ``lightning_b`` at six, seven and eight lanes
        (``make bench-lightning``), which fail on the present design and
        are held in CI as listed misses (``runs/lightning.rst``).
