@@ -28,7 +28,7 @@ TOP_CHAINS ?= $(shell expr 2 \* $(NUM_LANES) + 2)
 RESET_WRAPPER ?=
 RESET_RTL = $(strip $(CHECK_RTL) $(if $(RESET_WRAPPER),-DTRACKER_WRAPPER=$(RESET_WRAPPER) $(wildcard rtl/*/$(RESET_WRAPPER).sv)))
 
-.PHONY: checks checks-eco ir-budget-eco scan-flush-lane scan-flush-top reset-x slvt-lane slvt-top ir-budget
+.PHONY: checks checks-eco ir-budget-eco scan-flush-lane scan-flush-top reset-x slvt-lane slvt-top ir-budget flat-netlists
 .PHONY: checks-top8 ir-budget-top8 check-floorplan-top8 bumps-top8 check-bumps-top8 check-banned-top8
 
 checks: flat-timing slvt-lane slvt-top reset-x scan-flush-lane scan-flush-top
@@ -57,11 +57,11 @@ ir-budget-top8:
 	$(MAKE) --no-print-directory ir-budget $(TOP8_CHECKS)
 
 # Shift patterns through every chain of a routed netlist, which flat timing writes
-scan-flush-lane:
+scan-flush-lane: flat-netlists
 	python3 scripts/scan_flush.py ekf_lane $(LANE_NETLIST) --build $(CHECKS) --threads $(CHECK_THREADS) \
 		--seed $(CHECK_SEED)
 
-scan-flush-top:
+scan-flush-top: flat-netlists
 	python3 scripts/scan_flush.py $(TOP_LEVEL) $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) --build $(CHECKS) \
 		--chains $(TOP_CHAINS) --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
@@ -76,10 +76,10 @@ reset-x:
 	grep -q '^reset-x: PASS' $(CHECKS)/reset/reset_x.log
 
 # Count cells by threshold flavour
-slvt-lane:
+slvt-lane: flat-netlists
 	python3 scripts/slvt_share.py ekf_lane $(LANE_SYNTH_NETLIST) $(LANE_NETLIST) --build $(CHECKS)
 
-slvt-top:
+slvt-top: flat-netlists
 	python3 scripts/slvt_share.py $(TOP_LEVEL) $(TOP_SYNTH_NETLIST) $(TOP_NETLIST) --build $(CHECKS)
 
 # Time both routed levels flat, each lane with its own parasitics, at the slow and fast corners in both modes, and
@@ -90,13 +90,16 @@ FLAT_ENV = LEVEL=$(TOP_LEVEL) RESULTS=$(TOP_DIR) LANE_RESULTS=$(LANE_DIR) FLAT_R
 
 .PHONY: flat-timing
 
-flat-timing:
+# Write both routed netlists, which flat timing, the scan flush and the SLVT count read, before any of them starts
+flat-netlists:
 	@mkdir -p $(FLAT)
 	@for level in ekf_lane $(TOP_LEVEL); do \
 		LEVEL=$$level RESULTS=$$(if [ $$level = ekf_lane ]; then echo $(LANE_DIR); else echo $(TOP_DIR); fi) \
 			LANE_RESULTS=$(LANE_DIR) NETLIST_OUT=$(FLAT)/$$level.v \
 			$(PNR) flow/export_netlist.tcl > $(FLAT)/$$level.export.log 2>&1 || { tail -5 $(FLAT)/$$level.export.log; exit 1; }; \
 	done
+
+flat-timing: flat-netlists
 	@failed=0; for corner in SS FF; do for mode in func shift; do \
 		status=0; \
 		$(FLAT_ENV) CORNER=$$corner SIGNOFF_MODE=$$mode $(PNR) flow/flat_timing.tcl > $(FLAT)/$$corner.$$mode.log 2>&1 \
