@@ -436,3 +436,26 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 10,957
+   * - ``rebuild``
+     - ``1b6cc4d``
+     - lane / top, ``make signoff`` from an empty build folder
+     - whole sign-off, FAIL on ``record`` both (the exception count), the
+       top also on ``levels`` and open on mutants
+     - +23.4 / +17.3 ps
+     - 0
+     - +10.7 / +12.4 ps
+     - 0
+     - 0 (deck and router checker)
+     - 4,776 / 9,223
+   * - ``rebuild``
+     - ``1b6cc4d``
+     - lane / top ECO, ``make signoff`` from an empty build folder
+     - whole sign-off, FAIL on ``record`` both (the exception count), the
+       top also on ``levels`` and open on mutants; ``frozen`` passes with
+       the narrowed lists
+     - +13.9 / +41.6 ps
+     - 0
+     - +11.5 / +10.0 ps
+     - 0
+     - 0 (deck and router checker)
+     - 5,089 / 9,577

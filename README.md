@@ -17,6 +17,59 @@ the lane after its kit update ECO.
 
 ## Status
 
+**Main after release 1.3.** The RTL and constraints changed since release
+1.3 in three ways, none of which changes a cell: both synthesized six-lane
+netlists are byte-identical to release 1.1's, and every database that the
+run below built is byte-identical to the working build's.
+
+- The sign-off mode `shift` holds the scan flops' `SE` pins at 1 and leaves
+  `scan_en` free, so that every clock gate passes the scan clock and the
+  registers behind the gates are timed in shift (before, none of the 55 at
+  the top nor of the 6 in the lane was). The hand-off `LEVEL_shift.sdc`
+  files hold the same pins (`runs/rebuild.rst`).
+- The loop-latency assertions also wait for `ready`, so that a legal reset
+  inside a block's loop no longer fires them; the new bench run
+  `reset_in_loop` failed before at six, seven and eight lanes and passes
+  now.
+- The ECO configurations' `frozen` tables hold the three SRAMs of the lane
+  and the six lane instances of the top, which their `except` lists had
+  matched. A copy of the ECO lane with its buffer SRAM moved, and of the
+  ECO top with a lane moved, now fails `frozen`.
+
+**The design does not follow a rotation at the rate reported for lightning
+on aerial fiber** (0.2225 rad of Jones rotation per block, 5.1 Mrad/s in
+Stokes space). The bench runs `lightning_a` and `lightning_b` fail at six,
+seven and eight lanes: the residual reaches 0.82 to 0.89 rad and rests
+about 0.30 rad from the nearest symmetry at the end (`runs/lightning.rst`).
+They are listed misses, which CI holds, and design review row L1 is open
+with the proposed change, a blind preview of each block before it issues,
+which reopens the lane sequencing and the floorplan.
+
+`make -j3 signoff SIGNOFF_THREADS=12` on a clone of `1b6cc4d` with an empty
+build folder rebuilt every level from synthesis to GDS, the kit update,
+both ECOs and the derivative included, in 55 minutes, and then ran the
+project's checks and each level's sign-off (`runs/rebuild.rst`). Every
+figure is the one in the targets table below:
+
+| Step | Verdict at `1b6cc4d` (empty build folder) |
+|---|---|
+| Project checks, first closed | all pass: flat timing at SS and FF in both modes, scan flush, four-state reset, SLVT, floorplan, bumps |
+| `ekf_lane` | `SIGNOFF FAIL`: 28 passed; failed: `record` |
+| `ekf_tracker` | `SIGNOFF FAIL`: 27 passed; failed: `levels`, `record`; open: mutants (25 of 30) |
+| Drop budget, first closed | 1.65% within 3% |
+| Project checks after the ECO | all pass, no banned cell at either level |
+| `ekf_lane_eco` | `SIGNOFF FAIL`: 29 passed, `frozen` with the narrowed list among them; failed: `record` |
+| `ekf_tracker_eco` | `SIGNOFF FAIL`: 28 passed, `frozen` among them; failed: `levels`, `record`; open: mutants (25 of 30) |
+| Drop budget after the ECO | 1.69% within 3% |
+| Project checks of the derivative | floorplan, bumps and banned cells pass; `checks-top8` failed because its scan flush started before the netlist it reads was written under `make -j3`; with that order fixed (`fbd3e9d`) `make -j3 checks-top8` passes on the same databases |
+| `ekf_tracker8` | not finished when this session had to land: it started at 18:58 UTC, and by 20:45 26 checks had passed and none had failed; `routing`, `levels`, `goals`, `faults` and `record` had not reported. Its `levels` reads the ECO lane's report of this run, which failed `record` |
+
+Each six-lane level failed `record` because the shift constraints now count two
+case analyses where the recorded figures count one; runs with `--record`
+renewed those rows of `runs/signoff.csv`, and every other recorded figure
+agreed within 2%. The tops' `levels` fail because they read their lanes'
+reports of the same run. No whole run with the renewed rows has been made.
+
 **Release 1.3 is commit `68b864c`: the eight-lane derivative
 `ekf_tracker8`.** It is a second top level beside the released one, built
 on the updated kit from its first synthesis with the lane after its kit
@@ -34,9 +87,15 @@ limit, 26 of 30 mutants caught (18 of 20 in control), a drop of 1.20% at
 the top and 1.68% with the lane, and 260.6 mW. `signoff/pending` has no
 row for it.
 
-`make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release` (4 h 2 min) on a clean clone of `2158cfc` (the
-design files of this release) passed every project check at every level
-and ran every level's sign-off at the release bars. The derivative's release run, in that target, gives
+`make signoff SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release` (4 h 2 min) on a
+clone of `2158cfc` (the design files of this release) passed every project
+check at every level and ran every level's sign-off at the release bars.
+That clone's build folder held the working build's results, so every
+layout stage found its inputs unchanged and rebuilt no database, and the
+derivative's database came from the working tree, where only the stages
+whose inputs had changed were run again. The release runs therefore reused
+the build cache, and no release-1.3 record shows a database built from an
+empty build folder. The derivative's release run, in that target, gives
 `SIGNOFF FAIL ekf_tracker8: 28 passed; failed: levels`: every check of its
 own passes at the release bars, mutants and `record` among them, with the
 whole run's figures, and `levels` fails only because it reads the lane
@@ -83,12 +142,20 @@ commit `fad0246` (`runs/release.rst`); each builds from its commit.
 
 Closed:
 
+- Every level, the ECOs and the derivative build from an empty build folder
+  with `make signoff` (`1b6cc4d`), each database byte-identical to the
+  working build's, and every project check of the first closed and ECO
+  databases passes in that run (`runs/rebuild.rst`).
+- The shift mode times the registers behind the clock gates at both levels,
+  in sign-off and in the hand-off `LEVEL_shift.sdc` (design review R11).
+- The ECO configurations' `frozen` tables hold the SRAMs and the lane
+  instances, and pass on the ECO databases.
 - The eight-lane derivative `ekf_tracker8` signs off: **SIGNOFF PASS**, 29
   checks, in its whole run at `d3a8303`, with every project check passing
   on the same database and every derivative target in the table below met
-  (`runs/tracker8.rst`). `make signoff` on a clean clone of `2158cfc` took
-  every level and the derivative through the project's checks (all pass)
-  and sign-off at the release bars. Its hand-off views build with `make
+  (`runs/tracker8.rst`). `make signoff` on a clone of `2158cfc`, with the
+  build cache reused, took every level and the derivative through the
+  project's checks (all pass) and sign-off at the release bars. Its hand-off views build with `make
   handoff-top8`.
 - Both levels are laid out and routed on an outline that fills the 7:1
   strip: the lane is 112.32 x 86.94 um (9,765 um2) and the top 869.184 x
@@ -144,18 +211,22 @@ Open:
   that reads the lane ECO's whole-run report was not made. The survivors 6, 7, 15 and 18 and control 92 and 95 are within
   the bars; the survivor replay fails on 7, 18 and 92 for the reasons in
   `runs/mutant_replay.rst`.
-- **Lane reports after the RTL change.** Each lane configuration reads the
-  top's RTL, because the lane is tested by the top's bench, so the change to
-  `rtl/top/top_ingress.sv` made the lanes' sign-off reports older than their
-  RTL, which `levels` at every top reads. Both lanes' whole sign-off runs
-  were made again at `3e840e8` and give **SIGNOFF PASS** (29 checks first
-  closed, 30 after the ECO). The ECO top's whole run again at `8769102`
-  gives `SIGNOFF OPEN ekf_tracker_eco: 29 passed; open: mutants`, with
-  `levels` passing and every figure as at `178d615`. The first closed top
-  has had no plain whole run since the change; its release run at
-  `2158cfc` passes every check but mutants and `levels` (the lane's release
-  report), with release 1.2's figures (`record` passes). The six-lane netlists and
-  layouts are byte-identical, so no other figure of release 1.2 changes.
+- **Record after the shift constraints.** The whole runs of the four
+  six-lane levels in the rebuild at `1b6cc4d` fail `record` on the exception count alone, and
+  the tops `levels` on their lanes' reports of the same run; the rows are
+  renewed in `runs/signoff.csv`, and no whole run with them has been made
+  (`runs/rebuild.rst`). No RTL, bench, constraint or flow file has changed
+  since `1b6cc4d`.
+- **Derivative in the rebuild.** Its whole sign-off in the rebuild at
+  `1b6cc4d` had not finished when this session landed (`runs/rebuild.rst`),
+  so the derivative has been built from an empty build folder, and its
+  project checks pass on that database, but it has no sign-off verdict from
+  that run. Its last whole run with a verdict is `d3a8303`'s.
+- **Lightning-rate rotation** (design review row L1, `runs/lightning.rst`).
+  The specified loop does not follow 0.2225 rad per block and rests on a
+  false lock after it. The bench runs fail and are held as listed misses;
+  the specification's statement of the rate followed comes with the change
+  of the architecture that row L1 proposes.
 - The sign-off command's mutant runner once failed to start a bench
   (`Text file busy`) in a CI run on a loaded machine, and passed on the
   rerun.
@@ -173,7 +244,9 @@ byte-identical.
 Sign-off figures from `make signoff` at commit `50734c5` (`runs/spares.rst`),
 the ECO lane's from its run at `76a7a9d` and the ECO top's from its run at
 `178d615`; project-check figures from the same layouts. Release 1.1's figures are in
-`runs/clock_gating.rst`.
+`runs/clock_gating.rst`. The rebuild from an empty build folder at
+`1b6cc4d` gives the same sign-off and flat-timing figures on byte-identical
+databases (`runs/rebuild.rst`).
 
 | Target | Limit | First closed | After the ECO | Run |
 |---|---|---|---|---|
