@@ -17,8 +17,8 @@ the lane after its kit update ECO.
 
 ## Status
 
-**Main after release 1.3.** The RTL and constraints changed since release
-1.3 in three ways, none of which changes a cell: both synthesized six-lane
+**Main after release 1.3.** The RTL, the constraints and the ECO
+configurations changed since release 1.3 in three ways, none of which changes a cell: both synthesized six-lane
 netlists are byte-identical to release 1.1's, and every database that the
 run below built is byte-identical to the working build's.
 
