@@ -126,11 +126,12 @@ Ports of ekf_tracker
      - 160
      - The word while ``st_valid`` is 1. It keeps the last word while
        ``st_valid`` is 0.
-     - From the third cycle with ``rst_n`` low, a read-back word (bits
-       159:158 are ``01`` and bits 149:32 are 0) whose address and value
-       are not defined and may change while ``rst_n`` is low. From the
-       first cycle with ``rst_n`` high it keeps that word until the first
-       word after reset.
+     - In the third cycle with ``rst_n`` low, a word that is not
+       defined. From the fourth, a read-back word (bits 159:158 are
+       ``01`` and bits 149:32 are 0) whose address and value are not
+       defined and may change while ``rst_n`` is low. From the first
+       cycle with ``rst_n`` high it keeps that word until the first word
+       after reset.
 
 ``st_data`` is loaded in reset because every clock gate is open while its
 registers are in reset. Do not use the word that it holds then.
