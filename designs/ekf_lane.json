@@ -8,6 +8,7 @@
     "rtl/lane/lane_slicer.sv",
     "rtl/lane/lane_stats.sv",
     "rtl/lane/lane_contrib.sv",
+    "rtl/lane/lane_preview.sv",
     "rtl/lane/lane_ctrl.sv",
     "rtl/lane/ekf_lane.sv"
   ],

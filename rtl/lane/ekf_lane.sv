@@ -9,9 +9,12 @@ module ekf_lane (
   input  logic         cfg_enable,
   input  logic [6:0]   cfg_length,
   input  logic [3:0]   cfg_alpha,
+  input  logic         cfg_preview,
   input  logic         jm_valid,
   input  logic [127:0] jm_data,
+  input  logic         jm_go,
   output logic         acc_valid,
+  output logic [1:0]   acc_kind,
   output logic [31:0]  acc_a11,
   output logic [31:0]  acc_a22,
   output logic [31:0]  acc_a33,
@@ -40,7 +43,9 @@ module ekf_lane (
   logic         cfg_enable_q;
   logic [6:0]   cfg_length_q;
   logic [3:0]   cfg_alpha_q;
+  logic         cfg_preview_q;
   logic         jm_valid_q;
+  logic         jm_go_q;
   logic         matrix_clk;
   logic [127:0] matrix;
   logic         pipeline_clk;
@@ -58,6 +63,13 @@ module ekf_lane (
   logic [3:0]   block_alpha;
   logic         init_write;
   logic [5:0]   init_address;
+  logic         preview_write;
+  logic         preview_first;
+  logic         preview_last;
+  logic         block_done;
+  logic         beat_send;
+  logic         beat_second;
+  logic [151:0] beat_sums;
 
   logic [31:0]  symbol;
   logic [47:0]  y_derotated;
@@ -78,7 +90,9 @@ module ekf_lane (
     cfg_enable_q <= cfg_enable;
     cfg_length_q <= cfg_length;
     cfg_alpha_q <= cfg_alpha;
+    cfg_preview_q <= cfg_preview;
     jm_valid_q <= jm_valid;
+    jm_go_q <= jm_go;
   end
 
   // Load the matrix on a new one
@@ -115,7 +129,11 @@ module ekf_lane (
     .cfg_enable       (cfg_enable_q),
     .cfg_length       (cfg_length_q),
     .cfg_alpha        (cfg_alpha_q),
+    .cfg_preview      (cfg_preview_q),
     .jm_valid         (jm_valid_q),
+    .jm_go            (jm_go_q),
+    .beat_send        (beat_send),
+    .beat_second      (beat_second),
     .write_enable     (write_enable),
     .write_bank       (write_bank),
     .write_index      (write_index),
@@ -129,7 +147,12 @@ module ekf_lane (
     .block_alpha      (block_alpha),
     .init_write       (init_write),
     .init_address     (init_address),
+    .preview_write    (preview_write),
+    .preview_first    (preview_first),
+    .preview_last     (preview_last),
+    .block_done       (block_done),
     .acc_valid        (acc_valid),
+    .acc_kind         (acc_kind),
     .stat_blocks      (stat_blocks),
     .stat_drops       (stat_drops),
     .stat_ready       (stat_ready)
@@ -147,6 +170,20 @@ module ekf_lane (
     .issue_bank   (issue_bank),
     .issue_index  (issue_index),
     .symbol       (symbol)
+  );
+
+  lane_preview u_preview (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .preview_write (preview_write),
+    .preview_first (preview_first),
+    .preview_last  (preview_last),
+    .write_symbol  (sym_data_q),
+    .block_done    (block_done),
+    .beat_send     (beat_send),
+    .beat_second   (beat_second),
+    .beat_sums     (beat_sums)
   );
 
   // Clock the datapath while symbols are in flight
@@ -203,6 +240,8 @@ module ekf_lane (
     .accumulate       (stage_valid[6]),
     .accumulate_first (accumulate_first),
     .result_load      (result_load),
+    .beat_load        (beat_send),
+    .beat_sums        (beat_sums),
     .acc_a11          (acc_a11),
     .acc_a22          (acc_a22),
     .acc_a33          (acc_a33),

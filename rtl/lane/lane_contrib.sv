@@ -1,25 +1,27 @@
 // Information-form contributions
 module lane_contrib (
-  input  logic        clk,
-  input  logic        pipeline_clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
-  input  logic [47:0] y,
-  input  logic [47:0] errors,
-  input  logic [7:0]  weight_codes,
-  input  logic [15:0] weight_shifts,
-  input  logic        accumulate,
-  input  logic        accumulate_first,
-  input  logic        result_load,
-  output logic [31:0] acc_a11,
-  output logic [31:0] acc_a22,
-  output logic [31:0] acc_a33,
-  output logic [31:0] acc_a12,
-  output logic [31:0] acc_a13,
-  output logic [31:0] acc_a23,
-  output logic [31:0] acc_b1,
-  output logic [31:0] acc_b2,
-  output logic [31:0] acc_b3
+  input  logic         clk,
+  input  logic         pipeline_clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic [47:0]  y,
+  input  logic [47:0]  errors,
+  input  logic [7:0]   weight_codes,
+  input  logic [15:0]  weight_shifts,
+  input  logic         accumulate,
+  input  logic         accumulate_first,
+  input  logic         result_load,
+  input  logic         beat_load,
+  input  logic [151:0] beat_sums,
+  output logic [31:0]  acc_a11,
+  output logic [31:0]  acc_a22,
+  output logic [31:0]  acc_a33,
+  output logic [31:0]  acc_a12,
+  output logic [31:0]  acc_a13,
+  output logic [31:0]  acc_a23,
+  output logic [31:0]  acc_b1,
+  output logic [31:0]  acc_b2,
+  output logic [31:0]  acc_b3
 );
 
   // Component of Jacobian entry k in the row of component r
@@ -206,24 +208,28 @@ module lane_contrib (
     |=> $stable({accumulator[0], accumulator[1], accumulator[2], accumulator[3], accumulator[4], accumulator[5],
                  accumulator[6], accumulator[7], accumulator[8]}));
 
-  // Hold the sums on the outputs
+  // Hold the sums or a preview beat on the outputs
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load | ~reset_n),
+    .enable      (result_load | beat_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
-  for (genvar n = 0; n < 9; n++) begin : g_result
+  for (genvar n = 0; n < 8; n++) begin : g_result
     always_ff @(posedge result_clk) begin
-      result[n] <= accumulator[n];
+      result[n] <= result_load ? accumulator[n] : 29'($signed(beat_sums[19*n +: 19]));
     end
   end
 
+  always_ff @(posedge result_clk) begin
+    result[8] <= result_load ? accumulator[8] : 29'sd0;
+  end
+
   // Check the result gate
-  result_gate_edge: assert property (@(posedge result_clk) result_load || !reset_n || scan_en);
+  result_gate_edge: assert property (@(posedge result_clk) result_load || beat_load || !reset_n || scan_en);
   result_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> result_clk);
-  result_gate_hold: assert property (@(posedge clk) !(result_load || !reset_n || scan_en)
+  result_gate_hold: assert property (@(posedge clk) !(result_load || beat_load || !reset_n || scan_en)
     |=> $stable({result[0], result[1], result[2], result[3], result[4], result[5], result[6], result[7], result[8]}));
 
   // Extend the 29-bit sums to the ports

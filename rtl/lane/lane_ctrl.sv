@@ -9,7 +9,11 @@ module lane_ctrl (
   input  logic        cfg_enable,
   input  logic [6:0]  cfg_length,
   input  logic [3:0]  cfg_alpha,
+  input  logic        cfg_preview,
   input  logic        jm_valid,
+  input  logic        jm_go,
+  input  logic        beat_send,
+  input  logic        beat_second,
   output logic        write_enable,
   output logic        write_bank,
   output logic [5:0]  write_index,
@@ -23,7 +27,12 @@ module lane_ctrl (
   output logic [3:0]  block_alpha,
   output logic        init_write,
   output logic [5:0]  init_address,
+  output logic        preview_write,
+  output logic        preview_first,
+  output logic        preview_last,
+  output logic        block_done,
   output logic        acc_valid,
+  output logic [1:0]  acc_kind,
   output logic [15:0] stat_blocks,
   output logic [15:0] stat_drops,
   output logic        stat_ready
@@ -42,7 +51,11 @@ module lane_ctrl (
   logic [1:0] bank_enable;
   logic [6:0] bank_length [2];
   logic [3:0] bank_alpha [2];
+  logic [1:0] bank_preview;
+  logic       write_preview;
   logic       matrix_ready;
+  logic       go_ready;
+  logic       matrix_due;
   logic       issue_active;
   logic       issue_start;
   logic       issuing;
@@ -53,7 +66,6 @@ module lane_ctrl (
   logic       current_enable;
   logic [DRAIN-1:0] stage_first;
   logic [DRAIN-1:0] stage_last;
-  logic       done;
   logic       init_active;
   logic       counter_clk;
 
@@ -73,8 +85,15 @@ module lane_ctrl (
       bank_length[write_bank] <= cfg_length;
       bank_enable[write_bank] <= cfg_enable;
       bank_alpha[write_bank] <= cfg_alpha;
+      bank_preview[write_bank] <= cfg_preview;
     end
   end
+
+  // Sum the symbols of a previewed block as they are written
+  assign write_preview = block_start ? cfg_preview : bank_preview[write_bank];
+  assign preview_write = write_enable & write_preview;
+  assign preview_first = preview_write & (write_index == 6'd0);
+  assign preview_last = write_last & write_preview;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -113,7 +132,9 @@ module lane_ctrl (
   end
 
   // Issue a full bank with its matrix. Issue starts in the cycle the matrix arrives, so that a block takes 64 + D + L cycles.
-  assign issue_start = ~issue_active & bank_full[issue_bank] & (matrix_ready | jm_valid);
+  // A previewed block waits for the matrix that carries its go.
+  assign matrix_due = bank_preview[issue_bank] ? (go_ready | (jm_valid & jm_go)) : (matrix_ready | jm_valid);
+  assign issue_start = ~issue_active & bank_full[issue_bank] & matrix_due;
   assign issuing = issue_start | issue_active;
   assign current_length = issue_active ? issue_length : bank_length[issue_bank];
   assign current_enable = issue_active ? issue_enable : bank_enable[issue_bank];
@@ -126,6 +147,7 @@ module lane_ctrl (
       issue_index <= 6'd0;
       issue_bank <= 1'b0;
       matrix_ready <= 1'b1;
+      go_ready <= 1'b0;
     end else begin
       if (issuing) begin
         issue_active <= ~issue_last;
@@ -135,6 +157,7 @@ module lane_ctrl (
         issue_bank <= ~issue_bank;
       end
       matrix_ready <= ~issue_last & (matrix_ready | jm_valid);
+      go_ready <= ~issue_last & (go_ready | (jm_valid & jm_go));
     end
   end
 
@@ -152,15 +175,17 @@ module lane_ctrl (
     if (!reset_n) begin
       stage_valid <= '0;
       stage_last <= '0;
-      done <= 1'b0;
+      block_done <= 1'b0;
       result_load <= 1'b0;
       acc_valid <= 1'b0;
+      acc_kind <= 2'b00;
     end else begin
       stage_valid <= {stage_valid[DRAIN-2:0], issue};
       stage_last <= {stage_last[DRAIN-2:0], issue_last};
-      done <= stage_last[DRAIN-1];
+      block_done <= stage_last[DRAIN-1];
       result_load <= stage_last[DRAIN-1] & stage_valid[DRAIN-1];
-      acc_valid <= done;
+      acc_valid <= block_done | beat_send;
+      acc_kind <= {beat_send, beat_send & beat_second};
     end
   end
 
@@ -223,6 +248,14 @@ module lane_ctrl (
   // Check the block parameters
   assert property (@(posedge clk) disable iff (!reset_n)
     block_start |-> cfg_length >= 7'd1 && cfg_length <= 7'd64 && cfg_alpha >= 4'd1 && cfg_alpha <= 4'd8);
+
+  // Issue a previewed block only on its go
+  assert property (@(posedge clk) disable iff (!reset_n)
+    issue_start && bank_preview[issue_bank] |-> go_ready || (jm_valid && jm_go));
+
+  // Keep the beats apart from the decision-directed sums
+  assert property (@(posedge clk) disable iff (!reset_n)
+    beat_send |-> !block_done && !result_load);
 
   // Never load a matrix during issue
   assert property (@(posedge clk) disable iff (!reset_n)
