@@ -53,6 +53,51 @@ contribution in the accumulators.
      - ``u_contrib.accumulator``
      - accumulation
 
+Preview sums
+------------
+
+``lane_preview`` sums each symbol of a previewed block as the symbol is
+written into the buffer, so the sums are complete a few cycles after the
+block's last symbol, long before the block issues. Edges count from the pin
+register that takes the last symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before it
+   * - 0
+     - pin register (``sym_data``)
+     - none
+   * - 1
+     - ``u_preview.level1``
+     - rounding to six bits, ten products of 6 x 6 bits
+   * - 2
+     - ``u_preview`` operands ``s``, ``z1``, ``z2`` and ``w``
+     - sums, rounding, saturation
+   * - 3
+     - ``u_preview.stokes_term`` and ``quartic_term``
+     - 23 products of 6 x 6 bits, complex sums
+   * - 4
+     - ``u_preview`` sums, ``held``, and ``u_contrib.result`` for beat 0
+     - accumulation, beat selection
+
+If the last symbol is at the lane's pins in cycle ``p``, the two beats
+are on the lane's ``acc_*`` outputs in the first two cycles from ``p + 5``
+on in which ``acc_valid`` does not pulse for decision-directed sums. Beat 0
+is there in ``p + 5`` unless such a pulse takes that cycle, and beat 1
+follows in the next free cycle. The sums take four cycles from the last
+write into the buffer to the first beat. Pulses of decision-directed sums are at least ``L``
+cycles apart, so both beats have left by ``p + 7``. Every lane sends its
+beats in the same cycles, a disabled lane with zero sums.
+
+Beat 0 is taken from the adders in the cycle that the sums complete, and
+from the sums in the next cycle. Beat 1 is taken from ``held``, a copy of
+its eight sums made as they complete. The copy is needed because the
+first symbol of the next block can reach the adders one cycle after the
+last one, and clear the sums before a delayed beat 1 leaves.
+
 Loop
 ----
 
