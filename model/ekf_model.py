@@ -3,22 +3,30 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 
 RESET_MIN_CYCLES = 8
 READY_DELAY = 80
-SETTLE_CYCLES = 150
 READ_GUARD = 16
 
-# Seven or eight lanes have one more reduction stage on the loop, so short blocks are spaced a cycle further
-ACCEPT_MARGIN = 32
-SHORT_BLOCK_FLOOR = {6: 48, 7: 49, 8: 49}
+# Issue timing at the pins. A block issues ISSUE_DELAY cycles after its last symbol, a previewed block
+# PREVIEW_ISSUE_DELAY (P) cycles after it, or one cycle after the previous state word when that is later.
+# Its state word follows the issue start by WORD_DELAY cycles plus its length.
+ISSUE_DELAY = 5
+PREVIEW_ISSUE_DELAY = {6: 65, 7: 66, 8: 66}
+WORD_DELAY = {6: 29, 7: 30, 8: 30}
+ISSUE_LATENCY = {lanes: ISSUE_DELAY + delay for lanes, delay in WORD_DELAY.items()}
+LOOP_LATENCY = {lanes: 1 + delay for lanes, delay in WORD_DELAY.items()}
 
-# A state word leaves its block's length after the later of two points: the issue latency after the block's last
-# symbol and the loop latency after the previous state word since reset
-ISSUE_LATENCY = {6: 34, 7: 35, 8: 35}
-LOOP_LATENCY = {6: 30, 7: 31, 8: 31}
+# Acceptance floor F, from bank reuse behind a previewed block: 2F >= P + 59 + D + L
+ACCEPT_MARGIN = 32
+SHORT_BLOCK_FLOOR = {6: 78, 7: 79, 8: 79}
+
+# Reads must wait for every counter of the blocks before them
+SETTLE_CYCLES = 150 + PREVIEW_ISSUE_DELAY[8] - ISSUE_DELAY
+WORD_SETTLE = 52
 
 REG_BLOCK_LEN = 0x00
 REG_LANE_EN = 0x01
@@ -26,11 +34,13 @@ REG_ALPHA = 0x02
 REG_PROC_NOISE = 0x04
 REG_DET_FLOOR = 0x05
 REG_P_CLAMP = 0x06
+REG_PREVIEW_LIMIT = 0x07
 REG_STATUS = 0x10
 REG_BLOCK_COUNT = 0x11
 REG_DROP_COUNT = 0x12
 REG_HOLD_COUNT = 0x13
 REG_CLAMP_COUNT = 0x14
+REG_PREVIEW_COUNT = 0x15
 REG_LANE_BLOCKS = 0x20
 REG_LANE_DROPS = 0x30
 
@@ -44,6 +54,7 @@ RESET_REGISTERS = {
     REG_PROC_NOISE: 0x001E_4000,
     REG_DET_FLOOR: 16,
     REG_P_CLAMP: 8,
+    REG_PREVIEW_LIMIT: 16_137_600,
 }
 
 WEIGHT_MANTISSA = (14, 12, 10, 9)
@@ -213,6 +224,68 @@ class Lane:
         return acc
 
 
+# Lane preview sums
+
+PREVIEW_P_BITS = 18
+PREVIEW_Q_BITS = 19
+
+
+def round_shift(value, amount):
+    return (value + (1 << (amount - 1))) >> amount
+
+
+def preview_operands(x):
+    """Stokes operands s1, s2, s3 and the complex squares z1, z2 and cross term w of one raw symbol."""
+    a1, b1, a2, b2 = (saturate(round_shift(c, 2), 6) for c in x)
+    a1a1, b1b1, a2a2, b2b2 = a1 * a1, b1 * b1, a2 * a2, b2 * b2
+    a1b1, a2b2, a1a2, b1b2, a1b2, b1a2 = a1 * b1, a2 * b2, a1 * a2, b1 * b2, a1 * b2, b1 * a2
+
+    def operand(value, amount):
+        return saturate(round_shift(value, amount), 6)
+
+    s = (operand(a1a1 + b1b1 - a2a2 - b2b2, 6), operand(2 * (a1a2 + b1b2), 6), operand(2 * (a1b2 - b1a2), 6))
+    z1 = (operand(a1a1 - b1b1, 5), operand(2 * a1b1, 5))
+    z2 = (operand(a2a2 - b2b2, 5), operand(2 * a2b2, 5))
+    w = (operand(a1a2 - b1b2, 5), operand(a1b2 + b1a2, 5))
+    return s, z1, z2, w
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def preview_sums(words):
+    """P11, P22, P33, P12, P13, P23 and the complex Q4, Q3, Q2, Q1, Q0 of a lane's symbols."""
+    p = [0] * 6
+    q = [(0, 0)] * 5
+    pairs = ((0, 0), (1, 1), (2, 2), (0, 1), (0, 2), (1, 2))
+    for word in words:
+        s, z1, z2, w = preview_operands(unpack_symbol(word))
+        for index, (j, k) in enumerate(pairs):
+            p[index] += s[j] * s[k]
+        terms = (cmul(z1, z1), cmul(z1, w), cmul(w, w), cmul(w, z2), cmul(z2, z2))
+        q = [(total[0] + term[0], total[1] + term[1]) for total, term in zip(q, terms)]
+    for value in p:
+        if not fits(value, PREVIEW_P_BITS):
+            raise ModelError(f"preview sum {value} left {PREVIEW_P_BITS} bits")
+    for value in q:
+        if not (fits(value[0], PREVIEW_Q_BITS) and fits(value[1], PREVIEW_Q_BITS)):
+            raise ModelError(f"preview sum {value} left {PREVIEW_Q_BITS} bits")
+    return {"P": p, "Q": [q[4 - i] for i in range(5)]}
+
+
+def preview_beats(sums):
+    """The two beats on acc_a11 ... acc_b3; Q is indexed so that Q[i] is Q_i."""
+    p, q = sums["P"], sums["Q"]
+    first = list(p) + [q[4][0], q[4][1], 0]
+    second = [q[3][0], q[3][1], q[2][0], q[2][1], q[1][0], q[1][1], q[0][0], q[0][1], 0]
+    return first, second
+
+
 # Top datapath
 
 def fit_shift(values, bits=18):
@@ -306,6 +379,202 @@ def jones_update(p, q, delta):
     return p_new, q_new
 
 
+# Preview solve
+
+FRAME_BITS = 18
+PREVIEW_BETA_LIMIT = 16384
+PREVIEW_SYMBOLS_MIN = 256
+PREVIEW_OFF = 0xFFFF_FFFF
+CORDIC_STEPS = 14
+CORDIC_QUARTER = round(math.pi / 2 * (1 << 18))
+CORDIC_ANGLES = [round(math.atan(2.0 ** -i) * (1 << 18)) for i in range(CORDIC_STEPS)]
+
+# Widths of the block terms, pairs and CORDIC registers, from the bounds in the specification
+PREVIEW_BOUNDS = {"v": 19, "C": 20, "e": 22, "pair": 21, "cordic": 22}
+
+
+def rnd14(value):
+    return round_shift(value, 14)
+
+
+def crnd14(value):
+    return (rnd14(value[0]), rnd14(value[1]))
+
+
+def check_width(name, values, bits):
+    for value in values:
+        if not fits(value, bits):
+            raise ModelError(f"preview: {name} value {value} left {bits} bits")
+
+
+def preview_normalize(p_sums, q_sums):
+    """Aligns the P sums to the Q sums and shifts all 16 values into 18 bits."""
+    aligned = [v << 2 for v in p_sums]
+    flat = aligned + [part for value in q_sums for part in value]
+    amount = fit_shift(flat)
+    c = [v >> amount for v in aligned]
+    m = [(value[0] >> amount, value[1] >> amount) for value in q_sums]
+    return amount, c, m
+
+
+def stokes_rows(p, q):
+    """Rows r1..r3 of the Stokes rotation of M = (p, q), Q4.14."""
+    pr, pi = p
+    qr, qi = q
+    prpr, pipi, qrqr, qiqi = pr * pr, pi * pi, qr * qr, qi * qi
+    prpi, prqr, prqi, piqr, piqi, qrqi = pr * pi, pr * qr, pr * qi, pi * qr, pi * qi, qr * qi
+    rows = [
+        [prpr + pipi - qrqr - qiqi, -2 * (prqr - piqi), -2 * (prqi + piqr)],
+        [2 * (prqr + piqi), prpr - pipi - qrqr + qiqi, 2 * (prpi - qrqi)],
+        [2 * (prqi - piqr), -2 * (prpi + qrqi), prpr - pipi + qrqr - qiqi],
+    ]
+    return [[rnd14(v) for v in row] for row in rows]
+
+
+def frame_terms(p, q):
+    """Stokes rows and quartic coefficient sums E, F, G, H of the frame M = (p, q)."""
+    a = p
+    b = (-q[0], q[1])
+
+    # squares of y1 and the product y1 y2 in z1, w, z2
+    alpha = [crnd14(cmul(a, a)), crnd14(cmul((2 * a[0], 2 * a[1]), b)), crnd14(cmul(b, b))]
+    g = crnd14(cmul(a, conj(b)))
+    gamma1 = rnd14(p[0] * p[0] + p[1] * p[1] - q[0] * q[0] - q[1] * q[1])
+    gamma = [(-g[0], -g[1]), (gamma1, 0), conj(g)]
+
+    # quartic terms of y1^4 and y1^3 y2
+    def twice(value):
+        return (2 * value[0], 2 * value[1])
+
+    def add(*values):
+        return (sum(v[0] for v in values), sum(v[1] for v in values))
+
+    def real_product(value, real):
+        return (value[0] * real, value[1] * real)
+
+    k = [
+        crnd14(cmul(alpha[0], alpha[0])),
+        crnd14(twice(cmul(alpha[0], alpha[1]))),
+        crnd14(add(cmul(alpha[1], alpha[1]), twice(cmul(alpha[0], alpha[2])))),
+        crnd14(twice(cmul(alpha[1], alpha[2]))),
+        crnd14(cmul(alpha[2], alpha[2])),
+    ]
+    l = [
+        crnd14(cmul(alpha[0], gamma[0])),
+        crnd14(add(real_product(alpha[0], gamma1), cmul(alpha[1], gamma[0]))),
+        crnd14(add(cmul(alpha[0], gamma[2]), real_product(alpha[1], gamma1), cmul(alpha[2], gamma[0]))),
+        crnd14(add(cmul(alpha[1], gamma[2]), real_product(alpha[2], gamma1))),
+        crnd14(cmul(alpha[2], gamma[2])),
+    ]
+
+    # mirrored terms of y2^4 and y1 y2^3
+    kb = [((-1) ** n * k[4 - n][0], -((-1) ** n) * k[4 - n][1]) for n in range(5)]
+    lb = [(-((-1) ** n) * l[4 - n][0], (-1) ** n * l[4 - n][1]) for n in range(5)]
+
+    terms = {
+        "r": stokes_rows(p, q), "alpha": alpha, "gamma": gamma, "K": k, "L": l, "Kb": kb, "Lb": lb,
+        "E": [add(k[n], kb[n]) for n in range(5)],
+        "F": [(k[n][0] - kb[n][0], k[n][1] - kb[n][1]) for n in range(5)],
+        "G": [add(l[n], lb[n]) for n in range(5)],
+        "H": [(lb[n][0] - l[n][0], lb[n][1] - l[n][1]) for n in range(5)],
+    }
+    for name in ("alpha", "K", "L", "E", "F", "G", "H"):
+        check_width(name, [part for value in terms[name] for part in value], FRAME_BITS)
+    check_width("r", [v for row in terms["r"] for v in row], FRAME_BITS)
+    check_width("gamma1", [gamma1], FRAME_BITS)
+    return terms
+
+
+def block_terms(c, m, frame):
+    """Stokes covariance terms C and quartic terms e of the block in the frame."""
+    c11, c22, c33, c12, c13, c23 = c
+    cm = [[c11, c12, c13], [c12, c22, c23], [c13, c23, c33]]
+    r = frame["r"]
+    v = [[rnd14(sum(cm[i][j] * r[b][j] for j in range(3))) for i in range(3)] for b in range(3)]
+    check_width("v", [x for row in v for x in row], PREVIEW_BOUNDS["v"])
+
+    def covariance(a, b):
+        return rnd14(sum(r[a][i] * v[b][i] for i in range(3)))
+
+    terms = {"v": v, "C11": covariance(0, 0), "C22": covariance(1, 1), "C33": covariance(2, 2),
+             "C12": covariance(0, 1), "C13": covariance(0, 2)}
+    check_width("C", [terms[name] for name in ("C11", "C22", "C33", "C12", "C13")], PREVIEW_BOUNDS["C"])
+
+    # quartic sums against m_(4-n)
+    def real_part(coefficients):
+        return sum(x[0] * m[4 - n][0] - x[1] * m[4 - n][1] for n, x in enumerate(coefficients))
+
+    def imaginary_part(coefficients):
+        return sum(x[0] * m[4 - n][1] + x[1] * m[4 - n][0] for n, x in enumerate(coefficients))
+
+    terms["e1y"] = rnd14(-imaginary_part(frame["F"]))
+    terms["e1x"] = rnd14(-real_part(frame["E"]))
+    terms["e2"] = rnd14(imaginary_part(frame["G"]))
+    terms["e3"] = rnd14(real_part(frame["H"]))
+    check_width("e", [terms[name] for name in ("e1y", "e1x", "e2", "e3")], PREVIEW_BOUNDS["e"])
+    return terms
+
+
+def preview_pairs(terms):
+    """Sine and cosine terms (y, x) of the three axes."""
+    pairs = [
+        (terms["e1y"] >> 1, terms["e1x"] >> 1),
+        ((terms["C13"] + terms["e2"]) >> 1, (terms["C33"] - terms["C11"]) >> 1),
+        ((terms["e3"] - terms["C12"]) >> 1, (terms["C22"] - terms["C11"]) >> 1),
+    ]
+    check_width("pair", [value for pair in pairs for value in pair], PREVIEW_BOUNDS["pair"])
+    return pairs
+
+
+def cordic(y, x, steps=None):
+    """atan2(y, x) in units of 2^-18 rad by vectoring; steps collects the x, y and angle of every step."""
+    angle = 0
+    if x < 0:
+        x, y, angle = (y, -x, CORDIC_QUARTER) if y >= 0 else (-y, x, -CORDIC_QUARTER)
+    if steps is not None:
+        steps.append((x, y, angle))
+    for i in range(CORDIC_STEPS):
+        if y > 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + CORDIC_ANGLES[i]
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - CORDIC_ANGLES[i]
+        check_width("cordic", (x, y), PREVIEW_BOUNDS["cordic"])
+        if steps is not None:
+            steps.append((x, y, angle))
+    return angle
+
+
+def preview_angles(thetas):
+    """beta in units of 2^-16 rad, clamped to 0.25 rad."""
+    signs = (-1, 1, 1)
+    return [min(max(sign * round_shift(theta, 4), -PREVIEW_BETA_LIMIT), PREVIEW_BETA_LIMIT)
+            for sign, theta in zip(signs, thetas)]
+
+
+def preview_test(beta, symbols, limit):
+    """Fires when N |d|^2 exceeds PREVIEW_LIMIT, with d = sat12(beta >>> 4)."""
+    d = [saturate(b >> 4, 12) for b in beta]
+    product = symbols * sum(v * v for v in d)
+    return d, product, product > limit
+
+
+def preview_solve(p_sums, q_sums, p, q, symbols, limit):
+    """Verdict of one previewed block from the reduced sums and the frame M_prev = (p, q)."""
+    shift_p, c, m = preview_normalize(p_sums, q_sums)
+    frame = frame_terms(p, q)
+    terms = block_terms(c, m, frame)
+    pairs = preview_pairs(terms)
+    thetas = [cordic(y, x) for y, x in pairs]
+    beta = preview_angles(thetas)
+    d, product, fire = preview_test(beta, symbols, limit)
+    return {"sP": shift_p, "c": c, "m": m, "frame": frame, "terms": terms, "pairs": pairs,
+            "theta": thetas, "beta": beta, "d": d, "product": product, "fire": fire}
+
+
+def previewed(length, enables, limit):
+    return length * bin(enables).count("1") >= PREVIEW_SYMBOLS_MIN and limit != PREVIEW_OFF
+
+
 def next_prior(pm, e_p, proc_noise, p_clamp, prior):
     """Returns the next prior, whether a diagonal was clamped, and the steps."""
     mantissa = proc_noise & 0xFFFF
@@ -356,6 +625,11 @@ def readback_word(address, value):
     return (1 << 158) | ((address & 0xFF) << 150) | (value & 0xFFFF_FFFF)
 
 
+def issue_delay(num_lanes, previewed_block):
+    """Cycles from a block's last symbol to its issue start when it does not wait for the loop."""
+    return PREVIEW_ISSUE_DELAY[num_lanes] if previewed_block else ISSUE_DELAY
+
+
 def accept_spacing(length, num_lanes):
     """Fewest cycles from an accepted first symbol to the next one that is accepted."""
     return max(length + ACCEPT_MARGIN, SHORT_BLOCK_FLOOR[num_lanes])
@@ -385,12 +659,14 @@ class Tracker:
         self.drop_count = 0
         self.hold_count = 0
         self.clamp_count = 0
+        self.preview_count = 0
         self.lanes = [Lane(i) for i in range(self.num_lanes)]
         self.prior = [1, 1, 1, 0, 0, 0]
         self.pm = [1 << 16, 1 << 16, 1 << 16, 0, 0, 0]
         self.e_p = -16
         self.p = (UNITY, 0)
         self.q = (0, 0)
+        self.frame = (self.p, self.q)
         self.clamped_pending = False
         self.block = None
         self.accepted_starts = []
@@ -420,6 +696,8 @@ class Tracker:
             self.registers[address] = data & 0x7F
         elif address == REG_P_CLAMP:
             self.registers[address] = data & 0xFF
+        elif address == REG_PREVIEW_LIMIT:
+            self.registers[address] = data & 0xFFFF_FFFF
 
     def read(self, address, cycle):
         if address in self.registers:
@@ -434,6 +712,8 @@ class Tracker:
             return self.hold_count
         if address == REG_CLAMP_COUNT:
             return self.clamp_count
+        if address == REG_PREVIEW_COUNT:
+            return self.preview_count
         base, lane = address & 0xF0, address & 0x0F
         if lane < self.num_lanes:
             if base == REG_LANE_BLOCKS:
@@ -454,6 +734,8 @@ class Tracker:
             raise ModelError(f"cycle {cycle}: {what} {READ_GUARD} cycles or less after a first symbol")
         if self.release is not None and abs(cycle - (self.release + READY_DELAY)) <= READ_GUARD:
             raise ModelError(f"cycle {cycle}: {what} next to the ready transition")
+        if self.last_due is not None and cycle - self.last_due < WORD_SETTLE:
+            raise ModelError(f"cycle {cycle}: {what} only {cycle - self.last_due} cycles after a state word")
 
     def packet(self, cycle, data):
         opcode = data & 0xFF
@@ -479,9 +761,11 @@ class Tracker:
         length = self.registers[REG_BLOCK_LEN]
         accepted = all(cycle - start >= accept_spacing(size, self.num_lanes) for start, size in self.accepted_starts)
         lane_mask = (1 << self.num_lanes) - 1
+        enables = self.registers[REG_LANE_EN] & lane_mask
+        limit = self.registers[REG_PREVIEW_LIMIT]
         self.block = {
             "number": self.block_count, "first": cycle, "length": length, "accepted": accepted,
-            "enables": self.registers[REG_LANE_EN] & lane_mask,
+            "enables": enables, "preview_limit": limit, "previewed": previewed(length, enables, limit),
             "alpha": self.registers[REG_ALPHA],
             "proc_noise": self.registers[REG_PROC_NOISE],
             "det_floor": self.registers[REG_DET_FLOOR],
@@ -507,12 +791,38 @@ class Tracker:
                 self.run_block(block)
             self.block = None
 
+    def preview(self, block, record):
+        """Replaces the block's matrix and prior when its preview fires."""
+        symbols = block["length"] * bin(block["enables"]).count("1")
+        p_sums = [0] * 6
+        q_sums = [(0, 0)] * 5
+        beats = []
+        for lane in self.lanes:
+            enabled = block["enables"] >> lane.index & 1
+            words = [(word >> (32 * lane.index)) & 0xFFFF_FFFF for word in block["words"]] if enabled else []
+            sums = preview_sums(words)
+            beats.append(preview_beats(sums))
+            p_sums = [total + value for total, value in zip(p_sums, sums["P"])]
+            q_sums = [(total[0] + value[0], total[1] + value[1]) for total, value in zip(q_sums, sums["Q"])]
+        frame_p, frame_q = self.frame
+        result = preview_solve(p_sums, q_sums, frame_p, frame_q, symbols, block["preview_limit"])
+        if result["fire"]:
+            self.p, self.q = jones_update(frame_p, frame_q, result["beta"])
+            self.prior = [1, 1, 1, 0, 0, 0]
+            self.preview_count = min(self.preview_count + 1, 0xFFFF_FFFF)
+        record.update({"frame": [list(frame_p), list(frame_q)], "symbols": symbols, "P": p_sums, "Q": q_sums,
+                       "beats": beats, "preview": result, "fired": result["fire"]})
+
     def run_block(self, block):
-        jm = jm_elements(self.p, self.q)
         record = {"block": block["number"], "first": block["first"], "last": block["last"],
-                  "length": block["length"], "enables": block["enables"],
-                  "alpha": block["alpha"], "prior": list(self.prior),
-                  "jm": list(jm), "jm_data": f"{jm_word(self.p, self.q):032x}", "lanes": []}
+                  "length": block["length"], "enables": block["enables"], "previewed": block["previewed"],
+                  "fired": False, "alpha": block["alpha"]}
+        if block["previewed"]:
+            self.preview(block, record)
+        jm = jm_elements(self.p, self.q)
+        self.frame = (self.p, self.q)
+        record.update({"prior": list(self.prior), "jm": list(jm), "jm_data": f"{jm_word(self.p, self.q):032x}",
+                       "lanes": []})
 
         # lanes
         lam = list(self.prior)
@@ -562,12 +872,14 @@ class Tracker:
         self.completed = self.completed[-8:]
 
         # cycle of the state word
-        due = block["last"] + ISSUE_LATENCY[self.num_lanes]
+        issue = block["last"] + issue_delay(self.num_lanes, block["previewed"])
         if self.last_due is not None:
-            due = max(due, self.last_due + LOOP_LATENCY[self.num_lanes])
-        due += block["length"]
+            issue = max(issue, self.last_due + 1)
+        due = issue + WORD_DELAY[self.num_lanes] + block["length"]
         self.last_due = due
+        record.update({"issue": issue, "due": due})
         self.output.append({"kind": "state", "cycle": block["last"], "length": block["length"],
+                            "previewed": block["previewed"], "fired": record["fired"],
                             "due": due, "word": word, "block": block["number"]})
         if self.trace_enabled:
             self.trace.append(record)
@@ -653,6 +965,33 @@ def read_expect(path):
     return words
 
 
+def preview_report(record):
+    """Intermediate values of one previewed block, one step a line."""
+    if not record["previewed"]:
+        return [f"block {record['block']}: not previewed"]
+    result = record["preview"]
+    frame = result["frame"]
+    terms = result["terms"]
+    lines = [
+        f"block {record['block']}: N {record['symbols']}, frame p {record['frame'][0]} q {record['frame'][1]}",
+        "lane beats: " + "; ".join(f"lane {index} {beats[0]} {beats[1]}" for index, beats in enumerate(record["beats"])),
+        f"sums: P {record['P']} Q4..Q0 {[list(record['Q'][4 - i]) for i in range(5)]}",
+        f"normalize: sP {result['sP']} c {result['c']} m0..m4 {[list(v) for v in result['m']]}",
+        f"frame rows: {frame['r']}",
+    ]
+    for name in ("alpha", "gamma", "K", "L", "Kb", "Lb", "E", "F", "G", "H"):
+        lines.append(f"frame {name}: {[list(v) for v in frame[name]]}")
+    lines += [
+        f"block terms: v {terms['v']} C11 {terms['C11']} C22 {terms['C22']} C33 {terms['C33']} "
+        f"C12 {terms['C12']} C13 {terms['C13']}",
+        f"block terms: e1y {terms['e1y']} e1x {terms['e1x']} e2 {terms['e2']} e3 {terms['e3']}",
+        f"pairs (y, x): {[list(pair) for pair in result['pairs']]}",
+        f"angles: theta {result['theta']} beta {result['beta']}",
+        f"test: d {result['d']} N |d|^2 {result['product']} fire {int(result['fire'])}",
+    ]
+    return lines
+
+
 def lanes_for_case(name):
     for suffix, lanes in (("_l7", 7), ("_l8", 8)):
         if name.endswith(suffix):
@@ -667,6 +1006,8 @@ def main():
     parser.add_argument("--symbols", action="store_true", help="add every lane symbol to the trace")
     parser.add_argument("--lanes", type=int, help="NUM_LANES (default from the case name)")
     parser.add_argument("--out", help="trace file (default build/model/CASE.trace.json)")
+    parser.add_argument("--block", type=int, action="append", default=[],
+                        help="print the preview steps of this block (repeatable)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -690,6 +1031,14 @@ def main():
         expected = read_expect(expect)
         mismatches = sum(1 for a, b in zip(words, expected) if a != b) + abs(len(words) - len(expected))
         print(f"model: {mismatches} mismatches against {os.path.basename(expect)}")
+
+    # print the preview steps
+    for number in args.block:
+        records = [record for record in tracker.trace if record["block"] == number]
+        if not records:
+            print(f"model: no block {number} after the last reset")
+        for line in preview_report(records[-1]) if records else []:
+            print(line)
 
     # write the trace
     out = args.out or os.path.join(root, "build", "model", name + ".trace.json")
