@@ -27,6 +27,7 @@ SETTLE = model.SETTLE_CYCLES + 10
 READ_GAP = model.READ_GUARD + 1
 
 PROC_NOISE_DEFAULT = model.RESET_REGISTERS[model.REG_PROC_NOISE]
+PREVIEW_LIMIT_DEFAULT = model.RESET_REGISTERS[model.REG_PREVIEW_LIMIT]
 LOSS_PROC_NOISE = (22 << 16) | 0x4000
 LOSS_P_CLAMP = 0xFA
 LOSS_DET_FLOOR = 19
@@ -358,6 +359,12 @@ def current_matrix(stim):
     return model.jm_elements(tracker.p, tracker.q)
 
 
+def word_latency(lanes, length):
+    """Cycles from the last symbol to the state word of a block that does not wait, at the reset settings."""
+    preview = model.previewed(length, (1 << lanes) - 1, model.RESET_REGISTERS[model.REG_PREVIEW_LIMIT])
+    return model.issue_delay(lanes, preview) + model.WORD_DELAY[lanes] + length
+
+
 def start(stim, setup=()):
     stim.reset()
     for address, value in setup:
@@ -367,7 +374,7 @@ def start(stim, setup=()):
 
 def all_counters(lanes=6):
     return ([model.REG_STATUS, model.REG_BLOCK_COUNT, model.REG_DROP_COUNT,
-             model.REG_HOLD_COUNT, model.REG_CLAMP_COUNT]
+             model.REG_HOLD_COUNT, model.REG_CLAMP_COUNT, model.REG_PREVIEW_COUNT]
             + [model.REG_LANE_BLOCKS + i for i in range(lanes)]
             + [model.REG_LANE_DROPS + i for i in range(lanes)])
 
@@ -416,6 +423,7 @@ def case_config_readback(lanes=6):
         (model.REG_PROC_NOISE, [0, 0x003F_FFFF, 0xFFFF_FFFF, 0x0012_3456, PROC_NOISE_DEFAULT]),
         (model.REG_DET_FLOOR, [0, 0x7F, 0x80, 0xFFFF_FFA5, 16]),
         (model.REG_P_CLAMP, [0x7F, 0x80, 0xFF, 0x1FE, 0xFFFF_FFF0, 8]),
+        (model.REG_PREVIEW_LIMIT, [0, 0xFFFF_FFFF, 0x8000_0001, 0x1234_5678, PREVIEW_LIMIT_DEFAULT]),
     ]
     for address, values in writes:
         for value in values:
@@ -425,7 +433,8 @@ def case_config_readback(lanes=6):
 
     # read-only registers, unknown addresses and opcodes
     for address in (model.REG_STATUS, model.REG_BLOCK_COUNT, model.REG_DROP_COUNT,
-                    model.REG_HOLD_COUNT, model.REG_CLAMP_COUNT, 0x07, 0x15, 0x20, 0x33, 0x47, 0x99):
+                    model.REG_HOLD_COUNT, model.REG_CLAMP_COUNT, model.REG_PREVIEW_COUNT, 0x08, 0x16,
+                    0x20, 0x33, 0x47, 0x99):
         stim.write(address, 0x1234_5678)
         stim.read(address)
         stim.idle(READ_GAP)
@@ -468,8 +477,8 @@ ROTATION_TURN_BLOCKS = 54
 def case_rotation(lanes=6):
     """Fast rotation through a full turn about each Stokes axis in turn.
 
-    Blocks of 16 symbols every 48 cycles (49 with seven or eight lanes), the shortest
-    interval that acceptance allows. The Stokes vector turns by 2 pi about S1, then S2,
+    Blocks of 16 symbols at the acceptance floor F, the shortest interval that acceptance
+    allows. The Stokes vector turns by 2 pi about S1, then S2,
     then S3 (backwards), at 6.7 degrees a block. The increments must act in the frame of
     the lanes' Jacobian for the tracker to follow (review row R16).
     """
@@ -814,8 +823,7 @@ WAIT_LENGTH = 16
 def case_short_loop(lanes=6):
     """Back-to-back blocks of 1, 2, 8, 15, 16 and 17 symbols at the full rate (review row R17).
 
-    Accepted blocks are 48 cycles apart (49 with seven or eight lanes) or a little more,
-    so the loop of each block runs while the next one arrives. The length changes land in
+    Accepted blocks are F cycles apart (the acceptance floor) or a little more, so the loop of each block runs while the next one arrives. The length changes land in
     mid-traffic. A 64-symbol block then arrives at one symbol in three cycles, and the
     16-symbol blocks after it must wait in the lanes for its matrix.
     """
@@ -862,7 +870,7 @@ def case_reset_in_loop(lanes=6):
     for index, (length, lead) in enumerate(plan):
         # one block, and a reset before its word
         stim.traffic(source, length)
-        due = stim.now - 1 + model.ISSUE_LATENCY[lanes] + length
+        due = stim.now - 1 + word_latency(lanes, length)
         stim.idle_until(due - lead)
         stim.reset()
         stim.write(model.REG_BLOCK_LEN, length)
@@ -885,13 +893,13 @@ REUSE_BLOCKS = 10
 
 
 def case_bank_reuse(lanes=8):
-    """A 64-symbol block, then 16-symbol blocks at the acceptance limit (review row E1).
+    """A previewed 64-symbol block, then 16-symbol blocks at the acceptance limit (review row E1).
 
     BLOCK_LEN = 16 is written in the middle of the 64-symbol block, and the first short
-    block follows its last symbol in the next cycle. Each short block waits in the lanes
-    for the matrix of the block before it and is written into the bank of the block two
-    back. The short blocks come first 48 cycles apart, the floor of six lanes, which seven
-    or eight lanes accept only every second time, and then at the lane count's own floor,
+    block follows its last symbol in the next cycle. The 64-symbol block waits for its
+    preview, each short block waits in the lanes for the matrix of the block before it
+    and is written into the bank of the block two back. The short blocks come first at
+    the floor of six lanes, which seven or eight lanes accept only every second time, and then at the lane count's own floor,
     where every block is accepted and reuses its bank with the least margin. The counters
     are read at idle.
     """
@@ -918,17 +926,21 @@ LIGHTNING_TURN_BLOCKS = 5
 LIGHTNING_STEP = 0.2225
 LIGHTNING_START = 0.06
 
+RECOVERY_STEP = 0.5
+RECOVERY_STILL_BLOCKS = 60
+RECOVERY_LOCK_BLOCKS = 3
 
-def lightning_channel(rng):
+
+def lightning_channel(rng, step=LIGHTNING_STEP, blocks=LIGHTNING_BLOCKS):
     """Channel parameters t of each block: still near 0, five steps along a random axis, then still again."""
     direction = rng.normal(size=3)
     begin = direction / np.linalg.norm(direction) * rng.uniform(0, LIGHTNING_START)
     axis = rng.normal(size=3)
     axis = axis / np.linalg.norm(axis)
     path = []
-    for block in range(LIGHTNING_BLOCKS):
+    for block in range(blocks):
         steps = min(max(block - LIGHTNING_FOLLOW_FROM + 1, 0), LIGHTNING_TURN_BLOCKS)
-        path.append(begin + steps * LIGHTNING_STEP * axis)
+        path.append(begin + steps * step * axis)
     return path, axis
 
 
@@ -949,9 +961,33 @@ def case_lightning(lanes=6, seed=1301):
     path, axis = lightning_channel(rng)
     source = BlockChannelSource(seed + 2, [channel.jones_exponential(t) for t in path])
     source.axis = axis
+    source.follow_from = LIGHTNING_FOLLOW_FROM
     stim.traffic(source, LIGHTNING_BLOCKS * 64)
     stim.idle(SETTLE)
-    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
+    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_PREVIEW_COUNT])
+    return stim, source
+
+
+def case_recovery(lanes=6, seed=1501):
+    """A transient twice as fast as the tracker follows, then 60 still blocks.
+
+    As the lightning case, but t moves by 0.5 rad a block in blocks 30 to 34 and holds from block 35 to block 94.
+    The tracker loses the channel while it moves and must lock again on one of the eight symmetries of 64-QAM,
+    so the bench checks that every state word from block 37, three blocks after the last moving one, leaves
+    J H within 0.01 rad of a symmetry.
+    """
+    stim = Stimulus(seed, lanes)
+    start(stim)
+    rng = np.random.default_rng(seed + 1)
+    blocks = LIGHTNING_FOLLOW_FROM + LIGHTNING_TURN_BLOCKS + RECOVERY_STILL_BLOCKS
+    path, axis = lightning_channel(rng, RECOVERY_STEP, blocks)
+    source = BlockChannelSource(seed + 2, [channel.jones_exponential(t) for t in path])
+    source.axis = axis
+    source.follow_from = LIGHTNING_FOLLOW_FROM + LIGHTNING_TURN_BLOCKS - 1 + RECOVERY_LOCK_BLOCKS
+    source.lock_from = source.follow_from
+    stim.traffic(source, blocks * 64)
+    stim.idle(SETTLE)
+    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_PREVIEW_COUNT])
     return stim, source
 
 
@@ -989,6 +1025,8 @@ CASES = {
     "lightning_b": (functools.partial(case_lightning, seed=1401), 6),
     "lightning_b_l7": (functools.partial(case_lightning, seed=1401), 7),
     "lightning_b_l8": (functools.partial(case_lightning, seed=1401), 8),
+    "recovery": (case_recovery, 6),
+    "recovery_l8": (case_recovery, 8),
 }
 
 
@@ -1015,7 +1053,8 @@ def write_case(name, stim, tracker, lanes):
         handle.write(f"// {name}: {len(tracker.output)} words and the end marker\n")
         for entry in tracker.output:
             if entry["kind"] == "state":
-                handle.write(f"// block {entry['block']} last {entry['cycle']} length {entry['length']}\n")
+                handle.write(f"// block {entry['block']} last {entry['cycle']} length {entry['length']} "
+                             f"previewed {int(entry['previewed'])}\n")
             handle.write(f"{entry['word']:040x}\n")
         handle.write(f"{END_MARKER:040x}\n")
 
@@ -1026,7 +1065,9 @@ def write_channel(name, source):
         handle.write(HEADER + "\n")
         handle.write(f"// {name}: {len(source.matrices)} blocks, axis {' '.join(f'{v:.6f}' for v in source.axis)}\n")
         handle.write("// block, then H11 H12 H21 H22 as real and imaginary parts\n")
-        handle.write(f"// follow from block {LIGHTNING_FOLLOW_FROM}\n")
+        handle.write(f"// follow from block {source.follow_from}\n")
+        if hasattr(source, "lock_from"):
+            handle.write(f"// lock from block {source.lock_from}\n")
         for block, matrix in enumerate(source.matrices):
             values = " ".join(f"{v:.9f}" for element in matrix.flat for v in (element.real, element.imag))
             handle.write(f"{block} {values}\n")
@@ -1070,6 +1111,8 @@ def summarize(name, stim, words, tracker, source):
         "clamped": sum(1 for r in trace if r["next_clamped"]),
         "largest_lane_sum": max(lane_sums) if lane_sums else 0,
         "largest_delta": max((abs(d) for r in trace for d in r["delta"]), default=0),
+        "previewed": sum(1 for r in trace if r["previewed"]),
+        "fired": sum(1 for r in trace if r["fired"]),
         "resets": len(tracker.reset_events),
     }
     rows = tracking(tracker, source)
@@ -1079,8 +1122,10 @@ def summarize(name, stim, words, tracker, source):
         summary["tracking_mean_deg"] = round(float(np.mean(settled)), 2) if settled else None
     if hasattr(source, "matrices"):
         errors = residuals(tracker, source)
-        summary["residual_follow_max_rad"] = round(max(e for b, e in errors if b >= LIGHTNING_FOLLOW_FROM), 4)
+        summary["residual_follow_max_rad"] = round(max(e for b, e in errors if b >= source.follow_from), 4)
         summary["residual_last_20_max_rad"] = round(max(e for b, e in errors[-20:]), 4)
+        if hasattr(source, "lock_from"):
+            summary["residual_lock_max_rad"] = round(max(e for b, e in errors if b >= source.lock_from), 4)
     return summary, rows
 
 
@@ -1108,6 +1153,8 @@ def main():
                     handle.write(f"{block} {error:.5f}\n")
         summary, rows = summarize(name, stim, words, tracker, source)
         summaries[name] = summary
+        with open(os.path.join(BUILD_DIR, name + ".summary.json"), "w") as handle:
+            json.dump(summary, handle, indent=1)
         if not name.endswith(("_l7", "_l8")):
             total += summary["cycles"]
         print(f"gen_cases: {name}: " + ", ".join(f"{k} {v}" for k, v in summary.items()), flush=True)
