@@ -21,6 +21,8 @@ KIND_SUMS = 0
 KIND_DISABLED = 1
 KIND_COUNTERS = 2
 KIND_END = 3
+KIND_BEAT0 = 4
+KIND_BEAT1 = 5
 
 RESET_CYCLES = 16
 INIT_WAIT = 80
@@ -33,6 +35,16 @@ LOOP_DELAY = 22
 
 # Seven and eight lanes add one reduction stage, so D + L = 32.
 LONG_LOOP_DELAY = 23
+
+# Upper bounds of the lane's timing in cycles from a line, used only to keep the stimulus legal: issue start
+# after the last symbol or the matrix, acc_valid after the last issue, and the second beat after the last symbol
+ISSUE_BOUND = 3
+DRAIN_BOUND = 12
+BEAT_BOUND = 16
+
+# Short-block floor of six lanes, with and without the preview
+PLAIN_FLOOR = 48
+PREVIEW_FLOOR = model.SHORT_BLOCK_FLOOR[6]
 
 IDENTITY = model.jm_elements((model.UNITY, 0), (0, 0))
 FULL_SCALE = (-128, 127)
@@ -104,13 +116,16 @@ def pack(x):
 class LaneStimulus:
     """Cycle lines for the lane's inputs, with the lane model run block by block."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, floor=PLAIN_FLOOR):
         self.rng = np.random.default_rng(seed)
+        self.extra_rng = np.random.default_rng(seed + 1)
+        self.floor = floor
         self.lines = []
         self.expect = []
-        self.settings = (0, 0, 1, 1)
+        self.settings = (0, 0, 1, 1, 0)
         self.saturation = {}
         self.blocks = 0
+        self.previewed = 0
         self.dropped = 0
         self.lost = 0
         self.reset_state()
@@ -121,6 +136,9 @@ class LaneStimulus:
         self.last_accepted = None
         self.last_first = None
         self.last_complete = None
+        self.issues = []
+        self.answer_line = None
+        self.answer_go = False
 
     @property
     def now(self):
@@ -129,11 +147,11 @@ class LaneStimulus:
     def noise(self):
         return int(self.rng.integers(0, 1 << 32))
 
-    def line(self, rst_n=1, valid=0, first=0, data=None, delay=0, answer=0):
-        accept, enable, length, alpha = self.settings
+    def line(self, rst_n=1, valid=0, first=0, data=None, delay=0, answer=0, go=(0, 0, 0, 0)):
+        accept, enable, length, alpha, preview = self.settings
         if data is None:
             data = self.noise()
-        self.lines.append((rst_n, valid, first, accept, enable, length, alpha, delay, data, answer))
+        self.lines.append((rst_n, valid, first, accept, enable, length, alpha, delay, data, answer, preview) + go)
 
     def idle(self, count):
         for _ in range(count):
@@ -148,14 +166,19 @@ class LaneStimulus:
             raise ValueError(f"cycle {self.now}: reset while a block result may be on its way")
         for _ in range(length):
             if garbage:
+                # draw the preview fields from their own generator, so that the older cases keep their lines
+                extra = self.extra_rng
                 self.settings = (int(self.rng.integers(0, 2)), int(self.rng.integers(0, 2)),
-                                 int(self.rng.integers(0, 128)), int(self.rng.integers(0, 16)))
+                                 int(self.rng.integers(0, 128)), int(self.rng.integers(0, 16)),
+                                 int(extra.integers(0, 2)))
                 self.line(rst_n=0, valid=int(self.rng.integers(0, 2)), first=int(self.rng.integers(0, 2)),
                           delay=int(self.rng.integers(0, 256)),
-                          answer=int.from_bytes(self.rng.bytes(16), "little"))
+                          answer=int.from_bytes(self.rng.bytes(16), "little"),
+                          go=(int(extra.integers(0, 2)), int(extra.integers(0, 2)), int(extra.integers(0, 256)),
+                              int.from_bytes(extra.bytes(16), "little")))
             else:
                 self.line(rst_n=0)
-        self.settings = (0, 0, 1, 1)
+        self.settings = (0, 0, 1, 1, 0)
         self.reset_state()
         self.release = self.now
 
@@ -172,12 +195,16 @@ class LaneStimulus:
         ready = int(since >= INIT_WAIT)
         self.expect.append((KIND_COUNTERS, self.now, ready, self.lane.blocks, self.lane.drops))
 
-    def block(self, words, answer, alpha=4, enable=1, delay=LOOP_DELAY, spacing=(1, 2), cut=None):
+    def block(self, words, answer, alpha=4, enable=1, delay=LOOP_DELAY, spacing=(1, 2), cut=None,
+              preview=0, answer_go=0, go=None):
         """Sends one block from the next cycle on and runs the model on it.
 
         spacing gives the cycles from each symbol to the next, repeated, so (1, 2) is two valid
         cycles in three. answer is the matrix returned for the next block, delay cycles after its
-        acc_valid. With cut, only that many symbols are sent, and a reset must follow.
+        acc_valid, with jm_go set when answer_go is. With cut, only that many symbols are sent,
+        and a reset must follow. A previewed block issues on a go: the previous block's answer
+        when that carried jm_go, or else go, a matrix and the cycles from the later of the
+        block's second beat and the previous answer to its jm_valid with jm_go.
         """
         first = self.now
         length = len(words)
@@ -185,8 +212,14 @@ class LaneStimulus:
             accept = 1
         else:
             start, size = self.last_accepted
-            accept = int(first - start >= max(size + 32, 48))
-        self.settings = (accept, enable, length, alpha)
+            accept = int(first - start >= max(size + 32, self.floor))
+        if accept and preview and go is None and not self.answer_go:
+            raise ValueError(f"cycle {first}: a previewed block without a go")
+        if accept and go is not None and not preview:
+            raise ValueError(f"cycle {first}: a go for a block that is not previewed")
+        if accept and len(self.issues) >= 2 and self.issues[-2][1] and first <= self.issues[-2][0]:
+            raise ValueError(f"cycle {first}: the block reaches the bank of a previewed block before it issues")
+        self.settings = (accept, enable, length, alpha, preview)
         self.last_first = first
         self.lane.count_block(bool(accept))
         if accept:
@@ -197,8 +230,11 @@ class LaneStimulus:
         sent = length if cut is None else cut
         for index in range(sent):
             if index == 0:
+                fields = (0, 0, 0, 0)
+                if accept:
+                    fields = (answer_go, int(go is not None), go[1] if go else 0, matrix_word(go[0]) if go else 0)
                 self.line(valid=accept, first=1, data=words[0], delay=delay,
-                          answer=matrix_word(answer) if accept else 0)
+                          answer=matrix_word(answer) if accept else 0, go=fields)
             else:
                 self.line(valid=accept, data=words[index])
             self.idle(spacing[index % len(spacing)] - 1)
@@ -206,10 +242,27 @@ class LaneStimulus:
             self.lost += 1
         if cut is not None or not accept:
             return accept
-        self.last_complete = self.now
+        last = self.now - 1
+
+        # bound the issue start, the answer and the go
+        ready = self.answer_line if self.answer_line is not None else last
+        if go is not None:
+            ready = max(last + BEAT_BOUND, ready) + go[1]
+        issue = max(last, ready) + ISSUE_BOUND
+        self.issues.append((issue, bool(preview)))
+        self.answer_line = issue + length - 1 + DRAIN_BOUND + delay
+        self.answer_go = bool(answer_go)
+        self.last_complete = max(self.now, issue - ISSUE_BOUND) if preview else self.now
 
         # run the model on the block
         self.blocks += 1
+        if go is not None:
+            self.matrix = tuple(go[0])
+        if preview:
+            sums = model.preview_sums(words if enable else [])
+            for kind, beat in zip((KIND_BEAT0, KIND_BEAT1), model.preview_beats(sums)):
+                self.expect.append((kind, beat))
+            self.previewed += 1
         if enable:
             for x in (model.unpack_symbol(w) for w in words):
                 y = model.derotate(self.matrix, x)
@@ -231,7 +284,9 @@ class LaneStimulus:
         """Idles until the first cycle at which a block of the given length is accepted."""
         if self.last_accepted is not None:
             start, size = self.last_accepted
-            self.idle_until(start + max(size + 32, 48))
+            self.idle_until(start + max(size + 32, self.floor))
+        if len(self.issues) >= 2 and self.issues[-2][1]:
+            self.idle_until(self.issues[-2][0] + 1)
 
     def finish(self):
         self.idle(QUIET)
@@ -411,26 +466,119 @@ def case_lane_blocks():
     return stim
 
 
+PREVIEW_SWEEP = 11
+PREVIEW_SWEEP_LENGTH = 40
+
+
+def extreme_words(rng, count, pattern=None):
+    """Full-scale symbols, or one pattern of components repeated, for the largest preview sums."""
+    if pattern is not None:
+        return [pack(pattern)] * count
+    values = rng.choice((-128, -127, 127, 0), size=(count, 4))
+    return [pack(tuple(int(v) for v in row)) for row in values]
+
+
+def case_lane_preview():
+    """Previewed blocks: the beats, the wait for a go, and beats beside the sums of the block before.
+
+    The first block after reset waits for its go. Later previewed blocks take their go from the
+    previous block's answer or from a matrix of their own after their beats, one of them waits
+    while the next block arrives, a disabled previewed block sends zero beats, and constant and
+    full-scale symbols drive the preview sums to their extremes. Pairs of a 64-symbol block and a
+    previewed 40-symbol block then sweep the second block's beats across the first block's
+    acc_valid, and a reset in mid-block cuts a previewed block.
+    """
+    stim = LaneStimulus(1401, floor=PREVIEW_FLOOR)
+    stim.reset(8)
+    stim.wait_ready()
+    stim.counters()
+
+    state = {"angle": 0.1, "current": np.eye(2)}
+
+    def matrix():
+        state["angle"] += 0.11
+        return unit_matrix((0.3, 1, -0.6), state["angle"])
+
+    def send(length, preview=0, go_delay=None, answer_go=0, words=None, wait=True, **options):
+        """Sends a block at the lane's matrix, or at a go matrix of its own when go_delay is given."""
+        answer, answer_float = matrix()
+        go = None
+        if go_delay is not None:
+            go_elements, state["current"] = matrix()
+            go = (go_elements, go_delay)
+        if words is None:
+            words = ordinary_words(stim.rng, state["current"], length)
+        if wait:
+            stim.next_block()
+        accepted = stim.block(words, answer, preview=preview, answer_go=answer_go, go=go, **options)
+        if accepted and options.get("cut") is None:
+            state["current"] = answer_float
+
+    # first block after reset, then a go in the answer, then a go of its own
+    send(64, preview=1, go_delay=6)
+    send(64, answer_go=1)
+    send(48, preview=1)
+    send(64, preview=1, go_delay=1, alpha=3)
+    send(64, preview=1, go_delay=20, enable=0)
+
+    # constant and full-scale symbols at the extremes of the sums
+    for pattern in ((0, 0, -128, -128), (-128, -128, 0, 0), (-128, 127, -128, 127), (127, -128, -128, 127)):
+        send(64, preview=1, go_delay=3, words=extreme_words(stim.rng, 64, pattern))
+    send(64, preview=1, go_delay=3, words=extreme_words(stim.rng, 64))
+
+    # a block that waits for its go while the next one arrives, and a slow previewed block
+    send(64, preview=1, go_delay=90)
+    send(16, wait=True)
+    send(32, preview=1, go_delay=2, spacing=(3, 4))
+    stim.next_block()
+    stim.counters()
+
+    # sweep the beats across the acc_valid of the block before
+    for offset in range(PREVIEW_SWEEP):
+        stim.next_block()
+        first = stim.now
+        send(64, wait=False)
+        stim.idle_until(first + 96 + offset)
+        send(PREVIEW_SWEEP_LENGTH, preview=1, go_delay=4, wait=False)
+    stim.idle(QUIET)
+    stim.counters()
+
+    # reset in a previewed block, and a previewed block after it
+    send(64, preview=1, go_delay=5, cut=40)
+    stim.reset(9, garbage=True)
+    stim.wait_ready()
+    stim.counters()
+    state["current"] = np.eye(2)
+    send(64, preview=1, go_delay=8)
+    send(64)
+    stim.finish()
+    return stim
+
+
 CASES = {
     "lane_saturation": case_lane_saturation,
     "lane_blocks": case_lane_blocks,
+    "lane_preview": case_lane_preview,
 }
 
 
 # Output
 
 def stim_line(entry, end=False):
-    rst_n, valid, first, accept, enable, length, alpha, delay, data, answer = entry
+    rst_n, valid, first, accept, enable, length, alpha, delay, data, answer = entry[:10]
+    preview, answer_go, go, go_delay, go_matrix = entry[10:]
     value = ((int(end) << 191) | (rst_n << 190) | (valid << 189) | (first << 188) | (accept << 187)
-             | (enable << 186) | ((length & 0x7F) << 176) | ((alpha & 0xF) << 168) | ((delay & 0xFF) << 160)
-             | ((data & 0xFFFF_FFFF) << 128) | (answer & ((1 << 128) - 1)))
-    return f"{value:048x}"
+             | (enable << 186) | (preview << 185) | (answer_go << 184) | (go << 183)
+             | ((length & 0x7F) << 176) | ((alpha & 0xF) << 168) | ((delay & 0xFF) << 160)
+             | ((data & 0xFFFF_FFFF) << 128) | (answer & ((1 << 128) - 1))
+             | ((go_delay & 0xFF) << 192) | ((go_matrix & ((1 << 128) - 1)) << 200))
+    return f"{value:082x}"
 
 
 def expect_line(entry):
     kind = entry[0]
     value = kind << 288
-    if kind == KIND_SUMS:
+    if kind in (KIND_SUMS, KIND_BEAT0, KIND_BEAT1):
         for index, total in enumerate(entry[1]):
             value |= (total & 0xFFFF_FFFF) << (32 * (8 - index))
     elif kind == KIND_COUNTERS:
@@ -452,7 +600,9 @@ def write_case(name, stim):
         handle.write(f"// {name}: {len(stim.expect)} entries and the end marker\n")
         block = 0
         for entry in stim.expect:
-            if entry[0] == KIND_SUMS:
+            if entry[0] in (KIND_BEAT0, KIND_BEAT1):
+                handle.write(f"// block {block} beat {entry[0] - KIND_BEAT0}\n")
+            elif entry[0] == KIND_SUMS:
                 handle.write(f"// block {block} sums\n")
                 block += 1
             elif entry[0] == KIND_DISABLED:
@@ -477,8 +627,10 @@ def main():
         sums = [abs(v) for entry in stim.expect if entry[0] == KIND_SUMS for v in entry[1]]
         saturated = ", ".join(f"{'ab'[c % 2]}{c // 2 + 1}{'+' if high else '-'} {count}"
                               for (c, high), count in sorted(stim.saturation.items()))
-        print(f"gen_lane_cases: {name}: {len(stim.lines)} cycles, {stim.blocks} blocks, "
-              f"{stim.dropped} dropped, {stim.lost} lost to reset, largest sum {max(sums, default=0)}", flush=True)
+        beats = [abs(v) for entry in stim.expect if entry[0] in (KIND_BEAT0, KIND_BEAT1) for v in entry[1]]
+        print(f"gen_lane_cases: {name}: {len(stim.lines)} cycles, {stim.blocks} blocks, {stim.previewed} previewed, "
+              f"{stim.dropped} dropped, {stim.lost} lost to reset, largest sum {max(sums, default=0)}, "
+              f"largest preview sum {max(beats, default=0)}", flush=True)
         if saturated:
             print(f"gen_lane_cases: {name}: saturated components {saturated}", flush=True)
         for component in range(4):
