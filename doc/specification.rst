@@ -8,7 +8,11 @@ derotates each symbol by the current Jones matrix, slices it to 64-QAM, and
 accumulates the information-form contributions of a three-angle rotation
 state. Once per block it solves a 3x3 system with process noise, rotates the
 Jones matrix by the solved increment, and sends a 160-bit state word to the
-derotator.
+derotator. While the lanes write a block into their buffers, they also sum
+fourth-order moments of its raw symbols, and the top estimates from them how
+far the channel has turned since the previous block. When that preview
+finds a large step, the block is derotated with the preview's matrix, so the
+tracker follows transients of up to 0.25 rad per block.
 
 This page is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. Where a bit-level rule is
@@ -45,10 +49,10 @@ and their bits are ignored. The derivative ``ekf_tracker8`` is the same
 tracker with eight lanes, so it uses every symbol position.
 
 The lane contains ``lane_buffer``, ``lane_derotate``, ``lane_slicer``,
-``lane_stats``, ``lane_contrib`` and ``lane_ctrl``. The top contains
+``lane_stats``, ``lane_contrib``, ``lane_preview`` and ``lane_ctrl``. The top contains
 ``top_ingress``, ``cfg_parser``, ``reduce_stage``, ``reduce_root``,
-``ekf_solver``, ``jones_rebuild``, ``jm_broadcast``, ``state_out`` and
-``band_stage`` (the register stages in the south band at the quarter
+``ekf_solver``, ``preview_solver``, ``jones_rebuild``, ``jm_broadcast``,
+``state_out`` and ``band_stage`` (the register stages in the south band at the quarter
 points, which repeat block control, settings and reset to the lanes). Every
 SRAM is a ``fakeregfile_64x64`` behind the wrapper ``sram_64x64``, and every
 clock gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``.
@@ -471,6 +475,10 @@ registered at the pin, and every output comes from a register):
      - in
      - 4
      - with ``cfg_first``, the variance update shift (1 to 8)
+   * - ``cfg_preview``
+     - in
+     - 1
+     - with ``cfg_first``, the block is previewed
    * - ``jm_valid``
      - in
      - 1
@@ -479,10 +487,19 @@ registered at the pin, and every output comes from a register):
      - in
      - 128
      - Jones matrix
+   * - ``jm_go``
+     - in
+     - 1
+     - with ``jm_valid``, a previewed block may issue with this matrix
    * - ``acc_valid``
      - out
      - 1
-     - one-cycle pulse, the block's sums are on ``acc_*``
+     - one-cycle pulse, sums are on ``acc_*``
+   * - ``acc_kind``
+     - out
+     - 2
+     - with ``acc_valid``: ``00`` the block's sums, ``10`` and ``11`` the
+       first and second preview beat
    * - ``acc_a11`` ... ``acc_a23``
      - out
      - 6 x 32
@@ -512,8 +529,9 @@ registered at the pin, and every output comes from a register):
      - 2
      - scan chain ends
 
-``acc_*`` keeps its value from one ``acc_valid`` to the next. Each sum fits
-29 bits (see Contributions), and the port carries it sign-extended to 32.
+``acc_*`` and ``acc_kind`` keep their values from one ``acc_valid`` to the
+next. Each sum fits 29 bits (see Contributions), each preview sum 19 bits
+(see Preview sums), and the port carries it sign-extended to 32.
 
 Symbol and packet formats
 -------------------------
@@ -601,6 +619,11 @@ Registers
      - 8
      - covariance diagonal clamp, bits 7:0 signed, as a base-2 logarithm in
        covariance units
+   * - 0x07
+     - ``PREVIEW_LIMIT``
+     - RW
+     - 0x00F6_3E80 (16,137,600)
+     - preview test limit, bits 31:0; 0xFFFF_FFFF turns the preview off
    * - 0x10
      - ``STATUS``
      - R
@@ -627,6 +650,11 @@ Registers
      - R
      - 0
      - blocks in which a covariance diagonal was clamped, 32 bits, saturating
+   * - 0x15
+     - ``PREVIEW_COUNT``
+     - R
+     - 0
+     - blocks issued with a preview matrix, 32 bits, saturating
    * - 0x20 + i
      - ``LANE_BLOCKS[i]``
      - R
@@ -652,14 +680,21 @@ with the first symbol after *ready*, or with the symbol after the last one of
 the previous block, and holds ``BLOCK_LEN`` symbols, with ``BLOCK_LEN`` as it
 stands when that first symbol arrives. Every configuration value that a block
 uses is taken when its first symbol arrives: the length, the lane enables,
-``ALPHA``, ``PROC_NOISE``, ``DET_FLOOR`` and ``P_CLAMP``. A packet in cycle
-``t`` therefore applies to every block whose first symbol arrives in a cycle
-after ``t``.
+``ALPHA``, ``PROC_NOISE``, ``DET_FLOOR``, ``P_CLAMP`` and ``PREVIEW_LIMIT``. A
+packet in cycle ``t`` therefore applies to every block whose first symbol
+arrives in a cycle after ``t``.
+
+A block is *previewed* when ``N = BLOCK_LEN * n`` is at least 256, with
+``n`` the number of lanes enabled for the block, and ``PREVIEW_LIMIT`` is not
+0xFFFF_FFFF. A previewed block sends its preview sums to the top, waits for
+the top's verdict before it issues (see Lane sequencing), and may be
+derotated with the preview's matrix (see Preview). Every other block is
+processed without a preview, with no beats and no wait.
 
 A block whose first symbol arrives in cycle ``t`` is accepted when no block
 was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, F)``, where
-``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 48
-cycles with six lanes and 49 with seven or eight (see Lane sequencing).
+``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 78
+cycles with six lanes and 79 with seven or eight (see Lane sequencing).
 Otherwise the whole block is dropped: its symbols are discarded,
 ``DROP_COUNT`` counts it, and it gives no state word. Every lane counts the
 block in ``stat_blocks`` or ``stat_drops`` whatever its enable. At the
@@ -668,7 +703,8 @@ symbols are 96 cycles apart, so every block is accepted.
 
 Accepted blocks are numbered from 0 after each reset. The lanes process them
 in order, each with the Jones matrix that the previous accepted block
-produced. The first block after reset uses the identity.
+produced, or with the preview's matrix when the block's preview fires. The
+first block after reset uses the identity unless its preview fires.
 
 A lane that is disabled for a block stops its datapath clock, takes no
 symbol into its SRAMs, leaves its statistics unchanged, and its sums are not
@@ -682,62 +718,83 @@ The lane writes the symbols of an accepted block into one bank of its buffer
 SRAM, two symbols a word, and alternates banks from block to block. It
 starts to issue the block, one symbol per cycle, once the whole block is in
 the bank and it holds the Jones matrix of the previous accepted block (the
-identity for the first block after reset). The length, enable and ``ALPHA``
-of the block move with it from the write side to the issue side. The last
-issued symbol's contribution reaches the accumulators ``D`` cycles later, and
-``acc_valid`` then pulses for one cycle with the block's sums. The next
-``jm_valid`` brings the matrix for the next block.
+identity for the first block after reset). The length, enable, ``ALPHA`` and
+``cfg_preview`` of the block move with it from the write side to the issue
+side. The last issued symbol's contribution reaches the accumulators ``D``
+cycles later, and ``acc_valid`` then pulses for one cycle with the block's
+sums. The next ``jm_valid`` brings the matrix for the next block.
+
+The lane keeps two flags. ``matrix_ready`` is set by ``jm_valid``, and
+``go_ready`` by ``jm_valid`` with ``jm_go``. Both are cleared when a block's
+last symbol issues. After reset ``matrix_ready`` is 1 and ``go_ready`` is 0.
+A block that is not previewed issues on ``matrix_ready``, whatever ``jm_go``
+was. A previewed block issues only on ``go_ready``, so it waits for the
+top's verdict on it, and the first block after reset waits for a go too.
+Each ``jm_valid`` loads ``jm_data``, so a block issues with the last matrix
+that arrived before it started.
+
+After the last symbol of a previewed block is written, the lane sends its
+preview sums in two beats on ``acc_*``, with ``acc_valid`` set and
+``acc_kind`` 10 and then 11. The beats take the first two cycles in which
+the lane does not pulse ``acc_valid`` for its block sums, so a block's sums
+may come between the two beats. Every lane sends the beats of a previewed
+block in the same cycles, a disabled lane with every value 0.
 
 A bank is released when its block starts to issue, and a later block's
 writes into it trail the issue's reads. Every block is written into the bank
 of the block accepted two before it, so it must not reach the lane before
 that block starts to issue. The lane takes a first symbol 4 cycles after it
 is at the pins. A block that does not wait for a matrix starts to issue 5
-cycles after its last symbol is at the pins. A block that waits starts to
+cycles after its last symbol is at the pins, and a previewed block ``P``
+cycles after it, once its verdict is known. ``P`` is 65 cycles with six
+lanes and 66 with seven or eight. A block that waits for the loop starts to
 issue in the cycle that its matrix arrives, ``N' - 1 + D + L`` cycles after
-the block before it started, where ``N'`` is the length of that block.
+the block before it started, where ``N'`` is the length of that block. A
+previewed block starts to issue at the later of the two.
 
-The latest issue start belongs to a block that waits for a 64-symbol block
-whose last symbol came in the cycle before the waiting block's first symbol
-``t``. The waiting block then starts to issue in cycle
-``t - 1 + 5 + 63 + D + L``. The second block after it arrives in cycle
+The latest issue start belongs to a block that waits for a previewed
+64-symbol block whose last symbol came in the cycle before the waiting
+block's first symbol ``t``. The waiting block then starts to issue in cycle
+``t - 1 + P + 63 + D + L``. The second block after it arrives in cycle
 ``t + 2F`` at the earliest and reaches the lane in cycle ``t + 2F + 4``,
 which must come after that issue start. Bank reuse therefore needs
 
-``2F >= 64 + D + L``
+``2F >= P + 59 + D + L``
 
 Other cases leave more room. A block that waits behind a block that also
 waited starts earlier than this bound, because accepted first symbols are at
 least ``N' + 32`` cycles apart while their issue starts follow by
 ``N' - 1 + D + L``, at least one cycle less. A block longer than 16 symbols
 only widens the spacing. A block that does not wait starts to issue no later
-than the next block's first symbol reaches the lane, well before the second
-block after it.
+than ``P`` cycles after its last symbol, and the second block after it
+reaches the lane at least ``F + 4`` cycles after the next block's first
+symbol, which is later.
 
 .. list-table::
    :header-rows: 1
 
    * - Lanes
+     - ``P``
      - ``D + L``
      - ``F``
      - Cycles to spare
    * - 6
+     - 65
      - 31
-     - 48
+     - 78
      - 1
    * - 7 or 8
+     - 66
      - 32
-     - 49
-     - 2
+     - 79
+     - 1
 
-With seven or eight lanes a floor of 48 would meet the bound exactly, with
-no cycle to spare, and the floor of 49 leaves two. The floor depends only on
-``NUM_LANES``, so the six-lane logic does not change. The run
-``bank_reuse_l8`` drives the worst case at eight lanes, with short blocks
-first 48 cycles apart (every second one is dropped) and then 49 apart
-(``runs/bank_reuse.rst``). Two assertions in the lane check the reuse: a
-block is accepted only into a bank whose issue has started, and writes into
-a bank stay behind its reads.
+The floor depends only on ``NUM_LANES`` and holds for every block, previewed
+or not. The run ``bank_reuse_l8`` drives the worst case at eight lanes, a
+previewed 64-symbol block followed by short blocks first 78 cycles apart
+(every second one is dropped) and then 79 apart. Two assertions in the lane
+check the reuse: a block is accepted only into a bank whose issue has
+started, and writes into a bank stay behind its reads.
 
 Lane datapath
 -------------
@@ -862,6 +919,51 @@ symbol. The sums can't overflow: a term is at most
 less than 2^22 and a block of 64 symbols less than 2^28. The accumulators
 are therefore 29 bits wide and need no saturation.
 
+Preview sums
+~~~~~~~~~~~~
+
+For a previewed block, an enabled lane sums 16 fourth-order moments of the
+raw symbols as it writes them into its buffer, before any derotation. With
+``a1, b1, a2, b2`` the four fields of a symbol (section Symbol and packet
+formats) and ``qk(v) = sat6((v + 2^(k-1)) >>> k)``:
+
+1. Each field is rounded to 6 bits, ``u = sat6((c + 2) >>> 2)``.
+2. The ten products ``a1a1``, ``b1b1``, ``a2a2``, ``b2b2``, ``a1b1``,
+   ``a2b2``, ``a1a2``, ``b1b2``, ``a1b2`` and ``b1a2`` are exact.
+3. The Stokes operands are ``s1 = q6(a1a1 + b1b1 - a2a2 - b2b2)``,
+   ``s2 = q6(2(a1a2 + b1b2))`` and ``s3 = q6(2(a1b2 - b1a2))``. The complex
+   operands are ``z1 = (q5(a1a1 - b1b1), q5(2 a1b1))``,
+   ``z2 = (q5(a2a2 - b2b2), q5(2 a2b2))`` and
+   ``w = (q5(a1a2 - b1b2), q5(a1b2 + b1a2))``, which stand for ``x1^2``,
+   ``x2^2`` and ``x1 x2``.
+4. The sums are cleared at the block's first symbol and add exactly:
+   ``P_jk = sum of s_j * s_k`` for ``jk`` in 11, 22, 33, 12, 13, 23, and the
+   complex ``Q4 = sum z1*z1``, ``Q3 = sum z1*w``, ``Q2 = sum w*w``,
+   ``Q1 = sum w*z2`` and ``Q0 = sum z2*z2``.
+
+A disabled lane adds nothing, so its sums stay 0. Over all 2^24 values of
+the rounded fields, ``|s_j * s_k|`` is at most 1,024 and each part of a
+``Q`` term at most 1,984, so a block of 64 symbols gives ``P`` sums within
+65,536 (18 bits) and ``Q`` parts within 126,976 (19 bits are kept).
+
+Each value is sent sign-extended to 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Beat 0 (``acc_kind`` 10)
+     - Beat 1 (``acc_kind`` 11)
+   * - ``acc_a11``, ``acc_a22``, ``acc_a33``
+     - ``P11``, ``P22``, ``P33``
+     - ``Q3`` real, ``Q3`` imaginary, ``Q2`` real
+   * - ``acc_a12``, ``acc_a13``, ``acc_a23``
+     - ``P12``, ``P13``, ``P23``
+     - ``Q2`` imaginary, ``Q1`` real, ``Q1`` imaginary
+   * - ``acc_b1``, ``acc_b2``, ``acc_b3``
+     - ``Q4`` real, ``Q4`` imaginary, 0
+     - ``Q0`` real, ``Q0`` imaginary, 0
+
 Top datapath
 ------------
 
@@ -871,6 +973,11 @@ Reduction
 ``Lambda_jk = Prior_jk + sum of A_jk`` over the lanes enabled for the block,
 and ``B_k = sum of B_k`` over the same lanes, in exact integer arithmetic.
 Each stage of the reduction adds one bit, so no sum wraps.
+
+The preview beats travel down the same reduction with their ``acc_kind``.
+The root sums them over the block's enabled lanes, without a prior, and
+keeps them apart from the block sums. With eight lanes the ``P`` sums fit
+21 bits and the ``Q`` parts 22 bits.
 
 Solve
 ~~~~~
@@ -925,7 +1032,9 @@ After reset ``p = 1`` and ``q = 0``.
    * ``qi' = rnd16(sigma_r*pi + sigma_i*pr + rho_r*qi - rho_i*qr)``
 
 This is ``J' = R(delta) J``, the rotation applied after the current matrix,
-which is the frame in which the lanes form their Jacobian. A held block
+which is the frame in which the lanes form their Jacobian. The preview's
+``beta`` goes through the same steps with increments of up to 16384, so
+``n2`` is two bits wider than for ``delta``. A held block
 still applies step 1, so the norm is corrected every block.
 
 The broadcast matrix is ``J11 = p``, ``J12 = -conj(q)``, ``J21 = q`` and
@@ -954,6 +1063,133 @@ with ``q`` from the block's ``PROC_NOISE``.
 If ``DS <= 0`` (which a clamp or rounding can cause) the previous prior is
 kept.
 
+Preview
+~~~~~~~
+
+The preview estimates the error ``beta`` of ``M_prev``, the Jones matrix
+that the previous accepted block used (the identity after reset), against
+the channel of a previewed block, modulo the symmetries of 64-QAM. It works
+on the block's reduced preview sums in the frame of ``M_prev``. Below,
+``rnd_s(v) = (v + 2^(s-1)) >>> s``, every product is exact, and a complex
+value is rounded part by part.
+
+1. Normalize: ``Pa_jk = P_jk << 2``. ``sP`` is the smallest shift of at
+   least 0 that brings all 16 values (six ``Pa`` and ten ``Q`` parts)
+   ``>>> sP`` into 18 bits, giving ``c_jk = Pa_jk >>> sP`` and
+   ``m_i = Q_i >>> sP``.
+2. Frame terms, from ``M_prev = (p, q)`` in Q2.14. Each is ``rnd14`` of the
+   exact sum that defines it, in 18 bits (Q4.14):
+
+   * Stokes rows, from the ten products ``prpr``, ``pipi``, ``qrqr``,
+     ``qiqi``, ``prpi``, ``prqr``, ``prqi``, ``piqr``, ``piqi`` and
+     ``qrqi``: ``r11 = rnd14(prpr + pipi - qrqr - qiqi)``,
+     ``r12 = rnd14(-2(prqr - piqi))``, ``r13 = rnd14(-2(prqi + piqr))``,
+     ``r21 = rnd14(2(prqr + piqi))``, ``r22 = rnd14(prpr - pipi - qrqr + qiqi)``,
+     ``r23 = rnd14(2(prpi - qrqi))``, ``r31 = rnd14(2(prqi - piqr))``,
+     ``r32 = rnd14(-2(prpi + qrqi))`` and
+     ``r33 = rnd14(prpr - pipi + qrqr - qiqi)``.
+   * With ``a = p`` and ``b = -conj(q) = (-qr, qi)``:
+     ``alpha0 = rnd14(a*a)``, ``alpha1 = rnd14(2*a*b)``,
+     ``alpha2 = rnd14(b*b)``, ``g = rnd14(a*conj(b))``,
+     ``gamma1 = rnd14(pr^2 + pi^2 - qr^2 - qi^2)`` (real),
+     ``gamma0 = -g`` and ``gamma2 = conj(g)``.
+   * ``K0 = rnd14(alpha0*alpha0)``, ``K1 = rnd14(2 alpha0*alpha1)``,
+     ``K2 = rnd14(alpha1*alpha1 + 2 alpha0*alpha2)``,
+     ``K3 = rnd14(2 alpha1*alpha2)``, ``K4 = rnd14(alpha2*alpha2)``.
+   * ``L0 = rnd14(alpha0*gamma0)``,
+     ``L1 = rnd14(alpha0*gamma1 + alpha1*gamma0)``,
+     ``L2 = rnd14(alpha0*gamma2 + alpha1*gamma1 + alpha2*gamma0)``,
+     ``L3 = rnd14(alpha1*gamma2 + alpha2*gamma1)``,
+     ``L4 = rnd14(alpha2*gamma2)``.
+   * Without a product: ``Kb_n = (-1)^n conj(K_(4-n))`` and
+     ``Lb_n = -(-1)^n conj(L_(4-n))``, then ``E_n = K_n + Kb_n``,
+     ``F_n = K_n - Kb_n``, ``G_n = L_n + Lb_n`` and ``H_n = Lb_n - L_n``.
+
+   With ``y = M_prev x``, ``sum y1^4 = sum over n of K_n Q_(4-n)``, and
+   ``Kb``, ``L`` and ``Lb`` give ``sum y2^4``, ``sum y1^3 y2`` and
+   ``sum y1 y2^3`` in the same way.
+3. Block terms, with ``cm`` the symmetric 3x3 matrix of ``c``:
+   ``v_bi = rnd14(sum over j of cm_ij * r_bj)`` for ``b`` and ``i`` in 1 to
+   3, ``C_ab = rnd14(sum over i of r_ai * v_bi)`` for ``ab`` in 11, 22, 33,
+   12 and 13, and, with sums over ``n`` from 0 to 4,
+   ``e1y = rnd14(-Im sum F_n m_(4-n))``, ``e1x = rnd14(-Re sum E_n m_(4-n))``,
+   ``e2 = rnd14(Im sum G_n m_(4-n))`` and ``e3 = rnd14(Re sum H_n m_(4-n))``.
+4. Pairs ``(y, x)``: axis 1 ``(e1y >>> 1, e1x >>> 1)``, axis 2
+   ``((C13 + e2) >>> 1, (C33 - C11) >>> 1)``, axis 3
+   ``((e3 - C12) >>> 1, (C22 - C11) >>> 1)``.
+5. Angles: ``theta = cordic(y, x)`` in units of 2^-18 rad. When ``x < 0``,
+   ``(x, y, angle)`` first becomes ``(y, -x, Q)`` if ``y >= 0`` and
+   ``(-y, x, -Q)`` otherwise, with ``Q = round(pi/2 * 2^18)``, and starts
+   at ``(x, y, 0)`` otherwise. Then for ``i`` from 0 to 13, with
+   ``A_i = round(atan(2^-i) * 2^18)``: if ``y > 0``,
+   ``(x, y, angle)`` becomes ``(x + (y >>> i), y - (x >>> i), angle + A_i)``,
+   else ``(x - (y >>> i), y + (x >>> i), angle - A_i)``. In units of 2^-16
+   rad, like ``delta``, ``beta1 = clamp(-rnd4(theta1))``,
+   ``beta2 = clamp(rnd4(theta2))`` and ``beta3 = clamp(rnd4(theta3))``, each
+   clamped to ``[-16384, 16384]`` (0.25 rad).
+6. Test: with ``d_k = sat12(beta_k >>> 4)``, the preview *fires* when
+   ``N * (d1^2 + d2^2 + d3^2) > PREVIEW_LIMIT`` as an unsigned 32-bit
+   compare. ``N`` is at most 512 and ``|d_k|`` at most 1,024, so the
+   product stays below 2^31. The reset limit, ``384 * 205^2``, fires at
+   0.05 rad for 384 symbols and scales as ``1/sqrt(N)``.
+7. Select: when the preview fires, the block's matrix is ``R(beta) M_prev``,
+   made by the Jones matrix update with ``beta`` in place of ``delta`` and
+   the norm step of ``M_prev``. That matrix becomes the top's Jones matrix,
+   the block's prior is the reset prior (the identity), and
+   ``PREVIEW_COUNT`` counts the block. Otherwise the block's matrix is
+   ``R(delta) M_prev`` with the previous block's increment, as for a block
+   that is not previewed. The previous block's state word always carries
+   ``R(delta) M_prev``.
+
+The widths below hold for every value of ``c`` and ``m`` in 18 bits and
+every ``M_prev`` with ``pr^2 + pi^2 + qr^2 + qi^2`` at most 1.01 in Q2.14
+units (the update keeps the norm within 0.9998 and 1.0089 with ``beta`` at
+its clamp). With that norm ``n``, ``|alpha0| + |alpha1| + |alpha2|`` is
+``(|p| + |q|)^2``, at most ``2n``, so ``sum |K_n|`` is at most ``4n^2`` (4.08)
+and ``sum |L_n|`` at most ``2 sqrt(2) n^2``. Each row of ``r`` has the
+length ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Largest found
+     - Bits
+   * - ``r``, ``K``, ``L``, ``E``, ``F``, ``G``, ``H``
+     - 4.08 * 2^14 = 66,847
+     - 49,988
+     - 18
+   * - ``v``
+     - ``sqrt(3) * 1.01 * 2^17`` = 229,300
+     - 229,104
+     - 19
+   * - ``C``
+     - ``3 * 1.01^2 * 2^17`` = 401,200
+     - 400,457
+     - 20
+   * - ``e``
+     - ``8 * sqrt(2) * 1.01^2 * 2^17`` = 1,513,000
+     - 959,200
+     - 22
+   * - Pair ``y`` and ``x``
+     - 957,000 (``y`` of axes 2 and 3), 757,000 (axis 1), 401,200 (``x``
+       of axes 2 and 3)
+     - 667,582
+     - 21
+   * - CORDIC ``x`` and ``y``
+     - 1.6468 times the pair's magnitude, 1,762,000
+     - 1,278,106
+     - 22
+   * - CORDIC angle
+     - ``Q`` plus the sum of ``A_i``, 868,800
+     -
+     - 21
+
+The largest values found are the corners of ``c`` and ``m`` against 3,000
+random frames and the identity. The reference model checks each width on
+every block.
+
 After reset the prior is the identity (``Prior_kk = 1``, others 0), and the
 posterior covariance is ``Pm = 2^16 * I`` with ``eP = -16``.
 
@@ -974,7 +1210,8 @@ One state word is sent for each accepted block, in block order.
    * - 145
      - held
    * - 144
-     - clamped: the block's prior had a clamped diagonal
+     - clamped: the prior computed for the block had a clamped diagonal,
+       also when the preview replaced that prior
    * - 143:136
      - lane enables used by the block, with bits at or above
        ``NUM_LANES`` 0
@@ -988,6 +1225,11 @@ One state word is sent for each accepted block, in block order.
      - ``delta1``, ``delta2``, ``delta3``
    * - 15:0
      - ``sat16((Pm11 + Pm22 + Pm33) >>> 4)``
+
+A block's ``delta`` is the increment against the matrix that the block
+used, which is the preview's matrix when the preview fired. A derotator
+that integrates the increments instead of reading ``p`` and ``q`` misses the
+preview's steps.
 
 A read packet queues a read-back word:
 
@@ -1017,6 +1259,88 @@ the packet. Only a burst of about 100 back-to-back packets that meets several
 state words can fill it. Counter values are only
 predictable when no block is in flight, and tests read them then.
 
+Tracking rate
+-------------
+
+The tracker follows a rotation of the state of polarization of up to
+0.25 rad of Jones rotation per block of 64 symbols per lane. At the highest
+input rate a block takes 96 cycles, or 87.3 ns at 1.1 GHz, so this is 0.5 rad
+on the Poincare sphere per block, or 5.7 Mrad/s in Stokes space. It covers
+the fastest transients of 5.1 Mrad/s (0.2225 rad of Jones rotation per block)
+reported in "Field measurements of SOP transients in OPGW, with time and
+location correlation to lightning strikes" (Optics Express 25(9), 2017).
+
+These figures hold with ``BLOCK_LEN`` 64, six to eight lanes enabled, and a
+channel that is constant within each block. The residual is the angle of
+``J H``, the state word's matrix times the block's channel, from the nearest
+of the eight SU(2) symmetries of 64-QAM. The lightning runs hold the channel
+within 0.06 rad of the identity for 30 blocks, turn it by 0.2225 rad a block
+along a random axis in blocks 30 to 34, and hold it for 200 more blocks. The
+preview fires on each moving block. While the tracker follows, the residual
+stays below 0.05 rad, the testbench's limit, and from the block after the
+rotation it stays below 0.01 rad.
+
+.. list-table:: Lightning runs in the reference model (``model/gen_cases.py``)
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Largest residual from block 30 (rad)
+     - Largest residual over the last 20 blocks (rad)
+     - Blocks fired
+   * - ``lightning_a``
+     - 6
+     - 0.0102
+     - 0.0033
+     - 10
+   * - ``lightning_a_l7``
+     - 7
+     - 0.0084
+     - 0.0036
+     - 8
+   * - ``lightning_a_l8``
+     - 8
+     - 0.0075
+     - 0.0030
+     - 6
+   * - ``lightning_b``
+     - 6
+     - 0.0042
+     - 0.0035
+     - 10
+   * - ``lightning_b_l7``
+     - 7
+     - 0.0051
+     - 0.0028
+     - 11
+   * - ``lightning_b_l8``
+     - 8
+     - 0.0039
+     - 0.0026
+     - 8
+
+At rest the preview fires now and then on the noise of the constellation
+(blocks 67, 68, 76, 99 and 100 of ``lightning_a``). Such a preview lands
+within the decision-directed capture, and the block's own solve removes the
+rest. In the reference model, a steady rotation at 0.25 rad per block for
+50 blocks left at most 0.033 rad at six lanes and 0.022 rad at eight (six
+random axes each). At 0.28 rad per block one of six lost lock, because
+``beta`` is clamped at 0.25 rad.
+
+A faster transient is not followed while it lasts. Once the rotation is
+again 0.25 rad per block or less, the tracker locks within three blocks on
+one of the eight symmetries. The runs ``recovery`` and ``recovery_l8`` turn
+the channel by 0.5 rad a block in blocks 30 to 34 and hold it for 60 more
+blocks. The residual is below 0.01 rad from block 35 on (at most 0.0038 rad
+at six lanes and 0.0036 rad at eight), and the testbench checks 0.01 rad from
+block 37.
+
+Below 256 symbols per block the preview is off, and the decision-directed
+loop alone follows about 0.06 rad per block. In the reference model at six
+lanes, a steady rotation of 0.06 rad per block was followed with 32- and
+40-symbol blocks and 0.05 rad with 16-symbol blocks, and lock was lost at
+0.066 rad.
+
 Pipeline and latency
 --------------------
 
@@ -1040,6 +1364,12 @@ never waits under the acceptance rule. It still waits for the prior as an
 interlock. Consecutive state words are at least 30 cycles apart: a block
 that waits in the lanes for the previous matrix takes at least
 ``1 + D + L`` cycles after it.
+
+The preview runs beside the loop and adds nothing to ``D`` or ``L``. A
+previewed block's state word leaves ``P - 5`` cycles later than it would
+without the preview, unless the block waits for the loop anyway. At the
+highest input rate with 64-symbol blocks, the preview sets the issue time and
+the state words still leave every 96 cycles.
 
 Floorplan
 ---------
@@ -1259,9 +1589,10 @@ the kit update ECO, used as it is, with its GDS, abstract and timing views.
 The derivative is built on the updated kit from its first synthesis: every
 step reads the update's wire values, extraction rules and list of banned
 cells, and there is no ECO step. Its rules of function differ from the
-six-lane top's in two places only, both set by ``NUM_LANES``: the acceptance
-floor of 49 cycles (section *Blocks*) and ``L`` of 25 cycles (section
-*Pipeline and latency*).
+six-lane top's in three places only, all set by ``NUM_LANES``: the acceptance
+floor of 79 cycles (section *Blocks*), the previewed block's issue delay
+``P`` of 66 cycles (section *Lane sequencing*) and ``L`` of 25 cycles
+(section *Pipeline and latency*).
 
 The floorplan follows the six-lane rules. Four lanes stand west and four
 east of the central region, all in R0, with a 4.32 um channel beside every
