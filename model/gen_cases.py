@@ -529,8 +529,8 @@ def case_lane_disable(lanes=6):
 def case_config_phase(lanes=6):
     """Packets at every phase of a block (review row R2).
 
-    BLOCK_LEN between 48 and 64, LANE_EN, ALPHA, PROC_NOISE, DET_FLOOR and P_CLAMP are
-    written in the valid slot just before a first symbol, right after the first symbol,
+    BLOCK_LEN between 48 and 64, LANE_EN, ALPHA, PROC_NOISE, DET_FLOOR, P_CLAMP and
+    PREVIEW_LIMIT are written in the valid slot just before a first symbol, right after the first symbol,
     in mid-block, just before the last symbol and right after the last symbol.
     """
     stim = Stimulus(501, lanes)
@@ -544,7 +544,9 @@ def case_config_phase(lanes=6):
         (model.REG_BLOCK_LEN, 64), (model.REG_LANE_EN, 0xFF), (model.REG_PROC_NOISE, PROC_NOISE_DEFAULT),
         (model.REG_DET_FLOOR, 16), (model.REG_P_CLAMP, 0xF0), (model.REG_ALPHA, 4),
         (model.REG_BLOCK_LEN, 48), (model.REG_P_CLAMP, 8), (model.REG_BLOCK_LEN, 64),
-        (model.REG_LANE_EN, 0xFE), (model.REG_BLOCK_LEN, 48),
+        (model.REG_LANE_EN, 0xFE), (model.REG_BLOCK_LEN, 48), (model.REG_PREVIEW_LIMIT, model.PREVIEW_OFF),
+        (model.REG_BLOCK_LEN, 64), (model.REG_PREVIEW_LIMIT, 0), (model.REG_LANE_EN, 0xFF),
+        (model.REG_PREVIEW_LIMIT, PREVIEW_LIMIT_DEFAULT),
     ]
     phases = ("before_first", "after_first", "middle", "before_last", "after_last")
     length = 64
@@ -570,7 +572,7 @@ def case_config_phase(lanes=6):
         # keep the blocks accepted: first symbols at least N + 32 cycles apart
         stim.idle(12)
     stim.idle(SETTLE)
-    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_BLOCK_LEN])
+    stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT, model.REG_BLOCK_LEN, model.REG_PREVIEW_COUNT])
     return stim, source
 
 
