@@ -182,6 +182,20 @@ while ``scan_en`` is 1 and until the reset that follows.
      - The nine result registers on ``acc_*``
      - ``result_load``, the last contribution of a block
      - Holds. The top reads ``acc_*`` after ``acc_valid``.
+   * - ``u_preview.u_pipeline_gate``
+     - The preview's product and operand registers
+     - A symbol write of a previewed block (``preview_write``) or one of
+       the two stages after it
+     - Holds. Nothing reads them until the next symbol's stage valid.
+   * - ``u_preview.u_accumulator_gate``
+     - The 16 preview sums
+     - A product to accumulate (``stage_valid[2]``)
+     - Holds. The beats and the next symbol of the block read them.
+   * - ``u_preview.u_hold_gate``
+     - ``held``, the second beat's eight sums
+     - The block's last symbol in the accumulators (``stage_last[2]``)
+     - Holds. The second beat reads them, after a pulse of block sums if
+       one comes first.
    * - ``u_ctrl.u_counter_gate``
      - ``stat_blocks`` and ``stat_drops``
      - A block's first symbol, accepted or dropped
@@ -376,7 +390,8 @@ registers while the enable is low (the lane's pipeline and both memories,
 the band's ``u_stat_gate``, and the solver's pipeline registers ``shift_u``,
 ``error``, ``noise``, ``multiplier`` and the products), nor for the lane's
 counters, whose own load conditions hold them as well. There the gate saves
-power only, and the edge and reset checks cover it.
+power only, and the edge and reset checks cover it. The preview's pipeline
+in the lane is the exception: its hold is checked too.
 
 Ports
 -----
