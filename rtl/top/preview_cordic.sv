@@ -10,11 +10,12 @@ module preview_cordic (
   output logic signed [20:0] angle
 );
 
-  // Quarter turn and arctangents in units of 2^-18 rad
+  // Quarter turn in units of 2^-18 rad
   localparam logic signed [20:0] QUARTER = 21'sd411775;
-  localparam logic signed [20:0] ATAN [14] = '{
+  // Arctangents in units of 2^-18 rad, padded to the reach of the shift
+  localparam logic signed [20:0] ATAN [16] = '{
     21'sd205887, 21'sd121542, 21'sd64220, 21'sd32599, 21'sd16363, 21'sd8189, 21'sd4096,
-    21'sd2048, 21'sd1024, 21'sd512, 21'sd256, 21'sd128, 21'sd64, 21'sd32
+    21'sd2048, 21'sd1024, 21'sd512, 21'sd256, 21'sd128, 21'sd64, 21'sd32, 21'sd0, 21'sd0
   };
 
   // Count seven cycles of two steps each

@@ -158,8 +158,13 @@ module preview_engine (
     .block_last        (block_last)
   );
 
-  // Multiply on the shared units
-  logic signed [21:0] results [MULTIPLIERS];
+  // Multiply on the shared units. The result array is padded to the reach
+  // of a 3-bit source number.
+  logic signed [21:0] results [8];
+
+  for (genvar m = MULTIPLIERS; m < 8; m++) begin : g_pad
+    assign results[m] = '0;
+  end
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     preview_multiplier u_multiplier (
