@@ -347,7 +347,7 @@ def emit(results, multipliers, seed):
 def main():
     parser = argparse.ArgumentParser(description="Schedule the preview solve on shared multipliers.")
     parser.add_argument("--multipliers", type=int, default=MULTIPLIERS)
-    parser.add_argument("--iterations", type=int, default=20000)
+    parser.add_argument("--iterations", type=int, default=40000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", type=Path)
     arguments = parser.parse_args()
