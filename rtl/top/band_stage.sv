@@ -18,6 +18,7 @@ module band_stage #(
   input  logic [6:0]               block_length,
   input  logic [3:0]               block_alpha,
   input  logic [LANES-1:0]         block_enable,
+  input  logic                     block_preview,
   output logic                     symbol_load,
   output logic                     lane_sym_valid,
   output logic                     lane_first,
@@ -25,6 +26,7 @@ module band_stage #(
   output logic [6:0]               lane_length,
   output logic [3:0]               lane_alpha,
   output logic [LANES-1:0]         lane_enable,
+  output logic                     lane_preview,
 
   input  logic                     packet_load,
   input  logic [47:0]              packet_in,
@@ -79,13 +81,14 @@ module band_stage #(
     lane_length <= block_length;
     lane_alpha <= block_alpha;
     lane_enable <= block_enable;
+    lane_preview <= block_preview;
   end
 
   // Check the settings gate
   settings_gate_edge: assert property (@(posedge settings_clk) block_first || !rst_n || scan_en);
   settings_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> settings_clk);
   settings_gate_hold: assert property (@(posedge clk) !(block_first || !rst_n || scan_en)
-    |=> $stable({lane_length, lane_alpha, lane_enable}));
+    |=> $stable({lane_length, lane_alpha, lane_enable, lane_preview}));
 
   // Copy the packet bits, which arrive under the outer lanes
   if (PACKET) begin : g_packet

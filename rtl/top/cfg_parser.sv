@@ -15,6 +15,7 @@ module cfg_parser #(
   input  logic                        delta_valid,
   input  logic                        held,
   input  logic                        clamped,
+  input  logic                        preview_fired,
 
   output logic [6:0]                  block_length,
   output logic [7:0]                  lane_enable,
@@ -22,6 +23,7 @@ module cfg_parser #(
   output logic [21:0]                 proc_noise,
   output logic [6:0]                  det_floor,
   output logic [7:0]                  p_clamp,
+  output logic [31:0]                 preview_limit,
 
   output logic                        readback_pending,
   output logic [7:0]                  head_address,
@@ -54,6 +56,7 @@ module cfg_parser #(
   logic [31:0]   hold_count;
   logic          prior_valid;
   logic [31:0]   clamp_count;
+  logic [31:0]   preview_count;
 
   // Decode the packet
   assign opcode = packet_data[7:0];
@@ -97,6 +100,7 @@ module cfg_parser #(
       proc_noise <= 22'h1E_4000;
       det_floor <= 7'd16;
       p_clamp <= 8'd8;
+      preview_limit <= 32'h00F6_3E80;
     end else begin
       case (address)
         8'h00: block_length <= length_clamped;
@@ -105,6 +109,7 @@ module cfg_parser #(
         8'h04: proc_noise <= write_data[21:0];
         8'h05: det_floor <= write_data[6:0];
         8'h06: p_clamp <= write_data[7:0];
+        8'h07: preview_limit <= write_data;
         default: ;
       endcase
     end
@@ -115,7 +120,7 @@ module cfg_parser #(
     (packet_valid && opcode == OPCODE_WRITE) || !rst_n || scan_en);
   register_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> register_clk);
   register_gate_hold: assert property (@(posedge clk) !((packet_valid && opcode == OPCODE_WRITE) || !rst_n || scan_en)
-    |=> $stable({block_length, lane_enable, alpha, proc_noise, det_floor, p_clamp}));
+    |=> $stable({block_length, lane_enable, alpha, proc_noise, det_floor, p_clamp, preview_limit}));
 
   // Queue read requests, dropping one that finds the queue full
   assign queue_push = read & (queue_count != 3'd4);
@@ -170,6 +175,7 @@ module cfg_parser #(
           4'h4: head_value = {10'd0, proc_noise};
           4'h5: head_value = {25'd0, det_floor};
           4'h6: head_value = {24'd0, p_clamp};
+          4'h7: head_value = preview_limit;
           default: head_value = 32'd0;
         endcase
       end
@@ -180,6 +186,7 @@ module cfg_parser #(
           4'h2: head_value = drop_count;
           4'h3: head_value = hold_count;
           4'h4: head_value = clamp_count;
+          4'h5: head_value = preview_count;
           default: head_value = 32'd0;
         endcase
       end
@@ -230,6 +237,15 @@ module cfg_parser #(
       if (prior_valid && clamped && clamp_count != 32'hFFFF_FFFF) begin
         clamp_count <= clamp_count + 32'd1;
       end
+    end
+  end
+
+  // Count blocks whose matrix came from their preview
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      preview_count <= 32'd0;
+    end else if (preview_fired && preview_count != 32'hFFFF_FFFF) begin
+      preview_count <= preview_count + 32'd1;
     end
   end
 

@@ -16,6 +16,7 @@ module top_ingress #(
   input  logic [21:0]                 proc_noise,
   input  logic [6:0]                  det_floor,
   input  logic [7:0]                  p_clamp,
+  input  logic [31:0]                 preview_limit,
   output logic                        packet_load,
   output logic [47:0]                 packet_bits,
   output logic                        packet_valid,
@@ -24,6 +25,7 @@ module top_ingress #(
   output logic                        block_valid,
   output logic                        block_first,
   output logic                        block_accept,
+  output logic                        block_preview,
   input  logic [NUM_LANES-1:0]        symbol_load,
   output logic [32*NUM_LANES-1:0]     lane_sym_data,
 
@@ -34,6 +36,19 @@ module top_ingress #(
   output logic [21:0]                 head_proc_noise,
   output logic [6:0]                  head_det_floor,
   output logic [7:0]                  head_p_clamp,
+  output logic                        head_fired,
+
+  input  logic                        decide_pop,
+  input  logic                        decide_fired,
+  output logic                        decide_known,
+  output logic [2:0]                  decide_index,
+  output logic                        decide_preview,
+  output logic [9:0]                  decide_symbols,
+  output logic [31:0]                 decide_limit,
+
+  input  logic                        beats_done,
+  output logic [2:0]                  beat_index,
+  output logic [7:0]                  beat_lane_enable,
 
   output logic [31:0]                 block_count,
   output logic [31:0]                 drop_count
@@ -52,7 +67,11 @@ module top_ingress #(
   logic                        counter_clk;
   logic [2:0]                  tail_index;
   logic                        push;
-  logic [56:0]                 queue_entry [4];
+  logic [99:0]                 queue_entry [4];
+  logic [3:0]                  lanes_enabled;
+  logic [9:0]                  block_symbols;
+  logic [3:0]                  fired;
+  logic                        beat_skip;
 
   // Register the flags at the pins
   always_ff @(posedge clk) begin
@@ -108,6 +127,17 @@ module top_ingress #(
       holdoff <= holdoff - 7'd1;
     end
   end
+
+  // Preview a block of at least 256 symbols unless the limit is all ones
+  always_comb begin
+    lanes_enabled = 4'd0;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      lanes_enabled = lanes_enabled + {3'd0, lane_enable[i]};
+    end
+  end
+
+  assign block_symbols = block_length * lanes_enabled;
+  assign block_preview = (block_symbols >= 10'd256) && (preview_limit != 32'hFFFF_FFFF);
 
   // Count accepted and dropped blocks
   clock_gate u_counter_gate (
@@ -184,7 +214,7 @@ module top_ingress #(
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic          entry_clk;
-    logic [56:0]   entry;
+    logic [99:0]   entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -194,7 +224,8 @@ module top_ingress #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {block_count[11:0], lane_enable & LANE_MASK, proc_noise, det_floor, p_clamp};
+      entry <= {block_preview, block_symbols, preview_limit,
+                block_count[11:0], lane_enable & LANE_MASK, proc_noise, det_floor, p_clamp};
     end
 
     // Check the entry gate
@@ -210,10 +241,50 @@ module top_ingress #(
     assign queue_entry[k] = entry;
   end
 
-  assign {head_number, head_lane_enable, head_proc_noise, head_det_floor, head_p_clamp} = queue_entry[head_index[1:0]];
+  assign {head_number, head_lane_enable, head_proc_noise, head_det_floor, head_p_clamp} = queue_entry[head_index[1:0]][56:0];
+  assign head_fired = fired[head_index[1:0]];
+
+  // Follow the next block whose matrix is to be decided
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_index <= 3'd0;
+    end else if (decide_pop) begin
+      decide_index <= decide_index + 3'd1;
+    end
+  end
+
+  assign decide_known = (decide_index != tail_index);
+  assign {decide_preview, decide_symbols, decide_limit} = queue_entry[decide_index[1:0]][99:57];
+
+  // Keep whether each block's matrix came from its preview, for the prior at the root
+  always_ff @(posedge clk) begin
+    if (decide_pop) begin
+      fired[decide_index[1:0]] <= decide_fired;
+    end
+  end
+
+  // Follow the next previewed block whose beats are due, passing over the others
+  assign beat_skip = (beat_index != tail_index) && !queue_entry[beat_index[1:0]][99];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_index <= 3'd0;
+    end else if (beat_skip || beats_done) begin
+      beat_index <= beat_index + 3'd1;
+    end
+  end
+
+  assign beat_lane_enable = queue_entry[beat_index[1:0]][44:37];
 
   // Check the block queue
   assert property (@(posedge clk) disable iff (!rst_n) push |-> tail_index - head_index != 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) block_pop |-> tail_index != head_index);
+
+  // Check the order of the pointers: a block is decided before its state word, and its beats come before its matrix
+  assert property (@(posedge clk) disable iff (!rst_n) decide_pop |-> decide_known);
+  assert property (@(posedge clk) disable iff (!rst_n) 3'(decide_index - head_index) <= 3'(tail_index - head_index));
+  assert property (@(posedge clk) disable iff (!rst_n) 3'(beat_index - head_index) <= 3'(tail_index - head_index));
+  assert property (@(posedge clk) disable iff (!rst_n) beats_done |-> beat_index != tail_index && queue_entry[beat_index[1:0]][99]);
+  assert property (@(posedge clk) disable iff (!rst_n) beats_done |-> beat_index == decide_index || beat_index == decide_index + 3'd1);
 
 endmodule
