@@ -7,6 +7,7 @@ module reduce_root #(
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic                         sums_valid,
+  input  logic [1:0]                   sums_kind,
   input  logic [9*WEST_WIDTH-1:0]      west_sums,
   input  logic [9*EAST_WIDTH-1:0]      east_sums,
   input  logic                         prior_ready,
@@ -16,6 +17,7 @@ module reduce_root #(
   input  logic signed [34:0]           prior_a12,
   input  logic signed [34:0]           prior_a13,
   input  logic signed [34:0]           prior_a23,
+  input  logic                         prior_reset,
   output logic                         lambda_valid,
   output logic signed [36:0]           lambda_a11,
   output logic signed [36:0]           lambda_a22,
@@ -25,36 +27,48 @@ module reduce_root #(
   output logic signed [36:0]           lambda_a23,
   output logic signed [35:0]           lambda_b1,
   output logic signed [35:0]           lambda_b2,
-  output logic signed [35:0]           lambda_b3
+  output logic signed [35:0]           lambda_b3,
+  output logic                         beats_valid,
+  output logic [16*22-1:0]             beat_sums
 );
 
   logic          waiting;
+  logic          block_valid;
   logic          fire;
   logic          gated_clk;
   logic [34:0]   prior [6];
+  logic [34:0]   prior_term [6];
   logic [36:0]   matrix_next [6];
   logic [35:0]   vector_next [3];
 
   // Hold the sums until the prior is ready
-  assign fire = (sums_valid | waiting) & prior_ready;
+  assign block_valid = sums_valid & (sums_kind == 2'b00);
+  assign fire = (block_valid | waiting) & prior_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       lambda_valid <= 1'b0;
     end else begin
-      waiting <= (sums_valid | waiting) & ~prior_ready;
+      waiting <= (block_valid | waiting) & ~prior_ready;
       lambda_valid <= fire;
     end
   end
 
-  // Add the halves and the prior
+  // Add the halves and the prior, which is the reset prior for a block whose matrix came from its preview
+  // The beats of a preview take the same adders with no prior.
   assign prior[0] = prior_a11;
   assign prior[1] = prior_a22;
   assign prior[2] = prior_a33;
   assign prior[3] = prior_a12;
   assign prior[4] = prior_a13;
   assign prior[5] = prior_a23;
+
+  for (genvar k = 0; k < 6; k++) begin : g_prior
+    localparam logic [34:0] RESET_PRIOR = (k < 3) ? 35'd1 : 35'd0;
+
+    assign prior_term[k] = (sums_kind != 2'b00) ? 35'd0 : prior_reset ? RESET_PRIOR : prior[k];
+  end
 
   for (genvar k = 0; k < 6; k++) begin : g_matrix
     logic [WEST_WIDTH-1:0] west;
@@ -64,7 +78,7 @@ module reduce_root #(
     assign east = east_sums[k*EAST_WIDTH +: EAST_WIDTH];
     assign matrix_next[k] = {{(37-WEST_WIDTH){west[WEST_WIDTH-1]}}, west}
                           + {{(37-EAST_WIDTH){east[EAST_WIDTH-1]}}, east}
-                          + {{2{prior[k][34]}}, prior[k]};
+                          + {{2{prior_term[k][34]}}, prior_term[k]};
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_vector
@@ -98,13 +112,62 @@ module reduce_root #(
   end
 
   // Check the lambda gate
-  gate_edge: assert property (@(posedge gated_clk) ((sums_valid || waiting) && prior_ready) || !rst_n || scan_en);
+  gate_edge: assert property (@(posedge gated_clk) ((block_valid || waiting) && prior_ready) || !rst_n || scan_en);
   gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> gated_clk);
-  gate_hold: assert property (@(posedge clk) !(((sums_valid || waiting) && prior_ready) || !rst_n || scan_en)
+  gate_hold: assert property (@(posedge clk) !(((block_valid || waiting) && prior_ready) || !rst_n || scan_en)
     |=> $stable({lambda_a11, lambda_a22, lambda_a33, lambda_a12, lambda_a13, lambda_a23,
                  lambda_b1, lambda_b2, lambda_b3}));
 
-  // Check that no block arrives while one waits
+  // Keep the two beats of a preview, eight sums each
+  // The sums of the enabled lanes fit 21 bits (P) and 22 bits (Q), so their low 22 bits are exact.
+  for (genvar h = 0; h < 2; h++) begin : g_beat
+    logic          beat_clk;
+    logic [175:0]  sums;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      for (int k = 0; k < 6; k++) begin
+        sums[22*k +: 22] <= matrix_next[k][21:0];
+      end
+      sums[22*6 +: 22] <= vector_next[0][21:0];
+      sums[22*7 +: 22] <= vector_next[1][21:0];
+    end
+
+    assign beat_sums[176*h +: 176] = sums;
+
+    // Check the beat gate and the width of the sums
+    gate_edge: assert property (@(posedge beat_clk) (sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n || scan_en);
+    gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> beat_clk);
+    gate_hold: assert property (@(posedge clk) !((sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n || scan_en)
+      |=> $stable(sums));
+
+    for (genvar k = 0; k < 8; k++) begin : g_width
+      if (k < 6) begin : g_matrix_width
+        assert property (@(posedge clk) disable iff (!rst_n) sums_valid && sums_kind == {1'b1, 1'(h)}
+          |-> (matrix_next[k][36:21] == '0) || (&matrix_next[k][36:21]));
+      end else begin : g_vector_width
+        assert property (@(posedge clk) disable iff (!rst_n) sums_valid && sums_kind == {1'b1, 1'(h)}
+          |-> (vector_next[k-6][35:21] == '0) || (&vector_next[k-6][35:21]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_valid <= 1'b0;
+    end else begin
+      beats_valid <= sums_valid & (sums_kind == 2'b11);
+    end
+  end
+
+  // Check that nothing arrives while a block waits, and that the beats come in order
   assert property (@(posedge clk) disable iff (!rst_n) !(sums_valid && waiting));
+  assert property (@(posedge clk) disable iff (!rst_n) sums_valid |-> sums_kind != 2'b01);
 
 endmodule
