@@ -47,6 +47,7 @@ module ekf_tracker #(
   logic [21:0]                proc_noise;
   logic [6:0]                 det_floor;
   logic [7:0]                 p_clamp;
+  logic [31:0]                preview_limit;
   logic [31:0]                block_count;
   logic [31:0]                drop_count;
   logic                       readback_pending;
@@ -60,6 +61,7 @@ module ekf_tracker #(
   logic                       block_valid;
   logic                       block_first;
   logic                       block_accept;
+  logic                       block_preview;
   logic [32*NUM_LANES-1:0]    lane_sym_data;
   logic [NUM_LANES-1:0]       symbol_load;
   logic [1:0]                 band_symbol_load;
@@ -69,6 +71,7 @@ module ekf_tracker #(
   logic [1:0]                 lane_accept;
   logic [6:0]                 lane_length [2];
   logic [3:0]                 lane_alpha [2];
+  logic [1:0]                 lane_preview;
   logic [NUM_LANES-1:0]       lane_enable_q;
   logic                       block_pop;
   logic [2:0]                 head_index;
@@ -77,8 +80,19 @@ module ekf_tracker #(
   logic [21:0]                head_proc_noise;
   logic [6:0]                 head_det_floor;
   logic [7:0]                 head_p_clamp;
+  logic                       head_fired;
+  logic                       decide_fired;
+  logic                       decide_known;
+  logic [2:0]                 decide_index;
+  logic                       decide_preview;
+  logic [9:0]                 decide_symbols;
+  logic [31:0]                decide_limit;
+  logic                       beats_done;
+  logic [2:0]                 beat_index;
+  logic [7:0]                 beat_lane_enable;
 
   logic [NUM_LANES-1:0]       acc_valid;
+  logic [1:0]                 acc_kind [NUM_LANES];
   logic [9*32-1:0]            acc_ports [NUM_LANES];
   logic [9*SUM_WIDTH-1:0]     acc_sums [NUM_LANES];
   logic [16*NUM_LANES-1:0]    stat_blocks;
@@ -89,7 +103,11 @@ module ekf_tracker #(
 
   logic [NUM_LANES-1:0]       sum_enable;
   logic [EAST_LANES-1:0]      east_enable;
+  logic [NUM_LANES-1:0]       beat_enable;
+  logic [EAST_LANES-1:0]      east_beat_enable;
   logic                       sums_valid;
+  logic [1:0]                 sums_kind;
+  logic [9*WEST_WIDTH-1:0]    west_sums;
   logic                       prior_ready;
   logic signed [34:0]         prior_a11;
   logic signed [34:0]         prior_a22;
@@ -107,6 +125,8 @@ module ekf_tracker #(
   logic signed [35:0]         lambda_b1;
   logic signed [35:0]         lambda_b2;
   logic signed [35:0]         lambda_b3;
+  logic                       beats_valid;
+  logic [16*22-1:0]           beat_sums;
 
   logic                       delta_valid;
   logic signed [15:0]         delta1;
@@ -117,16 +137,33 @@ module ekf_tracker #(
   logic signed [7:0]          p_exponent;
   logic [15:0]                p_trace;
 
-  logic                       jm_next;
+  logic                       preview_sums_valid;
+  logic                       frame_valid;
+  logic [31:0]                frame_p;
+  logic [31:0]                frame_q;
+  logic                       frame_ready;
+  logic                       verdict_valid;
+  logic                       fire;
+  logic signed [16:0]         beta1;
+  logic signed [16:0]         beta2;
+  logic signed [16:0]         beta3;
+  logic                       preview_valid;
+  logic                       commit;
+  logic                       select_preview;
+  logic                       word_next;
+  logic                       word_valid;
   logic                       jm_valid;
+  logic                       jm_go;
   logic signed [15:0]         p_real;
   logic signed [15:0]         p_imag;
   logic signed [15:0]         q_real;
   logic signed [15:0]         q_imag;
   logic [127:0]               jm_data;
   logic                       west_jm_valid;
+  logic                       west_jm_go;
   logic [127:0]               west_jm_data;
   logic                       east_jm_valid;
+  logic                       east_jm_go;
   logic [127:0]               east_jm_data;
 
   // Register the reset at the pin
@@ -161,6 +198,7 @@ module ekf_tracker #(
     .proc_noise       (proc_noise),
     .det_floor        (det_floor),
     .p_clamp          (p_clamp),
+    .preview_limit    (preview_limit),
     .packet_load      (packet_load),
     .packet_bits      (packet_bits),
     .packet_valid     (packet_valid),
@@ -168,6 +206,7 @@ module ekf_tracker #(
     .block_valid      (block_valid),
     .block_first      (block_first),
     .block_accept     (block_accept),
+    .block_preview    (block_preview),
     .symbol_load      (symbol_load),
     .lane_sym_data    (lane_sym_data),
     .block_pop        (block_pop),
@@ -177,6 +216,17 @@ module ekf_tracker #(
     .head_proc_noise  (head_proc_noise),
     .head_det_floor   (head_det_floor),
     .head_p_clamp     (head_p_clamp),
+    .head_fired       (head_fired),
+    .decide_pop       (commit),
+    .decide_fired     (decide_fired),
+    .decide_known     (decide_known),
+    .decide_index     (decide_index),
+    .decide_preview   (decide_preview),
+    .decide_symbols   (decide_symbols),
+    .decide_limit     (decide_limit),
+    .beats_done       (beats_done),
+    .beat_index       (beat_index),
+    .beat_lane_enable (beat_lane_enable),
     .block_count      (block_count),
     .drop_count       (drop_count)
   );
@@ -195,12 +245,14 @@ module ekf_tracker #(
     .delta_valid      (delta_valid),
     .held             (held),
     .clamped          (clamped),
+    .preview_fired    (decide_fired),
     .block_length     (block_length),
     .lane_enable      (lane_enable),
     .alpha            (alpha),
     .proc_noise       (proc_noise),
     .det_floor        (det_floor),
     .p_clamp          (p_clamp),
+    .preview_limit    (preview_limit),
     .readback_pending (readback_pending),
     .head_address     (head_address),
     .readback_pop     (readback_pop),
@@ -228,6 +280,7 @@ module ekf_tracker #(
     .block_length   (block_length),
     .block_alpha    (alpha),
     .block_enable   (lane_enable[WEST_LANES-1:0]),
+    .block_preview  (block_preview),
     .symbol_load    (band_symbol_load[0]),
     .lane_sym_valid (lane_sym_valid[0]),
     .lane_first     (lane_first[0]),
@@ -235,6 +288,7 @@ module ekf_tracker #(
     .lane_length    (lane_length[0]),
     .lane_alpha     (lane_alpha[0]),
     .lane_enable    (lane_enable_q[WEST_LANES-1:0]),
+    .lane_preview   (lane_preview[0]),
     .packet_load    (packet_load),
     .packet_in      (packet_bits),
     .packet_data    (packet_data),
@@ -263,6 +317,7 @@ module ekf_tracker #(
     .block_length   (block_length),
     .block_alpha    (alpha),
     .block_enable   (lane_enable[NUM_LANES-1:WEST_LANES]),
+    .block_preview  (block_preview),
     .symbol_load    (band_symbol_load[1]),
     .lane_sym_valid (lane_sym_valid[1]),
     .lane_first     (lane_first[1]),
@@ -270,6 +325,7 @@ module ekf_tracker #(
     .lane_length    (lane_length[1]),
     .lane_alpha     (lane_alpha[1]),
     .lane_enable    (lane_enable_q[NUM_LANES-1:WEST_LANES]),
+    .lane_preview   (lane_preview[1]),
     .packet_load    (1'b0),
     .packet_in      (48'd0),
     .packet_data    (),
@@ -287,6 +343,7 @@ module ekf_tracker #(
 
     logic          reset_n;
     logic          jm_lane_valid;
+    logic          jm_lane_go;
     logic [127:0]  jm_lane_data;
 
     // Register the reset beside the lane, the fourth stage from the pin
@@ -296,6 +353,7 @@ module ekf_tracker #(
 
     assign symbol_load[i] = band_symbol_load[HALF];
     assign jm_lane_valid = (i < WEST_LANES) ? west_jm_valid : east_jm_valid;
+    assign jm_lane_go = (i < WEST_LANES) ? west_jm_go : east_jm_go;
     assign jm_lane_data = (i < WEST_LANES) ? west_jm_data : east_jm_data;
 
     ekf_lane u_lane (
@@ -308,9 +366,12 @@ module ekf_tracker #(
       .cfg_enable       (lane_enable_q[i]),
       .cfg_length       (lane_length[HALF]),
       .cfg_alpha        (lane_alpha[HALF]),
+      .cfg_preview      (lane_preview[HALF]),
       .jm_valid         (jm_lane_valid),
+      .jm_go            (jm_lane_go),
       .jm_data          (jm_lane_data),
       .acc_valid        (acc_valid[i]),
+      .acc_kind         (acc_kind[i]),
       .acc_a11          (acc_ports[i][0*32 +: 32]),
       .acc_a22          (acc_ports[i][1*32 +: 32]),
       .acc_a33          (acc_ports[i][2*32 +: 32]),
@@ -343,25 +404,33 @@ module ekf_tracker #(
   assign scan_out[2*NUM_LANES +: 2] = 2'b00;
 
   // Register the block's lane enables at the spine centre, from where each half passes them outward stage by stage
+  // The beats of a preview carry the enables of the next previewed block in the same way.
   always_ff @(posedge clk) begin
     sum_enable <= head_lane_enable[NUM_LANES-1:0];
+    beat_enable <= beat_lane_enable[NUM_LANES-1:0];
   end
 
   for (genvar k = 0; k < EAST_LANES; k++) begin : g_east_enable
     assign east_enable[k] = sum_enable[NUM_LANES-1-k];
+    assign east_beat_enable[k] = beat_enable[NUM_LANES-1-k];
   end
 
   // Reduce the west lanes towards the centre
   for (genvar k = 1; k < WEST_LANES; k++) begin : g_west
     logic                       stage_valid;
+    logic [1:0]                 stage_kind;
     logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
     logic [k:0]                 stage_enable;
     logic [k-1:0]               outer_enable;
+    logic [k:0]                 stage_beat_enable;
+    logic [k-1:0]               outer_beat_enable;
 
     if (k == WEST_LANES - 1) begin : g_from_centre
       assign stage_enable = sum_enable[k:0];
+      assign stage_beat_enable = beat_enable[k:0];
     end else begin : g_from_inner
       assign stage_enable = g_west[k+1].outer_enable;
+      assign stage_beat_enable = g_west[k+1].outer_beat_enable;
     end
 
     if (k == 1) begin : g_outer
@@ -369,17 +438,23 @@ module ekf_tracker #(
         .LANE_WIDTH    (SUM_WIDTH),
         .IN_WIDTH      (SUM_WIDTH),
         .OUTER         (1),
-        .UPSTREAM_LANE (1'b1)
+        .UPSTREAM_LANE (1'b1),
+        .LANE_DELAY    (0)
       ) u_stage (
         .clk            (clk),
         .rst_n          (rst_q),
         .scan_en        (scan_en),
         .enable_in      (stage_enable),
         .enable_out     (outer_enable),
+        .beat_enable_in (stage_beat_enable),
+        .beat_enable_out(outer_beat_enable),
         .upstream_valid (acc_valid[0]),
+        .upstream_kind  (acc_kind[0]),
         .upstream_sums  (acc_sums[0]),
+        .lane_valid     (acc_valid[k]),
         .lane_sums      (acc_sums[k]),
         .sums_valid     (stage_valid),
+        .sums_kind      (stage_kind),
         .sums           (stage_sums)
       );
     end else begin : g_inner
@@ -387,17 +462,23 @@ module ekf_tracker #(
         .LANE_WIDTH    (SUM_WIDTH),
         .IN_WIDTH      (SUM_WIDTH + k - 1),
         .OUTER         (k),
-        .UPSTREAM_LANE (1'b0)
+        .UPSTREAM_LANE (1'b0),
+        .LANE_DELAY    (k - 1)
       ) u_stage (
         .clk            (clk),
         .rst_n          (rst_q),
         .scan_en        (scan_en),
         .enable_in      (stage_enable),
         .enable_out     (outer_enable),
+        .beat_enable_in (stage_beat_enable),
+        .beat_enable_out(outer_beat_enable),
         .upstream_valid (g_west[k-1].stage_valid),
+        .upstream_kind  (g_west[k-1].stage_kind),
         .upstream_sums  (g_west[k-1].stage_sums),
+        .lane_valid     (acc_valid[k]),
         .lane_sums      (acc_sums[k]),
         .sums_valid     (stage_valid),
+        .sums_kind      (stage_kind),
         .sums           (stage_sums)
       );
     end
@@ -408,14 +489,19 @@ module ekf_tracker #(
     localparam int LANE = NUM_LANES - 1 - k;
 
     logic                       stage_valid;
+    logic [1:0]                 stage_kind;
     logic [9*(SUM_WIDTH+k)-1:0] stage_sums;
     logic [k:0]                 stage_enable;
     logic [k-1:0]               outer_enable;
+    logic [k:0]                 stage_beat_enable;
+    logic [k-1:0]               outer_beat_enable;
 
     if (k == EAST_LANES - 1) begin : g_from_centre
       assign stage_enable = east_enable[k:0];
+      assign stage_beat_enable = east_beat_enable[k:0];
     end else begin : g_from_inner
       assign stage_enable = g_east[k+1].outer_enable;
+      assign stage_beat_enable = g_east[k+1].outer_beat_enable;
     end
 
     if (k == 1) begin : g_outer
@@ -423,17 +509,23 @@ module ekf_tracker #(
         .LANE_WIDTH    (SUM_WIDTH),
         .IN_WIDTH      (SUM_WIDTH),
         .OUTER         (1),
-        .UPSTREAM_LANE (1'b1)
+        .UPSTREAM_LANE (1'b1),
+        .LANE_DELAY    (0)
       ) u_stage (
         .clk            (clk),
         .rst_n          (rst_q),
         .scan_en        (scan_en),
         .enable_in      (stage_enable),
         .enable_out     (outer_enable),
+        .beat_enable_in (stage_beat_enable),
+        .beat_enable_out(outer_beat_enable),
         .upstream_valid (acc_valid[NUM_LANES-1]),
+        .upstream_kind  (acc_kind[NUM_LANES-1]),
         .upstream_sums  (acc_sums[NUM_LANES-1]),
+        .lane_valid     (acc_valid[LANE]),
         .lane_sums      (acc_sums[LANE]),
         .sums_valid     (stage_valid),
+        .sums_kind      (stage_kind),
         .sums           (stage_sums)
       );
     end else begin : g_inner
@@ -441,25 +533,59 @@ module ekf_tracker #(
         .LANE_WIDTH    (SUM_WIDTH),
         .IN_WIDTH      (SUM_WIDTH + k - 1),
         .OUTER         (k),
-        .UPSTREAM_LANE (1'b0)
+        .UPSTREAM_LANE (1'b0),
+        .LANE_DELAY    (k - 1)
       ) u_stage (
         .clk            (clk),
         .rst_n          (rst_q),
         .scan_en        (scan_en),
         .enable_in      (stage_enable),
         .enable_out     (outer_enable),
+        .beat_enable_in (stage_beat_enable),
+        .beat_enable_out(outer_beat_enable),
         .upstream_valid (g_east[k-1].stage_valid),
+        .upstream_kind  (g_east[k-1].stage_kind),
         .upstream_sums  (g_east[k-1].stage_sums),
+        .lane_valid     (acc_valid[LANE]),
         .lane_sums      (acc_sums[LANE]),
         .sums_valid     (stage_valid),
+        .sums_kind      (stage_kind),
         .sums           (stage_sums)
       );
     end
   end
 
   // Add the halves and the prior
-  // The west half can finish a cycle early with seven lanes, and its stage holds the sums.
+  // The west half finishes a cycle early with seven lanes. A copy holds its sums, because the next pulse can
+  // follow in the next cycle.
   assign sums_valid = g_east[EAST_LANES-1].stage_valid;
+  assign sums_kind = g_east[EAST_LANES-1].stage_kind;
+
+  if (WEST_LANES < EAST_LANES) begin : g_west_hold
+    logic                    hold_clk;
+    logic [9*WEST_WIDTH-1:0] sums;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (g_west[WEST_LANES-1].stage_valid | ~rst_q),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      sums <= g_west[WEST_LANES-1].stage_sums;
+    end
+
+    // Check the hold gate
+    gate_edge: assert property (@(posedge hold_clk) g_west[WEST_LANES-1].stage_valid || !rst_q || scan_en);
+    gate_reset: assert property (@(negedge clk) $past(!rst_q) |-> hold_clk);
+    gate_hold: assert property (@(posedge clk) !(g_west[WEST_LANES-1].stage_valid || !rst_q || scan_en)
+      |=> $stable(sums));
+
+    assign west_sums = sums;
+  end else begin : g_west_direct
+    assign west_sums = g_west[WEST_LANES-1].stage_sums;
+  end
 
   reduce_root #(
     .WEST_WIDTH (WEST_WIDTH),
@@ -469,7 +595,8 @@ module ekf_tracker #(
     .rst_n        (rst_q),
     .scan_en      (scan_en),
     .sums_valid   (sums_valid),
-    .west_sums    (g_west[WEST_LANES-1].stage_sums),
+    .sums_kind    (sums_kind),
+    .west_sums    (west_sums),
     .east_sums    (g_east[EAST_LANES-1].stage_sums),
     .prior_ready  (prior_ready),
     .prior_a11    (prior_a11),
@@ -478,6 +605,7 @@ module ekf_tracker #(
     .prior_a12    (prior_a12),
     .prior_a13    (prior_a13),
     .prior_a23    (prior_a23),
+    .prior_reset  (head_fired),
     .lambda_valid (lambda_valid),
     .lambda_a11   (lambda_a11),
     .lambda_a22   (lambda_a22),
@@ -487,7 +615,9 @@ module ekf_tracker #(
     .lambda_a23   (lambda_a23),
     .lambda_b1    (lambda_b1),
     .lambda_b2    (lambda_b2),
-    .lambda_b3    (lambda_b3)
+    .lambda_b3    (lambda_b3),
+    .beats_valid  (beats_valid),
+    .beat_sums    (beat_sums)
   );
 
   // Solve the block and rebuild the matrix
@@ -525,21 +655,75 @@ module ekf_tracker #(
     .p_trace          (p_trace)
   );
 
+  // Preview the next block from the beats, in the frame of the matrix before it
+  assign beats_done = beats_valid;
+
+  preview_solver u_preview (
+    .clk           (clk),
+    .reset_n       (rst_q),
+    .scan_en       (scan_en),
+    .frame_valid   (frame_valid),
+    .frame_p       (frame_p),
+    .frame_q       (frame_q),
+    .frame_ready   (frame_ready),
+    .sums_valid    (preview_sums_valid),
+    .sums          (beat_sums),
+    .symbols       (decide_symbols),
+    .limit         (decide_limit),
+    .verdict_valid (verdict_valid),
+    .fire          (fire),
+    .beta1         (beta1),
+    .beta2         (beta2),
+    .beta3         (beta3)
+  );
+
+  // Select each block's matrix and time its broadcast
+  jm_select u_select (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .delta_valid    (delta_valid),
+    .beats_valid    (beats_valid),
+    .beat_index     (beat_index),
+    .frame_ready    (frame_ready),
+    .sums_valid     (preview_sums_valid),
+    .verdict_valid  (verdict_valid),
+    .fire           (fire),
+    .decide_known   (decide_known),
+    .decide_index   (decide_index),
+    .decide_preview (decide_preview),
+    .decide_fired   (decide_fired),
+    .preview_valid  (preview_valid),
+    .commit         (commit),
+    .frame_valid    (frame_valid),
+    .jm_valid       (jm_valid),
+    .jm_go          (jm_go),
+    .select_preview (select_preview)
+  );
+
   jones_rebuild u_rebuild (
-    .clk         (clk),
-    .rst_n       (rst_q),
-    .scan_en     (scan_en),
-    .delta_valid (delta_valid),
-    .delta1      (delta1),
-    .delta2      (delta2),
-    .delta3      (delta3),
-    .jm_next     (jm_next),
-    .jm_valid    (jm_valid),
-    .p_real      (p_real),
-    .p_imag      (p_imag),
-    .q_real      (q_real),
-    .q_imag      (q_imag),
-    .jm_data     (jm_data)
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .scan_en        (scan_en),
+    .delta_valid    (delta_valid),
+    .delta1         (delta1),
+    .delta2         (delta2),
+    .delta3         (delta3),
+    .preview_valid  (preview_valid),
+    .beta1          (beta1),
+    .beta2          (beta2),
+    .beta3          (beta3),
+    .commit         (commit),
+    .commit_preview (decide_fired),
+    .select_preview (select_preview),
+    .word_next      (word_next),
+    .word_valid     (word_valid),
+    .p_real         (p_real),
+    .p_imag         (p_imag),
+    .q_real         (q_real),
+    .q_imag         (q_imag),
+    .jm_data        (jm_data),
+    .frame_p        (frame_p),
+    .frame_q        (frame_q)
   );
 
   // Broadcast the matrix to the lanes
@@ -548,10 +732,13 @@ module ekf_tracker #(
     .rst_n      (rst_q),
     .scan_en    (scan_en),
     .jm_valid   (jm_valid),
+    .jm_go      (jm_go),
     .jm_data    (jm_data),
     .west_valid (west_jm_valid),
+    .west_go    (west_jm_go),
     .west_data  (west_jm_data),
     .east_valid (east_jm_valid),
+    .east_go    (east_jm_go),
     .east_data  (east_jm_data)
   );
 
@@ -568,8 +755,8 @@ module ekf_tracker #(
     .clamped           (clamped),
     .p_exponent        (p_exponent),
     .p_trace           (p_trace),
-    .jm_next           (jm_next),
-    .jm_valid          (jm_valid),
+    .word_next         (word_next),
+    .word_valid        (word_valid),
     .p_real            (p_real),
     .p_imag            (p_imag),
     .q_real            (q_real),
@@ -591,27 +778,45 @@ module ekf_tracker #(
   assert property (@(posedge clk) disable iff (!rst_q) (acc_valid == '0) || (&acc_valid));
   assert property (@(posedge clk) disable iff (!rst_q) ready |-> (&lane_ready));
 
+  for (genvar i = 1; i < NUM_LANES; i++) begin : g_kind_check
+    assert property (@(posedge clk) disable iff (!rst_q) acc_valid[0] |-> acc_kind[i] == acc_kind[0]);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_q)
-    sums_valid |-> g_west[WEST_LANES-1].stage_valid || $past(g_west[WEST_LANES-1].stage_valid));
+    sums_valid |-> (WEST_LANES == EAST_LANES) ? g_west[WEST_LANES-1].stage_valid
+                                               : $past(g_west[WEST_LANES-1].stage_valid));
 
   // Check that a block's enables were settled in every stage before its sums arrived
   for (genvar j = 1; j <= EAST_LANES + REDUCE_DEPTH; j++) begin : g_enable_check
     assert property (@(posedge clk) disable iff (!rst_q)
-      sums_valid |-> head_lane_enable == $past(head_lane_enable, j));
+      sums_valid && sums_kind == 2'b00 |-> head_lane_enable == $past(head_lane_enable, j));
+    assert property (@(posedge clk) disable iff (!rst_q)
+      sums_valid && sums_kind[1] |-> beat_lane_enable == $past(beat_lane_enable, j));
+  end
+
+  // Count the broadcasts for the loop checks
+  logic [2:0] broadcast_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      broadcast_count <= 3'd0;
+    end else if (jm_valid) begin
+      broadcast_count <= broadcast_count + 3'd1;
+    end
   end
 
   // Check the loop latency L, leaving out any wait for the prior
-  // L counts REDUCE_DEPTH + 4 cycles up to lambda_valid and two after the state word pops the
-  // block queue, so the head index must have moved that much sooner than the budget allows.
+  // L counts REDUCE_DEPTH + 4 cycles up to lambda_valid and two after the matrix leaves the update, so a
+  // broadcast must have started that much sooner than the budget allows.
   // Both loop checks wait for ready, which rises READY_CYCLES after the reset, because a look-back
-  // that reaches into a reset finds the lambda_valid of a discarded block beside a cleared queue.
+  // that reaches into a reset finds the lambda_valid of a discarded block.
   assert property (@(posedge clk) disable iff (!rst_q)
     ready && $past(lambda_valid, LOOP_BUDGET - REDUCE_DEPTH - 4)
-      |-> head_index != $past(head_index, LOOP_BUDGET - REDUCE_DEPTH - 5));
+      |-> broadcast_count != $past(broadcast_count, LOOP_BUDGET - REDUCE_DEPTH - 5));
 
   // Check that the block fits in its 96 cycles
   assert property (@(posedge clk) disable iff (!rst_q)
     ready && $past(lambda_valid, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 4)
-      |-> head_index != $past(head_index, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 5));
+      |-> broadcast_count != $past(broadcast_count, BLOCK_CYCLES - ISSUE_CYCLES - LANE_DRAIN - REDUCE_DEPTH - 5));
 
 endmodule

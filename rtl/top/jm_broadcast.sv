@@ -4,10 +4,13 @@ module jm_broadcast (
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           jm_valid,
+  input  logic           jm_go,
   input  logic [127:0]   jm_data,
   output logic           west_valid,
+  output logic           west_go,
   output logic [127:0]   west_data,
   output logic           east_valid,
+  output logic           east_go,
   output logic [127:0]   east_data
 );
 
@@ -50,10 +53,14 @@ module jm_broadcast (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
+      west_go <= 1'b0;
       east_valid <= 1'b0;
+      east_go <= 1'b0;
     end else begin
       west_valid <= jm_valid;
+      west_go <= jm_valid & jm_go;
       east_valid <= jm_valid;
+      east_go <= jm_valid & jm_go;
     end
   end
 

@@ -1,4 +1,4 @@
-// Jones matrix rotation by the solved increment
+// Jones matrix rotation by the solved increment or the preview angles
 module jones_rebuild (
   input  logic               clk,
   input  logic               rst_n,
@@ -7,32 +7,104 @@ module jones_rebuild (
   input  logic signed [15:0] delta1,
   input  logic signed [15:0] delta2,
   input  logic signed [15:0] delta3,
-  output logic               jm_next,
-  output logic               jm_valid,
+  input  logic               preview_valid,
+  input  logic signed [16:0] beta1,
+  input  logic signed [16:0] beta2,
+  input  logic signed [16:0] beta3,
+  input  logic               commit,
+  input  logic               commit_preview,
+  input  logic               select_preview,
+  output logic               word_next,
+  output logic               word_valid,
   output logic signed [15:0] p_real,
   output logic signed [15:0] p_imag,
   output logic signed [15:0] q_real,
   output logic signed [15:0] q_imag,
-  output logic [127:0]       jm_data
+  output logic [127:0]       jm_data,
+  output logic [31:0]        frame_p,
+  output logic [31:0]        frame_q
 );
 
-  // The matrix is J = [[p, -conj(q)], [q, conj(p)]] in Q2.14. Stages 1 to 4
-  // follow delta_valid, and the new p and q are registered in stage 5.
+  // The matrix is J = [[p, -conj(q)], [q, conj(p)]] in Q2.14. A pass rotates the base, the matrix of the last
+  // decided block, by the block's increment (the loop pass) or by the preview angles (the preview pass). Stages
+  // 1 to 4 follow the start, and the result is registered in stage 5, p and q of the loop pass for the state word.
   logic [5:1] stage;
+  logic [5:1] preview_stage;
+  logic       loop_deferred;
+  logic       loop_start;
+  logic       start;
+
+  // Give the preview pass the update when both come in one cycle, and run the loop pass one cycle later
+  // The solver holds the increment until its next block, so the deferred pass still reads it.
+  assign loop_start = (delta_valid & ~preview_valid) | loop_deferred;
+  assign start = loop_start | preview_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= '0;
+      preview_stage <= '0;
+      loop_deferred <= 1'b0;
     end else begin
-      stage <= {stage[4:1], delta_valid};
+      stage <= {stage[4:1], start};
+      preview_stage <= {preview_stage[4:1], preview_valid};
+      loop_deferred <= delta_valid & preview_valid;
     end
   end
 
-  assign jm_next = stage[4];
-  assign jm_valid = stage[5];
+  assign word_next = stage[4] & ~preview_stage[4];
+  assign word_valid = stage[5] & ~preview_stage[5];
 
-  // Norm step s = (3 * 2^28 - |p|^2 - |q|^2) >>> 13 in Q.16, formed off the loop after reset and after every
-  // update. One element is squared a cycle, as two partial products split at bit 8, and summed in the next.
+  // Base matrix, the identity after reset and the decided matrix of each block after that
+  logic               base_clk;
+  logic               commit_q;
+  logic signed [15:0] base_real [2];
+  logic signed [15:0] base_imag [2];
+  logic signed [15:0] preview_real [2];
+  logic signed [15:0] preview_imag [2];
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (!rst_n) begin
+      base_real[0] <= 16'sd16384;
+      base_imag[0] <= '0;
+      base_real[1] <= '0;
+      base_imag[1] <= '0;
+    end else if (commit_preview) begin
+      base_real <= preview_real;
+      base_imag <= preview_imag;
+    end else begin
+      base_real[0] <= p_real;
+      base_imag[0] <= p_imag;
+      base_real[1] <= q_real;
+      base_imag[1] <= q_imag;
+    end
+  end
+
+  // Check the base gate
+  base_gate_edge: assert property (@(posedge base_clk) commit || !rst_n || scan_en);
+  base_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> base_clk);
+  base_gate_hold: assert property (@(posedge clk) !(commit || !rst_n || scan_en)
+    |=> $stable({base_real[0], base_real[1], base_imag[0], base_imag[1]}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= commit;
+    end
+  end
+
+  assign frame_p = {base_imag[0], base_real[0]};
+  assign frame_q = {base_imag[1], base_real[1]};
+
+  // Norm step s = (3 * 2^28 - |p|^2 - |q|^2) >>> 13 of the base in Q.16, formed off the loop after reset and
+  // after every decision. One element is squared a cycle, as two partial products split at bit 8, and summed in the next.
   logic               norm_start;
   logic               norm_trigger;
   logic [4:0]         norm_phase;
@@ -56,11 +128,11 @@ module jones_rebuild (
     end
   end
 
-  assign norm_trigger = stage[5] || norm_start;
+  assign norm_trigger = commit_q || norm_start;
 
   // Square pr, pi, qr and qi in turn
-  assign square_input = ({16{norm_trigger}} & p_real) | ({16{norm_phase[0]}} & p_imag)
-                      | ({16{norm_phase[1]}} & q_real) | ({16{norm_phase[2]}} & q_imag);
+  assign square_input = ({16{norm_trigger}} & base_real[0]) | ({16{norm_phase[0]}} & base_imag[0])
+                      | ({16{norm_phase[1]}} & base_real[1]) | ({16{norm_phase[2]}} & base_imag[1]);
 
   clock_gate u_square_gate (
     .clk         (clk),
@@ -76,9 +148,9 @@ module jones_rebuild (
 
   // Check the square gate
   square_gate_edge: assert property (@(posedge square_clk)
-    stage[5] || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en);
+    commit_q || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en);
   square_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> square_clk);
-  square_gate_hold: assert property (@(posedge clk) !(stage[5] || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en)
+  square_gate_hold: assert property (@(posedge clk) !(commit_q || norm_start || (|norm_phase[2:0]) || !rst_n || scan_en)
     |=> $stable({square_high, square_low}));
 
   // Sum the squares, the first into a cleared sum
@@ -117,53 +189,53 @@ module jones_rebuild (
   step_gate_hold: assert property (@(posedge clk) !(norm_phase[4] || !rst_n || scan_en) |=> $stable(norm_step));
 
   // Stage 1: squares of the increment and its products with s. The solver
-  // clamps the increment to 8192, so 15 bits carry it.
+  // clamps the increment to 8192 and the preview to 16384, so 16 bits carry it.
   logic               increment_clk;
-  logic [26:0]        delta_square [3];
-  logic signed [23:0] delta_high [3];
-  logic signed [23:0] delta_low [3];
-  logic signed [14:0] delta [3];
+  logic [28:0]        delta_square [3];
+  logic signed [25:0] delta_high [3];
+  logic signed [26:0] delta_low [3];
+  logic signed [15:0] delta [3];
 
-  assign delta[0] = delta1[14:0];
-  assign delta[1] = delta2[14:0];
-  assign delta[2] = delta3[14:0];
+  assign delta[0] = preview_valid ? beta1[15:0] : delta1;
+  assign delta[1] = preview_valid ? beta2[15:0] : delta2;
+  assign delta[2] = preview_valid ? beta3[15:0] : delta3;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (delta_valid || !rst_n),
+    .enable      (start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (increment_clk)
   );
 
   always_ff @(posedge increment_clk) begin
     for (int k = 0; k < 3; k++) begin
-      delta_square[k] <= 27'(delta[k] * delta[k]);
-      delta_high[k] <= 24'(delta[k] * $signed(norm_step[19:10]));
-      delta_low[k] <= 24'(delta[k] * $signed({1'b0, norm_step[9:0]}));
+      delta_square[k] <= 29'(delta[k] * delta[k]);
+      delta_high[k] <= 26'(delta[k] * $signed(norm_step[19:10]));
+      delta_low[k] <= 27'(delta[k] * $signed({1'b0, norm_step[9:0]}));
     end
   end
 
   // Check the stage 1 gate
-  stage1_gate_edge: assert property (@(posedge increment_clk) delta_valid || !rst_n || scan_en);
+  stage1_gate_edge: assert property (@(posedge increment_clk) start || !rst_n || scan_en);
   stage1_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> increment_clk);
-  stage1_gate_hold: assert property (@(posedge clk) !(delta_valid || !rst_n || scan_en)
+  stage1_gate_hold: assert property (@(posedge clk) !(start || !rst_n || scan_en)
     |=> $stable({delta_square[0], delta_square[1], delta_square[2], delta_high[0], delta_high[1], delta_high[2],
                  delta_low[0], delta_low[1], delta_low[2]}));
 
   // stage 2: rho_i = d1, sigma_r = -d3 and sigma_i = d2, each times s >>> 16
   logic               scale_clk;
-  logic signed [33:0] delta_scaled [3];
-  logic [27:0]        delta_norm;
-  logic [10:0]        rotation_loss;
+  logic signed [35:0] delta_scaled [3];
+  logic [29:0]        delta_norm;
+  logic [12:0]        rotation_loss;
   logic signed [16:0] rho_i [2];
   logic signed [16:0] sigma_r [2];
   logic signed [16:0] sigma_i [2];
 
   for (genvar k = 0; k < 3; k++) begin : g_scaled
-    assign delta_scaled[k] = (34'(delta_high[k]) <<< 10) + 34'(delta_low[k]);
+    assign delta_scaled[k] = (36'(delta_high[k]) <<< 10) + 36'(delta_low[k]);
   end
 
-  assign delta_norm = 28'(delta_square[0]) + 28'(delta_square[1]) + 28'(delta_square[2]);
+  assign delta_norm = 30'(delta_square[0]) + 30'(delta_square[1]) + 30'(delta_square[2]);
 
   clock_gate u_stage2_gate (
     .clk         (clk),
@@ -174,7 +246,7 @@ module jones_rebuild (
 
   // Keep a copy of each factor for p and one for q, as each factor feeds eight partial products
   always_ff @(posedge scale_clk) begin
-    rotation_loss <= delta_norm[27:17];
+    rotation_loss <= delta_norm[29:17];
     for (int c = 0; c < 2; c++) begin
       rho_i[c] <= 17'(delta_scaled[0] >>> 16);
       sigma_i[c] <= 17'(delta_scaled[1] >>> 16);
@@ -198,10 +270,10 @@ module jones_rebuild (
   logic signed [24:0] cross_high [12];
   logic signed [24:0] cross_low [12];
 
-  assign state[0] = p_real;
-  assign state[1] = p_imag;
-  assign state[2] = q_real;
-  assign state[3] = q_imag;
+  assign state[0] = base_real[0];
+  assign state[1] = base_imag[0];
+  assign state[2] = base_real[1];
+  assign state[3] = base_imag[1];
 
   for (genvar c = 0; c < 2; c++) begin : g_factor
     assign factor[c][0] = rho_i[c];
@@ -305,18 +377,23 @@ module jones_rebuild (
     assign negated[k] = (wide_negated[k] > 22'sd32767) ? 16'sd32767 : (wide_negated[k] < -22'sd32767) ? -16'sd32767 : 16'(wide_negated[k]);
   end
 
-  logic state_clk;
+  logic               loop_clk;
+  logic               preview_clk;
   logic signed [15:0] q_real_negated;
   logic signed [15:0] p_imag_negated;
+  logic signed [15:0] preview_negated [2];
+  logic [127:0]       loop_data;
+  logic [127:0]       preview_data;
 
-  clock_gate u_state_gate (
+  // Keep the loop pass for the state word and its broadcast, and the preview pass for its broadcast
+  clock_gate u_loop_gate (
     .clk         (clk),
-    .enable      (stage[4] || !rst_n),
+    .enable      ((stage[4] && !preview_stage[4]) || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (state_clk)
+    .gated_clk   (loop_clk)
   );
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
       p_real <= 16'sd16384;
       p_imag <= '0;
@@ -334,20 +411,50 @@ module jones_rebuild (
     end
   end
 
-  // Check the state gate
-  state_gate_edge: assert property (@(posedge state_clk) stage[4] || !rst_n || scan_en);
-  state_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> state_clk);
-  state_gate_hold: assert property (@(posedge clk) !(stage[4] || !rst_n || scan_en)
+  // Check the loop gate
+  loop_gate_edge: assert property (@(posedge loop_clk) (stage[4] && !preview_stage[4]) || !rst_n || scan_en);
+  loop_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> loop_clk);
+  loop_gate_hold: assert property (@(posedge clk) !((stage[4] && !preview_stage[4]) || !rst_n || scan_en)
     |=> $stable({p_real, p_imag, q_real, q_imag, q_real_negated, p_imag_negated}));
 
+  clock_gate u_preview_gate (
+    .clk         (clk),
+    .enable      (preview_stage[4] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (preview_clk)
+  );
+
+  always_ff @(posedge preview_clk) begin
+    preview_real[0] <= rounded[0];
+    preview_imag[0] <= rounded[1];
+    preview_real[1] <= rounded[2];
+    preview_imag[1] <= rounded[3];
+    preview_negated[0] <= negated[0];
+    preview_negated[1] <= negated[1];
+  end
+
+  // Check the preview gate
+  preview_gate_edge: assert property (@(posedge preview_clk) preview_stage[4] || !rst_n || scan_en);
+  preview_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> preview_clk);
+  preview_gate_hold: assert property (@(posedge clk) !(preview_stage[4] || !rst_n || scan_en)
+    |=> $stable({preview_real[0], preview_real[1], preview_imag[0], preview_imag[1],
+                 preview_negated[0], preview_negated[1]}));
+
   // broadcast layout J11, J12, J21, J22, real part first
-  assign jm_data = {p_imag_negated, p_real, q_imag, q_real, q_imag, q_real_negated, p_imag, p_real};
+  assign loop_data = {p_imag_negated, p_real, q_imag, q_real, q_imag, q_real_negated, p_imag, p_real};
+  assign preview_data = {preview_negated[1], preview_real[0], preview_imag[1], preview_real[1],
+                         preview_imag[1], preview_negated[0], preview_imag[0], preview_real[0]};
+  assign jm_data = select_preview ? preview_data : loop_data;
 
-  // a new increment never arrives while the rotation or its norm step runs
-  assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> stage == '0 && norm_phase == '0 && !norm_start);
-  assert property (@(posedge clk) disable iff (!rst_n) stage[5] |-> norm_phase == '0);
+  // Start a pass only while the norm step of the base is settled, and change the base only after every pass has
+  // read it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start || stage[1] || stage[2] |-> norm_phase == '0 && !norm_start && !commit_q);
+  assert property (@(posedge clk) disable iff (!rst_n) commit |-> !start && stage[2:1] == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !(loop_deferred && preview_valid));
 
-  // the increment is clamped to 0.125 rad
+  // the increment is clamped to 0.125 rad and the preview angles to 0.25 rad
   assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> delta1 >= -16'sd8192 && delta1 <= 16'sd8192 && delta2 >= -16'sd8192 && delta2 <= 16'sd8192 && delta3 >= -16'sd8192 && delta3 <= 16'sd8192);
+  assert property (@(posedge clk) disable iff (!rst_n) preview_valid |-> beta1 >= -17'sd16384 && beta1 <= 17'sd16384 && beta2 >= -17'sd16384 && beta2 <= 17'sd16384 && beta3 >= -17'sd16384 && beta3 <= 17'sd16384);
 
 endmodule

@@ -13,8 +13,8 @@ module state_out (
   input  logic signed [7:0]     p_exponent,
   input  logic [15:0]           p_trace,
 
-  input  logic                  jm_next,
-  input  logic                  jm_valid,
+  input  logic                  word_next,
+  input  logic                  word_valid,
   input  logic signed [15:0]    p_real,
   input  logic signed [15:0]    p_imag,
   input  logic signed [15:0]    q_real,
@@ -46,20 +46,20 @@ module state_out (
   end
 
   // Give the state word priority over a read-back
-  // A read-back pops two cycles ahead of st_data, so it gives way to the matrix of the next cycle.
-  assign block_pop = jm_valid;
-  assign readback_pop = readback_pending & ~jm_next;
+  // A read-back pops two cycles ahead of st_data, so it gives way to the state word of the next cycle.
+  assign block_pop = word_valid;
+  assign readback_pop = readback_pending & ~word_next;
 
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (jm_valid | readback_valid | ~rst_n),
+    .enable      (word_valid | readback_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   // Take the solver outputs as they stand, because the solver holds them until its next block
   always_ff @(posedge word_clk) begin
-    if (jm_valid) begin
+    if (word_valid) begin
       st_data <= {2'b00, block_number, held, clamped_q, block_lane_enable, p_exponent,
                   p_real, p_imag, q_real, q_imag, delta1, delta2, delta3, p_trace};
     end else begin
@@ -68,20 +68,20 @@ module state_out (
   end
 
   // Check the word gate
-  word_gate_edge: assert property (@(posedge word_clk) jm_valid || readback_valid || !rst_n || scan_en);
+  word_gate_edge: assert property (@(posedge word_clk) word_valid || readback_valid || !rst_n || scan_en);
   word_gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> word_clk);
-  word_gate_hold: assert property (@(posedge clk) !(jm_valid || readback_valid || !rst_n || scan_en)
+  word_gate_hold: assert property (@(posedge clk) !(word_valid || readback_valid || !rst_n || scan_en)
     |=> $stable(st_data));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_valid <= 1'b0;
     end else begin
-      st_valid <= jm_valid | readback_valid;
+      st_valid <= word_valid | readback_valid;
     end
   end
 
   // Check that a read-back never meets a state word at the output
-  assert property (@(posedge clk) disable iff (!rst_n) !(jm_valid && readback_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && readback_valid));
 
 endmodule
