@@ -119,44 +119,48 @@ module reduce_root #(
                  lambda_b1, lambda_b2, lambda_b3}));
 
   // Keep the two beats of a preview, eight sums each
-  // The sums of the enabled lanes fit 21 bits (P) and 22 bits (Q), so their low 22 bits are exact.
+  // The sums of the enabled lanes fit 21 bits (P) and 22 bits (Q), so their low 22 bits are exact. The beat
+  // registers and clocks are arrays, because the simulator mixes up a signal that each loop iteration declares
+  // under the same name.
+  logic [1:0]         beat_load;
+  logic [1:0]         beat_clk;
+  logic [1:0][175:0]  beat_hold;
+
   for (genvar h = 0; h < 2; h++) begin : g_beat
-    logic          beat_clk;
-    logic [175:0]  sums;
+    assign beat_load[h] = sums_valid && sums_kind == {1'b1, 1'(h)};
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n),
+      .enable      (beat_load[h] || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (beat_clk)
+      .gated_clk   (beat_clk[h])
     );
 
-    always_ff @(posedge beat_clk) begin
+    always_ff @(posedge beat_clk[h]) begin
       for (int k = 0; k < 6; k++) begin
-        sums[22*k +: 22] <= matrix_next[k][21:0];
+        beat_hold[h][22*k +: 22] <= matrix_next[k][21:0];
       end
-      sums[22*6 +: 22] <= vector_next[0][21:0];
-      sums[22*7 +: 22] <= vector_next[1][21:0];
+      beat_hold[h][22*6 +: 22] <= vector_next[0][21:0];
+      beat_hold[h][22*7 +: 22] <= vector_next[1][21:0];
     end
 
-    assign beat_sums[176*h +: 176] = sums;
-
     // Check the beat gate and the width of the sums
-    gate_edge: assert property (@(posedge beat_clk) (sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n || scan_en);
-    gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> beat_clk);
-    gate_hold: assert property (@(posedge clk) !((sums_valid && sums_kind == {1'b1, 1'(h)}) || !rst_n || scan_en)
-      |=> $stable(sums));
+    gate_edge: assert property (@(posedge beat_clk[h]) beat_load[h] || !rst_n || scan_en);
+    gate_reset: assert property (@(negedge clk) $past(!rst_n) |-> beat_clk[h]);
+    gate_hold: assert property (@(posedge clk) !(beat_load[h] || !rst_n || scan_en) |=> $stable(beat_hold[h]));
 
     for (genvar k = 0; k < 8; k++) begin : g_width
       if (k < 6) begin : g_matrix_width
-        assert property (@(posedge clk) disable iff (!rst_n) sums_valid && sums_kind == {1'b1, 1'(h)}
+        assert property (@(posedge clk) disable iff (!rst_n) beat_load[h]
           |-> (matrix_next[k][36:21] == '0) || (&matrix_next[k][36:21]));
       end else begin : g_vector_width
-        assert property (@(posedge clk) disable iff (!rst_n) sums_valid && sums_kind == {1'b1, 1'(h)}
+        assert property (@(posedge clk) disable iff (!rst_n) beat_load[h]
           |-> (vector_next[k-6][35:21] == '0) || (&vector_next[k-6][35:21]));
       end
     end
   end
+
+  assign beat_sums = beat_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
