@@ -22,11 +22,21 @@ module ekf_tracker #(
   localparam int REDUCE_DEPTH = EAST_LANES - 1;
   localparam int READY_CYCLES = 80;
 
+  // Preview latency P from a block's last symbol at the pins to its issue when the verdict binds: two cycles to
+  // the ingress, BEAT_CYCLES to the solver, the verdict, five through the update and two to the lanes
+  localparam int BEAT_CYCLES = 8 + EAST_LANES;
+  localparam int VERDICT_CYCLES = 35;
+  localparam int PREVIEW_LATENCY = 2 + BEAT_CYCLES + VERDICT_CYCLES + 7;
+
   // Loop budget in cycles, counted as in the pipeline tables
   localparam int ISSUE_CYCLES = 64;
   localparam int BLOCK_CYCLES = 96;
   localparam int LANE_DRAIN = 7;
   localparam int LOOP_BUDGET = 32 - LANE_DRAIN;
+  localparam int LOOP_CYCLES = (NUM_LANES > 6) ? 25 : 24;
+
+  // Floor of the acceptance rule, from 2F >= P + 59 + D + L
+  localparam int SHORT_FLOOR = (PREVIEW_LATENCY + 59 + LANE_DRAIN + LOOP_CYCLES + 1) / 2;
 
   // Reject an illegal lane count
   if (NUM_LANES < 6 || NUM_LANES > 8) begin : g_lane_count_check
@@ -62,6 +72,7 @@ module ekf_tracker #(
   logic                       block_first;
   logic                       block_accept;
   logic                       block_preview;
+  logic                       preview_last;
   logic [32*NUM_LANES-1:0]    lane_sym_data;
   logic [NUM_LANES-1:0]       symbol_load;
   logic [1:0]                 band_symbol_load;
@@ -184,7 +195,8 @@ module ekf_tracker #(
 
   // Take symbols and packets
   top_ingress #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES   (NUM_LANES),
+    .SHORT_FLOOR (SHORT_FLOOR)
   ) u_ingress (
     .clk              (clk),
     .rst_n            (rst_q),
@@ -207,6 +219,7 @@ module ekf_tracker #(
     .block_first      (block_first),
     .block_accept     (block_accept),
     .block_preview    (block_preview),
+    .preview_last     (preview_last),
     .symbol_load      (symbol_load),
     .lane_sym_data    (lane_sym_data),
     .block_pop        (block_pop),
@@ -678,10 +691,13 @@ module ekf_tracker #(
   );
 
   // Select each block's matrix and time its broadcast
-  jm_select u_select (
+  jm_select #(
+    .BEAT_CYCLES (BEAT_CYCLES)
+  ) u_select (
     .clk            (clk),
     .rst_n          (rst_q),
     .delta_valid    (delta_valid),
+    .preview_last   (preview_last),
     .beats_valid    (beats_valid),
     .beat_index     (beat_index),
     .frame_ready    (frame_ready),
@@ -793,6 +809,9 @@ module ekf_tracker #(
     assert property (@(posedge clk) disable iff (!rst_q)
       sums_valid && sums_kind[1] |-> beat_lane_enable == $past(beat_lane_enable, j));
   end
+
+  // Check the verdict's delay, on which the preview latency and the floor rest
+  assert property (@(posedge clk) disable iff (!rst_q) verdict_valid |-> $past(preview_sums_valid, VERDICT_CYCLES));
 
   // Count the broadcasts for the loop checks
   logic [2:0] broadcast_count;

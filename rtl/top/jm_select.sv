@@ -1,9 +1,12 @@
 // Matrix selection and issue control
-module jm_select (
+module jm_select #(
+  parameter int BEAT_CYCLES = 13
+) (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         delta_valid,
+  input  logic         preview_last,
   input  logic         beats_valid,
   input  logic [2:0]   beat_index,
   input  logic         frame_ready,
@@ -41,18 +44,34 @@ module jm_select (
   logic [2:0]           sums_index;
   logic                 sums_waiting;
   logic [2:0]           waiting_index;
+  logic [BEAT_CYCLES:1] beat_stage;
+  logic                 beats_due;
+  logic                 due_pending;
 
   // Hand a block's beats to the solver once the matrix before it is decided and its frame is ready
-  // The frame of the block is the matrix of the block before it, so the block must be the next to decide.
+  // The frame of the block is the matrix of the block before it, so the block must be the next to decide. The
+  // beats come a cycle later when they meet the lanes' other sums, so they are handed on at the later time in
+  // every case, BEAT_CYCLES after the block's last symbol reaches the ingress.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_stage <= '0;
+    end else begin
+      beat_stage <= {beat_stage[BEAT_CYCLES-1:1], preview_last};
+    end
+  end
+
+  assign beats_due = beat_stage[BEAT_CYCLES] | due_pending;
   assign sums_waiting = beats_valid | sums_pending;
   assign waiting_index = beats_valid ? beat_index : sums_index;
-  assign sums_valid = sums_waiting && waiting_index == decide_index && frame_ready && !frame_valid;
+  assign sums_valid = sums_waiting && beats_due && waiting_index == decide_index && frame_ready && !frame_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sums_pending <= 1'b0;
+      due_pending <= 1'b0;
     end else begin
       sums_pending <= sums_waiting & ~sums_valid;
+      due_pending <= beats_due & ~sums_valid;
     end
   end
 
@@ -124,7 +143,8 @@ module jm_select (
   assert property (@(posedge clk) disable iff (!rst_n) verdict_valid |-> !verdict_now && verdict_stage == '0);
   assert property (@(posedge clk) disable iff (!rst_n) delta_valid |-> !loop_now && loop_stage == '0);
   assert property (@(posedge clk) disable iff (!rst_n) verdict_valid |-> decide_known && decide_preview);
-  assert property (@(posedge clk) disable iff (!rst_n) beats_valid |-> !sums_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) beats_valid |-> !sums_pending && !due_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) beat_stage[BEAT_CYCLES] |-> sums_waiting);
   assert property (@(posedge clk) disable iff (!rst_n) sums_valid |-> !verdict_now && verdict_stage == '0);
 
   // Check that a previewed block's go is sent once, after its verdict and the loop pass before it

@@ -1,6 +1,7 @@
 // Symbol ingress and block acceptance
 module top_ingress #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 8,
+  parameter int SHORT_FLOOR = 49
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -26,6 +27,7 @@ module top_ingress #(
   output logic                        block_first,
   output logic                        block_accept,
   output logic                        block_preview,
+  output logic                        preview_last,
   input  logic [NUM_LANES-1:0]        symbol_load,
   output logic [32*NUM_LANES-1:0]     lane_sym_data,
 
@@ -62,6 +64,7 @@ module top_ingress #(
   logic                        symbol;
   logic [6:0]                  remaining;
   logic                        block_accepted;
+  logic                        block_previewed;
   logic [6:0]                  holdoff;
   logic [6:0]                  holdoff_load;
   logic                        counter_clk;
@@ -103,18 +106,23 @@ module top_ingress #(
     if (!rst_n) begin
       remaining <= 7'd0;
       block_accepted <= 1'b0;
+      block_previewed <= 1'b0;
     end else if (block_first) begin
       remaining <= block_length - 7'd1;
       block_accepted <= block_accept;
+      block_previewed <= block_accept & block_preview;
     end else if (symbol) begin
       remaining <= remaining - 7'd1;
     end
   end
 
-  // Space accepted blocks by max(N + 32, 48) cycles, or max(N + 32, 49) with seven or eight lanes
-  // The loop of seven or eight lanes is one cycle longer, and with a 48-cycle floor a short block would reach its
-  // bank the cycle after the bank's previous block starts to issue. The 49-cycle floor keeps two cycles between them.
-  localparam logic [6:0] SHORT_HOLDOFF = (NUM_LANES > 6) ? 7'd48 : 7'd47;
+  // Mark the last symbol of a previewed block, whose beats follow it at a fixed distance
+  assign preview_last = symbol & ~block_first & block_previewed & (remaining == 7'd1);
+
+  // Space accepted blocks by max(N + 32, F) cycles
+  // A short block can wait behind a previewed block, which starts to issue only after its verdict, and the floor
+  // keeps the second block after it from reaching its bank before that issue starts.
+  localparam logic [6:0] SHORT_HOLDOFF = 7'(SHORT_FLOOR - 1);
 
   assign holdoff_load = (block_length > 7'd16) ? block_length + 7'd31 : SHORT_HOLDOFF;
 
