@@ -22,6 +22,7 @@
     "rtl/top/solver_prior.sv",
     "rtl/top/ekf_solver.sv",
     "rtl/top/jones_rebuild.sv",
+    "rtl/top/jm_select.sv",
     "rtl/top/jm_broadcast.sv",
     "rtl/top/state_out.sv",
     "rtl/top/ekf_tracker.sv",
