@@ -167,29 +167,48 @@ inputs only as described here.
      - 1
      - The first symbol of a block, accepted or dropped, is on
        ``sym_data``. The lane ignores it while ``stat_ready`` is 0.
-   * - ``cfg_accept``, ``cfg_enable``, ``cfg_length``, ``cfg_alpha``
+   * - ``cfg_accept``, ``cfg_enable``, ``cfg_length``, ``cfg_alpha``,
+       ``cfg_preview``
      - in
-     - 1, 1, 7, 4
+     - 1, 1, 7, 4, 1
      - Read only in the cycle of ``cfg_first``. The length is 1 to 64 and
-       the update shift 1 to 8.
+       the update shift 1 to 8. ``cfg_preview`` is 1 for a previewed block.
    * - ``jm_valid``, ``jm_data``
      - in
      - 1, 128
-     - One new Jones matrix per accepted block, taken in the cycle of
-       ``jm_valid``. The top never sends one while the lane issues a block.
+     - A Jones matrix, taken in the cycle of ``jm_valid``. The top sends
+       the loop's matrix once per accepted block, and a previewed block's
+       matrix again with its go when the go is not sent with the loop's
+       matrix. It never sends one while the lane issues a block.
+   * - ``jm_go``
+     - in
+     - 1
+     - Read only with ``jm_valid``. The matrix is the next block's own and
+       that block may issue. A previewed block issues only after a go, and
+       another block issues on any matrix. The top never sends a go before
+       the next block's first symbol has reached it.
    * - ``acc_valid``
      - out
      - 1
      - 1 for one cycle per accepted block, whether the lane is enabled for
-       it or not, in the same cycle in every lane. It is 0 in reset.
+       it or not, and for each of the two beats of a previewed block, in
+       the same cycle in every lane. Two pulses can come in consecutive
+       cycles. It is 0 in reset.
+   * - ``acc_kind``
+     - out
+     - 2
+     - With ``acc_valid``: ``00`` for a block's sums, ``10`` for beat 0
+       and ``11`` for beat 1 of a preview.
    * - ``acc_a11`` ... ``acc_b3``
      - out
      - 9 x 32
-     - The block's sums, sign-extended from 29 bits, from the cycle of
-       ``acc_valid`` to the next ``acc_valid``. A pulse for a block that
-       the lane is disabled for leaves them unchanged. After reset they are
-       not defined until the pulse of the first block that the lane is
-       enabled for.
+     - The block's sums, sign-extended from 29 bits, or a beat's preview
+       sums, sign-extended from 18 or 19 bits, in the cycle of
+       ``acc_valid``. They hold until the next ``acc_valid``, and the top
+       reads them only in the cycle of the pulse. A pulse for a block that
+       the lane is disabled for leaves the block's sums unchanged, and its
+       beats are 0. After reset they are not defined until the pulse of the
+       first block that the lane is enabled for.
    * - ``stat_blocks``
      - out
      - 16
@@ -265,6 +284,11 @@ unlisted address returns 0. Every register returns to its reset value while
      - RW
      - 8
      - Covariance clamp in bits 7:0, signed.
+   * - 0x07
+     - ``PREVIEW_LIMIT``
+     - RW
+     - 0x00F6_3E80
+     - Preview test limit, 32 bits. 0xFFFF_FFFF turns the preview off.
    * - 0x10
      - ``STATUS``
      - R
@@ -290,6 +314,11 @@ unlisted address returns 0. Every register returns to its reset value while
      - R
      - 0
      - Priors with a clamped diagonal, 32 bits, saturating.
+   * - 0x15
+     - ``PREVIEW_COUNT``
+     - R
+     - 0
+     - Blocks issued with their preview's matrix, 32 bits, saturating.
    * - 0x20 + i
      - ``LANE_BLOCKS[i]``
      - R
@@ -312,7 +341,7 @@ table gives what a word in cycle ``s`` shows.
 
    * - Register
      - A read-back word in cycle ``s`` shows
-   * - ``BLOCK_LEN`` to ``P_CLAMP``
+   * - ``BLOCK_LEN`` to ``PREVIEW_LIMIT``
      - every write whose packet was in cycle ``s - 5`` or earlier
    * - ``STATUS`` bit 0
      - 1 when ``s >= h + 83``
@@ -323,6 +352,10 @@ table gives what a word in cycle ``s`` shows.
    * - ``CLAMP_COUNT``
      - the next prior of every block whose state word is in cycle ``s + 2``
        or earlier, when that prior was clamped
+   * - ``PREVIEW_COUNT``
+     - every block issued with its preview's matrix whose go was sent to
+       the lanes in cycle ``s - 3`` or earlier, which is ``P - 2`` cycles
+       after its last symbol when the verdict binds
    * - ``LANE_BLOCKS``, ``LANE_DROPS``
      - every block whose first symbol was in cycle ``s - 8`` or earlier
 

@@ -9,10 +9,8 @@ the highest input rate. With six lanes the design has ``D = 7`` and
 ``L = 24``, so a block of 64 symbols takes 95 cycles and the loop has one
 cycle to spare. With seven or eight lanes ``L`` is 25, ``D + L`` is exactly
 32 and a block of 64 symbols takes exactly 96 cycles, which is the case of
-the derivative ``ekf_tracker8``. The longer loop also takes up the spare
-cycle of the buffer's bank reuse, so the acceptance rule's floor for short
-blocks rises from 48 to 49 cycles (see Lane sequencing in the
-specification). The RTL checks both figures with assertions
+the derivative ``ekf_tracker8``. The floor of the acceptance rule for short
+blocks follows from the preview latency (see Preview below). The RTL checks both figures with assertions
 (``ekf_tracker.sv``), and the bench runs ``workload`` and ``workload_l8``
 measure 96 cycles between state words.
 
@@ -146,11 +144,81 @@ Jones matrix update stages
 
 The norm step ``s`` is formed two cycles after ``jm_valid``, off the loop.
 
+Preview
+-------
+
+A previewed block starts to issue at the later of two times: ``P`` cycles
+after its last symbol at the pins, when its verdict binds, and the cycle in
+which the loop's matrix of the block before it reaches the lanes, as for
+every block. ``P`` is ``17 + EAST_LANES + V``, where ``V`` is the preview
+solver's delay from its sums to its verdict and ``EAST_LANES`` is 3 with six
+lanes and 4 with seven or eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after the last symbol at the pins
+   * - The last symbol reaches the ingress (``preview_last``)
+     - 2
+   * - The lanes send the beats, in cycles 8 and 9 at their outputs, or one
+       later when a beat meets the sums of the block before
+     - 10 at the latest
+   * - The reduction and the root hold the second beat
+       (``beats_valid``)
+     - ``10 + EAST_LANES`` at the latest
+   * - The solver takes the sums (``sums_valid`` of ``preview_solver``),
+       in every case at this time once the frame is ready
+     - ``10 + EAST_LANES``
+   * - Verdict
+     - ``10 + EAST_LANES + V``
+   * - Preview pass through the Jones matrix update, or the wait of the
+       same length when the preview does not fire
+     - 5
+   * - Broadcast register and lane pin register, then issue
+     - 2
+
+The sums are handed over at the later time in every case, so that ``P``
+does not depend on the data. A block's frame is the matrix of the block
+before it, so the solver takes a block's sums only once that matrix is
+decided, given to it (``frame_valid``, one cycle after the decision) and
+its frame terms are ready (``frame_ready``). A block whose sums wait for
+the frame issues later than ``P``, and the loop term must cover that wait:
+the frame terms and the verdict together must take at most
+``N - 7 + D + L`` cycles from ``frame_valid``, with ``N`` the shortest
+previewed block per lane (57 at eight lanes with 32 symbols, 67 at six
+lanes with 43).
+
+The preview pass and the loop pass share the update. A pass starts in the
+cycle of its increment or verdict, the preview pass only when the preview
+fires. When both start in one cycle the preview pass goes first and the loop
+pass follows one cycle later. The loop's broadcast keeps its own time, so in
+that case the lanes get the preview's matrix in the cycle in which the
+loop's matrix would have reached them, and only the state word of the block
+before comes one cycle late. Every previewed block therefore issues exactly
+``max(l + P, t + 7)``, with ``l`` its last symbol and ``t`` the cycle of the
+block before's increment (``delta_valid``).
+
+The decided matrix becomes the base of both passes in the cycle of its
+broadcast (or, for a block that is not previewed, once the loop's matrix is
+out and the block has reached the ingress), and the norm step of the base
+is formed in the five cycles after it.
+
+With ``V`` = 35 the RTL gives ``P`` = 55 with six lanes and 56 with seven
+or eight, and the floor ``F`` is ``ceil((P + 59 + D + L) / 2)``, 73 and 74.
+The RTL derives both from ``VERDICT_CYCLES`` in ``ekf_tracker.sv``, and an
+assertion holds the solver to that delay.
+
 Timing contracts between units
 ------------------------------
 
 * The solver holds ``delta``, held, ``p_exponent`` and ``p_trace`` from
   ``delta_valid`` until its next block, and ``state_out`` reads them there.
+  The update reads ``delta`` one cycle after ``delta_valid`` when the
+  preview pass takes the update first.
+* The top reads the preview's ``beta`` and ``fire`` only in the cycle of
+  ``verdict_valid``. The preview solver must keep ``frame_ready`` low from
+  the cycle after ``frame_valid`` until the new frame's terms are ready.
 * ``clamped`` belongs to the block's own prior in the ``delta_valid`` cycle
   and to the next prior from the following cycle, where ``cfg_parser``
   counts ``CLAMP_COUNT``.
