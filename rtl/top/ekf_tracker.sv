@@ -25,7 +25,7 @@ module ekf_tracker #(
   // Preview latency P from a block's last symbol at the pins to its issue when the verdict binds: two cycles to
   // the ingress, BEAT_CYCLES to the solver, the verdict, five through the update and two to the lanes
   localparam int BEAT_CYCLES = 8 + EAST_LANES;
-  localparam int VERDICT_CYCLES = 35;
+  localparam int VERDICT_CYCLES = 25;
   localparam int PREVIEW_LATENCY = 2 + BEAT_CYCLES + VERDICT_CYCLES + 7;
 
   // Loop budget in cycles, counted as in the pipeline tables
@@ -138,6 +138,7 @@ module ekf_tracker #(
   logic signed [35:0]         lambda_b3;
   logic                       beats_valid;
   logic [16*22-1:0]           beat_sums;
+  logic [21:0]                preview_sums [16];
 
   logic                       delta_valid;
   logic signed [15:0]         delta1;
@@ -671,6 +672,10 @@ module ekf_tracker #(
   // Preview the next block from the beats, in the frame of the matrix before it
   assign beats_done = beats_valid;
 
+  for (genvar k = 0; k < 16; k++) begin : g_preview_sums
+    assign preview_sums[k] = beat_sums[22*k +: 22];
+  end
+
   preview_solver u_preview (
     .clk           (clk),
     .reset_n       (rst_q),
@@ -680,7 +685,7 @@ module ekf_tracker #(
     .frame_q       (frame_q),
     .frame_ready   (frame_ready),
     .sums_valid    (preview_sums_valid),
-    .sums          (beat_sums),
+    .sums          (preview_sums),
     .symbols       (decide_symbols),
     .limit         (decide_limit),
     .verdict_valid (verdict_valid),
