@@ -39,6 +39,12 @@
       "rtl/top/solver_prior.sv",
       "rtl/top/ekf_solver.sv",
       "rtl/top/jones_rebuild.sv",
+      "rtl/top/preview_schedule.sv",
+      "rtl/top/preview_multiplier.sv",
+      "rtl/top/preview_engine.sv",
+      "rtl/top/preview_cordic.sv",
+      "rtl/top/preview_test.sv",
+      "rtl/top/preview_solver.sv",
       "rtl/top/jm_select.sv",
       "rtl/top/jm_broadcast.sv",
       "rtl/top/state_out.sv",
