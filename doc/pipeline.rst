@@ -204,10 +204,10 @@ broadcast (or, for a block that is not previewed, once the loop's matrix is
 out and the block has reached the ingress), and the norm step of the base
 is formed in the five cycles after it.
 
-With ``V`` = 35 the RTL gives ``P`` = 55 with six lanes and 56 with seven
-or eight, and the floor ``F`` is ``ceil((P + 59 + D + L) / 2)``, 73 and 74.
-The RTL derives both from ``VERDICT_CYCLES`` in ``ekf_tracker.sv``, and an
-assertion holds the solver to that delay.
+The preview solver gives ``V`` = 25, so ``P`` is 45 with six lanes and 46
+with seven or eight, and the floor ``F`` is ``ceil((P + 59 + D + L) / 2)``,
+68 and 69. The RTL derives both from ``VERDICT_CYCLES`` in
+``ekf_tracker.sv``, and an assertion holds the solver to that delay.
 
 Timing contracts between units
 ------------------------------
