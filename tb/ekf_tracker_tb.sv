@@ -24,9 +24,11 @@ module ekf_tracker_tb;
   localparam logic [1:0] TYPE_STATE = 2'b00;
   localparam logic [1:0] TYPE_READBACK = 2'b01;
   localparam logic [1:0] TYPE_END = 2'b11;
+  localparam logic [7:0] OPCODE_WRITE = 8'h01;
   localparam logic [7:0] OPCODE_READ = 8'h02;
 
   real period_ns = 0.909;
+  string test_list = "workload";
   string test_name = "workload";
   string case_dir = "tests/cases";
 
@@ -43,6 +45,19 @@ module ekf_tracker_tb;
   logic [159:0] expected [EXPECT_DEPTH];
   int           expected_last [EXPECT_DEPTH];
   int           expected_length [EXPECT_DEPTH];
+  bit           expected_preview [EXPECT_DEPTH];
+
+  // Block settings after each stimulus line, from the write packets since the last reset
+  localparam logic [7:0] REG_BLOCK_LEN = 8'h00;
+  localparam logic [7:0] REG_LANE_EN = 8'h01;
+  localparam logic [7:0] REG_PREVIEW_LIMIT = 8'h07;
+  localparam logic [31:0] PREVIEW_LIMIT_RESET = 32'd16137600;
+  localparam logic [31:0] PREVIEW_OFF = 32'hFFFF_FFFF;
+  localparam int PREVIEW_SYMBOLS = 256;
+
+  logic [6:0]   setting_length [STIMULUS_DEPTH];
+  logic [7:0]   setting_enable [STIMULUS_DEPTH];
+  logic [31:0]  setting_limit [STIMULUS_DEPTH];
 
   int cycle = -1;
   int expected_count = 0;
@@ -50,6 +65,9 @@ module ekf_tracker_tb;
   int errors = 0;
   int mismatches = 0;
   int reports = 0;
+  int case_count = 0;
+  int case_errors = 0;
+  int failed_cases = 0;
 
   `TRACKER_MODULE dut (
     .clk(clk),
@@ -76,7 +94,7 @@ module ekf_tracker_tb;
 
   // Read the plusargs
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
   end
@@ -94,12 +112,14 @@ module ekf_tracker_tb;
     end
   end
 
-  // Stop a run that hangs
-  initial begin
-    #0;
-    #((STIMULUS_DEPTH + WATCHDOG_CYCLES + DRAIN_CYCLES + 16) * period_ns);
-    fail("watchdog: the run did not end");
-    finish_run();
+  // Stop a case that hangs
+  int case_cycle_limit = STIMULUS_DEPTH + WATCHDOG_CYCLES + DRAIN_CYCLES + 16;
+
+  always @(posedge clk) begin
+    if (cycle > case_cycle_limit) begin
+      fail($sformatf("watchdog: case %s did not end", test_name));
+      finish_run();
+    end
   end
 
   // The design's assertions are disabled by pipelined copies of the reset and look back up to 19 cycles. From a
@@ -160,11 +180,19 @@ module ekf_tracker_tb;
   localparam int LOCK_BLOCKS = 20;
   localparam real STATE_UNITY = 16384.0;
 
+  // After a transient too fast to follow, the state must lock again RELOCK_BLOCKS after the channel stops
+  localparam int RELOCK_BLOCKS = 3;
+
   real channel [CHANNEL_DEPTH][8];
   real residual [CHANNEL_DEPTH];
   bit  residual_seen [CHANNEL_DEPTH];
   int  channel_blocks = 0;
   int  follow_from = -1;
+  bit  follow_case = 1'b0;
+  bit  recovery_case = 1'b0;
+  int  moving_blocks = 0;
+  int  last_moving = -1;
+  int  relock_from = -1;
 
   // Take the real part of z times j^k
   function automatic real real_turn(real re, real im, int k);
@@ -267,11 +295,20 @@ module ekf_tracker_tb;
   // LOOP_LATENCY cycles after the previous word. Both are one more with seven or eight lanes.
   localparam int ISSUE_LATENCY = 34;
   localparam int LOOP_LATENCY = 30;
+
+  // A previewed block waits for its verdict, so it starts to issue PREVIEW_DELAY cycles after its last
+  // symbol at the earliest, where other blocks take ISSUE_DELAY
+  localparam int ISSUE_DELAY = 5;
+  localparam int PREVIEW_DELAY_SIX = 65;
+  localparam int PREVIEW_DELAY_EIGHT = 66;
+
   int lanes = 6;
   int issue_latency = ISSUE_LATENCY;
   int loop_latency = LOOP_LATENCY;
+  int preview_latency = ISSUE_LATENCY - ISSUE_DELAY + PREVIEW_DELAY_SIX;
   int timed_words = 0;
   int waited_words = 0;
+  int previewed_words = 0;
 
   task automatic check_timing(int index, bit after_reset);
     int start;
@@ -279,7 +316,12 @@ module ekf_tracker_tb;
     if (expected_length[index] <= 0)
       return;
     start = cycle - expected_length[index];
-    expected_start = expected_last[index] + issue_latency;
+    if (expected_preview[index]) begin
+      expected_start = expected_last[index] + preview_latency;
+      previewed_words++;
+    end else begin
+      expected_start = expected_last[index] + issue_latency;
+    end
     if (!after_reset && last_state_cycle + loop_latency > expected_start) begin
       expected_start = last_state_cycle + loop_latency;
       waited_words++;
@@ -287,8 +329,9 @@ module ekf_tracker_tb;
     timed_words++;
 
     if (start != expected_start)
-      fail($sformatf("state word %0d left %0d cycles after the last symbol of its block, expected %0d",
-                     index, cycle - expected_last[index], expected_start + expected_length[index] - expected_last[index]));
+      fail($sformatf("state word %0d left %0d cycles after the last symbol of its %sblock, expected %0d",
+                     index, cycle - expected_last[index], expected_preview[index] ? "previewed " : "",
+                     expected_start + expected_length[index] - expected_last[index]));
   endtask
 
   task automatic check_state(logic [159:0] word, int index);
@@ -327,10 +370,25 @@ module ekf_tracker_tb;
   task automatic check_readback(logic [159:0] word);
     logic [7:0] address;
     int match;
+    int seen;
+    logic [31:0] stored;
     address = word[157:150];
 
     if (word[149:32] != '0)
       fail("read-back word has nonzero bits 149:32");
+
+    // Compare the block settings with every write up to five cycles before the word
+    seen = cycle - 5 < stimulus_count ? cycle - 5 : stimulus_count - 1;
+    if (seen >= 0 && address inside {REG_BLOCK_LEN, REG_LANE_EN, REG_PREVIEW_LIMIT}) begin
+      case (address)
+        REG_BLOCK_LEN: stored = 32'(setting_length[seen]);
+        REG_LANE_EN: stored = 32'(setting_enable[seen]);
+        default: stored = setting_limit[seen];
+      endcase
+      if (word[31:0] !== stored)
+        fail($sformatf("read-back of address %02h gave %08h, the writes before it give %08h", address, word[31:0],
+                       stored));
+    end
 
     match = -1;
     foreach (pending_cycle[i]) begin
@@ -427,8 +485,11 @@ module ekf_tracker_tb;
     int length;
     string line;
 
-    foreach (expected_length[i])
+    foreach (expected_length[i]) begin
+      expected_last[i] = 0;
       expected_length[i] = 0;
+      expected_preview[i] = 1'b0;
+    end
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail({"cannot read ", path});
@@ -464,6 +525,72 @@ module ekf_tracker_tb;
     $fclose(handle);
   endtask
 
+  // Follow the block settings through the stimulus as the specification's register table gives them
+  task automatic load_settings();
+    logic [6:0] length;
+    logic [7:0] enable;
+    logic [31:0] limit;
+    logic [31:0] data;
+
+    for (int line = 0; line < stimulus_count; line++) begin
+      data = stimulus[line][47:16];
+      if (!stimulus[line][258]) begin
+        length = 7'd64;
+        enable = 8'hFF;
+        limit = PREVIEW_LIMIT_RESET;
+      end else if (stimulus[line][257] && stimulus[line][256] && stimulus[line][7:0] == OPCODE_WRITE) begin
+        case (stimulus[line][15:8])
+          REG_BLOCK_LEN: length = data[6:0] == 7'd0 ? 7'd1 : data[6:0] > 7'd64 ? 7'd64 : data[6:0];
+          REG_LANE_EN: enable = data[7:0];
+          REG_PREVIEW_LIMIT: limit = data;
+          default: ;
+        endcase
+      end
+      setting_length[line] = length;
+      setting_enable[line] = enable;
+      setting_limit[line] = limit;
+    end
+  endtask
+
+  // Mark the blocks that are previewed, from the settings at their first symbol
+  task automatic mark_previews();
+    int first;
+    int symbols;
+    int enabled;
+    logic [7:0] enable;
+
+    for (int index = 0; index < expected_count; index++) begin
+      if (expected_length[index] <= 0)
+        continue;
+
+      // Find the first symbol by counting the block's symbols back from its last
+      first = expected_last[index];
+      symbols = 0;
+      while (first >= 0) begin
+        if (stimulus[first][258] && stimulus[first][257] && !stimulus[first][256])
+          symbols++;
+        if (symbols == expected_length[index])
+          break;
+        first--;
+      end
+      if (first < 0) begin
+        fail($sformatf("state word %0d: no %0d symbols up to line %0d", index, expected_length[index],
+                       expected_last[index]));
+        continue;
+      end
+
+      // Hold the case's comments and words to the same settings
+      enable = setting_enable[first] & 8'((1 << lanes) - 1);
+      if (32'(setting_length[first]) != expected_length[index] || enable != expected[index][143:136])
+        fail($sformatf("state word %0d: the writes give length %0d and lanes %02h, the case %0d and %02h", index,
+                       setting_length[first], enable, expected_length[index], expected[index][143:136]));
+
+      enabled = $countones(enable);
+      expected_preview[index] = enabled * expected_length[index] >= PREVIEW_SYMBOLS
+                                && setting_limit[first] != PREVIEW_OFF;
+    end
+  endtask
+
   // Read the channel of each block, and the block from which the state must follow it
   task automatic load_channel(string path);
     int handle;
@@ -474,7 +601,7 @@ module ekf_tracker_tb;
 
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      if (test_name.substr(0, 8) == "lightning")
+      if (follow_case || recovery_case)
         fail({"cannot read ", path});
       return;
     end
@@ -497,10 +624,68 @@ module ekf_tracker_tb;
       channel_blocks++;
     end
     $fclose(handle);
-    if (follow_from < 0 || follow_from >= channel_blocks || channel_blocks < LOCK_BLOCKS)
+    if (recovery_case) begin
+      check_channel_moves(path);
+    end else if (follow_from < 0 || follow_from >= channel_blocks || channel_blocks < LOCK_BLOCKS) begin
       fail($sformatf("%s: %0d blocks, following from block %0d, too few to check", path, channel_blocks, follow_from));
-    else
+      follow_from = -1;
+    end else begin
       $display("bench: channel of %0d blocks, following from block %0d", channel_blocks, follow_from);
+    end
+  endtask
+
+  // Find the blocks in which the channel moves, and the block from which the state must have locked again
+  task automatic check_channel_moves(string path);
+    bit moved;
+    moving_blocks = 0;
+    last_moving = -1;
+    for (int block = 1; block < channel_blocks; block++) begin
+      moved = 1'b0;
+      for (int i = 0; i < 8; i++)
+        moved |= channel[block][i] != channel[block - 1][i];
+      if (moved) begin
+        moving_blocks++;
+        last_moving = block;
+      end
+    end
+    relock_from = last_moving + RELOCK_BLOCKS;
+    if (last_moving < 0 || relock_from + LOCK_BLOCKS > channel_blocks) begin
+      fail($sformatf("%s: %0d blocks, the last moving block %0d, too few to check", path, channel_blocks, last_moving));
+      relock_from = -1;
+    end else begin
+      $display("bench: channel of %0d blocks, %0d moving, the last in block %0d", channel_blocks, moving_blocks,
+               last_moving);
+    end
+  endtask
+
+  // Clear what the bench keeps of the last case
+  task automatic start_case();
+    if (cycle >= 0)
+      cycle = 0;
+    case_cycle_limit = STIMULUS_DEPTH + WATCHDOG_CYCLES + DRAIN_CYCLES + 16;
+    expected_count = 0;
+    stimulus_count = 0;
+    mismatches = 0;
+    case_errors = errors;
+    word_index = 0;
+    state_index = 0;
+    last_state_cycle = 0;
+    last_block = '0;
+    block_cycles = 0;
+    timed_words = 0;
+    waited_words = 0;
+    previewed_words = 0;
+    readback_latency_max = 0;
+    readback_lost = 0;
+    last_free_cycle = -1;
+    channel_blocks = 0;
+    follow_from = -1;
+    relock_from = -1;
+    foreach (residual_seen[i])
+      residual_seen[i] = 1'b0;
+    lanes = 6;
+    follow_case = test_name.substr(0, 8) == "lightning";
+    recovery_case = test_name.substr(0, 7) == "recovery";
   endtask
 
   // Load the case
@@ -530,13 +715,16 @@ module ekf_tracker_tb;
       finish_run();
     end
 
+    // Start every case from a reset, so that a case does not depend on the one before it
+    if (stimulus[0][258] !== 1'b0)
+      fail($sformatf("%s does not start in reset", stimulus_path));
+
     load_timing(expect_path);
     load_lanes(stimulus_path);
     load_channel({case_dir, "/", test_name, ".channel"});
-    if (lanes > 6) begin
-      issue_latency = ISSUE_LATENCY + 1;
-      loop_latency = LOOP_LATENCY + 1;
-    end
+    issue_latency = lanes > 6 ? ISSUE_LATENCY + 1 : ISSUE_LATENCY;
+    loop_latency = lanes > 6 ? LOOP_LATENCY + 1 : LOOP_LATENCY;
+    preview_latency = issue_latency - ISSUE_DELAY + (lanes > 6 ? PREVIEW_DELAY_EIGHT : PREVIEW_DELAY_SIX);
 
     expected_count = -1;
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
@@ -552,18 +740,44 @@ module ekf_tracker_tb;
       fail({expect_path, " has no end marker"});
       finish_run();
     end
+
+    load_settings();
+    mark_previews();
+    case_cycle_limit = stimulus_count + WATCHDOG_CYCLES + DRAIN_CYCLES + 16;
   endtask
 
-  // Drive the case
+  // Drive each case of the list in turn
   initial begin
+    string remaining;
+    int comma;
     #0;
-    $display("bench: test %s, clock %0.3f ns", test_name, period_ns);
+    remaining = test_list;
+    $display("bench: tests %s, clock %0.3f ns", test_list, period_ns);
+    while (remaining.len() > 0) begin
+      comma = 0;
+      while (comma < remaining.len() && remaining[comma] != ",")
+        comma++;
+      test_name = remaining.substr(0, comma - 1);
+      remaining = comma + 1 < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+      if (test_name.len() == 0)
+        continue;
+      case_count++;
+      run_case();
+    end
+    finish_run();
+  end
+
+  task automatic run_case();
+    start_case();
+    $display("bench: test %s", test_name);
     load_case();
     $display("bench: %0d stimulus cycles, %0d expected words", stimulus_count, expected_count);
 
-    // Apply each line at the falling edge, away from the sampling edge
+    // Apply each line at the falling edge, away from the sampling edge. The cycle count restarts with each case.
     for (int line = 0; line < stimulus_count; line++) begin
       @(negedge clk);
+      if (line == 0 && cycle >= 0)
+        cycle = 0;
       rst_n = stimulus[line][258];
       sym_valid = stimulus[line][257];
       sb_cfg = stimulus[line][256];
@@ -587,8 +801,8 @@ module ekf_tracker_tb;
     end
     repeat (DRAIN_CYCLES)
       @(negedge clk);
-    finish_run();
-  end
+    finish_case();
+  endtask
 
   // Report the residual of every block from the start of the transient, and check that the state follows the
   // channel from there on and locks again in the last blocks
@@ -665,16 +879,50 @@ module ekf_tracker_tb;
                      LOCK_LIMIT, misses, LOCK_BLOCKS, worst, worst_block));
   endtask
 
-  // Summarize the run
-  task automatic finish_run();
+  // Check that the state locks again after a transient that it can't follow
+  task automatic check_recovery();
+    int worst_block;
+    int misses;
+    real worst;
+
+    for (int block = 0; block < channel_blocks; block++) begin
+      if (!residual_seen[block]) begin
+        fail($sformatf("no state word for block %0d, so its residual is unchecked", block));
+        residual[block] = 4.0;
+      end
+    end
+    for (int block = last_moving - moving_blocks - 1; block <= relock_from + 2; block++) begin
+      if (block >= 0 && block < channel_blocks)
+        $display("bench: block %0d residual %0.4f rad", block, residual[block]);
+    end
+
+    misses = 0;
+    worst = -1.0;
+    for (int block = relock_from; block < channel_blocks; block++) begin
+      if (residual[block] >= LOCK_LIMIT)
+        misses++;
+      if (residual[block] > worst) begin
+        worst = residual[block];
+        worst_block = block;
+      end
+    end
+    $display("bench: lock again from block %0d: worst residual %0.4f rad in block %0d, limit %0.2f, %0d blocks over",
+             relock_from, worst, worst_block, LOCK_LIMIT, misses);
+    if (misses > 0)
+      fail($sformatf("residual at or over %0.2f rad in %0d of blocks %0d to %0d, worst %0.4f in block %0d",
+                     LOCK_LIMIT, misses, relock_from, channel_blocks - 1, worst, worst_block));
+  endtask
+
+  // Summarize the case
+  task automatic finish_case();
     if (word_index != expected_count)
       fail($sformatf("%0d words seen, %0d expected", word_index, expected_count));
     if (pending_cycle.size() + readback_lost > 0)
       $display("bench: %0d read packets got no read-back word", pending_cycle.size() + readback_lost);
     if (readback_latency_max > 0)
       $display("bench: longest read-back latency %0d cycles", readback_latency_max);
-    $display("bench: %0d state words timed, %0d of them %0d cycles plus their length after the previous word",
-             timed_words, waited_words, loop_latency);
+    $display("bench: %0d state words timed, %0d previewed, %0d left %0d cycles plus their length after the previous word",
+             timed_words, previewed_words, waited_words, loop_latency);
 
     if (test_name.substr(0, 7) == "workload") begin
       if (block_cycles == 0)
@@ -684,10 +932,23 @@ module ekf_tracker_tb;
       $display("FIGURE block_cycles %0d", block_cycles);
     end
 
-    if (channel_blocks >= LOCK_BLOCKS && follow_from >= 0 && follow_from < channel_blocks)
+    if (follow_from >= 0 && !recovery_case)
       check_residuals();
+    if (relock_from >= 0)
+      check_recovery();
 
-    $display("bench: %0d words, %0d mismatches, %0d errors", word_index, mismatches, errors);
+    $display("bench: %s: %0d words, %0d mismatches, %0d errors", test_name, word_index, mismatches,
+             errors - case_errors);
+    if (errors != case_errors)
+      failed_cases++;
+  endtask
+
+  // Summarize the run
+  task automatic finish_run();
+    if (case_count > 1)
+      $display("bench: %0d cases, %0d failed", case_count, failed_cases);
+    if (case_count == 0)
+      fail({"no case in the test list ", test_list});
     if (errors == 0)
       $display("BENCH PASS");
     else
