@@ -68,6 +68,7 @@ module ekf_tracker_tb;
   int case_count = 0;
   int case_errors = 0;
   int failed_cases = 0;
+  bit finished = 1'b0;
 
   `TRACKER_MODULE dut (
     .clk(clk),
@@ -713,6 +714,7 @@ module ekf_tracker_tb;
     if (stimulus[stimulus_count - 1][259] !== 1'b1) begin
       fail($sformatf("%s has no end line in its first %0d lines", stimulus_path, STIMULUS_DEPTH));
       finish_run();
+      return;
     end
 
     // Start every case from a reset, so that a case does not depend on the one before it
@@ -739,6 +741,7 @@ module ekf_tracker_tb;
     if (expected_count < 0) begin
       fail({expect_path, " has no end marker"});
       finish_run();
+      return;
     end
 
     load_settings();
@@ -753,7 +756,7 @@ module ekf_tracker_tb;
     #0;
     remaining = test_list;
     $display("bench: tests %s, clock %0.3f ns", test_list, period_ns);
-    while (remaining.len() > 0) begin
+    while (remaining.len() > 0 && !finished) begin
       comma = 0;
       while (comma < remaining.len() && remaining[comma] != ",")
         comma++;
@@ -764,13 +767,16 @@ module ekf_tracker_tb;
       case_count++;
       run_case();
     end
-    finish_run();
+    if (!finished)
+      finish_run();
   end
 
   task automatic run_case();
     start_case();
     $display("bench: test %s", test_name);
     load_case();
+    if (finished)
+      return;
     $display("bench: %0d stimulus cycles, %0d expected words", stimulus_count, expected_count);
 
     // Apply each line at the falling edge, away from the sampling edge. The cycle count restarts with each case.
@@ -943,8 +949,11 @@ module ekf_tracker_tb;
       failed_cases++;
   endtask
 
-  // Summarize the run
+  // Summarize the run once, because $finish lets the calling process run on until it waits
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
     if (case_count > 1)
       $display("bench: %0d cases, %0d failed", case_count, failed_cases);
     if (case_count == 0)
