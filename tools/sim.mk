@@ -6,8 +6,9 @@ PERIOD_NS ?= 0.909
 
 BENCH_TOP := ekf_tracker_tb
 BENCH_FILES ?= tb/ekf_tracker_tb.sv
-BENCH_RUNS ?= workload config_readback rotation lane_disable config_phase short_blocks \
-	full_scale loss_of_signal forwarding reset short_loop reset_in_loop
+# A run may name several cases, separated by commas, which the bench runs in turn
+BENCH_RUNS ?= workload config_readback rotation,lightning_a,lightning_b,recovery lane_disable config_phase \
+	short_blocks full_scale loss_of_signal forwarding reset short_loop reset_in_loop
 BENCH_PLUSARGS ?=
 
 RTL_FILES ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) \
@@ -43,6 +44,7 @@ bench-verilator: $(SIM_BUILD)/verilator/$(BENCH_TOP)
 		result=$$(grep -v '^- ' $$log | tail -1 || true); \
 		test $$status -eq 0 || result="$$result (exit $$status)"; \
 		printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
+		grep -E '^bench: (follow from|lock in|lock again) ' $$log | sed 's/^bench: /    /' || true; \
 		case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
 	done; \
 	printf 'total %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
@@ -70,38 +72,10 @@ bench-poppy:
 # The bench takes its design module from a define, which here carries the
 # lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
-LANE_RUNS ?= workload reset_in_loop
+LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7
+LANE_RUNS_8 ?= workload_l8 reset_in_loop_l8 lightning_a_l8 lightning_b_l8 recovery_l8
 
-bench-lanes:
-	@failed=0; \
-	for lanes in $(LANE_COUNTS); do \
-		dir=$(SIM_BUILD)/lanes$$lanes; \
-		mkdir -p $$dir; \
-		echo "bench: building with $$lanes lanes in $$dir"; \
-		$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $$dir "-DTRACKER_MODULE=ekf_tracker #(.NUM_LANES($$lanes))" \
-			$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) \
-			> $$dir/build.log 2>&1 || { tail -30 $$dir/build.log; exit 1; }; \
-		for name in $(LANE_RUNS); do \
-			run=$${name}_l$$lanes; \
-			start=$$(date +%s.%N); \
-			$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1 \
-				&& status=0 || status=$$?; \
-			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-			result=$$(grep -v '^- ' $$dir/$$run.log | tail -1 || true); \
-			test $$status -eq 0 || result="$$result (exit $$status)"; \
-			printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
-			case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
-		done; \
-	done; \
-	test $$failed -eq 0
-
-# Run the lightning-rate transient at each lane count, outside sign-off
-LIGHTNING_RUNS ?= lightning_a lightning_b
-LIGHTNING_LANES ?= 6 7 8
-LIGHTNING_BENCHES := $(foreach lanes,$(LIGHTNING_LANES),\
-	$(if $(filter 6,$(lanes)),$(SIM_BUILD)/verilator,$(SIM_BUILD)/lanes$(lanes))/$(BENCH_TOP))
-
-.PHONY: bench-lightning
+.PHONY: bench-lanes
 
 $(SIM_BUILD)/lanes%/$(BENCH_TOP): $(BENCH_FILES) $(RTL_FILES)
 	@echo "bench: building with $* lanes in $(@D)"
@@ -110,22 +84,21 @@ $(SIM_BUILD)/lanes%/$(BENCH_TOP): $(BENCH_FILES) $(RTL_FILES)
 		$(BENCH_FILES) $(RTL_FILES) -v $(KIT_CELLS) > $(@D)/build.log 2>&1 \
 		|| { tail -30 $(@D)/build.log; exit 1; }
 
-bench-lightning: $(LIGHTNING_BENCHES)
+bench-lanes: $(foreach lanes,$(LANE_COUNTS),$(SIM_BUILD)/lanes$(lanes)/$(BENCH_TOP))
 	@failed=0; total_start=$$(date +%s.%N); \
-	for lanes in $(LIGHTNING_LANES); do \
-		if [ $$lanes -eq 6 ]; then dir=$(SIM_BUILD)/verilator; suffix=; \
-		else dir=$(SIM_BUILD)/lanes$$lanes; suffix=_l$$lanes; fi; \
-		for case in $(LIGHTNING_RUNS); do \
-			run=$$case$$suffix; \
-			log=$$dir/$$run.log; \
+	for lanes in $(LANE_COUNTS); do \
+		dir=$(SIM_BUILD)/lanes$$lanes; \
+		case $$lanes in 7) runs="$(LANE_RUNS_7)";; 8) runs="$(LANE_RUNS_8)";; *) runs=;; esac; \
+		test -n "$$runs" || { echo "bench: no runs listed for $$lanes lanes"; failed=$$((failed + 1)); }; \
+		for run in $$runs; do \
 			start=$$(date +%s.%N); \
-			$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+			$$dir/$(BENCH_TOP) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(PERIOD_NS) > $$dir/$$run.log 2>&1 \
 				&& status=0 || status=$$?; \
 			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-			result=$$(grep -v '^- ' $$log | tail -1 || true); \
+			result=$$(grep -v '^- ' $$dir/$$run.log | tail -1 || true); \
 			test $$status -eq 0 || result="$$result (exit $$status)"; \
 			printf '%-16s %6.2f s  %s\n' $$run $$seconds "$$result"; \
-			grep -E '^bench: (follow from|lock in) ' $$log | sed 's/^bench: /    /' || true; \
+			grep -E '^bench: (follow from|lock in|lock again) ' $$dir/$$run.log | sed 's/^bench: /    /' || true; \
 			case "$$result" in "BENCH PASS") ;; *) failed=$$((failed + 1));; esac; \
 		done; \
 	done; \
