@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=config_readback",
-      "+test=rotation",
+      "+test=rotation,lightning_a,lightning_b,recovery",
       "+test=lane_disable",
       "+test=config_phase",
       "+test=short_blocks",

@@ -61,7 +61,7 @@
       "+test=config_readback_l8",
       "+test=lane_disable_l8",
       "+test=reset_l8",
-      "+test=rotation_l8",
+      "+test=rotation_l8,lightning_a_l8,lightning_b_l8,recovery_l8",
       "+test=full_scale_l8",
       "+test=loss_of_signal_l8",
       "+test=forwarding_l8",

@@ -765,14 +765,15 @@ class Design:
         self.cases = []
         data = bench.get("data") or []
         for argument in bench.get("plusargs", []):
-            found = re.fullmatch(r"\+test=(\w+)", argument.strip())
+            found = re.fullmatch(r"\+test=(\w+(?:,\w+)*)", argument.strip())
             if not found:
-                raise ReplayError(f"bench run '{argument}' names no single case")
-            paths = [os.path.join(folder, found.group(1) + ".stim") for folder in data]
-            paths = [name for name in paths if os.path.exists(os.path.join(ROOT, name))]
-            if not paths:
-                raise ReplayError(f"no stimulus for {argument} in {data}")
-            self.cases.append((found.group(1), paths[0]))
+                raise ReplayError(f"bench run '{argument}' names no case")
+            for case in found.group(1).split(","):
+                paths = [os.path.join(folder, case + ".stim") for folder in data]
+                paths = [name for name in paths if os.path.exists(os.path.join(ROOT, name))]
+                if not paths:
+                    raise ReplayError(f"no stimulus for {case} of {argument} in {data}")
+                self.cases.append((case, paths[0]))
 
     def placed_module(self, bench, bench_files):
         defines = bench.get("defines") or {}
