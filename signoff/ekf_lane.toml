@@ -22,7 +22,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[extra_bench]]
 top = "ekf_lane_tb"
 files = ["tb/ekf_lane_tb.sv"]
-plusargs = ["+test=lane_saturation", "+test=lane_blocks"]
+plusargs = ["+test=lane_saturation", "+test=lane_blocks", "+test=lane_preview"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,7 +50,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[extra_bench]]
 top = "ekf_lane_tb"
 files = ["tb/ekf_lane_tb.sv"]
-plusargs = ["+test=lane_saturation", "+test=lane_blocks"]
+plusargs = ["+test=lane_saturation", "+test=lane_blocks", "+test=lane_preview"]
 
 # Synthesis names the registers of the contribution's product arrays by element and bit, and the RTL comparison's
 # reader by one flat index. The first closed lane's comparison pairs them by their logic, but the ECO's split cells
