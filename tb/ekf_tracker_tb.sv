@@ -194,6 +194,7 @@ module ekf_tracker_tb;
   int  moving_blocks = 0;
   int  last_moving = -1;
   int  relock_from = -1;
+  int  lock_from = -1;
 
   // Take the real part of z times j^k
   function automatic real real_turn(real re, real im, int k);
@@ -612,6 +613,8 @@ module ekf_tracker_tb;
       if (line.substr(0, 1) == "//") begin
         if ($sscanf(line, "// follow from block %d", number) == 1)
           follow_from = number;
+        if ($sscanf(line, "// lock from block %d", number) == 1)
+          lock_from = number;
         continue;
       end
       if ($sscanf(line, "%d %f %f %f %f %f %f %f %f", block, value[0], value[1], value[2], value[3],
@@ -650,6 +653,9 @@ module ekf_tracker_tb;
       end
     end
     relock_from = last_moving + RELOCK_BLOCKS;
+    if (lock_from >= 0 && lock_from != relock_from)
+      fail($sformatf("%s: the channel stops moving after block %0d, so the lock is checked from block %0d, not %0d",
+                     path, last_moving, relock_from, lock_from));
     if (last_moving < 0 || relock_from + LOCK_BLOCKS > channel_blocks) begin
       fail($sformatf("%s: %0d blocks, the last moving block %0d, too few to check", path, channel_blocks, last_moving));
       relock_from = -1;
@@ -682,6 +688,7 @@ module ekf_tracker_tb;
     channel_blocks = 0;
     follow_from = -1;
     relock_from = -1;
+    lock_from = -1;
     foreach (residual_seen[i])
       residual_seen[i] = 1'b0;
     lanes = 6;
