@@ -55,6 +55,11 @@ module ekf_tracker_tb;
   localparam logic [31:0] PREVIEW_OFF = 32'hFFFF_FFFF;
   localparam int PREVIEW_SYMBOLS = 256;
 
+  // A block is accepted at least max(N' + ACCEPT_MARGIN, F) cycles after the last accepted first symbol
+  localparam int ACCEPT_MARGIN = 32;
+  localparam int SHORT_BLOCK_FLOOR_SIX = 78;
+  localparam int SHORT_BLOCK_FLOOR_EIGHT = 79;
+
   logic [6:0]   setting_length [STIMULUS_DEPTH];
   logic [7:0]   setting_enable [STIMULUS_DEPTH];
   logic [31:0]  setting_limit [STIMULUS_DEPTH];
@@ -554,12 +559,20 @@ module ekf_tracker_tb;
     end
   endtask
 
-  // Mark the blocks that are previewed, from the settings at their first symbol
+  // Mark the blocks that are previewed, from the settings at their first symbol, and check that accepted first
+  // symbols keep the spacing of the acceptance rule
   task automatic mark_previews();
     int first;
     int symbols;
     int enabled;
+    int floor_cycles;
+    int last_first;
+    int last_length;
     logic [7:0] enable;
+
+    floor_cycles = lanes > 6 ? SHORT_BLOCK_FLOOR_EIGHT : SHORT_BLOCK_FLOOR_SIX;
+    last_first = -1;
+    last_length = 0;
 
     for (int index = 0; index < expected_count; index++) begin
       if (expected_length[index] <= 0)
@@ -590,6 +603,20 @@ module ekf_tracker_tb;
       enabled = $countones(enable);
       expected_preview[index] = enabled * expected_length[index] >= PREVIEW_SYMBOLS
                                 && setting_limit[first] != PREVIEW_OFF;
+
+      // Skip the spacing check across a reset
+      for (int line = last_first; line >= 0 && line < first; line++) begin
+        if (!stimulus[line][258])
+          last_first = -1;
+      end
+      if (last_first >= 0 && first - last_first < last_length + ACCEPT_MARGIN)
+        fail($sformatf("state word %0d: first symbol %0d cycles after the last accepted one, under its length %0d plus %0d",
+                       index, first - last_first, last_length, ACCEPT_MARGIN));
+      else if (last_first >= 0 && first - last_first < floor_cycles)
+        fail($sformatf("state word %0d: first symbol %0d cycles after the last accepted one, under the floor of %0d",
+                       index, first - last_first, floor_cycles));
+      last_first = first;
+      last_length = expected_length[index];
     end
   endtask
 
