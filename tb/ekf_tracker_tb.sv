@@ -294,6 +294,7 @@ module ekf_tracker_tb;
   int word_index = 0;
   int state_index = 0;
   int last_state_cycle = 0;
+  int last_issue_cycle = 0;
   logic [11:0] last_block = '0;
   int block_cycles = 0;
 
@@ -317,11 +318,36 @@ module ekf_tracker_tb;
   int waited_words = 0;
   int previewed_words = 0;
 
+  // The preview pass and the loop pass of the block before share the matrix update. When both are due in one cycle
+  // the preview pass goes first, so that block's state word leaves one cycle late while every issue keeps its time.
+  // The bench does not know which previews fire, so it lets a word be one cycle late where the next block is
+  // previewed and issues on the loop term, and times the next word from the word's own time.
+  int late_words = 0;
+  int word_late = 0;
+  int loop_base_cycle = 0;
+
+  function automatic bit preview_may_delay(int index, int word_cycle);
+    int next;
+    next = index + 1;
+    while (next < expected_count && expected_length[next] <= 0)
+      next++;
+    if (next >= expected_count || !expected_preview[next])
+      return 1'b0;
+    for (int line = expected_last[index]; line <= expected_last[next]; line++) begin
+      if (!stimulus[line][258])
+        return 1'b0;
+    end
+    return expected_last[next] + preview_latency <= word_cycle + loop_latency;
+  endfunction
+
   task automatic check_timing(int index, bit after_reset);
     int start;
     int expected_start;
-    if (expected_length[index] <= 0)
+    word_late = 0;
+    if (expected_length[index] <= 0) begin
+      loop_base_cycle = cycle;
       return;
+    end
     start = cycle - expected_length[index];
     if (expected_preview[index]) begin
       expected_start = expected_last[index] + preview_latency;
@@ -329,16 +355,21 @@ module ekf_tracker_tb;
     end else begin
       expected_start = expected_last[index] + issue_latency;
     end
-    if (!after_reset && last_state_cycle + loop_latency > expected_start) begin
-      expected_start = last_state_cycle + loop_latency;
+    if (!after_reset && loop_base_cycle + loop_latency > expected_start) begin
+      expected_start = loop_base_cycle + loop_latency;
       waited_words++;
     end
     timed_words++;
+    loop_base_cycle = expected_start + expected_length[index];
 
-    if (start != expected_start)
+    if (start == expected_start + 1 && preview_may_delay(index, loop_base_cycle)) begin
+      word_late = 1;
+      late_words++;
+    end else if (start != expected_start) begin
       fail($sformatf("state word %0d left %0d cycles after the last symbol of its %sblock, expected %0d",
                      index, cycle - expected_last[index], expected_preview[index] ? "previewed " : "",
                      expected_start + expected_length[index] - expected_last[index]));
+    end
   endtask
 
   task automatic check_state(logic [159:0] word, int index);
@@ -349,6 +380,7 @@ module ekf_tracker_tb;
     if (reset_since_state && block == last_block + 12'd1 && state_index > 0 && cycle - reset_start_cycle <= 4) begin
       last_block = block;
       last_state_cycle = cycle;
+      last_issue_cycle = cycle;
       state_index++;
       return;
     end
@@ -364,13 +396,14 @@ module ekf_tracker_tb;
         fail($sformatf("state word has block %0d after block %0d", block, last_block));
       if (cycle - last_state_cycle < STATE_SPACING)
         fail($sformatf("state words %0d cycles apart, fewer than %0d", cycle - last_state_cycle, STATE_SPACING));
-      if (state_index >= 3 && cycle - last_state_cycle > block_cycles)
-        block_cycles = cycle - last_state_cycle;
+      if (state_index >= 3 && cycle - word_late - last_issue_cycle > block_cycles)
+        block_cycles = cycle - word_late - last_issue_cycle;
     end
 
     reset_since_state = 1'b0;
     last_block = block;
     last_state_cycle = cycle;
+    last_issue_cycle = cycle - word_late;
     state_index++;
   endtask
 
@@ -704,6 +737,9 @@ module ekf_tracker_tb;
     word_index = 0;
     state_index = 0;
     last_state_cycle = 0;
+    last_issue_cycle = 0;
+    loop_base_cycle = 0;
+    late_words = 0;
     last_block = '0;
     block_cycles = 0;
     timed_words = 0;
@@ -961,8 +997,8 @@ module ekf_tracker_tb;
       $display("bench: %0d read packets got no read-back word", pending_cycle.size() + readback_lost);
     if (readback_latency_max > 0)
       $display("bench: longest read-back latency %0d cycles", readback_latency_max);
-    $display("bench: %0d state words timed, %0d previewed, %0d left %0d cycles plus their length after the previous word",
-             timed_words, previewed_words, waited_words, loop_latency);
+    $display("bench: %0d state words timed, %0d previewed, %0d left %0d cycles plus their length after the previous word, %0d a cycle late before a preview",
+             timed_words, previewed_words, waited_words, loop_latency, late_words);
 
     if (test_name.substr(0, 7) == "workload") begin
       if (block_cycles == 0)
