@@ -321,7 +321,7 @@ module ekf_tracker_tb;
   // The preview pass and the loop pass of the block before share the matrix update. When both are due in one cycle
   // the preview pass goes first, so that block's state word leaves one cycle late while every issue keeps its time.
   // The bench does not know which previews fire, so it lets a word be one cycle late where the next block is
-  // previewed and issues on the loop term, and times the next word from the word's own time.
+  // previewed and the loop term binds its issue, and times the next word from the cycle the word was due.
   int late_words = 0;
   int word_late = 0;
   int loop_base_cycle = 0;
