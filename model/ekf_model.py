@@ -13,16 +13,18 @@ READ_GUARD = 16
 
 # Issue timing at the pins. A block issues ISSUE_DELAY cycles after its last symbol, a previewed block
 # PREVIEW_ISSUE_DELAY (P) cycles after it, or one cycle after the previous state word when that is later.
-# Its state word follows the issue start by WORD_DELAY cycles plus its length.
+# Its state word follows the issue start by WORD_DELAY cycles plus its length. When a previewed block's two
+# terms are equal and its preview fires, its preview pass takes the matrix update first, and the previous
+# block's state word leaves one cycle late.
 ISSUE_DELAY = 5
-PREVIEW_ISSUE_DELAY = {6: 65, 7: 66, 8: 66}
+PREVIEW_ISSUE_DELAY = {6: 45, 7: 46, 8: 46}
 WORD_DELAY = {6: 29, 7: 30, 8: 30}
 ISSUE_LATENCY = {lanes: ISSUE_DELAY + delay for lanes, delay in WORD_DELAY.items()}
 LOOP_LATENCY = {lanes: 1 + delay for lanes, delay in WORD_DELAY.items()}
 
 # Acceptance floor F, from bank reuse behind a previewed block: 2F >= P + 59 + D + L
 ACCEPT_MARGIN = 32
-SHORT_BLOCK_FLOOR = {6: 78, 7: 79, 8: 79}
+SHORT_BLOCK_FLOOR = {6: 68, 7: 69, 8: 69}
 
 # Reads must wait for every counter of the blocks before them
 SETTLE_CYCLES = 150 + PREVIEW_ISSUE_DELAY[8] - ISSUE_DELAY
@@ -674,6 +676,7 @@ class Tracker:
         self.last_read = None
         self.last_first = None
         self.last_due = None
+        self.last_word = None
         self.read_cycles = []
 
     def ready(self, cycle):
@@ -874,13 +877,17 @@ class Tracker:
         # cycle of the state word
         issue = block["last"] + issue_delay(self.num_lanes, block["previewed"])
         if self.last_due is not None:
-            issue = max(issue, self.last_due + 1)
+            loop_issue = self.last_due + 1
+            if loop_issue == issue and record["fired"] and self.last_word is not None:
+                self.last_word["due"] += 1
+            issue = max(issue, loop_issue)
         due = issue + WORD_DELAY[self.num_lanes] + block["length"]
         self.last_due = due
         record.update({"issue": issue, "due": due})
-        self.output.append({"kind": "state", "cycle": block["last"], "length": block["length"],
-                            "previewed": block["previewed"], "fired": record["fired"],
-                            "due": due, "word": word, "block": block["number"]})
+        self.last_word = {"kind": "state", "cycle": block["last"], "length": block["length"],
+                          "previewed": block["previewed"], "fired": record["fired"],
+                          "due": due, "word": word, "block": block["number"]}
+        self.output.append(self.last_word)
         if self.trace_enabled:
             self.trace.append(record)
 

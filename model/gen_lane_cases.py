@@ -527,7 +527,7 @@ def case_lane_preview():
     send(64, preview=1, go_delay=3, words=extreme_words(stim.rng, 64))
 
     # a block that waits for its go while the next one arrives, and a slow previewed block
-    send(64, preview=1, go_delay=90)
+    send(64, preview=1, go_delay=30)
     send(16, wait=True)
     send(32, preview=1, go_delay=2, spacing=(3, 4))
     stim.next_block()
@@ -537,13 +537,14 @@ def case_lane_preview():
     for offset in range(PREVIEW_SWEEP):
         stim.next_block()
         first = stim.now
-        send(64, wait=False)
+        send(64, answer_go=1, wait=False)
         stim.idle_until(first + 96 + offset)
-        send(PREVIEW_SWEEP_LENGTH, preview=1, go_delay=4, wait=False)
+        send(PREVIEW_SWEEP_LENGTH, preview=1, wait=False)
     stim.idle(QUIET)
     stim.counters()
 
     # reset in a previewed block, and a previewed block after it
+    stim.idle(QUIET)
     send(64, preview=1, go_delay=5, cut=40)
     stim.reset(9, garbage=True)
     stim.wait_ready()

@@ -8,7 +8,7 @@
 
 module ekf_tracker_tb;
 
-  localparam int STIMULUS_DEPTH = 32768;
+  localparam int STIMULUS_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 32768;
   localparam int RESET_CYCLES = 8;
   localparam int STATE_SPACING = 30;
@@ -57,8 +57,8 @@ module ekf_tracker_tb;
 
   // A block is accepted at least max(N' + ACCEPT_MARGIN, F) cycles after the last accepted first symbol
   localparam int ACCEPT_MARGIN = 32;
-  localparam int SHORT_BLOCK_FLOOR_SIX = 78;
-  localparam int SHORT_BLOCK_FLOOR_EIGHT = 79;
+  localparam int SHORT_BLOCK_FLOOR_SIX = 68;
+  localparam int SHORT_BLOCK_FLOOR_EIGHT = 69;
 
   logic [6:0]   setting_length [STIMULUS_DEPTH];
   logic [7:0]   setting_enable [STIMULUS_DEPTH];
@@ -307,8 +307,8 @@ module ekf_tracker_tb;
   // A previewed block waits for its verdict, so it starts to issue PREVIEW_DELAY cycles after its last
   // symbol at the earliest, where other blocks take ISSUE_DELAY
   localparam int ISSUE_DELAY = 5;
-  localparam int PREVIEW_DELAY_SIX = 65;
-  localparam int PREVIEW_DELAY_EIGHT = 66;
+  localparam int PREVIEW_DELAY_SIX = 45;
+  localparam int PREVIEW_DELAY_EIGHT = 46;
 
   int lanes = 6;
   int issue_latency = ISSUE_LATENCY;

@@ -123,8 +123,9 @@ module top_ingress #(
   // A short block can wait behind a previewed block, which starts to issue only after its verdict, and the floor
   // keeps the second block after it from reaching its bank before that issue starts.
   localparam logic [6:0] SHORT_HOLDOFF = 7'(SHORT_FLOOR - 1);
+  localparam logic [6:0] FLOOR_LENGTH = 7'(SHORT_FLOOR - 32);
 
-  assign holdoff_load = (block_length > 7'd16) ? block_length + 7'd31 : SHORT_HOLDOFF;
+  assign holdoff_load = (block_length > FLOOR_LENGTH) ? block_length + 7'd31 : SHORT_HOLDOFF;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
