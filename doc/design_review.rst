@@ -9,9 +9,9 @@ rows G1 and G2 from the review of release 1.0, row G3 from the reading of
 the mutants check's verdicts in release 1.2, rows I1 and I2 from the review
 of release 1.2, and rows E1 to E7 from the review of the eight-lane
 derivative. Row L1 comes from runs of a rotation at the rate reported for
-lightning on aerial fiber, and stays open.
-Every bench run named here exists and passes, except the lightning runs of
-row L1, which fail and are listed misses. The scan shift simulation
+lightning on aerial fiber, and rows P1 to P8 from the review of the preview
+that mends it.
+Every bench run named here exists and passes. The scan shift simulation
 passes through every chain of both routed netlists, and the flat-timing
 script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
 databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
@@ -360,24 +360,104 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        decisions, so the channel moves by a whole block's rotation before a
        symbol is sliced, and past about 0.07 rad the outer points cross
        their decision boundaries. After five such blocks the residual is
-       0.65 to 0.89 rad. It falls slowly once the channel stands still, and
-       over the last 20 of 200 still blocks the loop still rests about
-       0.30 rad from the nearest symmetry. Nothing detects a false lock.
-     - Open. The proposed change is a blind preview of each block, made
-       from fourth-order sums of the raw symbols that each lane keeps while
-       it writes the block into its buffer. The top turns them into an
-       error of the previous matrix, and when that error is large it
-       rebuilds the block's matrix before the block issues, so that the
-       decision-directed solve of the same block starts inside its capture
-       range. The decision-directed loop, ``D``, ``L`` and the state word
-       stay. The block issues after its own preview, about 65 cycles after
-       its last symbol, so the short-block floor ``F`` must rise or the
-       acceptance rule change. The preview adds logic to every lane and to
-       the top's central units, which can take the lane past its 54%
-       utilization and the central units past their region, so the
-       floorplan is reopened too. Trial synthesis and the review of the
-       changed lane sequencing come before the specification takes the
-       change.
-     - ``lightning_a`` and ``lightning_b`` at six, seven and eight lanes
-       (``make bench-lightning``), which fail on the present design and
-       are held in CI as listed misses (``runs/lightning.rst``).
+       0.65 to 0.89 rad, and over the last 20 of 200 still blocks the loop
+       still rests about 0.30 rad from the nearest symmetry.
+     - The write-side preview (specification, *Preview sums* and
+       *Preview*). Each lane sums fourth-order moments of the raw symbols
+       while it writes a block, the top solves the error of the previous
+       block's matrix from them, and when the test fires the block issues
+       with the preview's matrix and the reset prior. The block waits for
+       its verdict, 45 cycles after its last symbol (46 with seven or eight
+       lanes). The loop, ``D``, ``L`` and the state word are unchanged.
+     - ``lightning_a`` and ``lightning_b`` at six, seven and eight lanes,
+       and ``recovery`` and ``recovery_l8`` (0.5 rad a block, locked again
+       from the first still block), in every sign-off bench and in
+       ``make bench-lanes`` (``runs/lightning.rst``).
+   * - P1
+     - serious
+     - With eight lanes ``64 + D + L`` is exactly 96. If a fired preview's
+       matrix were made by a second pass through the Jones update one cycle
+       after the loop's pass, each fire would delay every later block by a
+       cycle at the full rate, and a channel that fires on every block
+       would, after about 35 blocks, write a bank before its block issues.
+     - The preview pass needs only the previous matrix and ``beta``, so it
+       runs as soon as the verdict is known and its matrix is broadcast in
+       the cycle of the loop's matrix. When the verdict comes in the cycle
+       of the loop's increment, the preview pass goes first and the previous
+       block's state word leaves one cycle late. Issue times are always the
+       later of the two terms.
+     - The testbench times every state word at six, seven and eight lanes
+       (a word one cycle late only before a previewed block), and RTL
+       assertions check that each go is sent once, after its verdict and
+       the loop's pass, in the cycle of the later event.
+   * - P2
+     - serious
+     - With eight lanes a previewed block can have 32 symbols, and its sums
+       can reach the top before the previous block's matrix is decided,
+       which the preview needs as its frame. If the frame terms and the
+       solve took longer than that block's own loop, the issue would depend
+       on a third term that the rule does not give.
+     - Six shared multipliers: the frame terms take 19 cycles and the solve
+       25, 44 in all, within the 57 cycles of the shortest previewed block's
+       loop at eight lanes, so the loop term always covers a late frame.
+     - An RTL assertion that block terms never start before the frame terms
+       are complete, and ``short_blocks_l8`` (previewed 32-symbol blocks).
+   * - P3
+     - serious
+     - A short block that waits behind a previewed 64-symbol block starts
+       to issue 40 cycles later than before, so with the floor of 48 (49)
+       the second block after it overwrites its bank before it issues.
+     - ``F`` rises to 68 cycles with six lanes and 69 with seven or eight,
+       from ``2F >= P + 59 + D + L``, and the acceptance rule uses ``F``
+       for blocks of up to ``F - 32`` symbols.
+     - ``bank_reuse_l8`` (a previewed block, then short blocks ``F - 1``
+       and ``F`` apart), ``short_loop`` with 17-symbol blocks, and the
+       lane's assertions on bank reuse.
+   * - P4
+     - serious
+     - The lane's sums reach the reduction stages one cycle later at each
+       stage, so the far lanes' ports would be overwritten by the second
+       beat before the running sum passes them.
+     - Each inner reduction stage delays its lane's values by its distance
+       from the outer stage.
+     - Every bench run with previewed blocks compares the state words with
+       the model (the preview would otherwise fire on wrong sums), and an
+       assertion checks that each stage's delayed pulse meets the running
+       sum.
+   * - P5
+     - moderate
+     - Below 256 symbols a block's preview is noisier than the
+       decision-directed capture (a 99th percentile of about 0.1 rad at 96
+       symbols), so a preview on short blocks or few lanes would replace
+       good matrices with worse ones.
+     - Only blocks of at least 256 symbols over the enabled lanes are
+       previewed. Other blocks keep their timing and have no beats.
+     - ``short_blocks`` and ``rotation`` (no previewed block, timing as
+       before), ``config_phase`` (``PREVIEW_LIMIT`` and the length written
+       at the phases of a block).
+   * - P6
+     - moderate
+     - At rest the preview fires now and then on the noise of the
+       constellation and resets the block's prior.
+     - The test limit scales with the block's size, and a preview that
+       fires at rest lands within the decision-directed capture, so the
+       block's own solve removes the rest.
+     - The lightning runs, whose last 20 blocks stay below 0.01 rad with
+       false fires in the still blocks.
+   * - P7
+     - moderate
+     - The preview adds about 16% to the lane's cells and about 40% to the
+       top's own, so the lane exceeds its 54% utilization in the present
+       outline and the central units exceed their region.
+     - The lane's outline is derived again from its synthesized area at
+       54%, and the central region from the central units' area, on the
+       same 7:1 strip (specification, *Floorplan*).
+     - ``make check-floorplan`` and the sign-off's placement and routing.
+   * - P8
+     - minor
+     - A state word's ``delta`` is the increment against the matrix that
+       the block used, which is the preview's when it fired, so a
+       derotator that integrates increments misses the preview's steps.
+     - The specification and the integration notes say so, and the state
+       word's ``p`` and ``q`` are the estimate to use.
+     - None needed.
