@@ -72,8 +72,8 @@ set_input_delay {*}$outside -max $input_budget [get_ports {rst_n sym_valid sym_d
 set_input_delay {*}$outside -min 0 [get_ports {rst_n sym_valid sym_data* cfg_*}]
 
 # Time the Jones matrix from the spine
-set_input_delay {*}$outside -max $input_budget [get_ports {jm_valid jm_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {jm_valid jm_data*}]
+set_input_delay {*}$outside -max $input_budget [get_ports {jm_valid jm_go jm_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {jm_valid jm_go jm_data*}]
 
 # Time the sums to the spine
 set_output_delay {*}$outside -max $output_budget [get_ports acc_*]
