@@ -55,7 +55,7 @@ set memory_pin_grid    0.048
 # so the lane is as low as the central region allows. The central units' area with scan flops comes from the top's
 # first synthesis, and the margin leaves room for the cells that repair adds there.
 set lane_count            [env_or NUM_LANES 6]
-set central_area_estimate 6516
+set central_area_estimate 9915
 set central_margin        1.10
 
 # Lane widths and the central region are whole pairs of M7 straps, so the top's M7 straps lie alike over every lane
@@ -75,7 +75,7 @@ set top_aspect         7.0
 set central_utilization 0.60
 set scan_pin_reach     2.0
 set pin_register_reach 2.0
-set central_units      {u_parser|u_root|u_solver|u_rebuild|u_state}
+set central_units      {u_parser|u_root|u_solver|u_preview|u_select|u_rebuild|u_state}
 
 # Hold these registers in place: region, instance prefix, spine or south band, and the west or east quarter point,
 # the centre, or a lane pin, under which each lane gets the registers that the prefix names with its index
