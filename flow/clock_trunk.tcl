@@ -107,7 +107,7 @@ proc fix_on_row {inst x y} {
     set site [[$row getSite] getWidth]
     set clearance [expr {$clock_trunk_clearance * $site}]
     set column [expr {[$box xMin] + round(($point_x - [$box xMin]) / double($site)) * $site}]
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20} {
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 24 -24 28 -28 32 -32 40 -40} {
       set x0 [expr {$column + $shift * $site}]
       set x1 [expr {$x0 + $width}]
       if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
