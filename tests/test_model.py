@@ -397,6 +397,75 @@ def test_preview_registers():
     assert tracker.read(model.REG_PREVIEW_COUNT, 0) == 0
 
 
+def steady_rotation(num_lanes, length, step, seed, limit=None, still=10, turning=50):
+    """Residual of each state word while the channel turns by step (rad) a block along a random axis."""
+    rng = np.random.default_rng(seed)
+    axis = rng.normal(size=3)
+    axis /= np.linalg.norm(axis)
+    matrices = [channel.jones_exponential(axis * step * max(block - still + 1, 0)) for block in range(still + turning)]
+    cycles = [(0, 0, 0, 0)] * model.RESET_MIN_CYCLES
+    cycles.append((1, 1, 1, model.OP_WRITE | (model.REG_BLOCK_LEN << 8) | (length << 16)))
+    if limit is not None:
+        cycles.append((1, 1, 1, model.OP_WRITE | (model.REG_PREVIEW_LIMIT << 8) | (limit << 16)))
+    cycles.extend([(1, 0, 0, 0)] * (model.READY_DELAY + 4))
+
+    # send each block at the full rate, its first symbol at the acceptance spacing
+    spacing = model.accept_spacing(length, num_lanes)
+    for matrix in matrices:
+        first = len(cycles)
+        for index in range(length):
+            symbols = channel.qam64(rng, num_lanes)
+            noise = rng.normal(scale=1.5, size=(num_lanes, 2, 2))
+            received = symbols @ matrix.T + noise[..., 0] + 1j * noise[..., 1]
+            cycles.append((1, 1, 0, channel.pack_symbols(*channel.quantize(received))))
+            if index % 2 == 1:
+                cycles.append((1, 0, 0, 0))
+        cycles.extend([(1, 0, 0, 0)] * (first + spacing - len(cycles)))
+    cycles.extend([(1, 0, 0, 0)] * 400)
+
+    tracker = model.Tracker(num_lanes, trace=True)
+    tracker.run(cycles)
+    assert tracker.drop_count == 0 and len(tracker.trace) == len(matrices)
+    residuals = [channel.symmetry_residual(channel.jones_from_state(record["p"], record["q"]), matrices[record["block"]])
+                 for record in tracker.trace]
+    return residuals[still:], sum(record["fired"] for record in tracker.trace)
+
+
+def test_steady_rotation_with_preview():
+    # 0.25 rad a block for 50 blocks along six random axes: at six lanes one block of the 300 leaves 0.05 rad
+    # (0.131 rad, which the next block removes), and at eight lanes none does
+    for num_lanes, worst_limit, blocks_over in ((6, 0.15, 1), (8, 0.05, 0)):
+        worst = 0.0
+        over = 0
+        for seed in range(100, 106):
+            residuals, fired = steady_rotation(num_lanes, 64, 0.25, seed)
+            print(f"test_model:   {num_lanes} lanes, seed {seed}: worst residual {max(residuals):.4f} rad, "
+                  f"{fired} blocks fired")
+            assert fired >= len(residuals)
+            worst = max(worst, max(residuals))
+            over += sum(residual > 0.05 for residual in residuals)
+        print(f"test_model:   {num_lanes} lanes: worst residual {worst:.4f} rad, {over} blocks over 0.05 rad")
+        assert worst < worst_limit
+        assert over <= blocks_over
+
+
+def test_loop_follows_without_preview():
+    # the loop alone, in blocks too short for the preview or with the preview off, follows 0.06 rad a block with
+    # 32, 40 and 64 symbols and 0.05 rad with 16, and loses lock at 0.07 rad with 32 (the residual passes 0.5 rad)
+    for length, step, limit in ((32, 0.06, None), (40, 0.06, None), (16, 0.05, None), (64, 0.06, model.PREVIEW_OFF)):
+        worst = 0.0
+        for seed in range(100, 106):
+            residuals, fired = steady_rotation(6, length, step, seed, limit)
+            assert fired == 0
+            worst = max(worst, max(residuals))
+        print(f"test_model:   {length}-symbol blocks at {step} rad a block: worst residual {worst:.4f} rad")
+        assert worst < 0.05
+    for seed in range(100, 106):
+        residuals, _ = steady_rotation(6, 32, 0.07, seed)
+        print(f"test_model:   32-symbol blocks at 0.07 rad a block, seed {seed}: worst residual {max(residuals):.4f} rad")
+        assert max(residuals) > 0.5
+
+
 def run_case(stim):
     name = os.path.basename(stim)[:-5]
     words, _ = model.run(model.read_stim(stim), model.lanes_for_case(name))
