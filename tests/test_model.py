@@ -428,7 +428,8 @@ def steady_rotation(num_lanes, length, step, seed, limit=None, still=10, turning
     assert tracker.drop_count == 0 and len(tracker.trace) == len(matrices)
     residuals = [channel.symmetry_residual(channel.jones_from_state(record["p"], record["q"]), matrices[record["block"]])
                  for record in tracker.trace]
-    return residuals[still:], sum(record["fired"] for record in tracker.trace)
+    fired = [record["fired"] for record in tracker.trace]
+    return residuals[still:], fired[still:]
 
 
 def test_steady_rotation_with_preview():
@@ -440,8 +441,8 @@ def test_steady_rotation_with_preview():
         for seed in range(100, 106):
             residuals, fired = steady_rotation(num_lanes, 64, 0.25, seed)
             print(f"test_model:   {num_lanes} lanes, seed {seed}: worst residual {max(residuals):.4f} rad, "
-                  f"{fired} blocks fired")
-            assert fired >= len(residuals)
+                  f"{sum(fired)} of {len(fired)} blocks fired")
+            assert all(fired)
             worst = max(worst, max(residuals))
             over += sum(residual > 0.05 for residual in residuals)
         print(f"test_model:   {num_lanes} lanes: worst residual {worst:.4f} rad, {over} blocks over 0.05 rad")
@@ -456,7 +457,7 @@ def test_loop_follows_without_preview():
         worst = 0.0
         for seed in range(100, 106):
             residuals, fired = steady_rotation(6, length, step, seed, limit)
-            assert fired == 0
+            assert not any(fired)
             worst = max(worst, max(residuals))
         print(f"test_model:   {length}-symbol blocks at {step} rad a block: worst residual {worst:.4f} rad")
         assert worst < 0.05
