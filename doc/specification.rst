@@ -708,8 +708,8 @@ processed without a preview, with no beats and no wait.
 
 A block whose first symbol arrives in cycle ``t`` is accepted when no block
 was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, F)``, where
-``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 78
-cycles with six lanes and 79 with seven or eight (see Lane sequencing).
+``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 68
+cycles with six lanes and 69 with seven or eight (see Lane sequencing).
 Otherwise the whole block is dropped: its symbols are discarded,
 ``DROP_COUNT`` counts it, and it gives no state word. Every lane counts the
 block in ``stat_blocks`` or ``stat_drops`` whatever its enable. At the
@@ -759,13 +759,56 @@ A bank is released when its block starts to issue, and a later block's
 writes into it trail the issue's reads. Every block is written into the bank
 of the block accepted two before it, so it must not reach the lane before
 that block starts to issue. The lane takes a first symbol 4 cycles after it
-is at the pins. A block that does not wait for a matrix starts to issue 5
-cycles after its last symbol is at the pins, and a previewed block ``P``
-cycles after it, once its verdict is known. ``P`` is 65 cycles with six
-lanes and 66 with seven or eight. A block that waits for the loop starts to
-issue in the cycle that its matrix arrives, ``N' - 1 + D + L`` cycles after
-the block before it started, where ``N'`` is the length of that block. A
-previewed block starts to issue at the later of the two.
+is at the pins.
+
+A block that is not previewed starts to issue 5 cycles after its last symbol
+is at the pins, or in the cycle in which the loop's matrix of the block
+before it reaches the lanes, if that is later. That matrix arrives
+``N' - 1 + D + L`` cycles after the block before started to issue, where
+``N'`` is the length of that block. A previewed block whose last symbol is at
+the pins in cycle ``l`` starts to issue at the later of ``l + P`` and the
+cycle of that matrix. ``P`` is 45 cycles with six lanes and 46 with seven or
+eight, and is made up as follows, with ``E`` the number of lanes in the east
+half (3 with six lanes, 4 with seven or eight):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - The last symbol reaches the ingress
+     - 2
+   * - The lanes send the beats, the reduction sums them, and the top hands
+       them to the preview solver
+     - ``8 + E``
+   * - The preview solver gives its verdict
+     - 25
+   * - The preview pass through the Jones matrix update, or a wait of the
+       same length when the preview does not fire
+     - 5
+   * - The broadcast register and the lane's pin register
+     - 2
+
+The top hands the beats on at this distance from the last symbol in every
+case, even when they arrived a cycle earlier, so ``P`` does not depend on
+the data. ``doc/pipeline.rst`` gives these steps register by register.
+
+The preview works in the frame of the matrix of the block before, so the
+solver takes a block's sums only once that matrix is decided and the solver
+has worked out the frame's terms from it, which takes 19 cycles. With short
+blocks the sums can arrive before that, and the verdict then comes later
+than ``l + P - 7``. The loop's term still covers it, because the frame terms
+and the verdict take 44 cycles, while the shortest previewed block (32
+symbols at eight lanes) leaves 57. Every previewed block therefore starts to
+issue at exactly the later of its two terms.
+
+The preview pass and the loop pass share the Jones matrix update. A fired
+preview's verdict and the loop's increment of the block before can come in
+one cycle, which is when the two terms above are equal. The preview pass
+then takes the update first and the loop pass follows one cycle later. The
+lanes still get the block's matrix in the cycle that the rule above gives,
+so no issue time moves, and only the state word of the block before leaves
+one cycle late.
 
 The latest issue start belongs to a block that waits for a previewed
 64-symbol block whose last symbol came in the cycle before the waiting
@@ -779,10 +822,10 @@ which must come after that issue start. Bank reuse therefore needs
 Other cases leave more room. A block that waits behind a block that also
 waited starts earlier than this bound, because accepted first symbols are at
 least ``N' + 32`` cycles apart while their issue starts follow by
-``N' - 1 + D + L``, at least one cycle less. A block longer than 16 symbols
-only widens the spacing. A block that does not wait starts to issue no later
-than ``P`` cycles after its last symbol, and the second block after it
-reaches the lane at least ``F + 4`` cycles after the next block's first
+``N' - 1 + D + L``, at least one cycle less. A block longer than ``F - 32``
+symbols only widens the spacing. A block that does not wait starts to issue
+no later than ``P`` cycles after its last symbol, and the second block after
+it reaches the lane at least ``F + 4`` cycles after the next block's first
 symbol, which is later.
 
 .. list-table::
@@ -792,22 +835,22 @@ symbol, which is later.
      - ``P``
      - ``D + L``
      - ``F``
-     - Cycles to spare
+     - Cycles to spare, ``2F - (P + 59 + D + L)``
    * - 6
-     - 65
+     - 45
      - 31
-     - 78
+     - 68
      - 1
    * - 7 or 8
-     - 66
+     - 46
      - 32
-     - 79
+     - 69
      - 1
 
 The floor depends only on ``NUM_LANES`` and holds for every block, previewed
 or not. The run ``bank_reuse_l8`` drives the worst case at eight lanes, a
-previewed 64-symbol block followed by short blocks first 78 cycles apart
-(every second one is dropped) and then 79 apart. Two assertions in the lane
+previewed 64-symbol block followed by 16-symbol blocks first 68 cycles apart
+(every second one is dropped) and then 69 apart. Two assertions in the lane
 check the reuse: a block is accepted only into a bank whose issue has
 started, and writes into a bank stay behind its reads.
 
@@ -1337,10 +1380,12 @@ rotation it stays below 0.01 rad.
 At rest the preview fires now and then on the noise of the constellation
 (blocks 67, 68, 76, 99 and 100 of ``lightning_a``). Such a preview lands
 within the decision-directed capture, and the block's own solve removes the
-rest. In the reference model, a steady rotation at 0.25 rad per block for
-50 blocks left at most 0.033 rad at six lanes and 0.022 rad at eight (six
-random axes each). At 0.28 rad per block one of six lost lock, because
-``beta`` is clamped at 0.25 rad.
+rest. The model test ``test_steady_rotation_with_preview``
+(``tests/test_model.py``) turns the channel by 0.25 rad a block for 50
+blocks, along six random axes at six lanes and six at eight. The preview
+fires on every block. At eight lanes the residual is at most 0.0221 rad. At
+six lanes it stays below 0.05 rad in 299 of the 300 blocks, and one block
+reaches 0.131 rad, which the next block's solve removes.
 
 A faster transient is not followed while it lasts. Once the rotation is
 again 0.25 rad per block or less, the tracker locks within three blocks on
@@ -1350,11 +1395,13 @@ blocks. The residual is below 0.01 rad from block 35 on (at most 0.0038 rad
 at six lanes and 0.0036 rad at eight), and the testbench checks 0.01 rad from
 block 37.
 
-Below 256 symbols per block the preview is off, and the decision-directed
-loop alone follows about 0.06 rad per block. In the reference model at six
-lanes, a steady rotation of 0.06 rad per block was followed with 32- and
-40-symbol blocks and 0.05 rad with 16-symbol blocks, and lock was lost at
-0.066 rad.
+Below 256 symbols per block, or with ``PREVIEW_LIMIT`` at 0xFFFF_FFFF, the
+preview is off, and the decision-directed loop alone follows about 0.06 rad
+a block. In the model test ``test_loop_follows_without_preview`` at six lanes
+(six random axes, 50 blocks each), the residual stays below 0.05 rad at
+0.06 rad a block with blocks of 32, 40 and 64 symbols and at 0.05 rad a block
+with 16 symbols. At 0.07 rad a block with 32 symbols, lock is lost on every
+axis.
 
 Pipeline and latency
 --------------------
@@ -1383,8 +1430,9 @@ that waits in the lanes for the previous matrix takes at least
 The preview runs beside the loop and adds nothing to ``D`` or ``L``. A
 previewed block's state word leaves ``P - 5`` cycles later than it would
 without the preview, unless the block waits for the loop anyway. At the
-highest input rate with 64-symbol blocks, the preview sets the issue time and
-the state words still leave every 96 cycles.
+highest input rate with 64-symbol blocks, the preview sets the issue time,
+two cycles after the loop's matrix with six lanes and one cycle after it
+with seven or eight, and the state words still leave every 96 cycles.
 
 Floorplan
 ---------
@@ -1605,8 +1653,8 @@ The derivative is built on the updated kit from its first synthesis: every
 step reads the update's wire values, extraction rules and list of banned
 cells, and there is no ECO step. Its rules of function differ from the
 six-lane top's in three places only, all set by ``NUM_LANES``: the acceptance
-floor of 79 cycles (section *Blocks*), the previewed block's issue delay
-``P`` of 66 cycles (section *Lane sequencing*) and ``L`` of 25 cycles
+floor of 69 cycles (section *Blocks*), the previewed block's issue delay
+``P`` of 46 cycles (section *Lane sequencing*) and ``L`` of 25 cycles
 (section *Pipeline and latency*).
 
 The floorplan follows the six-lane rules. Four lanes stand west and four
