@@ -180,7 +180,8 @@ while ``scan_en`` is 1 and until the reset that follows.
      - Holds. The next contribution of the block adds to it.
    * - ``u_contrib.u_result_gate``
      - The nine result registers on ``acc_*``
-     - ``result_load``, the last contribution of a block
+     - ``result_load``, the last contribution of a block, or a preview beat
+       (``beat_send``)
      - Holds. The top reads ``acc_*`` after ``acc_valid``.
    * - ``u_preview.u_pipeline_gate``
      - The preview's product and operand registers
@@ -225,9 +226,10 @@ in each instance):
      - Block queue entry ``k``
      - An accepted first symbol (``block_first`` and ``block_accept``)
        while ``tail_index`` points at the entry
-     - Holds. Read at the queue head until the block's state word pops it.
+     - Holds. Read by the beat, decision and head pointers until the
+       block's state word pops it.
    * - ``u_west_band.u_settings_gate``, ``u_east_band.u_settings_gate``
-     - ``lane_length``, ``lane_alpha`` and ``lane_enable``
+     - ``lane_length``, ``lane_alpha``, ``lane_enable`` and ``lane_preview``
      - ``block_first``, accepted or dropped
      - Holds. The lanes read them for the whole block.
    * - ``u_west_band.g_packet.u_gate``
@@ -244,7 +246,7 @@ in each instance):
      - Holds. The state word reads it in the cycle after the pop.
    * - ``u_parser.u_register_gate``
      - ``block_length``, ``lane_enable``, ``alpha``, ``proc_noise``,
-       ``det_floor`` and ``p_clamp``
+       ``det_floor``, ``p_clamp`` and ``preview_limit``
      - A write packet (``packet_valid`` with ``OPCODE_WRITE``)
      - Holds. Read by every block and by read-backs.
    * - ``u_parser.u_readback_gate``
@@ -252,14 +254,30 @@ in each instance):
      - ``readback_pop``
      - Holds. The state word reads it in the cycle after the pop.
    * - ``g_west[j].g_outer.u_stage.u_gate`` and the other reduction stages
-     - ``sums``
+     - ``sums`` and ``sums_kind``
      - ``upstream_valid``
      - Holds. The next stage reads it, and the root reads the last stage of
        each half until the block fires.
+   * - ``g_west[j].g_inner.u_stage.g_delay.g_step[i].u_gate`` and the same
+       in ``g_east``, in every stage but the outer one
+     - ``delay_sums[i]``, the lane's sums ``i`` cycles late
+     - ``step_valid[i]``, the lane's ``acc_valid`` ``i - 1`` cycles late
+     - Holds. Not read, since the next step or the stage's adder reads it in
+       the next cycle only.
+   * - ``g_west_hold.u_gate`` (seven lanes only)
+     - ``sums``, the west half's sums
+     - The west half's last stage valid
+     - Holds. The root reads it with the east half's sums in the next cycle,
+       and again while it waits for the prior.
    * - ``u_root.u_gate``
      - ``lambda_a11`` to ``lambda_a23`` and ``lambda_b1`` to ``lambda_b3``
-     - Sums valid or waiting, with ``prior_ready``
+     - A block's sums valid or waiting, with ``prior_ready``
      - Holds. The solver reads them after ``lambda_valid``.
+   * - ``u_root.g_beat[h].u_gate``
+     - ``beat_hold[h]``, the eight sums of beat ``h``
+     - Beat ``h`` at the root (``beat_load[h]``)
+     - Holds. The preview solver takes both beats when the top hands it the
+       sums.
    * - ``u_solver.u_block_gate``
      - ``proc_noise``, ``det_floor`` and ``p_clamp`` of the block
      - ``lambda_valid``
@@ -354,9 +372,14 @@ in each instance):
      - ``norm_step``
      - ``norm_phase[4]``
      - Holds. Stages 1 and 3 of every later update read it.
+   * - ``u_rebuild.u_base_gate``
+     - The base matrix, the matrix of the last decided block
+     - ``commit``, a block's matrix decided
+     - Holds. Both passes, the norm step and the preview solver's frame read
+       it until the next decision.
    * - ``u_rebuild.u_stage1_gate``
      - ``delta_square``, ``delta_high`` and ``delta_low``
-     - ``delta_valid``
+     - ``start``, a loop pass or a fired preview's pass
      - Holds. Stage 2 reads them in ``stage[1]``.
    * - ``u_rebuild.u_stage2_gate``
      - ``rotation_loss``, ``rho_i``, ``sigma_r`` and ``sigma_i``
@@ -370,11 +393,15 @@ in each instance):
      - ``rho_high``, ``rho_low`` and ``cross_sum``
      - ``stage[3]``
      - Holds. The rounding into the state reads them in ``stage[4]``.
-   * - ``u_rebuild.u_state_gate``
-     - The matrix ``p`` and ``q`` and its negated parts
-     - ``stage[4]``
-     - Holds. Read by the next update, the norm step, the broadcast and the
-       state word.
+   * - ``u_rebuild.u_loop_gate``
+     - The loop pass's ``p`` and ``q`` and its negated parts
+     - ``stage[4]`` of a loop pass
+     - Holds. Read by the state word, the broadcast and the next decision.
+   * - ``u_rebuild.u_preview_gate``
+     - The preview pass's matrix and its negated parts
+     - ``preview_stage[4]``, ``stage[4]`` of a preview pass
+     - Holds. Read by the broadcast with the block's go and by the next
+       decision when the preview fired.
    * - ``u_broadcast.u_west_gate``, ``u_broadcast.u_east_gate``
      - ``west_data`` and ``east_data``
      - ``jm_valid``
@@ -382,8 +409,69 @@ in each instance):
        cycle.
    * - ``u_state.u_word_gate``
      - ``st_data``
-     - ``jm_valid`` or ``readback_valid``
+     - ``word_valid`` or ``readback_valid``
      - Holds. The last word stays on ``st_data``.
+   * - ``u_preview.u_frame_gate``
+     - ``frame_inputs``, the frame's ``p`` and ``q``
+     - ``frame_valid``
+     - Holds. The frame program reads it in its steps.
+   * - ``u_preview.u_sums_gate``
+     - The normalized preview sums, ``block_symbols`` and ``block_limit``
+     - ``sums_valid``, the beats handed to the solver
+     - Holds. The block program and the fire test read them until the
+       verdict.
+   * - ``u_preview.u_engine.u_follow_gate``
+     - ``write_block`` and ``write_step``, the program step of each result
+     - A program running, or its last result in flight (``write_valid[0]``)
+     - Holds. Not read, since the write of a result reads them in the next
+       cycle only.
+   * - ``u_preview.u_engine.g_rows[k].u_gate`` (9 gates) and
+       ``g_quartic[k].u_gate`` (20)
+     - ``rows[k]``, the Stokes rows ``r``, and ``quartic[k]``, the
+       coefficients ``E``, ``F``, ``G`` and ``H``
+     - ``load_rows[k]`` or ``load_quartic[k]``, the frame program's write of
+       that term
+     - Holds. Every block program reads them until the next frame.
+   * - ``u_preview.u_engine.g_terms[k].u_gate`` (9 gates)
+     - ``terms[k]``, the block terms ``v`` and the frame program's
+       intermediate terms
+     - ``load_terms[k]``
+     - Holds. Later steps of the same program read them.
+   * - ``u_preview.u_engine.g_covariance[k].u_gate`` (5 gates) and
+       ``g_sums[k].u_gate`` (4)
+     - ``covariance[k]``, the terms ``C``, and ``sums[k]``, the terms ``e``
+     - ``load_covariance[k]`` or ``load_sums[k]``
+     - Holds. The pairs are formed from them when the CORDICs start.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_operand_gate``
+       (6 gates)
+     - ``a``, ``b`` and the step's flags
+     - ``issue``, a product issued to the multiplier
+     - Holds. Not read, since the products read them in the next cycle
+       only.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_product_gate``
+       (6 gates)
+     - ``high``, ``low`` and the flags
+     - ``operand_valid``
+     - Holds. Not read, since the sum reads them in the next cycle only.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_sum_gate``
+       (6 gates)
+     - ``accumulator``
+     - ``product_valid``
+     - Holds. The next product of the same sum adds to it.
+   * - ``u_preview.g_cordic[k].u_cordic.u_iterate_gate`` (3 gates)
+     - ``x``, ``y`` and ``angle``
+     - ``start`` or ``busy``
+     - Holds. The fire test takes the angle in the cycle after the last
+       step.
+   * - ``u_preview.u_test.u_beta_gate``
+     - ``beta``
+     - ``start``, the CORDICs done
+     - Holds. Read by the square stage and, at the verdict, by the preview
+       pass.
+   * - ``u_preview.u_test.u_square_gate``
+     - ``squares``
+     - ``square_valid``
+     - Holds. Not read, since the compare reads it in the next cycle only.
 
 No hold is checked where the last column says that nothing reads the
 registers while the enable is low (the lane's pipeline and both memories,
@@ -391,7 +479,8 @@ the band's ``u_stat_gate``, and the solver's pipeline registers ``shift_u``,
 ``error``, ``noise``, ``multiplier`` and the products), nor for the lane's
 counters, whose own load conditions hold them as well. There the gate saves
 power only, and the edge and reset checks cover it. The preview's pipeline
-in the lane is the exception: its hold is checked too.
+in the lane, the reduction's delay steps and every gate of ``u_preview`` are
+the exception: their hold is checked too.
 
 Ports
 -----
