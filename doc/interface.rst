@@ -35,22 +35,55 @@ first symbol arrives, so a write whose packet is in cycle ``w`` applies to
 every block whose first symbol is in a cycle after ``w``. A block whose
 first symbol comes less than ``max(N' + 32, F)`` cycles after the last
 accepted first symbol is dropped whole, where ``N'`` is the length of the
-last accepted block and the floor ``F`` is 48 with six lanes and 49 with
+last accepted block and the floor ``F`` is 68 with six lanes and 69 with
 seven or eight.
 
-An accepted block of ``N`` symbols whose last symbol is in cycle ``l`` has
-its state word on ``st_data``, with ``st_valid`` set, in cycle
+A block of ``N`` symbols is *previewed* when ``N`` times the number of lanes
+enabled for it is at least 256 and ``PREVIEW_LIMIT`` is not 0xFFFF_FFFF,
+both as they stand at its first symbol. An accepted block whose last symbol
+is in cycle ``l`` has its state word on ``st_data``, with ``st_valid`` set,
+in cycle
 
-   ``max(l + 34, w' + 30) + N``
+   ``max(l + A, w' + B) + N``
 
-where ``w'`` is the cycle of the previous state word since reset. The second
-term applies when the block waits in the lanes for the matrix of the
-previous block. With seven or eight lanes the figures are 35 and 31. At the
-highest input rate with 64-symbol blocks, a state word leaves every 96
-cycles. With eight lanes the loop from a block's last contribution to the
-next matrix in every lane (``L`` in the specification) is 25 cycles, and
-with the lane drain ``D`` it is 32, so a 64-symbol block takes exactly
-``64 + D + L`` = 96 cycles, one more than with six lanes.
+where ``w'`` is the cycle that this rule gives the previous state word since
+reset, and ``A`` and ``B`` are as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - ``A``, not previewed
+     - ``A``, previewed
+     - ``B``
+   * - 6
+     - 34
+     - 74
+     - 30
+   * - 7 or 8
+     - 35
+     - 76
+     - 31
+
+The second term applies when the block waits in the lanes for the matrix of
+the previous block. A previewed block's first term is 40 cycles (41 with
+seven or eight lanes) later, because the block waits for the top's verdict
+on its preview (``P`` in the specification, 45 or 46 cycles from its last
+symbol to its issue).
+
+There is one exception. When both terms are equal for a previewed block and
+its preview fires, the previous block's state word leaves one cycle late, in
+cycle ``w' + 1``. The block's own word, and every later one, keep the cycle
+of the rule, which goes on from ``w'``. Nothing else of the previous word
+changes.
+
+At the highest input rate with 64-symbol blocks, a state word leaves every
+96 cycles, and the first term is the later one by two cycles with six lanes
+and by one with seven or eight, so no word is late. With eight lanes the
+loop from a block's last contribution to the next matrix in every lane
+(``L`` in the specification) is 25 cycles, and with the lane drain ``D`` it
+is 32, so a 64-symbol block takes exactly ``64 + D + L`` = 96 cycles, one
+more than with six lanes.
 
 A read packet in cycle ``r`` gives one read-back word, in the first cycle
 from ``r + 5`` on that carries no state word, in the order of the packets.
@@ -353,9 +386,9 @@ table gives what a word in cycle ``s`` shows.
      - the next prior of every block whose state word is in cycle ``s + 2``
        or earlier, when that prior was clamped
    * - ``PREVIEW_COUNT``
-     - every block issued with its preview's matrix whose go was sent to
-       the lanes in cycle ``s - 3`` or earlier, which is ``P - 2`` cycles
-       after its last symbol when the verdict binds
+     - every block issued with its preview's matrix that started to issue
+       in cycle ``s - 1`` or earlier, which is ``P`` cycles after its last
+       symbol unless the block waited for the previous block's matrix
    * - ``LANE_BLOCKS``, ``LANE_DROPS``
      - every block whose first symbol was in cycle ``s - 8`` or earlier
 
@@ -368,10 +401,14 @@ later, two cycles before the first symbol that the block takes.
 Where requests meet
 -------------------
 
-The last column names the bench runs that make the requests meet. A case
-marked none is stated but not yet driven by any run. The derivative's bench
-runs each of these at eight lanes under the same name with ``_l8`` added,
-and adds ``bank_reuse_l8``.
+The last column names the bench cases that make the requests meet. A case
+marked none is stated but not yet driven by any case. One bench run can take
+several cases in turn, and ``rotation``, ``lightning_a``, ``lightning_b``
+and ``recovery`` run as the one run
+``rotation,lightning_a,lightning_b,recovery``. Every case named here also
+exists at eight lanes under the same name with ``_l8`` added, which the
+derivative's bench runs (``reset_in_loop_l8`` runs in ``make bench-lanes``),
+and ``bank_reuse_l8`` is added.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +430,13 @@ and adds ``bank_reuse_l8``.
      - ``config_phase``
    * - A write in the cycle just before a first symbol
      - The block uses the new value.
+     - ``config_phase``
+   * - A write of ``PREVIEW_LIMIT`` in the cycle just before a first symbol,
+       or while the block is in flight
+     - The block is previewed, and its preview tested, by the limit that it
+       took at its first symbol. A write just before it counts, and a later
+       one applies from the next block, so a write of 0xFFFF_FFFF does not
+       stop the preview of a block already started.
      - ``config_phase``
    * - A lane is disabled or enabled in the middle of a block
      - The block keeps the enables it took at its first symbol. The
@@ -421,8 +465,7 @@ and adds ``bank_reuse_l8``.
      - Free: the bank was released when that block started to issue, and
        the new block's writes trail its reads. The acceptance rule's floor
        keeps the new block's first symbol from reaching the lane before
-       that issue starts, with one cycle to spare at six lanes and two at
-       seven or eight.
+       that issue starts, with one cycle to spare at every lane count.
      - ``short_loop``, ``bank_reuse_l8``
    * - A block arrives while the previous one is in the solver
      - The lanes hold it in the other bank and issue it in the cycle that
@@ -431,11 +474,34 @@ and adds ``bank_reuse_l8``.
        acceptance rule.
      - ``short_loop``, ``rotation``, ``workload``
    * - A first symbol arrives less than ``max(N' + 32, F)`` cycles after
-       the last accepted first symbol (``F`` is 48 with six lanes and 49
+       the last accepted first symbol (``F`` is 68 with six lanes and 69
        with seven or eight)
      - The whole block is dropped and counted once in ``DROP_COUNT`` and in
        every lane's ``LANE_DROPS``.
      - ``short_blocks``, ``bank_reuse_l8``
+   * - A previewed block waits for the loop, whose matrix comes later
+       than ``P`` cycles after the block's last symbol
+     - The block issues in the cycle in which the loop's matrix reaches the
+       lanes, with the preview's matrix if the preview fired. Its word
+       follows the latency rule above.
+     - ``config_phase``
+   * - A fired preview's verdict and the loop's increment of the block
+       before come in one cycle (both terms of the latency rule are equal)
+     - The preview's pass takes the Jones matrix update first. The block
+       issues at its time, and the state word of the block before leaves
+       one cycle late, as stated above.
+     - ``config_phase``
+   * - A previewed block's preview sums reach the top before the matrix of
+       the block before is decided, which is the preview's frame
+     - The preview waits for the frame. The block still issues at the
+       later of its two terms, because the loop's term covers the wait.
+     - none
+   * - A lane's beats of a preview and its sums of the block before are due
+       in one cycle
+     - The sums go first, and each beat takes the next cycle that carries no
+       sums. The top hands the beats to the preview solver at the same time
+       in either case.
+     - ``lane_preview`` in the lane's bench
    * - The lanes' sums of one block reach the reduction tree
      - Every lane pulses ``acc_valid`` in the same cycle. The order of the
        additions is free, because the sums are exact.
@@ -450,9 +516,15 @@ and adds ``bank_reuse_l8``.
        later. Nothing else changes. Only a burst of back to back read
        packets that meets three state words can do this.
      - none
-   * - A counter is read while a block changes it
+   * - A counter is read while a block changes it, ``PREVIEW_COUNT``
+       included
      - The word shows the counter by the sampling rules above.
      - none
+   * - ``PREVIEW_COUNT`` is read with no block in flight
+     - The word counts every block since reset that was issued with its
+       preview's matrix.
+     - ``config_readback``, ``config_phase``, ``lightning_a``,
+       ``lightning_b``, ``recovery``
    * - ``STATUS`` is read near ready
      - Bit 0 follows the sampling rule above.
      - none
