@@ -254,6 +254,43 @@ with seven or eight, and the floor ``F`` is ``ceil((P + 59 + D + L) / 2)``,
 68 and 69. The RTL derives both from ``VERDICT_CYCLES`` in
 ``ekf_tracker.sv``, and an assertion holds the solver to that delay.
 
+Preview solver stages
+~~~~~~~~~~~~~~~~~~~~~
+
+``preview_solver`` runs two programs on six shared multipliers, each of which
+takes an issued product through an operand, a product and a sum register.
+The frame program starts with ``frame_valid`` and issues 16 steps in cycles
+1 to 16, and its last terms are written in cycle 18, so ``frame_ready``
+rises 19 cycles after ``frame_valid``. The block program and the rest of the
+verdict take the cycles below, counted from ``sums_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - normalize the sums to 18 bits, and start the block program
+   * - 1 to 11
+     - issue the block program's 11 steps
+   * - 13
+     - write its last terms (``C`` and ``e``)
+   * - 14
+     - form the pairs, and start the three CORDICs
+   * - 15 to 21
+     - CORDIC, two steps a cycle
+   * - 22
+     - round, turn and clamp the angles into ``beta``
+   * - 23
+     - squares of ``d``
+   * - 24
+     - product with ``N`` and compare with the limit
+   * - 25
+     - ``verdict_valid`` and ``fire``
+
+The frame terms and the verdict together take 44 cycles, within the 57 that
+the shortest previewed block allows.
+
 Timing contracts between units
 ------------------------------
 
