@@ -36,6 +36,59 @@ for at least 8 cycles of ``clk``. The block is ready 80 cycles after the
 first cycle in which it samples ``rst_n`` high. Until then it discards
 symbols, and ``STATUS`` bit 0 reads 0.
 
+Preview and latency
+-------------------
+
+The tracker follows polarization transients of up to 0.25 rad of Jones
+rotation per 64-symbol block, which covers the fastest rotations measured
+after lightning strikes on aerial fiber. It does so with a preview: while
+the lanes take in a block, the top estimates from the raw symbols how far
+the channel has turned, and when that step is large it derotates the block
+with the preview's matrix. The preview is on after reset for every block of
+at least 256 symbols over the enabled lanes. Below that, the decision-directed
+loop alone follows about 0.06 rad per block.
+
+Two registers serve it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Use
+   * - 0x07
+     - ``PREVIEW_LIMIT``
+     - Test limit, reset 0x00F6_3E80. Write 0xFFFF_FFFF to turn the preview
+       off.
+   * - 0x15
+     - ``PREVIEW_COUNT``
+     - Blocks derotated with the preview's matrix, saturating. It counts
+       the transients that the tracker has followed, and a few blocks at
+       rest.
+
+A previewed block waits in the lanes for the preview's verdict, so its state
+word leaves 40 cycles later than without the preview (41 with seven or
+eight lanes): 74 cycles plus the block's length after its last symbol at
+the pins (76 with seven or eight), unless the block waits for the loop
+anyway. At the full input rate with 64-symbol blocks the state words still
+leave every 96 cycles. A state word can also leave one cycle later than
+this rule, when the next block's preview fires in the very cycle of the
+loop's increment, so the derotator must take each word when ``st_valid``
+says and not at a fixed distance from the last. ``doc/interface.rst`` gives
+the exact rule.
+
+The preview also raises the spacing that short blocks need. The first
+symbols of accepted blocks must be at least ``max(N + 32, F)`` cycles apart,
+with ``F`` 68 with six lanes and 69 with seven or eight, and a block that
+comes sooner is dropped whole. Blocks of 64 symbols at the full rate come
+every 96 cycles and are never dropped.
+
+The derotator should take the Jones matrix ``p`` and ``q`` from each state
+word. The increments ``delta`` in the word are the loop's corrections
+against the matrix that the block used, and they do not include the
+preview's steps, so a derotator that sums the increments loses every step
+that the preview made.
+
 Power
 -----
 
@@ -347,7 +400,11 @@ with the differences below.
      - built on the updated kit from its first synthesis: no banned cell,
        wires repaired and extracted with the update's capacitance
    * - Acceptance
-     - short blocks at least 49 cycles apart (``doc/interface.rst``)
+     - short blocks at least 69 cycles apart (``doc/interface.rst``)
+   * - Latency
+     - a state word 76 cycles plus the block's length after its last symbol
+       for a previewed block and 35 for another, against 74 and 34 at six
+       lanes
    * - Mean clock arrival at the registers
      - 648.8 ps at SS and 409.0 ps at FF after the edge at ``clk``
        (``make checks-top8``)
