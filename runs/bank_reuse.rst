@@ -8,7 +8,10 @@ second block's bank in the cycle that the second starts to issue. The
 acceptance rule's floor for short blocks became 49 cycles at seven or eight
 lanes (``top_ingress`` loads its holdoff with 48 there), and the reference
 model took the same rule. This record covers the case that drives the
-sequence and what the previous rule did with it.
+sequence and what the previous rule did with it. The write-side preview
+(``runs/lightning.rst``) later raised the floor to 68 cycles at six lanes
+and 69 at seven or eight, which the section The floor with the preview
+records.
 
 The case
 --------
@@ -115,9 +118,66 @@ cycle lower (``ekf_tracker.sv:606`` and ``:611``), so both are met exactly
 at eight lanes. The eleven six-lane runs give the same logs as before the
 change.
 
+The floor with the preview
+--------------------------
+
+A previewed block waits in the lanes for the top's verdict and starts to
+issue ``P`` cycles after its last symbol, where every block used to start
+after 5. The specification's bound (section Lane sequencing) therefore
+became ``2F >= P + 59 + D + L``, which with ``P = 5`` is the bound above.
+With ``P`` = 45 at six lanes and 46 at seven or eight, the floor is 68 and
+69, one cycle to spare at every lane count. ``top_ingress`` derives its
+holdoff from ``P``, and it now loads the floor for every block of up to
+``F - 32`` symbols, where it compared with 16 before. ``bank_reuse_l8`` was
+regenerated with its short blocks first 68 and then 69 cycles apart. In the
+model, the fourth block reaches the lane 2 cycles after the first short
+block of the second series starts to issue.
+
+The runs, on the integrated branch at ``d0d2dbf``, Verilator, with the
+benches of ``make bench`` and ``make bench-lanes`` under ``build/bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes and floor
+     - Short blocks apart
+     - Accepted, dropped
+     - Result
+   * - ``bank_reuse_l8``
+     - 8, floor 69
+     - 68, then 69
+     - 17, 5
+     - ``BENCH PASS``
+   * - ``bank_reuse_l8`` generated at six lanes (scratch case)
+     - 6, floor 68
+     - 68, then 68
+     - 22, 0
+     - ``BENCH PASS``
+   * - the same, on an RTL copy with the floor at 67, expected words from
+       the model at 67
+     - 6, floor 67
+     - 67, then 67
+     - 22, 0
+     - lane assertion fails
+
+The last run stops at the lane's check that a block is accepted only into a
+bank whose issue has started, when the fourth block reaches the lane in the
+cycle that the first short block starts to issue::
+
+    [299000] %Error: lane_ctrl.sv:241: Assertion failed in ekf_tracker_tb.dut.g_lane[0].u_lane.u_ctrl: 'assert' failed.
+
+The bench also reports each first symbol 67 cycles after the last accepted
+one as under its floor of 68. So the floor of 68 is tight at six lanes, as
+49 was at eight lanes before. ``short_loop_l8``, ``short_blocks_l8`` and
+``config_phase_l8`` pass on the same eight-lane bench.
+
 Not checked
 -----------
 
+* The six-lane cases and the RTL copy with the floor at 67 were scratch
+  files under ``build/`` and were not committed. No committed case drives
+  the worst case of bank reuse at six or seven lanes.
 * The lane-level cycle figures come from scratch copies of the bench and the
   RTL, which were not committed. The sign-off bench may not reach inside the
   design.
