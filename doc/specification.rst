@@ -180,7 +180,8 @@ while ``scan_en`` is 1 and until the reset that follows.
      - Holds. The next contribution of the block adds to it.
    * - ``u_contrib.u_result_gate``
      - The nine result registers on ``acc_*``
-     - ``result_load``, the last contribution of a block
+     - ``result_load``, the last contribution of a block, or a preview beat
+       (``beat_send``)
      - Holds. The top reads ``acc_*`` after ``acc_valid``.
    * - ``u_preview.u_pipeline_gate``
      - The preview's product and operand registers
@@ -225,9 +226,10 @@ in each instance):
      - Block queue entry ``k``
      - An accepted first symbol (``block_first`` and ``block_accept``)
        while ``tail_index`` points at the entry
-     - Holds. Read at the queue head until the block's state word pops it.
+     - Holds. Read by the beat, decision and head pointers until the
+       block's state word pops it.
    * - ``u_west_band.u_settings_gate``, ``u_east_band.u_settings_gate``
-     - ``lane_length``, ``lane_alpha`` and ``lane_enable``
+     - ``lane_length``, ``lane_alpha``, ``lane_enable`` and ``lane_preview``
      - ``block_first``, accepted or dropped
      - Holds. The lanes read them for the whole block.
    * - ``u_west_band.g_packet.u_gate``
@@ -244,7 +246,7 @@ in each instance):
      - Holds. The state word reads it in the cycle after the pop.
    * - ``u_parser.u_register_gate``
      - ``block_length``, ``lane_enable``, ``alpha``, ``proc_noise``,
-       ``det_floor`` and ``p_clamp``
+       ``det_floor``, ``p_clamp`` and ``preview_limit``
      - A write packet (``packet_valid`` with ``OPCODE_WRITE``)
      - Holds. Read by every block and by read-backs.
    * - ``u_parser.u_readback_gate``
@@ -252,14 +254,30 @@ in each instance):
      - ``readback_pop``
      - Holds. The state word reads it in the cycle after the pop.
    * - ``g_west[j].g_outer.u_stage.u_gate`` and the other reduction stages
-     - ``sums``
+     - ``sums`` and ``sums_kind``
      - ``upstream_valid``
      - Holds. The next stage reads it, and the root reads the last stage of
        each half until the block fires.
+   * - ``g_west[j].g_inner.u_stage.g_delay.g_step[i].u_gate`` and the same
+       in ``g_east``, in every stage but the outer one
+     - ``delay_sums[i]``, the lane's sums ``i`` cycles late
+     - ``step_valid[i]``, the lane's ``acc_valid`` ``i - 1`` cycles late
+     - Holds. Not read, since the next step or the stage's adder reads it in
+       the next cycle only.
+   * - ``g_west_hold.u_gate`` (seven lanes only)
+     - ``sums``, the west half's sums
+     - The west half's last stage valid
+     - Holds. The root reads it with the east half's sums in the next cycle,
+       and again while it waits for the prior.
    * - ``u_root.u_gate``
      - ``lambda_a11`` to ``lambda_a23`` and ``lambda_b1`` to ``lambda_b3``
-     - Sums valid or waiting, with ``prior_ready``
+     - A block's sums valid or waiting, with ``prior_ready``
      - Holds. The solver reads them after ``lambda_valid``.
+   * - ``u_root.g_beat[h].u_gate``
+     - ``beat_hold[h]``, the eight sums of beat ``h``
+     - Beat ``h`` at the root (``beat_load[h]``)
+     - Holds. The preview solver takes both beats when the top hands it the
+       sums.
    * - ``u_solver.u_block_gate``
      - ``proc_noise``, ``det_floor`` and ``p_clamp`` of the block
      - ``lambda_valid``
@@ -354,9 +372,14 @@ in each instance):
      - ``norm_step``
      - ``norm_phase[4]``
      - Holds. Stages 1 and 3 of every later update read it.
+   * - ``u_rebuild.u_base_gate``
+     - The base matrix, the matrix of the last decided block
+     - ``commit``, a block's matrix decided
+     - Holds. Both passes, the norm step and the preview solver's frame read
+       it until the next decision.
    * - ``u_rebuild.u_stage1_gate``
      - ``delta_square``, ``delta_high`` and ``delta_low``
-     - ``delta_valid``
+     - ``start``, a loop pass or a fired preview's pass
      - Holds. Stage 2 reads them in ``stage[1]``.
    * - ``u_rebuild.u_stage2_gate``
      - ``rotation_loss``, ``rho_i``, ``sigma_r`` and ``sigma_i``
@@ -370,11 +393,15 @@ in each instance):
      - ``rho_high``, ``rho_low`` and ``cross_sum``
      - ``stage[3]``
      - Holds. The rounding into the state reads them in ``stage[4]``.
-   * - ``u_rebuild.u_state_gate``
-     - The matrix ``p`` and ``q`` and its negated parts
-     - ``stage[4]``
-     - Holds. Read by the next update, the norm step, the broadcast and the
-       state word.
+   * - ``u_rebuild.u_loop_gate``
+     - The loop pass's ``p`` and ``q`` and its negated parts
+     - ``stage[4]`` of a loop pass
+     - Holds. Read by the state word, the broadcast and the next decision.
+   * - ``u_rebuild.u_preview_gate``
+     - The preview pass's matrix and its negated parts
+     - ``preview_stage[4]``, ``stage[4]`` of a preview pass
+     - Holds. Read by the broadcast with the block's go and by the next
+       decision when the preview fired.
    * - ``u_broadcast.u_west_gate``, ``u_broadcast.u_east_gate``
      - ``west_data`` and ``east_data``
      - ``jm_valid``
@@ -382,8 +409,69 @@ in each instance):
        cycle.
    * - ``u_state.u_word_gate``
      - ``st_data``
-     - ``jm_valid`` or ``readback_valid``
+     - ``word_valid`` or ``readback_valid``
      - Holds. The last word stays on ``st_data``.
+   * - ``u_preview.u_frame_gate``
+     - ``frame_inputs``, the frame's ``p`` and ``q``
+     - ``frame_valid``
+     - Holds. The frame program reads it in its steps.
+   * - ``u_preview.u_sums_gate``
+     - The normalized preview sums, ``block_symbols`` and ``block_limit``
+     - ``sums_valid``, the beats handed to the solver
+     - Holds. The block program and the fire test read them until the
+       verdict.
+   * - ``u_preview.u_engine.u_follow_gate``
+     - ``write_block`` and ``write_step``, the program step of each result
+     - A program running, or its last result in flight (``write_valid[0]``)
+     - Holds. Not read, since the write of a result reads them in the next
+       cycle only.
+   * - ``u_preview.u_engine.g_rows[k].u_gate`` (9 gates) and
+       ``g_quartic[k].u_gate`` (20)
+     - ``rows[k]``, the Stokes rows ``r``, and ``quartic[k]``, the
+       coefficients ``E``, ``F``, ``G`` and ``H``
+     - ``load_rows[k]`` or ``load_quartic[k]``, the frame program's write of
+       that term
+     - Holds. Every block program reads them until the next frame.
+   * - ``u_preview.u_engine.g_terms[k].u_gate`` (9 gates)
+     - ``terms[k]``, the block terms ``v`` and the frame program's
+       intermediate terms
+     - ``load_terms[k]``
+     - Holds. Later steps of the same program read them.
+   * - ``u_preview.u_engine.g_covariance[k].u_gate`` (5 gates) and
+       ``g_sums[k].u_gate`` (4)
+     - ``covariance[k]``, the terms ``C``, and ``sums[k]``, the terms ``e``
+     - ``load_covariance[k]`` or ``load_sums[k]``
+     - Holds. The pairs are formed from them when the CORDICs start.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_operand_gate``
+       (6 gates)
+     - ``a``, ``b`` and the step's flags
+     - ``issue``, a product issued to the multiplier
+     - Holds. Not read, since the products read them in the next cycle
+       only.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_product_gate``
+       (6 gates)
+     - ``high``, ``low`` and the flags
+     - ``operand_valid``
+     - Holds. Not read, since the sum reads them in the next cycle only.
+   * - ``u_preview.u_engine.g_multiplier[m].u_multiplier.u_sum_gate``
+       (6 gates)
+     - ``accumulator``
+     - ``product_valid``
+     - Holds. The next product of the same sum adds to it.
+   * - ``u_preview.g_cordic[k].u_cordic.u_iterate_gate`` (3 gates)
+     - ``x``, ``y`` and ``angle``
+     - ``start`` or ``busy``
+     - Holds. The fire test takes the angle in the cycle after the last
+       step.
+   * - ``u_preview.u_test.u_beta_gate``
+     - ``beta``
+     - ``start``, the CORDICs done
+     - Holds. Read by the square stage and, at the verdict, by the preview
+       pass.
+   * - ``u_preview.u_test.u_square_gate``
+     - ``squares``
+     - ``square_valid``
+     - Holds. Not read, since the compare reads it in the next cycle only.
 
 No hold is checked where the last column says that nothing reads the
 registers while the enable is low (the lane's pipeline and both memories,
@@ -391,7 +479,8 @@ the band's ``u_stat_gate``, and the solver's pipeline registers ``shift_u``,
 ``error``, ``noise``, ``multiplier`` and the products), nor for the lane's
 counters, whose own load conditions hold them as well. There the gate saves
 power only, and the edge and reset checks cover it. The preview's pipeline
-in the lane is the exception: its hold is checked too.
+in the lane, the reduction's delay steps and every gate of ``u_preview`` are
+the exception: their hold is checked too.
 
 Ports
 -----
@@ -708,8 +797,8 @@ processed without a preview, with no beats and no wait.
 
 A block whose first symbol arrives in cycle ``t`` is accepted when no block
 was accepted in a cycle ``t'`` with ``t - t' < max(N' + 32, F)``, where
-``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 78
-cycles with six lanes and 79 with seven or eight (see Lane sequencing).
+``N'`` is the length of the block accepted at ``t'``. The floor ``F`` is 68
+cycles with six lanes and 69 with seven or eight (see Lane sequencing).
 Otherwise the whole block is dropped: its symbols are discarded,
 ``DROP_COUNT`` counts it, and it gives no state word. Every lane counts the
 block in ``stat_blocks`` or ``stat_drops`` whatever its enable. At the
@@ -759,13 +848,56 @@ A bank is released when its block starts to issue, and a later block's
 writes into it trail the issue's reads. Every block is written into the bank
 of the block accepted two before it, so it must not reach the lane before
 that block starts to issue. The lane takes a first symbol 4 cycles after it
-is at the pins. A block that does not wait for a matrix starts to issue 5
-cycles after its last symbol is at the pins, and a previewed block ``P``
-cycles after it, once its verdict is known. ``P`` is 65 cycles with six
-lanes and 66 with seven or eight. A block that waits for the loop starts to
-issue in the cycle that its matrix arrives, ``N' - 1 + D + L`` cycles after
-the block before it started, where ``N'`` is the length of that block. A
-previewed block starts to issue at the later of the two.
+is at the pins.
+
+A block that is not previewed starts to issue 5 cycles after its last symbol
+is at the pins, or in the cycle in which the loop's matrix of the block
+before it reaches the lanes, if that is later. That matrix arrives
+``N' - 1 + D + L`` cycles after the block before started to issue, where
+``N'`` is the length of that block. A previewed block whose last symbol is at
+the pins in cycle ``l`` starts to issue at the later of ``l + P`` and the
+cycle of that matrix. ``P`` is 45 cycles with six lanes and 46 with seven or
+eight, and is made up as follows, with ``E`` the number of lanes in the east
+half (3 with six lanes, 4 with seven or eight):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - The last symbol reaches the ingress
+     - 2
+   * - The lanes send the beats, the reduction sums them, and the top hands
+       them to the preview solver
+     - ``8 + E``
+   * - The preview solver gives its verdict
+     - 25
+   * - The preview pass through the Jones matrix update, or a wait of the
+       same length when the preview does not fire
+     - 5
+   * - The broadcast register and the lane's pin register
+     - 2
+
+The top hands the beats on at this distance from the last symbol in every
+case, even when they arrived a cycle earlier, so ``P`` does not depend on
+the data. ``doc/pipeline.rst`` gives these steps register by register.
+
+The preview works in the frame of the matrix of the block before, so the
+solver takes a block's sums only once that matrix is decided and the solver
+has worked out the frame's terms from it, which takes 19 cycles. With short
+blocks the sums can arrive before that, and the verdict then comes later
+than ``l + P - 7``. The loop's term still covers it, because the frame terms
+and the verdict take 44 cycles, while the shortest previewed block (32
+symbols at eight lanes) leaves 57. Every previewed block therefore starts to
+issue at exactly the later of its two terms.
+
+The preview pass and the loop pass share the Jones matrix update. A fired
+preview's verdict and the loop's increment of the block before can come in
+one cycle, which is when the two terms above are equal. The preview pass
+then takes the update first and the loop pass follows one cycle later. The
+lanes still get the block's matrix in the cycle that the rule above gives,
+so no issue time moves, and only the state word of the block before leaves
+one cycle late.
 
 The latest issue start belongs to a block that waits for a previewed
 64-symbol block whose last symbol came in the cycle before the waiting
@@ -779,10 +911,10 @@ which must come after that issue start. Bank reuse therefore needs
 Other cases leave more room. A block that waits behind a block that also
 waited starts earlier than this bound, because accepted first symbols are at
 least ``N' + 32`` cycles apart while their issue starts follow by
-``N' - 1 + D + L``, at least one cycle less. A block longer than 16 symbols
-only widens the spacing. A block that does not wait starts to issue no later
-than ``P`` cycles after its last symbol, and the second block after it
-reaches the lane at least ``F + 4`` cycles after the next block's first
+``N' - 1 + D + L``, at least one cycle less. A block longer than ``F - 32``
+symbols only widens the spacing. A block that does not wait starts to issue
+no later than ``P`` cycles after its last symbol, and the second block after
+it reaches the lane at least ``F + 4`` cycles after the next block's first
 symbol, which is later.
 
 .. list-table::
@@ -792,22 +924,22 @@ symbol, which is later.
      - ``P``
      - ``D + L``
      - ``F``
-     - Cycles to spare
+     - Cycles to spare, ``2F - (P + 59 + D + L)``
    * - 6
-     - 65
+     - 45
      - 31
-     - 78
+     - 68
      - 1
    * - 7 or 8
-     - 66
+     - 46
      - 32
-     - 79
+     - 69
      - 1
 
 The floor depends only on ``NUM_LANES`` and holds for every block, previewed
 or not. The run ``bank_reuse_l8`` drives the worst case at eight lanes, a
-previewed 64-symbol block followed by short blocks first 78 cycles apart
-(every second one is dropped) and then 79 apart. Two assertions in the lane
+previewed 64-symbol block followed by 16-symbol blocks first 68 cycles apart
+(every second one is dropped) and then 69 apart. Two assertions in the lane
 check the reuse: a block is accepted only into a bank whose issue has
 started, and writes into a bank stay behind its reads.
 
@@ -1337,10 +1469,12 @@ rotation it stays below 0.01 rad.
 At rest the preview fires now and then on the noise of the constellation
 (blocks 67, 68, 76, 99 and 100 of ``lightning_a``). Such a preview lands
 within the decision-directed capture, and the block's own solve removes the
-rest. In the reference model, a steady rotation at 0.25 rad per block for
-50 blocks left at most 0.033 rad at six lanes and 0.022 rad at eight (six
-random axes each). At 0.28 rad per block one of six lost lock, because
-``beta`` is clamped at 0.25 rad.
+rest. The model test ``test_steady_rotation_with_preview``
+(``tests/test_model.py``) turns the channel by 0.25 rad a block for 50
+blocks, along six random axes at six lanes and six at eight. The preview
+fires on every block. At eight lanes the residual is at most 0.0221 rad. At
+six lanes it stays below 0.05 rad in 299 of the 300 blocks, and one block
+reaches 0.131 rad, which the next block's solve removes.
 
 A faster transient is not followed while it lasts. Once the rotation is
 again 0.25 rad per block or less, the tracker locks within three blocks on
@@ -1350,11 +1484,13 @@ blocks. The residual is below 0.01 rad from block 35 on (at most 0.0038 rad
 at six lanes and 0.0036 rad at eight), and the testbench checks 0.01 rad from
 block 37.
 
-Below 256 symbols per block the preview is off, and the decision-directed
-loop alone follows about 0.06 rad per block. In the reference model at six
-lanes, a steady rotation of 0.06 rad per block was followed with 32- and
-40-symbol blocks and 0.05 rad with 16-symbol blocks, and lock was lost at
-0.066 rad.
+Below 256 symbols per block, or with ``PREVIEW_LIMIT`` at 0xFFFF_FFFF, the
+preview is off, and the decision-directed loop alone follows about 0.06 rad
+a block. In the model test ``test_loop_follows_without_preview`` at six lanes
+(six random axes, 50 blocks each), the residual stays below 0.05 rad at
+0.06 rad a block with blocks of 32, 40 and 64 symbols and at 0.05 rad a block
+with 16 symbols. At 0.07 rad a block with 32 symbols, lock is lost on every
+axis.
 
 Pipeline and latency
 --------------------
@@ -1383,8 +1519,9 @@ that waits in the lanes for the previous matrix takes at least
 The preview runs beside the loop and adds nothing to ``D`` or ``L``. A
 previewed block's state word leaves ``P - 5`` cycles later than it would
 without the preview, unless the block waits for the loop anyway. At the
-highest input rate with 64-symbol blocks, the preview sets the issue time and
-the state words still leave every 96 cycles.
+highest input rate with 64-symbol blocks, the preview sets the issue time,
+two cycles after the loop's matrix with six lanes and one cycle after it
+with seven or eight, and the state words still leave every 96 cycles.
 
 Floorplan
 ---------
@@ -1605,8 +1742,8 @@ The derivative is built on the updated kit from its first synthesis: every
 step reads the update's wire values, extraction rules and list of banned
 cells, and there is no ECO step. Its rules of function differ from the
 six-lane top's in three places only, all set by ``NUM_LANES``: the acceptance
-floor of 79 cycles (section *Blocks*), the previewed block's issue delay
-``P`` of 66 cycles (section *Lane sequencing*) and ``L`` of 25 cycles
+floor of 69 cycles (section *Blocks*), the previewed block's issue delay
+``P`` of 46 cycles (section *Lane sequencing*) and ``L`` of 25 cycles
 (section *Pipeline and latency*).
 
 The floorplan follows the six-lane rules. Four lanes stand west and four
