@@ -164,8 +164,9 @@ RTL runs but not in the sign-off's mutant runs (row G3).
      - With one-symbol blocks, the next block's sums can reach the root about
        19 cycles after the solve, before a shared-multiplier prior is ready,
        and the root would add the old prior.
-     - The root waits for the prior, and acceptance keeps at least 48 cycles
-       between blocks so that the wait does not overrun a bank.
+     - The root waits for the prior, and acceptance keeps at least ``F``
+       cycles between blocks (68 with six lanes, row P3) so that the wait
+       does not overrun a bank.
      - Bench run ``short_loop`` (lengths 1, 2, 8, 15, 16 and 17 back to back)
        and the RTL assertion on bank occupancy.
    * - V1
@@ -287,10 +288,11 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        limit. The bench run shows no collision at 48 but no cycle to spare:
        the fourth block reaches the lane in the cycle after the second
        starts to issue.
-     - The short-block floor is 49 cycles at seven or eight lanes, behind
-       ``NUM_LANES``, which leaves two cycles. The specification derives
-       the bank reuse (``2F >= 64 + D + L``), and the interface and the
-       model carry the rule. The six-lane netlists are byte-identical.
+     - The short-block floor at seven or eight lanes is one cycle above
+       the six-lane floor, behind ``NUM_LANES`` (69 against 68 with the
+       preview, row P3). The specification derives the bank reuse
+       (``2F >= P + 59 + D + L``), and the interface and the model carry
+       the rule.
      - ``bank_reuse_l8``, which fails on the previous rule and passes on
        this one (``runs/bank_reuse.rst``); the short-block,
        configuration, reset and lane-disable runs at eight lanes in the
@@ -401,7 +403,8 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        25, 44 in all, within the 57 cycles of the shortest previewed block's
        loop at eight lanes, so the loop term always covers a late frame.
      - An RTL assertion that block terms never start before the frame terms
-       are complete, and ``short_blocks_l8`` (previewed 32-symbol blocks).
+       are complete. No bench run brings a block's sums before its frame,
+       so only the assertion and the solver's own unit run cover the wait.
    * - P3
      - serious
      - A short block that waits behind a previewed 64-symbol block starts
