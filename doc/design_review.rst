@@ -404,7 +404,7 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        loop at eight lanes, so the loop term always covers a late frame.
      - An RTL assertion that block terms never start before the frame terms
        are complete. No bench run brings a block's sums before its frame,
-       so only the assertion and the solver's own unit run cover the wait.
+       so only the assertion covers the wait.
    * - P3
      - serious
      - A short block that waits behind a previewed 64-symbol block starts
