@@ -402,6 +402,12 @@ in each instance):
      - ``preview_stage[4]``, ``stage[4]`` of a preview pass
      - Holds. Read by the broadcast with the block's go and by the next
        decision when the preview fired.
+   * - ``u_angle_gate``
+     - ``angle1`` to ``angle3``, the copy of the preview's angles beside
+       the Jones update
+     - ``angles_valid``, the cycle after the solver's angles are loaded
+     - Holds. Read by the preview pass, which starts at the verdict or
+       later.
    * - ``u_broadcast.u_west_gate``, ``u_broadcast.u_east_gate``
      - ``west_data`` and ``east_data``
      - ``jm_valid``

@@ -159,6 +159,11 @@ module ekf_tracker #(
   logic signed [16:0]         beta1;
   logic signed [16:0]         beta2;
   logic signed [16:0]         beta3;
+  logic                       angles_valid;
+  logic                       angle_clk;
+  logic signed [16:0]         angle1;
+  logic signed [16:0]         angle2;
+  logic signed [16:0]         angle3;
   logic                       preview_valid;
   logic                       commit;
   logic                       select_preview;
@@ -692,8 +697,37 @@ module ekf_tracker #(
     .fire          (fire),
     .beta1         (beta1),
     .beta2         (beta2),
-    .beta3         (beta3)
+    .beta3         (beta3),
+    .angles_valid  (angles_valid)
   );
+
+  // Copy the preview's angles beside the Jones update
+  // The angles settle two cycles before the verdict, and the copy takes them one cycle later, so the update's
+  // preview pass starts from a register next to it instead of from the far end of the preview solver.
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angles_valid | ~rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    if (!rst_q) begin
+      angle1 <= '0;
+      angle2 <= '0;
+      angle3 <= '0;
+    end else begin
+      angle1 <= beta1;
+      angle2 <= beta2;
+      angle3 <= beta3;
+    end
+  end
+
+  // Check the angle gate and the copy
+  angle_gate_edge: assert property (@(posedge angle_clk) angles_valid || !rst_q || scan_en);
+  angle_gate_reset: assert property (@(negedge clk) $past(!rst_q) |-> angle_clk);
+  angle_gate_hold: assert property (@(posedge clk) !(angles_valid || !rst_q || scan_en) |=> $stable({angle1, angle2, angle3}));
+  assert property (@(posedge clk) disable iff (!rst_q) verdict_valid |-> {angle1, angle2, angle3} == {beta1, beta2, beta3});
 
   // Select each block's matrix and time its broadcast
   jm_select #(
@@ -730,9 +764,9 @@ module ekf_tracker #(
     .delta2         (delta2),
     .delta3         (delta3),
     .preview_valid  (preview_valid),
-    .beta1          (beta1),
-    .beta2          (beta2),
-    .beta3          (beta3),
+    .beta1          (angle1),
+    .beta2          (angle2),
+    .beta3          (angle3),
     .commit         (commit),
     .commit_preview (decide_fired),
     .select_preview (select_preview),

@@ -15,6 +15,7 @@ module preview_solver (
   output logic [16:0] beta1,
   output logic [16:0] beta2,
   output logic [16:0] beta3,
+  output logic        angles_valid,
   output logic        frame_ready
 );
 
@@ -204,7 +205,8 @@ module preview_solver (
     .limit         (block_limit),
     .verdict_valid (verdict_valid),
     .fire          (fire),
-    .beta          (beta)
+    .beta          (beta),
+    .angles_valid  (angles_valid)
   );
 
   assign beta1 = beta[0];

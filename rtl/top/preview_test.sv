@@ -9,7 +9,8 @@ module preview_test (
   input  logic [31:0]        limit,
   output logic               verdict_valid,
   output logic               fire,
-  output logic signed [16:0] beta [3]
+  output logic signed [16:0] beta [3],
+  output logic               angles_valid
 );
 
   logic square_valid;
@@ -24,6 +25,8 @@ module preview_test (
       compare_valid <= square_valid;
     end
   end
+
+  assign angles_valid = square_valid;
 
   // Quarter each angle into 2^-16 rad, turn the first axis and clamp
   logic               beta_clk;
