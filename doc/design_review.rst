@@ -277,9 +277,11 @@ RTL runs but not in the sign-off's mutant runs (row G3).
      - The ECO lane's RTL comparison lists 1,272 product-array registers
        under ``[[retimed]]``, though synthesis did not move them. Their
        names differ between synthesis and the RTL reader.
-     - Kept with its reason, because the lane is not synthesized again in
-       this release.
-     - ``runs/eco.rst``; the entry goes at the next lane synthesis.
+     - Kept with its reason. The lane's synthesis with the preview names
+       them apart from the RTL reader too, so the first closed lane's
+       configuration lists them as well, and equiv proves both netlists
+       equal to the RTL with registers free.
+     - ``runs/eco.rst`` and the lane's ``rtl`` and ``equiv`` checks.
    * - E1
      - serious
      - At eight lanes ``D + L`` is 32, one more than at six, and a 64-symbol

@@ -24,6 +24,10 @@ top = "ekf_lane_tb"
 files = ["tb/ekf_lane_tb.sv"]
 plusargs = ["+test=lane_saturation", "+test=lane_blocks", "+test=lane_preview"]
 
+[[retimed]]
+registers = ["u_contrib.term*", "u_contrib.error_product*", "u_contrib.y_product*"]
+reason = "names of the product arrays' registers differ between synthesis and the RTL reader, so the comparison pairs none of them; equiv proves the netlist equal to the RTL with registers free"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
