@@ -500,12 +500,13 @@ def case_rotation(lanes=6):
 
 
 
-def case_lane_disable(lanes=6):
+def case_lane_disable(lanes=6, disabled=3):
     """Lane 3 disabled in mid-traffic and re-enabled, then the last lane disabled and a reset.
 
     The reset lands in mid-block while the last lane (5, or 7 with eight lanes) is disabled,
     and the lane must come back enabled and initialized after it (review row R1). The lane
-    counters are read at idle.
+    counters are read at idle. The seven-lane case disables lane 2 first, which the west half
+    of the reduction adds in the stage before its hold register.
     """
     stim = Stimulus(401, lanes)
     start(stim)
@@ -513,7 +514,7 @@ def case_lane_disable(lanes=6):
                            segments=[((0, 1, 1), 0.8, 3000)])
     write = model.OP_WRITE
     stim.traffic(source, 64 * 12, {
-        3 * 64 + 20: [(write, model.REG_LANE_EN, 0xF7)],
+        3 * 64 + 20: [(write, model.REG_LANE_EN, 0xFF ^ (1 << disabled))],
         7 * 64 + 50: [(write, model.REG_LANE_EN, 0xFF)],
         9 * 64 + 63: [(write, model.REG_LANE_EN, 0xFF ^ (1 << (lanes - 1)))],
     })
@@ -1015,6 +1016,7 @@ CASES = {
     "config_phase_l8": (case_config_phase, 8),
     "config_readback_l8": (case_config_readback, 8),
     "lane_disable_l8": (case_lane_disable, 8),
+    "lane_disable_l7": (functools.partial(case_lane_disable, disabled=2), 7),
     "reset_l8": (case_reset, 8),
     "rotation_l8": (case_rotation, 8),
     "full_scale_l8": (functools.partial(case_full_scale, boundary=True), 8),

@@ -16,6 +16,7 @@ NAMED = re.compile(r"^\s*\)\s*(u_\w+)\s*\(")
 BLOCK = re.compile(r"\b(begin|end)\b(?:\s*:\s*(\w+))?")
 FAILED = re.compile(r"Assertion failed in \S*?\bdut\.(\S+?):")
 FORCED = re.compile(r"^gate-fault: \S*?\bdut\.(\S+) held (\w+)", re.MULTILINE)
+LANES = re.compile(r"_l(\d+)$")
 
 
 def read_cases(path):
@@ -39,9 +40,10 @@ def read_cases(path):
 
 
 def read_rtl(files):
-    """Return the gate assertions as (module, generate block, label) and the module of each instance name."""
+    """Return the gate assertions as (module, generate block, label) and the modules that each module's instance
+    names may hold."""
     declared = set()
-    modules = {}
+    children = {}
     for path in files:
         module = None
         pending = None
@@ -63,7 +65,7 @@ def read_rtl(files):
                 continue
             match = NAMED.match(line)
             if match and pending:
-                modules.setdefault(match.group(1), set()).add(pending)
+                children.setdefault((module, match.group(1)), set()).add(pending)
                 pending = None
                 continue
             match = LABEL.match(line)
@@ -73,26 +75,40 @@ def read_rtl(files):
                 continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "clock_gate", "assert"):
-                modules.setdefault(match.group(2), set()).add(match.group(1))
-    return declared, modules
+                children.setdefault((module, match.group(2)), set()).add(match.group(1))
+    return declared, children
 
 
-def module_of(scope, top, modules):
-    """Name the module and the innermost generate block that hold a scope below the bench's design instance."""
-    parts = scope.split(".") if scope else []
-    instances = [index for index, part in enumerate(parts) if part.startswith("u_")]
-    generates = [part.split("[", 1)[0] for part in parts[instances[-1] + 1 if instances else 0:]]
-    generate = next((name for name in reversed(generates) if name.startswith("g_")), "")
-    if not instances:
-        return top, generate
-    candidates = modules.get(parts[instances[-1]], set())
-    if len(candidates) != 1:
-        return None, generate
-    return next(iter(candidates)), generate
+def module_of(scope, top, children):
+    """Name the module and the innermost generate block that hold a scope below the bench's design instance,
+    following each instance name from the module that holds it."""
+    module = top
+    generate = ""
+    for part in scope.split(".") if scope else []:
+        name = part.split("[", 1)[0]
+        if name.startswith("u_"):
+            candidates = children.get((module, name), set())
+            if len(candidates) != 1:
+                return None, ""
+            module = next(iter(candidates))
+            generate = ""
+        elif name.startswith("g_"):
+            generate = name
+    return module, generate
+
+
+def bench_of(test, benches):
+    """Choose the bench built for the lane count that a case's name ends in, else the default one."""
+    match = LANES.search(test)
+    return benches.get(int(match.group(1)) if match else None)
 
 
 def run_case(bench, case, out, period_ns, timeout):
     log = out / f"line{case['line']:03d}.log"
+    if bench is None:
+        text = f"gate-faults: no bench for the lane count of {case['test']}"
+        log.write_text(text + "\n")
+        return case, "no bench", text, set(), set(), log
     command = [str(bench), f"+test={case['test']}", f"+period_ns={period_ns}", "+verilator+error+limit+1000000"]
     if case["gates"]:
         command += [f"+gate={','.join(case['gates'])}", f"+fault={case['fault']}"]
@@ -114,6 +130,8 @@ def run_case(bench, case, out, period_ns, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, type=pathlib.Path)
+    parser.add_argument("--lane-bench", action="append", default=[], metavar="LANES=PATH",
+                        help="bench built with another lane count, for the cases whose names end in _lLANES")
     parser.add_argument("--cases", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--top", default="ekf_tracker")
@@ -123,10 +141,17 @@ def main():
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
-    if not args.bench.is_file():
-        sys.exit(f"gate-faults: no bench at {args.bench}")
+    benches = {None: args.bench}
+    for entry in args.lane_bench:
+        lanes, _, path = entry.partition("=")
+        if not lanes.isdigit() or not path:
+            sys.exit(f"gate-faults: expected --lane-bench LANES=PATH, got '{entry}'")
+        benches[int(lanes)] = pathlib.Path(path)
+    for bench in benches.values():
+        if not bench.is_file():
+            sys.exit(f"gate-faults: no bench at {bench}")
     cases = read_cases(args.cases)
-    declared, modules = read_rtl(args.rtl)
+    declared, children = read_rtl(args.rtl)
     args.out.mkdir(parents=True, exist_ok=True)
     print(f"gate-faults: {len(cases)} runs from {args.cases}, {len(declared)} gate assertions in the RTL")
 
@@ -134,13 +159,16 @@ def main():
     failures = 0
     shown = set()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, args.bench, case, args.out, args.period_ns, args.timeout)
+        futures = [pool.submit(run_case, bench_of(case["test"], benches), case, args.out, args.period_ns,
+                               args.timeout)
                    for case in cases]
         for future in futures:
             case, status, text, fired, forced, log = future.result()
             problems = []
             if status == "timeout":
                 problems.append("timed out")
+            elif status == "no bench":
+                problems.append("no bench was built for its lane count")
             for gate in case["gates"]:
                 if gate not in forced:
                     problems.append(f"no instance matched {gate}")
@@ -156,7 +184,7 @@ def main():
             for label in case["labels"]:
                 if label in fired:
                     scope, _, name = label.rpartition(".")
-                    module, generate = module_of(scope, args.top, modules)
+                    module, generate = module_of(scope, args.top, children)
                     if module is None:
                         problems.append(f"no single module holds {label}")
                     else:
