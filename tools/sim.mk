@@ -72,7 +72,7 @@ bench-poppy:
 # The bench takes its design module from a define, which here carries the
 # lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
-LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7
+LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7 lane_disable_l7
 LANE_RUNS_8 ?= workload_l8 reset_in_loop_l8 lightning_a_l8 lightning_b_l8 recovery_l8
 
 .PHONY: bench-lanes
@@ -120,7 +120,16 @@ $(GATE_FAULT_BUILD)/$(BENCH_TOP): $(BENCH_FILES) $(GATE_FAULT_RTL)
 		$(BENCH_FILES) $(GATE_FAULT_RTL) -v $(KIT_CELLS) > $(GATE_FAULT_BUILD)/build.log 2>&1 \
 		|| { tail -30 $(GATE_FAULT_BUILD)/build.log; exit 1; }
 
-gate-faults: $(GATE_FAULT_BUILD)/$(BENCH_TOP)
-	python3 scripts/gate_faults.py --bench $(GATE_FAULT_BUILD)/$(BENCH_TOP) --cases tests/cases/gate_faults.txt \
+# The west half's hold register of the reduction exists only with seven lanes, so its gate runs in a bench of its own
+$(GATE_FAULT_BUILD)/lanes%/$(BENCH_TOP): $(BENCH_FILES) $(GATE_FAULT_RTL)
+	@echo "gate-faults: building with $* lanes in $(@D)"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) "-DTRACKER_MODULE=ekf_tracker #(.NUM_LANES($*))" \
+		$(BENCH_FILES) $(GATE_FAULT_RTL) -v $(KIT_CELLS) > $(@D)/build.log 2>&1 \
+		|| { tail -30 $(@D)/build.log; exit 1; }
+
+gate-faults: $(GATE_FAULT_BUILD)/$(BENCH_TOP) $(GATE_FAULT_BUILD)/lanes7/$(BENCH_TOP)
+	python3 scripts/gate_faults.py --bench $(GATE_FAULT_BUILD)/$(BENCH_TOP) \
+		--lane-bench 7=$(GATE_FAULT_BUILD)/lanes7/$(BENCH_TOP) --cases tests/cases/gate_faults.txt \
 		--out $(GATE_FAULT_BUILD)/runs --period-ns $(PERIOD_NS) --jobs $(GATE_FAULT_JOBS) \
 		$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
