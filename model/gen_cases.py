@@ -219,6 +219,20 @@ class EdgeSource:
         return self.word if self.count % 4 == 1 else self.random(cycle)
 
 
+class CornerSource:
+    """Corner points of the 8-bit range in X alone, through a Jones matrix."""
+
+    def __init__(self, seed, jones=None):
+        self.rng = np.random.default_rng(seed)
+        self.jones = np.eye(2) if jones is None else jones
+
+    def __call__(self, cycle):
+        signs = self.rng.choice([-1, 1], size=(8, 2))
+        symbols = np.zeros((8, 2), dtype=complex)
+        symbols[:, 0] = 127 * (signs[:, 0] + 1j * signs[:, 1])
+        return channel.pack_symbols(*channel.quantize(symbols @ self.jones.T))
+
+
 class BoundarySource:
     """Symbols that the given matrix turns onto a slicer boundary only by rounding.
 
@@ -350,6 +364,13 @@ def complete_block(stim, source):
     tracker.run(stim.cycles)
     if tracker.block is not None:
         stim.traffic(source, tracker.block["length"] - len(tracker.block["words"]))
+
+
+def current_jones(stim):
+    """Jones matrix that the next block will use, as a float matrix."""
+    tracker = model.Tracker(stim.lanes)
+    tracker.run(stim.cycles)
+    return channel.jones_from_state(tracker.p, tracker.q)
 
 
 def current_matrix(stim):
@@ -619,6 +640,9 @@ RANGE_STEP = 0.3
 RANGE_TURN = 0.8
 RANGE_TURN_BLOCKS = 12
 TINY_PROC_NOISE = (63 << 16) | 1
+CORNER_ANGLES = (0.1, 0.14, 0.18, 0.22)
+MIXED_LOCK_BLOCKS = 3
+VECTOR_STEP = 0.2
 
 
 def case_full_scale(lanes=6, boundary=False):
@@ -630,8 +654,13 @@ def case_full_scale(lanes=6, boundary=False):
     the channel brings the vector up to a shift of 3. The channel next turns about a
     diagonal Stokes axis, so that the matrix mixes all four input components, and a block
     with every fourth symbol at the extremes that this matrix amplifies most drives the
-    X imaginary variance above 2^26. Full-scale symbols follow, the lane sums stay within
-    29 bits, and every counter is read at idle.
+    X imaginary variance above 2^25. Full-scale symbols follow, the lane sums stay within
+    29 bits, then blocks of X alone at the corners of the 8-bit range, whose previews fire and
+    need the largest normalizing shift of the preview sums. The channel then moves to one whose
+    matrix weighs the four input components alike, and the extremes at ALPHA 1 drive the X
+    imaginary variance above 2^26. With the preview off, exact corner points at ALPHA 1 shrink
+    the variances, and a step of the channel at ALPHA 8 brings the information vector up to a
+    shift of 4. Every counter is read at idle.
 
     With boundary set, as in the eight-lane case, a block of symbols that the derotator
     rounds onto slicer boundaries comes before the counters are read.
@@ -672,6 +701,36 @@ def case_full_scale(lanes=6, boundary=False):
     stim.write(model.REG_ALPHA, 4, in_pattern=True)
     source = FullScaleSource(702)
     stim.traffic(source, 64 * 10)
+
+    # X alone at full scale, whose preview sums need a normalizing shift of 4, turned a little further each block
+    corners = CornerSource(708)
+    for angle in CORNER_ANGLES:
+        corners.jones = channel.stokes_rotation((1, 0, 0), angle)
+        stim.traffic(corners, 64)
+
+    # lock onto a matrix whose elements all have real and imaginary parts of 1/2, which lets the extremes reach
+    # the largest derotated component, and send them again at ALPHA 1
+    mixed = channel.jones_from_state((8192, 8192), (8192, 8192))
+    locking = GridSource(711, levels=(-56, 56), jones=np.linalg.inv(mixed))
+    stim.traffic(locking, 64 * MIXED_LOCK_BLOCKS)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.traffic(EdgeSource(712, current_matrix(stim)), 64)
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
+    stim.traffic(locking, 64)
+
+    # without the preview, shrink the variances on exact corner points and step the channel at ALPHA 8, so that the
+    # information vector needs a normalizing shift of 4
+    stim.write(model.REG_PREVIEW_LIMIT, model.PREVIEW_OFF, in_pattern=True)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.traffic(CornerSource(713), 64)
+    held = GridSource(709, levels=(-56, 56), jones=np.linalg.inv(current_jones(stim)))
+    stim.traffic(held, 64 * 3)
+    stim.write(model.REG_ALPHA, 8, in_pattern=True)
+    stim.traffic(held, 64)
+    held.jones = channel.stokes_rotation((1, 0, 0), VECTOR_STEP) @ held.jones
+    stim.traffic(held, 64 * 2)
+    stim.write(model.REG_PREVIEW_LIMIT, PREVIEW_LIMIT_DEFAULT, in_pattern=True)
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
 
     # symbols on the slicer boundaries, once J11 has an odd real part
     if boundary:
