@@ -887,7 +887,9 @@ def case_short_loop(lanes=6):
 
     Accepted blocks are F cycles apart (the acceptance floor) or a little more, so the loop of each block runs while the next one arrives. The length changes land in
     mid-traffic. A 64-symbol block then arrives at one symbol in three cycles, and the
-    16-symbol blocks after it must wait in the lanes for its matrix.
+    16-symbol blocks after it must wait in the lanes for its matrix. Previewed 64-symbol
+    blocks follow with gaps of 8 to 24 cycles, one of which lets a lane's beats split around
+    a decision-directed pulse.
     """
     stim = Stimulus(1101, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 1)])
@@ -906,9 +908,25 @@ def case_short_loop(lanes=6):
     stim.trickle(source, 64, 3, {1: [(model.OP_WRITE, model.REG_BLOCK_LEN, WAIT_LENGTH)]})
     for _ in range(4):
         stim.block(source, WAIT_LENGTH, model.accept_spacing(WAIT_LENGTH, lanes))
+
+    # previewed blocks further apart each time, so that in one of them the preview sums complete in the cycle of
+    # the decision-directed pulse of the block before, which splits the lanes' beats, with a channel that steps at
+    # the lightning rate so that the previews fire
+    stim.write(model.REG_BLOCK_LEN, 64)
+    held = current_jones(stim)
+    steps = [channel.jones_exponential(SPLIT_AXIS * LIGHTNING_STEP * (k % 4)) @ np.linalg.inv(held)
+             for k in range(len(SPLIT_GAPS))]
+    stepping = BlockChannelSource(1103, steps)
+    for gap in SPLIT_GAPS:
+        stim.idle(gap)
+        stim.traffic(stepping, 64)
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
     return stim, source
+
+
+SPLIT_GAPS = range(8, 25)
+SPLIT_AXIS = np.array([1.0, 2.0, -1.0]) / np.sqrt(6.0)
 
 
 LOOP_RESET_LEADS = range(19, 11, -1)
