@@ -248,3 +248,142 @@ One more catch is needed for the bar of 26. Survivor 20 can be caught once
 the testbench holds at least 32,768 stimulus cycles a run, and survivor 7
 once the Interface page defines the word that ``st_data`` holds after a reset.
 Neither change has been made, so the clamp test is not among the cases.
+
+The preview
+-----------
+
+The write-side preview changes the RTL of the lane and of the top, so
+each mutants check draws its mutants again. The function runs below were
+made at commit ``6d0f7b4`` with ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants``, ``-j 4`` for the tops and ``-j 2``
+for the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control mutants
+     - Lines, branches
+   * - ``ekf_lane``
+     - 27 of 30, 25 by the design's own bench
+     - 20 of 20, 18 by the design's own bench
+     - 100 %, 100 % (98.7 %, 97.9 % by the design's own bench)
+   * - ``ekf_tracker``
+     - 25 of 30 (26 needed)
+     - 15 of 20
+     - 99.7 %, 98.2 %
+
+The first run of the top at ``d0d2dbf`` caught 21 of 30. Four survivors
+were answered with stimulus in the case generator, and the second run
+caught them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Survivor
+     - Change
+     - Stimulus that catches it
+   * - 0
+     - lane 5 sends Q4's imaginary part for its real part in beat 0 when
+       the beat leaves after the cycle in which the sums complete
+     - ``short_loop`` ends with previewed blocks 8 to 24 cycles apart on a
+       channel that steps at the lightning rate. The gap of 14 cycles puts
+       the decision-directed pulse of one block in the cycle in which the
+       next block's sums complete, so every lane sends beat 0 a cycle late.
+   * - 20
+     - the normalizing shift of the preview sums takes 5 where 4 is the
+       smallest that fits
+     - ``full_scale`` sends four blocks of X alone at the corners of the
+       8-bit range, whose sums need a shift of 4 and whose previews fire.
+   * - 26
+     - the solver's vector normalization takes a shift of 5 where it needs
+       4
+     - ``full_scale`` turns the preview off, shrinks the variances on exact
+       corner points at ``ALPHA`` 1 and steps the channel by 0.2 rad at
+       ``ALPHA`` 8, which brings the information vector to a shift of 4.
+   * - 30
+     - bit 26 of lane 4's X imaginary variance stuck at 0 in the
+       statistics SRAM
+     - ``full_scale`` locks onto a matrix whose elements all have real and
+       imaginary parts of 1/2 and repeats the extremes at ``ALPHA`` 1, which
+       drives that variance above 2^26. The earlier block of extremes now
+       reaches only 2^25, because the preview leaves a matrix that mixes
+       the inputs less.
+
+Every survivor's proof log at the top is empty again: each proof stopped
+at its CPU limit of 20 s before it printed a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Survivor
+     - Change
+     - Why no test reaches it
+     - Verdict
+   * - 3
+     - lane 0's pipeline gate enable stuck at 1
+     - a gate forced open, whose extra loads nothing reads
+     - ``tool:``, as survivor 1 of the earlier draw
+   * - 10
+     - the preview engine marks every write of a block program as its
+       last
+     - The angle units start again at every pulse, and the last pulse
+       comes at the true last write, so the angles, the verdict and its
+       cycle are unchanged. Nothing cuts a block program short, because
+       the frame of the next block waits for this block's verdict.
+     - no test reaches it
+   * - 11, control 105
+     - a reduction stage gate forced open (its reset term stuck at 1)
+     - the stage's sums are loaded again before the next pulse reads them
+     - ``tool:``, as survivor 6 of the earlier draw
+   * - 14
+     - bit 3 of lane 4's Y slicer point inverted, which addresses the
+       statistics SRAM
+     - the words are relabelled alike for read, forwarding and write, and
+       initialization writes the same word everywhere
+     - ``tool:``, as survivor 10 of the earlier draw
+   * - 22
+     - ``HOLD_COUNT`` saturation compare stuck, so the count wraps
+     - it shows after 2^32 - 1 held blocks
+     - no test reaches it
+   * - control 91
+     - bit 1 (twice) of multiplier 0's control in block step 10, without
+       the issue bit
+     - the operand registers load the flags only on an issue
+     - no test reaches it
+   * - control 99
+     - the prior sum gate's reset term inverted
+     - the gate is open outside reset and shut in it, and the sum is
+       loaded again before it is read
+     - ``tool:``, as control 93 of the earlier draw
+   * - control 107
+     - the engine's ``block_pending`` stuck at 0
+     - The matrix selection hands a block's sums to the engine only when
+       its frame program is done and no new frame starts, so the block
+       program always starts in the cycle of the request and the pending
+       flag is never set.
+     - no test reaches it
+   * - control 108
+     - the solver's prior interlock
+     - the root never waits for the prior under the acceptance rule
+     - no test reaches it, as control 102 of the earlier draw
+
+The lane's survivors are the changes of the earlier lane survivors 0, 3
+and 5 (a lane reset of one cycle, the buffer gate's reset term and the
+statistics gate forced open), with the same reasons. Two of the lane's
+catches come from its own bench alone: mutant 6, the derotator's
+saturation value, as before, and mutant 14, bit 10 of the imaginary part
+of Q2 in beat 1 stuck at 1. The top reads only the real part of Q2,
+whose imaginary part has a coefficient of 0 in every frame, so no test
+from the top reaches 14. A release counts the design's own bench alone,
+so the lane holds 25 of 30 there, one short of the bar, and none of the
+five that the design's own bench misses can show at the top's ports.
+
+With assertions on, ``make gate-faults`` fails every gate assertion of
+the preview but one. The follow gate of the preview engine has a hold
+check that no forced enable can fail, because its registers load only
+``step`` and ``program_block``, which change only in cycles that the
+enable already covers.
