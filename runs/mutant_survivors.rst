@@ -273,6 +273,10 @@ for the lane.
      - 25 of 30 (26 needed)
      - 15 of 20
      - 99.7 %, 98.2 %
+   * - ``ekf_tracker8``
+     - 26 of 30
+     - 16 of 20
+     - 99.7 %, 98.2 %
 
 The first run of the top at ``d0d2dbf`` caught 21 of 30. Four survivors
 were answered with stimulus in the case generator, and the second run
@@ -381,6 +385,14 @@ whose imaginary part has a coefficient of 0 in every frame, so no test
 from the top reaches 14. A release counts the design's own bench alone,
 so the lane holds 25 of 30 there, one short of the bar, and none of the
 five that the design's own bench misses can show at the top's ports.
+
+The eight-lane top meets both bars. Its survivors are three clock gate
+reset terms (11, 21 and control 105), the west band's statistics gate
+forced open (12), the scale unit's width of 10 bits (25, as survivor 18
+of its earlier draw), lane 6's result gate forced open (control 93),
+``posterior[4]`` without its reset (control 94, as control 92 before) and
+the preview's beta gate forced open (control 100). They were read against
+the RTL but not replayed.
 
 With assertions on, ``make gate-faults`` fails every gate assertion of
 the preview but one. The follow gate of the preview engine has a hold
