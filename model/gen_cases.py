@@ -219,6 +219,20 @@ class EdgeSource:
         return self.word if self.count % 4 == 1 else self.random(cycle)
 
 
+class CornerSource:
+    """Corner points of the 8-bit range in X alone, through a Jones matrix."""
+
+    def __init__(self, seed, jones=None):
+        self.rng = np.random.default_rng(seed)
+        self.jones = np.eye(2) if jones is None else jones
+
+    def __call__(self, cycle):
+        signs = self.rng.choice([-1, 1], size=(8, 2))
+        symbols = np.zeros((8, 2), dtype=complex)
+        symbols[:, 0] = 127 * (signs[:, 0] + 1j * signs[:, 1])
+        return channel.pack_symbols(*channel.quantize(symbols @ self.jones.T))
+
+
 class BoundarySource:
     """Symbols that the given matrix turns onto a slicer boundary only by rounding.
 
@@ -350,6 +364,13 @@ def complete_block(stim, source):
     tracker.run(stim.cycles)
     if tracker.block is not None:
         stim.traffic(source, tracker.block["length"] - len(tracker.block["words"]))
+
+
+def current_jones(stim):
+    """Jones matrix that the next block will use, as a float matrix."""
+    tracker = model.Tracker(stim.lanes)
+    tracker.run(stim.cycles)
+    return channel.jones_from_state(tracker.p, tracker.q)
 
 
 def current_matrix(stim):
@@ -500,12 +521,13 @@ def case_rotation(lanes=6):
 
 
 
-def case_lane_disable(lanes=6):
+def case_lane_disable(lanes=6, disabled=3):
     """Lane 3 disabled in mid-traffic and re-enabled, then the last lane disabled and a reset.
 
     The reset lands in mid-block while the last lane (5, or 7 with eight lanes) is disabled,
     and the lane must come back enabled and initialized after it (review row R1). The lane
-    counters are read at idle.
+    counters are read at idle. The seven-lane case disables lane 2 first, which the west half
+    of the reduction adds in the stage before its hold register.
     """
     stim = Stimulus(401, lanes)
     start(stim)
@@ -513,7 +535,7 @@ def case_lane_disable(lanes=6):
                            segments=[((0, 1, 1), 0.8, 3000)])
     write = model.OP_WRITE
     stim.traffic(source, 64 * 12, {
-        3 * 64 + 20: [(write, model.REG_LANE_EN, 0xF7)],
+        3 * 64 + 20: [(write, model.REG_LANE_EN, 0xFF ^ (1 << disabled))],
         7 * 64 + 50: [(write, model.REG_LANE_EN, 0xFF)],
         9 * 64 + 63: [(write, model.REG_LANE_EN, 0xFF ^ (1 << (lanes - 1)))],
     })
@@ -618,6 +640,9 @@ RANGE_STEP = 0.3
 RANGE_TURN = 0.8
 RANGE_TURN_BLOCKS = 12
 TINY_PROC_NOISE = (63 << 16) | 1
+CORNER_ANGLES = (0.1, 0.14, 0.18, 0.22)
+MIXED_LOCK_BLOCKS = 3
+VECTOR_STEP = 0.2
 
 
 def case_full_scale(lanes=6, boundary=False):
@@ -629,8 +654,13 @@ def case_full_scale(lanes=6, boundary=False):
     the channel brings the vector up to a shift of 3. The channel next turns about a
     diagonal Stokes axis, so that the matrix mixes all four input components, and a block
     with every fourth symbol at the extremes that this matrix amplifies most drives the
-    X imaginary variance above 2^26. Full-scale symbols follow, the lane sums stay within
-    29 bits, and every counter is read at idle.
+    X imaginary variance above 2^25. Full-scale symbols follow, the lane sums stay within
+    29 bits, then blocks of X alone at the corners of the 8-bit range, whose previews fire and
+    need the largest normalizing shift of the preview sums. The channel then moves to one whose
+    matrix weighs the four input components alike, and the extremes at ALPHA 1 drive the X
+    imaginary variance above 2^26. With the preview off, exact corner points at ALPHA 1 shrink
+    the variances, and a step of the channel at ALPHA 8 brings the information vector up to a
+    shift of 4. Every counter is read at idle.
 
     With boundary set, as in the eight-lane case, a block of symbols that the derotator
     rounds onto slicer boundaries comes before the counters are read.
@@ -671,6 +701,36 @@ def case_full_scale(lanes=6, boundary=False):
     stim.write(model.REG_ALPHA, 4, in_pattern=True)
     source = FullScaleSource(702)
     stim.traffic(source, 64 * 10)
+
+    # X alone at full scale, whose preview sums need a normalizing shift of 4, turned a little further each block
+    corners = CornerSource(708)
+    for angle in CORNER_ANGLES:
+        corners.jones = channel.stokes_rotation((1, 0, 0), angle)
+        stim.traffic(corners, 64)
+
+    # lock onto a matrix whose elements all have real and imaginary parts of 1/2, which lets the extremes reach
+    # the largest derotated component, and send them again at ALPHA 1
+    mixed = channel.jones_from_state((8192, 8192), (8192, 8192))
+    locking = GridSource(711, levels=(-56, 56), jones=np.linalg.inv(mixed))
+    stim.traffic(locking, 64 * MIXED_LOCK_BLOCKS)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.traffic(EdgeSource(712, current_matrix(stim)), 64)
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
+    stim.traffic(locking, 64)
+
+    # without the preview, shrink the variances on exact corner points and step the channel at ALPHA 8, so that the
+    # information vector needs a normalizing shift of 4
+    stim.write(model.REG_PREVIEW_LIMIT, model.PREVIEW_OFF, in_pattern=True)
+    stim.write(model.REG_ALPHA, 1, in_pattern=True)
+    stim.traffic(CornerSource(713), 64)
+    held = GridSource(709, levels=(-56, 56), jones=np.linalg.inv(current_jones(stim)))
+    stim.traffic(held, 64 * 3)
+    stim.write(model.REG_ALPHA, 8, in_pattern=True)
+    stim.traffic(held, 64)
+    held.jones = channel.stokes_rotation((1, 0, 0), VECTOR_STEP) @ held.jones
+    stim.traffic(held, 64 * 2)
+    stim.write(model.REG_PREVIEW_LIMIT, PREVIEW_LIMIT_DEFAULT, in_pattern=True)
+    stim.write(model.REG_ALPHA, 4, in_pattern=True)
 
     # symbols on the slicer boundaries, once J11 has an odd real part
     if boundary:
@@ -827,7 +887,9 @@ def case_short_loop(lanes=6):
 
     Accepted blocks are F cycles apart (the acceptance floor) or a little more, so the loop of each block runs while the next one arrives. The length changes land in
     mid-traffic. A 64-symbol block then arrives at one symbol in three cycles, and the
-    16-symbol blocks after it must wait in the lanes for its matrix.
+    16-symbol blocks after it must wait in the lanes for its matrix. Previewed 64-symbol
+    blocks follow with gaps of 8 to 24 cycles, one of which lets a lane's beats split around
+    a decision-directed pulse.
     """
     stim = Stimulus(1101, lanes)
     start(stim, [(model.REG_BLOCK_LEN, 1)])
@@ -846,9 +908,25 @@ def case_short_loop(lanes=6):
     stim.trickle(source, 64, 3, {1: [(model.OP_WRITE, model.REG_BLOCK_LEN, WAIT_LENGTH)]})
     for _ in range(4):
         stim.block(source, WAIT_LENGTH, model.accept_spacing(WAIT_LENGTH, lanes))
+
+    # previewed blocks further apart each time, so that in one of them the preview sums complete in the cycle of
+    # the decision-directed pulse of the block before, which splits the lanes' beats, with a channel that steps at
+    # the lightning rate so that the previews fire
+    stim.write(model.REG_BLOCK_LEN, 64)
+    held = current_jones(stim)
+    steps = [channel.jones_exponential(SPLIT_AXIS * LIGHTNING_STEP * (k % 4)) @ np.linalg.inv(held)
+             for k in range(len(SPLIT_GAPS))]
+    stepping = BlockChannelSource(1103, steps)
+    for gap in SPLIT_GAPS:
+        stim.idle(gap)
+        stim.traffic(stepping, 64)
     stim.idle(SETTLE)
     stim.reads([model.REG_BLOCK_COUNT, model.REG_DROP_COUNT])
     return stim, source
+
+
+SPLIT_GAPS = range(8, 25)
+SPLIT_AXIS = np.array([1.0, 2.0, -1.0]) / np.sqrt(6.0)
 
 
 LOOP_RESET_LEADS = range(19, 11, -1)
@@ -1015,6 +1093,7 @@ CASES = {
     "config_phase_l8": (case_config_phase, 8),
     "config_readback_l8": (case_config_readback, 8),
     "lane_disable_l8": (case_lane_disable, 8),
+    "lane_disable_l7": (functools.partial(case_lane_disable, disabled=2), 7),
     "reset_l8": (case_reset, 8),
     "rotation_l8": (case_rotation, 8),
     "full_scale_l8": (functools.partial(case_full_scale, boundary=True), 8),
