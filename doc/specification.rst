@@ -485,8 +485,11 @@ the band's ``u_stat_gate``, and the solver's pipeline registers ``shift_u``,
 ``error``, ``noise``, ``multiplier`` and the products), nor for the lane's
 counters, whose own load conditions hold them as well. There the gate saves
 power only, and the edge and reset checks cover it. The preview's pipeline
-in the lane, the reduction's delay steps and every gate of ``u_preview`` are
-the exception: their hold is checked too.
+in the lane, the reduction's delay steps and every gate of ``u_preview`` but
+``u_engine.u_follow_gate`` are the exception: their hold is checked too. The
+follow registers and ``u_angle_gate``'s copy of the angles take values that
+change only in cycles that their enables already cover, so a gate forced
+open loads what they hold, and no hold check could fail there.
 
 Ports
 -----

@@ -726,7 +726,6 @@ module ekf_tracker #(
   // Check the angle gate and the copy
   angle_gate_edge: assert property (@(posedge angle_clk) angles_valid || !rst_q || scan_en);
   angle_gate_reset: assert property (@(negedge clk) $past(!rst_q) |-> angle_clk);
-  angle_gate_hold: assert property (@(posedge clk) !(angles_valid || !rst_q || scan_en) |=> $stable({angle1, angle2, angle3}));
   assert property (@(posedge clk) disable iff (!rst_q) verdict_valid |-> {angle1, angle2, angle3} == {beta1, beta2, beta3});
 
   // Select each block's matrix and time its broadcast

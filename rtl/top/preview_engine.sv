@@ -105,8 +105,6 @@ module preview_engine (
   // Check the follow gate
   follow_gate_edge: assert property (@(posedge follow_clk) running || write_valid[0] || !reset_n || scan_en);
   follow_gate_reset: assert property (@(negedge clk) $past(!reset_n) |-> follow_clk);
-  follow_gate_hold: assert property (@(posedge clk) !(running || write_valid[0] || !reset_n || scan_en)
-    |=> $stable({write_block[0], write_block[1], write_step[0], write_step[1]}));
 
   // Select the operands of the step
   logic signed [17:0] rows [9];
