@@ -11,13 +11,15 @@ of release 1.2, and rows E1 to E7 from the review of the eight-lane
 derivative. Row L1 comes from runs of a rotation at the rate reported for
 lightning on aerial fiber, and rows P1 to P8 from the review of the preview
 that mends it.
-Every bench run named here exists and passes. The scan shift simulation
-passes through every chain of both routed netlists, and the flat-timing
-script passes at SS and FF in both modes (``runs/checks.rst``), on the ECO
-databases too (``runs/eco.rst``). The ECO databases hold no banned cell and
-had whole sign-off runs in the release run (``runs/release.rst``), at
-release 1.1 (``runs/clock_gating.rst``) and at release 1.2, laid out again
-with the spares (``runs/spares.rst``). V1 stays open: the release runs of
+Every bench run named here exists and passes. On the layouts with the
+preview the scan shift simulation passes through every chain of both
+routed netlists, first closed and after the ECO, and the flat-timing script
+passes at FF in both modes and fails at SS on one lane's insertion delay
+(``runs/preview.rst``). The ECO databases hold no banned cell. Whole
+sign-off runs of the ECO databases were made in the release run
+(``runs/release.rst``), at release 1.1 (``runs/clock_gating.rst``), at
+release 1.2, laid out again with the spares (``runs/spares.rst``), and on
+the layouts with the preview (``runs/preview.rst``). V1 stays open: the release runs of
 release 1.2, and those of release 1.3 in ``make signoff`` at ``2158cfc``
 (``runs/tracker8.rst``), still fail on mutants, whose gate survivors G1's checks catch in
 RTL runs but not in the sign-off's mutant runs (row G3).
