@@ -31,8 +31,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/ekf_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-except = ["FILLER_*", "_*", "remap*", "rebuffer*", "u_*DFF*", "eco_*", "hold*", "input*", "matrix*", "output*", "load_*"]
-reason = "the top places the lane by its first closed outline and pins; the ECO swaps, splits, resizes and moves the synthesized gates (_*) and registers (u_*DFF*), adds and removes buffers and refills the rows, which the names under except cover; the three SRAM macros, the clock gates and every spare cell (spare_*) must keep their master and place, the spares for a later metal-only fix"
+except = ["FILLER_*", "_*", "remap*", "rebuffer*", "u_*DFF*", "*_q*DFF*", "eco_*", "hold*", "input*", "matrix*", "output*"]
+reason = "the top places the lane by its first closed outline and pins; the ECO swaps, splits, resizes and moves the synthesized gates (_*) and registers (u_*DFF*, and the pin registers *_q*DFF*), adds and removes buffers and refills the rows, which the names under except cover; the three SRAM macros, the clock gates and every spare cell (spare_*) must keep their master and place, the spares for a later metal-only fix"
 
 [[mode]]
 name = "func"
