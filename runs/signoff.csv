@@ -1,43 +1,43 @@
 name,figure,value
 ekf_lane,bench_block_cycles,96
-ekf_lane,cell_area_um2,4776.19
-ekf_lane,core_area_um2,9569.61
-ekf_lane,die_area_um2,9765.1
+ekf_lane,cell_area_um2,5599.51
+ekf_lane,core_area_um2,11065.9
+ekf_lane,die_area_um2,11274.4
 ekf_lane,excepted_endpoints,0
 ekf_lane,exceptions,2
-ekf_lane,hold_slack_ns,0.010693
+ekf_lane,hold_slack_ns,0.011133
 ekf_lane,period_ns,0.909
-ekf_lane,power_mw,30.6705
-ekf_lane,setup_slack_ns,0.023354
-ekf_lane,synth_cells,31799
-ekf_lane,timed_endpoints,13853
-ekf_lane,wire_length_um,191464
+ekf_lane,power_mw,31.7553
+ekf_lane,setup_slack_ns,0.014657
+ekf_lane,synth_cells,37004
+ekf_lane,timed_endpoints,17188
+ekf_lane,wire_length_um,217545
 ekf_lane_eco,bench_block_cycles,96
-ekf_lane_eco,cell_area_um2,5088.58
-ekf_lane_eco,core_area_um2,9569.61
-ekf_lane_eco,die_area_um2,9765.1
+ekf_lane_eco,cell_area_um2,5927.46
+ekf_lane_eco,core_area_um2,11065.9
+ekf_lane_eco,die_area_um2,11274.4
 ekf_lane_eco,excepted_endpoints,0
 ekf_lane_eco,exceptions,2
-ekf_lane_eco,hold_slack_ns,0.011527
+ekf_lane_eco,hold_slack_ns,0.011577
 ekf_lane_eco,period_ns,0.909
-ekf_lane_eco,power_mw,31.7489
-ekf_lane_eco,setup_slack_ns,0.013946
-ekf_lane_eco,synth_cells,31799
-ekf_lane_eco,timed_endpoints,13853
-ekf_lane_eco,wire_length_um,203068
+ekf_lane_eco,power_mw,32.9422
+ekf_lane_eco,setup_slack_ns,0.012781
+ekf_lane_eco,synth_cells,37004
+ekf_lane_eco,timed_endpoints,17188
+ekf_lane_eco,wire_length_um,231552
 ekf_tracker,bench_block_cycles,96
-ekf_tracker,cell_area_um2,9222.74
-ekf_tracker,core_area_um2,106908
-ekf_tracker,die_area_um2,107953
+ekf_tracker,cell_area_um2,13506.1
+ekf_tracker,core_area_um2,123956
+ekf_tracker,die_area_um2,125079
 ekf_tracker,excepted_endpoints,0
 ekf_tracker,exceptions,2
-ekf_tracker,hold_slack_ns,0.012415
+ekf_tracker,hold_slack_ns,0.012097
 ekf_tracker,period_ns,0.909
-ekf_tracker,power_mw,189.039
-ekf_tracker,setup_slack_ns,0.017281
-ekf_tracker,synth_cells,55554
-ekf_tracker,timed_endpoints,32867
-ekf_tracker,wire_length_um,753143
+ekf_tracker,power_mw,198.167
+ekf_tracker,setup_slack_ns,0.010055
+ekf_tracker,synth_cells,79714
+ekf_tracker,timed_endpoints,48247
+ekf_tracker,wire_length_um,948768
 ekf_tracker8,bench_block_cycles,96
 ekf_tracker8,cell_area_um2,10957.4
 ekf_tracker8,core_area_um2,163147
