@@ -18,8 +18,8 @@ passes at FF in both modes and fails at SS on one lane's insertion delay
 (``runs/preview.rst``). The ECO databases hold no banned cell. Whole
 sign-off runs of the ECO databases were made in the release run
 (``runs/release.rst``), at release 1.1 (``runs/clock_gating.rst``), at
-release 1.2, laid out again with the spares (``runs/spares.rst``), and on
-the layouts with the preview (``runs/preview.rst``). V1 stays open: the release runs of
+release 1.2, laid out again with the spares (``runs/spares.rst``), and,
+for the lane, on the layouts with the preview (``runs/preview.rst``). V1 stays open: the release runs of
 release 1.2, and those of release 1.3 in ``make signoff`` at ``2158cfc``
 (``runs/tracker8.rst``), still fail on mutants, whose gate survivors G1's checks catch in
 RTL runs but not in the sign-off's mutant runs (row G3).

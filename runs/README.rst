@@ -459,3 +459,35 @@ clocks are ideal before the tree.
      - 0
      - 0 (deck and router checker)
      - 5,089 / 9,577
+   * - ``preview``
+     - ``7aabbe2``
+     - lane / top, first closed
+     - routed (flow), flat timing FAILS at SS on lane 5's insertion
+       (200.4 ps against 200)
+     - +11.8 / +5.7 ps
+     - 0
+     - +11.4 / +12.1 ps
+     - 57 / 85 at global route, 0 after detailed routing
+     - 0 (router checker)
+     - 5,620 / 11,080 (synthesized)
+   * - ``preview``
+     - ``7aabbe2``
+     - lane / top ECO
+     - routed (flow), flat timing FAILS at SS on lane 5's insertion
+       (203.2 ps)
+     - +6.0 / +5.2 ps
+     - 0
+     - +11.8 / +11.2 ps
+     - 0
+     - 0 (router checker)
+     - 
+   * - ``preview``
+     - ``7aabbe2``
+     - derivative
+     - routed and balanced (flow)
+     - +1.3 ps before the balance
+     - 0
+     - +10.5 ps
+     - 149 at global route, 0 after detailed routing
+     - 0 (router checker)
+     - 
