@@ -56,7 +56,7 @@ change assertions and documents only; both netlists are unchanged):
 | `ekf_tracker8` | not run on the new database |
 | Project checks, first closed | scan flush, four-state reset, SLVT and floorplan pass; flat timing passes at FF and fails at SS on lane 5's insertion delay (200.4 ps against 200); drop 2.61% within 3% |
 | Project checks after the ECO | scan flush, four-state reset, SLVT and banned cells pass; flat timing fails at SS on lane 5's insertion delay (203.2 ps) |
-| Project checks of the derivative | scan flush passes; flat timing fails on skew and on hold at FF (targets table) |
+| Project checks of the derivative | scan flush (18 chains), four-state reset and SLVT pass; flat timing fails on skew and on hold at FF (targets table) |
 | Hand-off views | `make handoff handoff-top8` builds every level's views |
 
 No whole `make signoff` from an empty build folder has been run at this
@@ -95,9 +95,11 @@ Open:
   203.2 ps after the ECO. Three changes of the clock tree that shortened
   the lanes' clock wires took the top's skew past its 40 ps instead
   (`runs/preview.rst`).
-- **Derivative clock.** Flat timing of the derivative fails the boundary
-  skew at SS and hold at FF (figures in the targets table); its trunk's
-  balance was set for the previous lane's latency.
+- **Derivative clock.** Flat timing of the derivative fails the top's skew,
+  the boundary skew at SS and hold at FF (figures in the targets table).
+  The latest registers are the reduction stages' gated delay steps in the
+  spine, which hold each lane's sums until the running sum passes
+  (`runs/preview.rst`).
 - **Mutants at the top** (`tool:` rows in `signoff/pending`). The top's
   bench catches 25 of 30 against the bar of 26 (control 15 of 20, bar 14).
   The check's own proofs of the survivors that are clock gates forced open
