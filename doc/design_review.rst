@@ -374,7 +374,9 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        block's matrix from them, and when the test fires the block issues
        with the preview's matrix and the reset prior. The block waits for
        its verdict, 45 cycles after its last symbol (46 with seven or eight
-       lanes). The loop, ``D``, ``L`` and the state word are unchanged.
+       lanes). The loop, ``D``, ``L`` and the state word's fields are
+       unchanged. A previewed block's state word leaves 40 cycles later
+       (41 with seven or eight lanes).
      - ``lightning_a`` and ``lightning_b`` at six, seven and eight lanes,
        and ``recovery`` and ``recovery_l8`` (0.5 rad a block, locked again
        from the first still block), in every sign-off bench and in

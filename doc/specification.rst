@@ -735,7 +735,7 @@ Registers
    * - 0x07
      - ``PREVIEW_LIMIT``
      - RW
-     - 0x00F6_3E80 (16,137,600)
+     - 0x00F6_3E80 (16,137,856)
      - preview test limit, bits 31:0; 0xFFFF_FFFF turns the preview off
    * - 0x10
      - ``STATUS``
@@ -1286,8 +1286,9 @@ value is rounded part by part.
 6. Test: with ``d_k = sat12(beta_k >>> 4)``, the preview *fires* when
    ``N * (d1^2 + d2^2 + d3^2) > PREVIEW_LIMIT`` as an unsigned 32-bit
    compare. ``N`` is at most 512 and ``|d_k|`` at most 1,024, so the
-   product stays below 2^31. The reset limit, ``384 * 205^2``, fires at
-   0.05 rad for 384 symbols and scales as ``1/sqrt(N)``.
+   product stays below 2^31. The reset limit, 0x00F6_3E80, fires for 384
+   symbols when ``d1^2 + d2^2 + d3^2`` exceeds 205^2 (0.05 rad), and scales
+   as ``1/sqrt(N)``.
 7. Select: when the preview fires, the block's matrix is ``R(beta) M_prev``,
    made by the Jones matrix update with ``beta`` in place of ``delta`` and
    the norm step of ``M_prev``. That matrix becomes the top's Jones matrix,
@@ -1434,7 +1435,8 @@ within 0.06 rad of the identity for 30 blocks, turn it by 0.2225 rad a block
 along a random axis in blocks 30 to 34, and hold it for 200 more blocks. The
 preview fires on each moving block. While the tracker follows, the residual
 stays below 0.05 rad, the testbench's limit, and from the block after the
-rotation it stays below 0.01 rad.
+rotation it returns to about 0.01 rad, the level that the runs' noise of
+1.5 input LSB leaves.
 
 .. list-table:: Lightning runs in the reference model (``model/gen_cases.py``)
    :header-rows: 1
