@@ -69,7 +69,7 @@
       "+test=loss_of_signal",
       "+test=forwarding",
       "+test=reset",
-      "+test=short_loop",
+      "+test=short_loop,short_before",
       "+test=reset_in_loop"
     ]
   },

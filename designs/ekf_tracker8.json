@@ -73,7 +73,7 @@
       "+test=full_scale_l8",
       "+test=loss_of_signal_l8",
       "+test=forwarding_l8",
-      "+test=short_loop_l8"
+      "+test=short_loop_l8,short_before_l8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -387,6 +387,10 @@ FRAME_BITS = 18
 PREVIEW_BETA_LIMIT = 16384
 PREVIEW_SYMBOLS_MIN = 256
 PREVIEW_OFF = 0xFFFF_FFFF
+
+# A block is previewed only after an accepted block of at least PREVIEW_AFTER symbols, or as the first block after
+# reset, so that its verdict never waits past the loop increment of the block before
+PREVIEW_AFTER = 21
 CORDIC_STEPS = 14
 CORDIC_QUARTER = round(math.pi / 2 * (1 << 18))
 CORDIC_ANGLES = [round(math.atan(2.0 ** -i) * (1 << 18)) for i in range(CORDIC_STEPS)]
@@ -573,8 +577,9 @@ def preview_solve(p_sums, q_sums, p, q, symbols, limit):
             "theta": thetas, "beta": beta, "d": d, "product": product, "fire": fire}
 
 
-def previewed(length, enables, limit):
-    return length * bin(enables).count("1") >= PREVIEW_SYMBOLS_MIN and limit != PREVIEW_OFF
+def previewed(length, enables, limit, length_before=None):
+    after_long = length_before is None or length_before >= PREVIEW_AFTER
+    return length * bin(enables).count("1") >= PREVIEW_SYMBOLS_MIN and limit != PREVIEW_OFF and after_long
 
 
 def next_prior(pm, e_p, proc_noise, p_clamp, prior):
@@ -766,9 +771,10 @@ class Tracker:
         lane_mask = (1 << self.num_lanes) - 1
         enables = self.registers[REG_LANE_EN] & lane_mask
         limit = self.registers[REG_PREVIEW_LIMIT]
+        length_before = self.accepted_starts[0][1] if self.accepted_starts else None
         self.block = {
             "number": self.block_count, "first": cycle, "length": length, "accepted": accepted,
-            "enables": enables, "preview_limit": limit, "previewed": previewed(length, enables, limit),
+            "enables": enables, "preview_limit": limit, "previewed": previewed(length, enables, limit, length_before),
             "alpha": self.registers[REG_ALPHA],
             "proc_noise": self.registers[REG_PROC_NOISE],
             "det_floor": self.registers[REG_DET_FLOOR],

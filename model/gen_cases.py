@@ -976,7 +976,8 @@ def case_bank_reuse(lanes=8):
     """A previewed 64-symbol block, then 16-symbol blocks at the acceptance limit (review row E1).
 
     BLOCK_LEN = 16 is written in the middle of the 64-symbol block, and the first short
-    block follows its last symbol in the next cycle. The 64-symbol block waits for its
+    block follows its last symbol in the next cycle. The second round sends a 64-symbol block
+    ahead of it, so that it follows a long block and is previewed. The 64-symbol block waits for its
     preview, each short block waits in the lanes for the matrix of the block before it
     and is written into the bank of the block two back. The short blocks come first at
     the floor of six lanes, which seven or eight lanes accept only every second time, and then at the lane count's own floor,
@@ -991,10 +992,43 @@ def case_bank_reuse(lanes=8):
     for number, spacing in enumerate(floors):
         if number > 0:
             stim.write(model.REG_BLOCK_LEN, 64)
+            stim.traffic(source, 64)
         stim.traffic(source, 64, {32: [(model.OP_WRITE, model.REG_BLOCK_LEN, REUSE_LENGTH)]})
         first = stim.now + (1 if stim.phase == 2 else 0)
         for index in range(REUSE_BLOCKS):
             stim.block_at(source, REUSE_LENGTH, first + index * spacing)
+        stim.idle(SETTLE)
+    stim.reads(all_counters(lanes))
+    return stim, source
+
+
+SHORT_BEFORE_LENGTHS = range(1, 25)
+SHORT_BEFORE_NEXT = {6: 48, 7: 37, 8: 34}
+
+
+def case_short_before(lanes=6):
+    """Blocks of 1 to 24 symbols that wait for a previewed block, each followed by a block that is previewed
+    unless the block before is shorter than 21 symbols (review row P9).
+
+    Each round sends a 64-symbol block at the full rate, whose preview fires on the turning channel, writes
+    BLOCK_LEN in its middle, and follows its last symbol with the short block, which waits in the lanes for
+    the loop of the 64-symbol block. BLOCK_LEN is written again after the short block's first symbol, and the
+    next block (48 symbols with six lanes, 34 with eight) has its first symbol at the acceptance floor. The
+    channel turns about a fixed axis throughout, so previews fire. The bench times every state word.
+    """
+    stim = Stimulus(1601, lanes)
+    start(stim)
+    source = ChannelSource(1602, noise=1.5, start=channel.stokes_rotation((1, 0, 1), 0.3),
+                           segments=[((0, 1, 1), 16.0, 12000)])
+    floor = model.SHORT_BLOCK_FLOOR[lanes]
+    after = SHORT_BEFORE_NEXT[lanes]
+    for length in SHORT_BEFORE_LENGTHS:
+        stim.write(model.REG_BLOCK_LEN, 64)
+        stim.traffic(source, 64, {32: [(model.OP_WRITE, model.REG_BLOCK_LEN, length)]})
+        first = stim.now + (1 if stim.phase == 2 else 0)
+        stim.block_at(source, length, first)
+        stim.write(model.REG_BLOCK_LEN, after)
+        stim.block_at(source, after, first + floor)
         stim.idle(SETTLE)
     stim.reads(all_counters(lanes))
     return stim, source
@@ -1108,6 +1142,8 @@ CASES = {
     "lightning_b_l8": (functools.partial(case_lightning, seed=1401), 8),
     "recovery": (case_recovery, 6),
     "recovery_l8": (case_recovery, 8),
+    "short_before": (case_short_before, 6),
+    "short_before_l8": (case_short_before, 8),
 }
 
 

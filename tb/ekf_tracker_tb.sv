@@ -54,6 +54,7 @@ module ekf_tracker_tb;
   localparam logic [31:0] PREVIEW_LIMIT_RESET = 32'd16137600;
   localparam logic [31:0] PREVIEW_OFF = 32'hFFFF_FFFF;
   localparam int PREVIEW_SYMBOLS = 256;
+  localparam int PREVIEW_AFTER = 21;
 
   // A block is accepted at least max(N' + ACCEPT_MARGIN, F) cycles after the last accepted first symbol
   localparam int ACCEPT_MARGIN = 32;
@@ -321,7 +322,7 @@ module ekf_tracker_tb;
   // The preview pass and the loop pass of the block before share the matrix update. When both are due in one cycle
   // the preview pass goes first, so that block's state word leaves one cycle late while every issue keeps its time.
   // The bench does not know which previews fire, so it lets a word be one cycle late where the next block is
-  // previewed and the loop term binds its issue, and times the next word from the cycle the word was due.
+  // previewed and its two terms are equal, and times the next word from the cycle the word was due.
   int late_words = 0;
   int word_late = 0;
   int loop_base_cycle = 0;
@@ -337,7 +338,7 @@ module ekf_tracker_tb;
       if (!stimulus[line][258])
         return 1'b0;
     end
-    return expected_last[next] + preview_latency <= word_cycle + loop_latency;
+    return expected_last[next] + preview_latency == word_cycle + loop_latency;
   endfunction
 
   task automatic check_timing(int index, bit after_reset);
@@ -633,15 +634,17 @@ module ekf_tracker_tb;
         fail($sformatf("state word %0d: the writes give length %0d and lanes %02h, the case %0d and %02h", index,
                        setting_length[first], enable, expected_length[index], expected[index][143:136]));
 
-      enabled = $countones(enable);
-      expected_preview[index] = enabled * expected_length[index] >= PREVIEW_SYMBOLS
-                                && setting_limit[first] != PREVIEW_OFF;
-
       // Skip the spacing check across a reset
       for (int line = last_first; line >= 0 && line < first; line++) begin
         if (!stimulus[line][258])
           last_first = -1;
       end
+
+      // Preview after reset or after a block of PREVIEW_AFTER symbols or more
+      enabled = $countones(enable);
+      expected_preview[index] = enabled * expected_length[index] >= PREVIEW_SYMBOLS
+                                && setting_limit[first] != PREVIEW_OFF
+                                && (last_first < 0 || last_length >= PREVIEW_AFTER);
       if (last_first >= 0 && first - last_first < last_length + ACCEPT_MARGIN)
         fail($sformatf("state word %0d: first symbol %0d cycles after the last accepted one, under its length %0d plus %0d",
                        index, first - last_first, last_length, ACCEPT_MARGIN));

@@ -292,6 +292,7 @@ def test_preview_test_and_clamp():
     assert model.preview_test([0, 0, 3296], 384, 16_137_600)[2]
     assert model.previewed(64, 0x0F, 0) and not model.previewed(63, 0x0F, 0)
     assert not model.previewed(64, 0xFF, model.PREVIEW_OFF)
+    assert model.previewed(64, 0x0F, 0, 21) and not model.previewed(64, 0x0F, 0, 20)
 
 
 def test_preview_widths():

@@ -38,6 +38,13 @@ module ekf_tracker #(
   // Floor of the acceptance rule, from 2F >= P + 59 + D + L
   localparam int SHORT_FLOOR = (PREVIEW_LATENCY + 59 + LANE_DRAIN + LOOP_CYCLES + 1) / 2;
 
+  // Shortest block before a previewed block
+  // The frame terms of the block before are ready FRAME_CYCLES after it starts to issue, and the verdict follows
+  // VERDICT_CYCLES later. The loop increment of the block before comes N' - 8 + D + L cycles after that start, and
+  // must come later than the verdict. With six lanes that needs N' >= 21, which serves every lane count.
+  localparam int FRAME_CYCLES = 18;
+  localparam int PREVIEW_AFTER = FRAME_CYCLES + VERDICT_CYCLES + 9 - (LANE_DRAIN + 24);
+
   // Reject an illegal lane count
   if (NUM_LANES < 6 || NUM_LANES > 8) begin : g_lane_count_check
     $fatal(1, "NUM_LANES must be 6, 7 or 8");
@@ -201,8 +208,9 @@ module ekf_tracker #(
 
   // Take symbols and packets
   top_ingress #(
-    .NUM_LANES   (NUM_LANES),
-    .SHORT_FLOOR (SHORT_FLOOR)
+    .NUM_LANES     (NUM_LANES),
+    .SHORT_FLOOR   (SHORT_FLOOR),
+    .PREVIEW_AFTER (PREVIEW_AFTER)
   ) u_ingress (
     .clk              (clk),
     .rst_n            (rst_q),

@@ -1,7 +1,8 @@
 // Symbol ingress and block acceptance
 module top_ingress #(
   parameter int NUM_LANES = 8,
-  parameter int SHORT_FLOOR = 49
+  parameter int SHORT_FLOOR = 49,
+  parameter int PREVIEW_AFTER = 21
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -65,6 +66,7 @@ module top_ingress #(
   logic [6:0]                  remaining;
   logic                        block_accepted;
   logic                        block_previewed;
+  logic                        after_long;
   logic [6:0]                  holdoff;
   logic [6:0]                  holdoff_load;
   logic                        counter_clk;
@@ -146,7 +148,18 @@ module top_ingress #(
   end
 
   assign block_symbols = block_length * lanes_enabled;
-  assign block_preview = (block_symbols >= 10'd256) && (preview_limit != 32'hFFFF_FFFF);
+  assign block_preview = (block_symbols >= 10'd256) && (preview_limit != 32'hFFFF_FFFF) && after_long;
+
+  // Preview only after a block of at least PREVIEW_AFTER symbols, or the first block after reset
+  // The solver waits for the frame terms of the block before, so after a shorter block its verdict could come
+  // after that block's loop increment and delay the issue past the loop term.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_long <= 1'b1;
+    end else if (block_first && block_accept) begin
+      after_long <= (block_length >= 7'(PREVIEW_AFTER));
+    end
+  end
 
   // Count accepted and dropped blocks
   clock_gate u_counter_gate (
