@@ -8,7 +8,7 @@ BENCH_TOP := ekf_tracker_tb
 BENCH_FILES ?= tb/ekf_tracker_tb.sv
 # A run may name several cases, separated by commas, which the bench runs in turn
 BENCH_RUNS ?= workload config_readback rotation,lightning_a,lightning_b,recovery lane_disable config_phase \
-	short_blocks full_scale loss_of_signal forwarding reset short_loop reset_in_loop
+	short_blocks full_scale loss_of_signal forwarding reset short_loop,short_before reset_in_loop
 BENCH_PLUSARGS ?=
 
 RTL_FILES ?= rtl/macros/fakeregfile_64x64.v $(wildcard rtl/common/*.sv) \
@@ -73,7 +73,7 @@ bench-poppy:
 # lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
 LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7 lane_disable_l7
-LANE_RUNS_8 ?= workload_l8 reset_in_loop_l8 lightning_a_l8 lightning_b_l8 recovery_l8
+LANE_RUNS_8 ?= workload_l8 reset_in_loop_l8 lightning_a_l8 lightning_b_l8 recovery_l8 short_before_l8
 
 .PHONY: bench-lanes
 
