@@ -9,8 +9,9 @@ rows G1 and G2 from the review of release 1.0, row G3 from the reading of
 the mutants check's verdicts in release 1.2, rows I1 and I2 from the review
 of release 1.2, and rows E1 to E7 from the review of the eight-lane
 derivative. Row L1 comes from runs of a rotation at the rate reported for
-lightning on aerial fiber, and rows P1 to P8 from the review of the preview
-that mends it.
+lightning on aerial fiber, rows P1 to P8 from the review of the preview
+that mends it, and row P9 from runs of short blocks before a previewed block
+and the review of its fix.
 Every bench run named here exists and passes. On the layouts with the
 preview the scan shift simulation passes through every chain of both
 routed netlists, first closed and after the ECO, and the flat-timing script
@@ -400,17 +401,19 @@ RTL runs but not in the sign-off's mutant runs (row G3).
        the loop's pass, in the cycle of the later event.
    * - P2
      - serious
-     - With eight lanes a previewed block can have 32 symbols, and its sums
-       can reach the top before the previous block's matrix is decided,
-       which the preview needs as its frame. If the frame terms and the
-       solve took longer than that block's own loop, the issue would depend
-       on a third term that the rule does not give.
+     - A previewed block's sums can reach the top before the matrix of the
+       block before is decided, which the preview needs as its frame. If
+       the frame terms and the solve took longer than the loop of the block
+       before, the issue would depend on a third term that the rule does
+       not give.
      - Six shared multipliers: the frame terms take 19 cycles and the solve
-       25, 44 in all, within the 57 cycles of the shortest previewed block's
-       loop at eight lanes, so the loop term always covers a late frame.
+       25, 44 in all from ``frame_valid``. The loop's increment of a block
+       before of ``N'`` symbols comes ``N' - 7 + D + L`` cycles after
+       ``frame_valid``, later than the verdict for ``N'`` of 21 or more, so
+       a block is previewed only after such a block (row P9).
      - An RTL assertion that block terms never start before the frame terms
-       are complete. No bench run brings a block's sums before its frame,
-       so only the assertion covers the wait.
+       are complete, and ``short_before`` and ``short_before_l8``, which
+       time every state word behind blocks of 1 to 24 symbols.
    * - P3
      - serious
      - A short block that waits behind a previewed 64-symbol block starts
@@ -470,3 +473,25 @@ RTL runs but not in the sign-off's mutant runs (row G3).
      - The specification and the integration notes say so, and the state
        word's ``p`` and ``q`` are the estimate to use.
      - None needed.
+   * - P9
+     - serious
+     - A previewed block behind a block of fewer than 20 symbols (19 with
+       seven or eight lanes) that waits for the loop issues late: its sums
+       wait for the frame terms of the block before, ready 18 cycles after
+       that block starts to issue, and the verdict then comes after the
+       loop's increment of the short block. Behind exactly 20 symbols (19)
+       the verdict meets that increment, and the short block's word leaves
+       a cycle late although the two terms differ.
+     - A block is previewed only when the block before has at least 21
+       symbols, or as the first block after reset. A faster frame program
+       cannot serve, since after a 1-symbol block even a frame in no time
+       leaves the 25-cycle verdict after the increment, and a frame from an
+       older matrix would change the preview's arithmetic and need a second
+       base matrix in the update. The first block after a change of
+       ``BLOCK_LEN`` from 20 or fewer loses its preview even where its sums
+       would not wait; the integration notes say so.
+     - ``short_before``, ``short_before_l7`` and ``short_before_l8`` (on the
+       previous rule 20 words late at six lanes and 18 at eight); RTL
+       assertions that the frame terms take 19 cycles and that a verdict
+       whose sums waited comes before the loop's increment of the block
+       before; the model test of the rule.

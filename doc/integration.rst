@@ -45,8 +45,11 @@ after lightning strikes on aerial fiber. It does so with a preview: while
 the lanes take in a block, the top estimates from the raw symbols how far
 the channel has turned, and when that step is large it derotates the block
 with the preview's matrix. The preview is on after reset for every block of
-at least 256 symbols over the enabled lanes. Below that, the decision-directed
-loop alone follows about 0.06 rad per block.
+at least 256 symbols over the enabled lanes that follows a block of at least
+21 symbols. Otherwise the decision-directed loop alone follows about
+0.06 rad per block for that block. When you change ``BLOCK_LEN`` from 20 or
+fewer to a previewed length, the first block at the new length therefore
+has no preview.
 
 Two registers serve it:
 

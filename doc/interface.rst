@@ -39,8 +39,9 @@ last accepted block and the floor ``F`` is 68 with six lanes and 69 with
 seven or eight.
 
 A block of ``N`` symbols is *previewed* when ``N`` times the number of lanes
-enabled for it is at least 256 and ``PREVIEW_LIMIT`` is not 0xFFFF_FFFF,
-both as they stand at its first symbol. An accepted block whose last symbol
+enabled for it is at least 256, ``PREVIEW_LIMIT`` is not 0xFFFF_FFFF, both
+as they stand at its first symbol, and the last block accepted since reset,
+if there is one, has at least 21 symbols. An accepted block whose last symbol
 is in cycle ``l`` has its state word on ``st_data``, with ``st_valid`` set,
 in cycle
 
@@ -494,8 +495,9 @@ and ``bank_reuse_l8`` is added.
    * - A previewed block's preview sums reach the top before the matrix of
        the block before is decided, which is the preview's frame
      - The preview waits for the frame. The block still issues at the
-       later of its two terms, because the loop's term covers the wait.
-     - none
+       later of its two terms, because the block before has at least 21
+       symbols and the loop's term covers the wait.
+     - ``short_before``, ``short_before_l7`` and ``short_before_l8``
    * - A lane's beats of a preview and its sums of the block before are due
        in one cycle
      - The sums go first, and each beat takes the next cycle that carries no

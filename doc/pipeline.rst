@@ -229,10 +229,11 @@ before it, so the solver takes a block's sums only once that matrix is
 decided, given to it (``frame_valid``, one cycle after the decision) and
 its frame terms are ready (``frame_ready``). A block whose sums wait for
 the frame issues later than ``P``, and the loop term must cover that wait:
-the frame terms and the verdict together must take at most
-``N - 7 + D + L`` cycles from ``frame_valid``, with ``N`` the shortest
-previewed block per lane (57 at eight lanes with 32 symbols, 67 at six
-lanes with 43).
+the frame terms and the verdict together must end before the loop's
+increment of the block before, at most ``N' - 8 + D + L`` cycles from
+``frame_valid``, with ``N'`` the length of the block before. They take 44,
+so a block is previewed only after a block of at least 21 symbols
+(``top_ingress``, ``PREVIEW_AFTER`` in ``ekf_tracker.sv``).
 
 The preview pass and the loop pass share the update. A pass starts in the
 cycle of its increment or verdict, the preview pass only when the preview
@@ -288,8 +289,9 @@ verdict take the cycles below, counted from ``sums_valid``.
    * - 25
      - ``verdict_valid`` and ``fire``
 
-The frame terms and the verdict together take 44 cycles, within the 57 that
-the shortest previewed block allows.
+The frame terms and the verdict together take 44 cycles, within the 44
+that a block before of 21 symbols allows at six lanes (45 at seven or
+eight).
 
 Timing contracts between units
 ------------------------------

@@ -798,8 +798,9 @@ packet in cycle ``t`` therefore applies to every block whose first symbol
 arrives in a cycle after ``t``.
 
 A block is *previewed* when ``N = BLOCK_LEN * n`` is at least 256, with
-``n`` the number of lanes enabled for the block, and ``PREVIEW_LIMIT`` is not
-0xFFFF_FFFF. A previewed block sends its preview sums to the top, waits for
+``n`` the number of lanes enabled for the block, ``PREVIEW_LIMIT`` is not
+0xFFFF_FFFF, and the last block accepted since reset, if there is one, has
+at least 21 symbols (see Lane sequencing). A previewed block sends its preview sums to the top, waits for
 the top's verdict before it issues (see Lane sequencing), and may be
 derotated with the preview's matrix (see Preview). Every other block is
 processed without a preview, with no beats and no wait.
@@ -893,12 +894,20 @@ the data. ``doc/pipeline.rst`` gives these steps register by register.
 
 The preview works in the frame of the matrix of the block before, so the
 solver takes a block's sums only once that matrix is decided and the solver
-has worked out the frame's terms from it, which takes 19 cycles. With short
-blocks the sums can arrive before that, and the verdict then comes later
-than ``l + P - 7``. The loop's term still covers it, because the frame terms
-and the verdict take 44 cycles, while the shortest previewed block (32
-symbols at eight lanes) leaves 57. Every previewed block therefore starts to
-issue at exactly the later of its two terms.
+has worked out the frame's terms from it. The matrix is decided at least
+two cycles before the block before starts to issue, in cycle ``s'``, and
+the frame terms are ready by cycle ``s' + 18``, so the sums can wait for
+them, and the verdict then comes in cycle ``s' + 43`` at the latest. The loop's
+increment of the block before comes in cycle ``s' + N' - 8 + D + L``, which
+is later when ``N'`` is at least 21 (``D + L`` is at least 31). A block is
+therefore previewed only when the block before has at least 21 symbols.
+The verdict then never waits past that increment, and every previewed
+block starts to issue at exactly the later of its two terms. A block of
+fewer than 21 symbols is never previewed itself (``20 * 8 < 256``), so
+the rule takes the preview only from the first block after such a block.
+The runs ``short_before``, ``short_before_l7`` and ``short_before_l8``
+send blocks of 1 to 24 symbols behind a previewed block, each followed by a
+block at the acceptance floor.
 
 The preview pass and the loop pass share the Jones matrix update. A fired
 preview's verdict and the loop's increment of the block before can come in
@@ -1495,9 +1504,9 @@ blocks. The residual is below 0.01 rad from block 35 on (at most 0.0038 rad
 at six lanes and 0.0036 rad at eight), and the testbench checks 0.01 rad from
 block 37.
 
-Below 256 symbols per block, or with ``PREVIEW_LIMIT`` at 0xFFFF_FFFF, the
-preview is off, and the decision-directed loop alone follows about 0.06 rad
-a block. In the model test ``test_loop_follows_without_preview`` at six lanes
+Below 256 symbols per block, after a block of fewer than 21 symbols, or
+with ``PREVIEW_LIMIT`` at 0xFFFF_FFFF, the preview is off, and the
+decision-directed loop alone follows about 0.06 rad a block. In the model test ``test_loop_follows_without_preview`` at six lanes
 (six random axes, 50 blocks each), the residual stays below 0.05 rad at
 0.06 rad a block with blocks of 32, 40 and 64 symbols and at 0.05 rad a block
 with 16 symbols. At 0.07 rad a block with 32 symbols, lock is lost on every

@@ -1143,6 +1143,7 @@ CASES = {
     "recovery": (case_recovery, 6),
     "recovery_l8": (case_recovery, 8),
     "short_before": (case_short_before, 6),
+    "short_before_l7": (case_short_before, 7),
     "short_before_l8": (case_short_before, 8),
 }
 

@@ -738,7 +738,8 @@ module ekf_tracker #(
 
   // Select each block's matrix and time its broadcast
   jm_select #(
-    .BEAT_CYCLES (BEAT_CYCLES)
+    .BEAT_CYCLES    (BEAT_CYCLES),
+    .VERDICT_CYCLES (VERDICT_CYCLES)
   ) u_select (
     .clk            (clk),
     .rst_n          (rst_q),
@@ -855,6 +856,9 @@ module ekf_tracker #(
     assert property (@(posedge clk) disable iff (!rst_q)
       sums_valid && sums_kind[1] |-> beat_lane_enable == $past(beat_lane_enable, j));
   end
+
+  // Check the frame program's delay, on which the shortest block before a previewed block rests
+  assert property (@(posedge clk) disable iff (!rst_q) $rose(frame_ready) |-> $past(frame_valid, FRAME_CYCLES + 1));
 
   // Check the verdict's delay, on which the preview latency and the floor rest
   assert property (@(posedge clk) disable iff (!rst_q) verdict_valid |-> $past(preview_sums_valid, VERDICT_CYCLES));

@@ -1,6 +1,7 @@
 // Matrix selection and issue control
 module jm_select #(
-  parameter int BEAT_CYCLES = 13
+  parameter int BEAT_CYCLES = 13,
+  parameter int VERDICT_CYCLES = 25
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -146,6 +147,10 @@ module jm_select #(
   assert property (@(posedge clk) disable iff (!rst_n) beats_valid |-> !sums_pending && !due_pending);
   assert property (@(posedge clk) disable iff (!rst_n) beat_stage[BEAT_CYCLES] |-> sums_waiting);
   assert property (@(posedge clk) disable iff (!rst_n) sums_valid |-> !verdict_now && verdict_stage == '0);
+
+  // Check that a verdict whose sums waited for the frame comes before the loop's increment of the block before
+  assert property (@(posedge clk) disable iff (!rst_n)
+    verdict_valid && $past(sums_valid && due_pending, VERDICT_CYCLES) |-> !delta_valid && loop_stage == '0 && !loop_ready);
 
   // Check that a previewed block's go is sent once, after its verdict and the loop pass before it
   assert property (@(posedge clk) disable iff (!rst_n)
