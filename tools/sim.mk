@@ -72,7 +72,7 @@ bench-poppy:
 # The bench takes its design module from a define, which here carries the
 # lane count as a parameter of the six-lane top.
 LANE_COUNTS ?= 7 8
-LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7 lane_disable_l7
+LANE_RUNS_7 ?= workload_l7 reset_in_loop_l7 lightning_a_l7 lightning_b_l7 lane_disable_l7 short_before_l7
 LANE_RUNS_8 ?= workload_l8 reset_in_loop_l8 lightning_a_l8 lightning_b_l8 recovery_l8 short_before_l8
 
 .PHONY: bench-lanes
