@@ -126,7 +126,7 @@ Metal-only fixes
 ----------------
 
 Both levels carry groups of spare cells for a functional fix after the base
-layers are made: a lane holds 23 groups and the top 98, and every point of
+layers are made: a lane holds 27 groups and the top 116, and every point of
 either core where logic may go lies within 25 um of a group. The
 specification's *Spare cells* section gives a group's cells and why they are
 tied as they are. Every spare is named ``spare_<group>_<cell>``, and
@@ -390,7 +390,7 @@ with the differences below.
    * - Item
      - ``ekf_tracker8``
    * - Outline
-     - 1,072.224 x 153.36 um, the symbol bits of lane ``i`` under lane ``i``
+     - 1,154.304 x 165.24 um, the symbol bits of lane ``i`` under lane ``i``
        for all eight lanes, the controls south and ``st_*`` north of the
        central region
    * - Scan
@@ -413,7 +413,7 @@ with the differences below.
        (``make checks-top8``)
 
 The mean clock arrival is later than the six-lane top's, because the far
-lanes' clock pins are 560 to 590 um from ``clk`` and the top's own tree is
+lanes' clock pins are 601 and 640 um from ``clk`` and the top's own tree is
 delayed to match them. Clock the equalizer's output registers and the
 derotator's input registers at this mean, as the Clocks section asks. The
 drop figures assume the same bump grid as the six-lane top, laid over the

@@ -1568,40 +1568,42 @@ every east-west top signal runs in the band or the spine.
        tracks
    * - South band
      - 9.18 um
-     - half the M2, M4 and M6 tracks for its 120 wires, at least 9 um
+     - half the M2, M4 and M6 tracks for its 121 wires, at least 9 um
    * - Spine
      - 27 um
-     - half the tracks for its 445 wires, at least 27 um, which the first
+     - half the tracks for its 448 wires, at least 27 um, which the first
        global route needed at the broadcast copies
    * - Lane
-     - 112.32 x 86.94 um
+     - 116.64 x 96.66 um
      - 54% utilization on the placed scan netlist, width and height as below
    * - Central region
-     - 159.84 um
+     - 198.72 um
      - what the 7:1 strip leaves, at least 1.1 times the central units' need
        at 60%
    * - Block
-     - 869.184 x 124.2 um
+     - 933.984 x 133.92 um
      - 7:1
 
-The lane's area is fixed by its utilization: 4,400 um2 of cells with scan
-flops, three SRAMs of 234 um2 and the taps fill 54% of a core of about
-9,530 um2. Its shape is derived from the strip. With lane die height ``H``
+The lane's area is fixed by its utilization: 5,223 um2 of cells with scan
+flops, three SRAMs of 234 um2 and the taps fill 53.9% of a core of
+11,066 um2. Its shape is derived from the strip. With lane die height ``H``
 and width ``W``, band ``b``, spine ``s``, channel ``c`` and core margins
 ``m_x`` and ``m_y``, the strip leaves the central region
 
 ``central = 7 (H + b + s + 2 m_y) - 6 W - 8 c - 2 m_x``
 
-and the central units, 6,516 um2 with scan flops in the top's first
-synthesis, need ``6516 / (0.6 H)`` at 60%. A lower lane makes the whole
+and the central units, 9,915 um2 with scan flops as the top's synthesis
+estimates them with the preview solver, need ``9915 / (0.6 H)`` at 60%. A lower lane makes the whole
 strip shorter and smaller, so the flow takes the widest lane, and with it
 the lowest, at which ``central`` is at least 1.1 times that need. The margin
 leaves room for the cells that repair adds. The lane's width is a whole
 number of 4.32 um, the pitch of the top's M7 strap pairs, so that every lane
 lies alike under the M7 straps. That is also a whole number of 0.054 um
-sites and of 0.048 um M5 tracks. At 112.32 um the lane is 86.94 um high
-(9,765 um2, within the 9,800 um2 goal), and the central region is 159.84 um
-against 125.3 um needed at 60%.
+sites and of 0.048 um M5 tracks. At 116.64 um the lane is 96.66 um high
+(11,274 um2, within the 11,275 um2 goal), and the central region is
+198.72 um against 171.0 um needed at 60% (188.1 um with the margin). The
+top's own synthesis gives the central units 9,894 um2, which need 172.8 um
+at that height.
 
 In a lane, symbols enter at the south edge and contributions and the Jones
 matrix cross the north edge, with ``clk`` in the middle of the north edge.
@@ -1685,30 +1687,30 @@ point ends up further than 25 um.
      - Groups
    * - Lane
      - grid over the core, around the three SRAMs and the datapath
-     - 111.456 x 85.86 um
-     - 5 x 4
+     - 115.776 x 95.58 um
+     - 4 x 6
    * - Lane
      - in front of each SRAM's pins, past its keep-out
      - 
      - 3
    * - Top
      - spine, at its mid-height along every lane's north edge
-     - 868.32 x 26.0 um
-     - 46 x 1
+     - 933.12 x 26.0 um
+     - 50 x 1
    * - Top
      - south band, at its mid-height along every lane's south edge
-     - 868.32 x 8.18 um
-     - 24 x 1
+     - 933.12 x 8.18 um
+     - 26 x 1
    * - Top
      - central region
-     - 159.84 x 86.94 um
-     - 7 x 4
+     - 198.72 x 96.66 um
+     - 8 x 5
 
-A lane thus holds 23 groups and the top 98. Groups stay out of macro halos,
+A lane thus holds 27 groups and the top 116. Groups stay out of macro halos,
 the SRAMs' pin keep-outs and the channels beside the lanes, which hold the
 lanes' wires, repeaters and clock buffers. They may stand inside a register
 region, whose registers are placed around them. The spares take 0.33% of
-the lane's core and 0.12% of the top's, so the lane's utilization is
+the lane's core and 0.13% of the top's, so the lane's utilization is
 reported for the design's own cells (the 54% above, on the scan netlist)
 and separately with the spares.
 
@@ -1782,21 +1784,21 @@ the band and the lanes goes to the spine.
      - Size
      - Rule
    * - Lane row
-     - 941.76 um
-     - eight lanes of 112.32 um and ten channels of 4.32 um
+     - 976.32 um
+     - eight lanes of 116.64 um and ten channels of 4.32 um
    * - Central region
-     - 129.60 um
-     - 6,731 um2 of central units with scan flops at 60% of 86.94 um
-       (129.0 um), rounded up to 30 times 4.32 um
+     - 177.12 um
+     - 10,034.5 um2 of central units with scan flops at 60% of 96.66 um
+       (173.0 um), rounded up to 41 times 4.32 um
    * - South band
      - 9.18 um
-     - half the M2, M4 and M6 tracks for its 155 wires, at least 9 um
+     - half the M2, M4 and M6 tracks for its 156 wires, at least 9 um
    * - Spine
-     - 56.16 um
-     - what the 7:1 strip leaves, at least the 27 um that its 445 wires need
+     - 58.32 um
+     - what the 7:1 strip leaves, at least the 27 um that its 448 wires need
    * - Block
-     - 1,072.224 x 153.36 um
-     - 6.99:1, 164,436 um2 against the goal of at most 175,000 um2
+     - 1,154.304 x 165.24 um
+     - 6.99:1, 190,737 um2 against the goal of at most 189,403 um2
 
 Pins follow the data flow as in the six-lane top: each lane's 32 symbol bits
 under that lane on the south edge, ``clk``, ``rst_n``, ``scan_en``,
@@ -1804,8 +1806,8 @@ under that lane on the south edge, ``clk``, ``rst_n``, ``scan_en``,
 it, and the scan ports on the south edge, each lane's chain ends under the
 lane's own scan pins.
 
-The clock enters at the middle of the south edge, and the far lanes' clock
-pins are 560 to 590 um away along the wires. The derivative's tree is a
+The clock enters near the middle of the south edge, and the far lanes'
+clock pins are 601 and 640 um away (Manhattan). The derivative's tree is a
 designed trunk with the tree builder's tree of the top's own registers
 beside it:
 
