@@ -35,8 +35,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/ekf_tracker/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-except = ["FILLER_*", "_*", "u_*DFF*", "rebuffer*", "remap*", "g_*DFF*", "hold*", "eco_*", "load_*", "input*", "rst_*"]
-reason = "the neighbours and the bumps are placed against the first closed outline and pins; the ECO swaps, splits, resizes and moves the synthesized gates (_*) and registers (u_*DFF*, g_*DFF*), adds and removes buffers and refills the rows, which the names under except cover; the six lane instances, the clock gates and every spare cell (spare_*) must keep their master and place, the spares for a later metal-only fix"
+except = ["FILLER_*", "_*", "u_*DFF*", "rebuffer*", "remap*", "g_*DFF*", "angle*DFF*", "hold*", "eco_*", "load_*", "input*", "output*"]
+reason = "the neighbours and the bumps are placed against the first closed outline and pins; the ECO swaps, splits, resizes and moves the synthesized gates (_*) and registers (u_*DFF*, g_*DFF*, and the top's copy of the preview's angles, angle*DFF*), adds and removes buffers and refills the rows, which the names under except cover; the six lane instances, the clock gates and every spare cell (spare_*) must keep their master and place, the spares for a later metal-only fix"
 
 [[mode]]
 name = "func"
