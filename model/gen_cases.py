@@ -643,6 +643,11 @@ TINY_PROC_NOISE = (63 << 16) | 1
 CORNER_ANGLES = (0.1, 0.14, 0.18, 0.22)
 MIXED_LOCK_BLOCKS = 3
 VECTOR_STEP = 0.2
+VECTOR_AXES = ((1, 0, 0), (0, 1, 0), (0, 0, 1))
+
+# This seed gives three blocks whose information vector needs a shift of exactly 4, in two of
+# which the last bit of that vector's mantissas reaches the state word.
+VECTOR_SEED = 1038
 
 
 def case_full_scale(lanes=6, boundary=False):
@@ -660,7 +665,8 @@ def case_full_scale(lanes=6, boundary=False):
     matrix weighs the four input components alike, and the extremes at ALPHA 1 drive the X
     imaginary variance above 2^26. With the preview off, exact corner points at ALPHA 1 shrink
     the variances, and a step of the channel at ALPHA 8 brings the information vector up to a
-    shift of 4. Every counter is read at idle.
+    shift of 4. This is done three times, with a step about each Stokes axis, so that more than
+    one solve depends on the lowest bit of the normalized vector. Every counter is read at idle.
 
     With boundary set, as in the eight-lane case, a block of symbols that the derotator
     rounds onto slicer boundaries comes before the counters are read.
@@ -719,16 +725,17 @@ def case_full_scale(lanes=6, boundary=False):
     stim.traffic(locking, 64)
 
     # without the preview, shrink the variances on exact corner points and step the channel at ALPHA 8, so that the
-    # information vector needs a normalizing shift of 4
+    # information vector needs a normalizing shift of 4, once about each axis
     stim.write(model.REG_PREVIEW_LIMIT, model.PREVIEW_OFF, in_pattern=True)
-    stim.write(model.REG_ALPHA, 1, in_pattern=True)
-    stim.traffic(CornerSource(713), 64)
-    held = GridSource(709, levels=(-56, 56), jones=np.linalg.inv(current_jones(stim)))
-    stim.traffic(held, 64 * 3)
-    stim.write(model.REG_ALPHA, 8, in_pattern=True)
-    stim.traffic(held, 64)
-    held.jones = channel.stokes_rotation((1, 0, 0), VECTOR_STEP) @ held.jones
-    stim.traffic(held, 64 * 2)
+    for number, axis in enumerate(VECTOR_AXES):
+        stim.write(model.REG_ALPHA, 1, in_pattern=True)
+        stim.traffic(CornerSource(713 + 10 * number), 64)
+        held = GridSource(VECTOR_SEED + 10 * number, levels=(-56, 56), jones=np.linalg.inv(current_jones(stim)))
+        stim.traffic(held, 64 * 3)
+        stim.write(model.REG_ALPHA, 8, in_pattern=True)
+        stim.traffic(held, 64)
+        held.jones = channel.stokes_rotation(axis, VECTOR_STEP) @ held.jones
+        stim.traffic(held, 64 * 2)
     stim.write(model.REG_PREVIEW_LIMIT, PREVIEW_LIMIT_DEFAULT, in_pattern=True)
     stim.write(model.REG_ALPHA, 4, in_pattern=True)
 
