@@ -649,6 +649,10 @@ VECTOR_AXES = ((1, 0, 0), (0, 1, 0), (0, 0, 1))
 # which the last bit of that vector's mantissas reaches the state word.
 VECTOR_SEED = 1038
 
+# With eight lanes the last of these gives a fired preview whose determinant has its leading one at
+# bit 28, which no earlier block of the case reaches.
+LEADING_ANGLES = (0.1, 0.14, 0.15)
+
 
 def case_full_scale(lanes=6, boundary=False):
     """The range of the lane sums and of the solve, ending in full-scale symbols (review row R4).
@@ -666,7 +670,9 @@ def case_full_scale(lanes=6, boundary=False):
     imaginary variance above 2^26. With the preview off, exact corner points at ALPHA 1 shrink
     the variances, and a step of the channel at ALPHA 8 brings the information vector up to a
     shift of 4. This is done three times, with a step about each Stokes axis, so that more than
-    one solve depends on the lowest bit of the normalized vector. Every counter is read at idle.
+    one solve depends on the lowest bit of the normalized vector. Three more blocks of X alone at
+    the corners, with the preview on, give solves just after the prior's reset, whose determinants
+    are small. Every counter is read at idle.
 
     With boundary set, as in the eight-lane case, a block of symbols that the derotator
     rounds onto slicer boundaries comes before the counters are read.
@@ -738,6 +744,12 @@ def case_full_scale(lanes=6, boundary=False):
         stim.traffic(held, 64 * 2)
     stim.write(model.REG_PREVIEW_LIMIT, PREVIEW_LIMIT_DEFAULT, in_pattern=True)
     stim.write(model.REG_ALPHA, 4, in_pattern=True)
+
+    # X alone at the corners again, with the preview on, for small determinants after the prior's reset
+    corners = CornerSource(721)
+    for angle in LEADING_ANGLES:
+        corners.jones = channel.stokes_rotation((1, 0, 0), angle)
+        stim.traffic(corners, 64)
 
     # symbols on the slicer boundaries, once J11 has an odd real part
     if boundary:
