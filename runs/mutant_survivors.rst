@@ -399,3 +399,73 @@ the preview but one. The follow gate of the preview engine has a hold
 check that no forced enable can fail, because its registers load only
 ``step`` and ``program_block``, which change only in cycles that the
 enable already covers.
+
+The long-block rule
+-------------------
+
+Previewing a block only after a block of at least 21 symbols changed no
+mutant of either top's draw, but it changed the path of ``full_scale`` and
+``full_scale_l8`` after their first 64-symbol block, which follows 16-symbol
+blocks and is no longer previewed. Each top lost one catch there. The runs
+below are ``signoff run signoff/NAME.toml --only mutants -j 4`` (``-j 3``
+for the first run of the eight-lane top), at ``cfcac9f`` and at ``8594343``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At ``cfcac9f``
+     - At ``8594343``
+   * - ``ekf_tracker``
+     - 24 of 30 (26 needed), 15 of 20
+     - 25 of 30, 15 of 20
+   * - ``ekf_tracker8``
+     - 25 of 30 (26 needed), 17 of 20
+     - 26 of 30, 17 of 20
+
+Top mutant 26 takes a shift of 5 where the solver's vector normalization
+needs 4. Only block 51 of ``full_scale`` still needed 4, and there the lost
+bit moved the increment by less than a step of its floor (``-1963.415``
+against ``-1963.478`` before the floor, ``-1964`` either way). A shift of 5
+changes the increment by about 0.06 to 0.13 of its LSB, so a single block
+catches it only by chance. The case now shrinks the variances and steps
+the channel three times, once about each Stokes axis. Blocks 51, 58 and 65
+need a shift of 4, and the seed of the held points is chosen so that the
+change reaches words 51 and 58::
+
+    cycle 4666: ERROR word 51 expected 00cc3fd91bf0e522da552247f858e751ff2b1e57 got 00cc3fd91bf0e522da552247f857e751ff2b1e57
+    cycle 5324: ERROR word 58 expected 00e83fd81caae7f2d99c22f503e0ff4b19593bd9 got 00e83fd81caae7f2d99c22f503e0ff4b19583bd9
+    BENCH FAIL 2
+
+These lines come from the check's own mutant build with mutant 26 selected,
+and a copy of the RTL with that change made by hand gives the same two
+words.
+
+Eight-lane mutant 18 holds bit 28 of the determinant at 0 in the
+reciprocal's leading-one search. Before the rule, three solves of
+``full_scale_l8`` had their leading one at bit 28 (blocks 38, 39 and 42),
+and afterwards none. ``full_scale`` now ends with three more blocks of X
+alone at the corners, with the preview on, and with eight lanes the last
+of them fires with a determinant whose leading one is at bit 28. The
+mutant build fails ``full_scale_l8`` at word 69 and passes without the
+mutant.
+
+The top's five survivors are those of the preview's draw, 3, 10, 11, 14 and
+22, and their proof logs are empty again. Two ideas for them were weighed
+and dropped:
+
+- A testbench assertion on the preview engine's end-of-program pulse (10),
+  and a preload of ``HOLD_COUNT`` near 2^32 - 1 by force or deposit (22),
+  both need the testbench to reach inside the design. The check's bench
+  rules forbid that, and its mutant runs build the testbench against a
+  flattened netlist whose internal nets have generated names, so such a
+  reference would not even compile there.
+- The gate assertions that fail on 3 and 11 in ``make gate-faults`` are in
+  the RTL, which the check reads without assertions.
+
+From the ports, 10 changes nothing: every early pulse restarts the angle
+units, which take 7 cycles, the last pulse comes at the true last write,
+and block programs are at least the acceptance floor of 68 cycles apart.
+22 needs 2^32 - 1 held blocks, at least 2.9e11 cycles at that floor, while
+a bench run holds 65,536 stimulus cycles. 3, 11 and 14 keep the reasons in
+the table of the preview's draw.
