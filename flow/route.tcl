@@ -67,6 +67,54 @@ run_hook routed
 set_dont_use $hold_cells
 set_thread_count $threads
 
+# Even out the six-lane top's routed tree at its leaves, and repair what that costs, twice, since each round's new
+# routes and repairs move some leaves again. The routed tree's own evening out left the top's registers 47 ps apart at
+# SS and 52 ps at FF, from the central preview units to a few registers of the reduction stages in the spine and of
+# the east band, whose branches the routes had made late.
+if {$level_is_top && !$clock_trunk($level)} {
+  source flow/clock_leaves.tcl
+  set leaf_late_aim 18
+  set leaf_early_aim 25
+  set leaf_delays {15.0 9.0}
+  set balanced_setup_margin $routed_setup_margin
+  set balanced_slew_margin 10
+  for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $results/5_route.spef
+    foreach scene {slow fast} {
+      read_spef -corner $scene $results/5_route.spef
+    }
+    global_route -start_incremental
+    lassign [even_clock_leaves $leaf_late_aim $leaf_early_aim $branch_buffer $leaf_delays] changed_nets
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match leaf_delay* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name $changed_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/leaves_congestion.rpt
+    set_thread_count $route_threads
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -verbose 1
+    unset_dont_use $hold_cells
+    run_hook balanced
+    set_dont_use $hold_cells
+    set_thread_count $threads
+    progress "Leaves, round $round"
+  }
+}
+
 # Count what the router left
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
