@@ -36,7 +36,8 @@ gds-lane: route-lane
 
 # The top's clock tree, routing and GDS, with the lane's views and GDS
 CTS_TOP_INPUTS = $(BUILD)/ekf_tracker/3_place.odb $(LANE_VIEWS) constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/cts.tcl
-ROUTE_TOP_INPUTS = $(BUILD)/ekf_tracker/4_cts.odb $(LANE_VIEWS) constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/route.tcl
+ROUTE_TOP_INPUTS = $(BUILD)/ekf_tracker/4_cts.odb $(LANE_VIEWS) constraints/ekf_tracker.sdc $(LAYOUT_COMMON) flow/route.tcl \
+	flow/clock_leaves.tcl
 GDS_TOP_INPUTS = $(BUILD)/ekf_tracker/5_route.def $(BUILD)/ekf_lane/final.gds $(BUILD)/ekf_lane/ekf_lane.lef \
 	scripts/gds_merge.py flow/picture.tcl flow/settings.tcl
 
