@@ -291,27 +291,27 @@ of 20 ps at ``clk`` these are:
      - TT
      - FF
    * - Lane, closed
-     - 171 to 196 ps
-     - 127 to 148 ps
-     - 102 to 121 ps
+     - 177 to 202 ps
+     - 134 to 153 ps
+     - 107 to 131 ps
    * - Lane, ECO
-     - 173 to 198 ps
-     - 129 to 149 ps
-     - 103 to 123 ps
+     - 179 to 204 ps
+     - 135 to 155 ps
+     - 108 to 132 ps
    * - Top, closed
-     - 410 to 471 ps
-     - 313 to 364 ps
-     - 257 to 306 ps
+     - 436 to 510 ps
+     - 336 to 398 ps
+     - 278 to 337 ps
    * - Top, ECO
-     - 418 to 479 ps
-     - 319 to 371 ps
-     - 261 to 311 ps
+     - 442 to 515 ps
+     - 341 to 403 ps
+     - 282 to 341 ps
 
 The top's clock tree counts the lane's insertion delay and drives each
 lane's ``clk`` pin early by about that much, so that the lane's registers
 are clocked together with the top's own. At SS the top's registers see the
-clock about 440 ps after the edge at ``clk`` (mean), and the lanes' ``clk``
-pins 160 to 190 ps before them. If you time the top from its netlist, read
+clock about 490 ps after the edge at ``clk`` (mean), and the lanes' ``clk``
+pins 200 to 225 ps before them. If you time the top from its netlist, read
 the lanes by their Liberty, or by their netlist and SPEF. A lane model
 without its clock tree path would put every path across a lane boundary
 out by about 190 ps at SS. The top's Liberty contains the lanes already, so
@@ -409,7 +409,7 @@ with the differences below.
        for a previewed block and 35 for another, against 74 and 34 at six
        lanes
    * - Mean clock arrival at the registers
-     - 648.8 ps at SS and 409.0 ps at FF after the edge at ``clk``
+     - 719.3 ps at SS and 450.6 ps at FF after the edge at ``clk``
        (``make checks-top8``)
 
 The mean clock arrival is later than the six-lane top's, because the far

@@ -491,3 +491,70 @@ clocks are ideal before the tree.
      - 149 at global route, 0 after detailed routing
      - 0 (router checker)
      - 
+   * - ``short_before``
+     - ``c2bd043``
+     - top at six, seven and eight lanes
+     - bench: ``short_before``, ``short_before_l7`` and ``short_before_l8``
+       fail on the previous rule (20, 19 and 18 words late) and pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``short_before``
+     - ``cfcac9f``
+     - derivative
+     - floorplan: the central region takes 41 pitches, outline
+       1,154.304 x 165.24 um (190,737 um2, over the limit)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,096.6 (synthesized)
+   * - ``clock_closure``
+     - ``dcab1a9``
+     - lane / top, first closed
+     - routed with the top's leaves evened out (flow); flat timing passes
+       every target
+     - +11.8 / +5.5 ps
+     - 0
+     - +11.4 / +12.1 ps
+     - 57 / 39 at global route, 0 after detailed routing
+     - 0 (router checker)
+     - 5,620 / 11,076 (synthesized)
+   * - ``clock_closure``
+     - ``dcab1a9``
+     - lane / top ECO
+     - routed (flow); flat timing passes every target
+     - +6.0 / +22.0 ps
+     - 0
+     - +11.8 / +10.9 ps
+     - 
+     - 0 (router checker)
+     - 
+   * - ``clock_closure``
+     - ``cfcac9f``
+     - derivative
+     - routed and balanced (flow); flat timing FAILS on the top's skew
+       (42.8 ps) and the boundary skew (63.8 ps) at SS and on hold at FF
+       (-5.6 ps)
+     - +5.9 ps before the balance
+     - 0
+     - +10.2 ps
+     - 
+     - 0 (router checker)
+     - 12,097 (synthesized)
+   * - ``short_before``
+     - ``33c3019``
+     - lane ECO / top ECO, whole sign-off on the ECO databases before the
+       leaf evening
+     - lane **SIGNOFF PASS** (29 checks); top FAIL on ``frozen`` (since
+       mended) and ``record``, open on mutants (24 of 30)
+     - +12.8 / +13.0 ps
+     - 0
+     - +11.6 / +11.5 ps
+     - 
+     - 0 (deck and router checker)
+     - 5,928 / 13,713

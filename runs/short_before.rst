@@ -76,3 +76,21 @@ lanes, ``bank_reuse_l8``), and ``bank_reuse_l8`` now sends a second
 64-symbol block so that its second round still starts with a previewed
 block. Every bench run at six, seven and eight lanes passes, and so do the
 model's tests.
+
+Layout
+------
+
+The rule adds one flag register and a compare to the top's ingress. The
+six-lane top's synthesis gives 79,465 cells (79,544 before the rule), and
+its central units still fit the central region that the lane's outline
+leaves, so its outline is unchanged. The derivative synthesizes to 86,139
+cells and 12,096.6 um2 of its own (85,479 and 12,032.8 um2 on the previous
+RTL, ``445c80d``), and its central units to 10,034.5 um2 with scan flops.
+At 60% of the lane's 96.66 um that needs 173.0 um, just over 40 pitches of
+4.32 um, so the floorplan takes 41 (177.12 um) and the 7:1 strip grows to
+1,154.304 x 165.24 um (190,737 um2, against 189,403 um2 for the previous
+outline). The row stands in ``signoff/pending``::
+
+    Top area with scan flops: 13062.6 um2, of which 10034.5 um2 in the central units
+    Central region: 177.120 um wide, 177.120 um needed at 60%; spine 58.32 um
+    Top outline: 1154.304 x 165.240 um, 6.99:1
