@@ -558,3 +558,26 @@ clocks are ideal before the tree.
      - 
      - 0 (deck and router checker)
      - 5,928 / 13,713
+   * - ``short_before``
+     - ``dcab1a9``
+     - derivative, whole sign-off
+     - cut short by the machine's memory limit in its last check
+       (``routing``); every other check passed but ``ir`` (VSS 2.69% at
+       the previous outline's bump points), mutants 26 of 30
+     - passes
+     - 0
+     - passes
+     - 
+     - 0 (deck)
+     - 
+   * - ``clock_closure``
+     - ``dcab1a9``
+     - top, ``--only clocks``
+     - 10 of 10: clock slew 49.5 ps at TT (limit 60), port skew 15.5 ps at
+       SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
